@@ -1,0 +1,436 @@
+Forecastle-EVP specification
+============================
+
+Forecastle-EVP turns the samples of an 8x8 photomultiplier array into
+corrected gamma events. It is one flat hard macro, level ``evp``, in IHP
+SG13G2. The core clock runs at 6.25 ns and the register and output side at
+12.5 ns. Samples enter on the south edge, pass through 64 channel slices, a
+peak search, a set of event engines, an arbiter and one correction pipeline,
+and leave as 64-bit words through a FIFO on the north edge.
+
+This document is the specification of the block. Ports, registers and the
+order of simultaneous requests are in the interface specification
+(doc/interface.rst). The reference model in model/ implements every rule
+below bit for bit, and the testbench compares the RTL against it.
+
+Data flow
+---------
+
+Samples and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Each ADC delivers a 12-bit unsigned sample every fourth core cycle. All 64
+samples arrive together on ``adc_data`` in the cycle in which ``adc_strobe``
+is high. Channel ``c`` uses bits ``12c+11`` to ``12c`` and sits at tube row
+``c / 8`` and column ``c % 8``. While the ADCs run, the strobe is high in
+exactly one cycle of every four. The ADCs can be parked, which stops the
+strobe. We number the strobes of one acquisition run ``n = 0, 1, 2, ...`` and
+call the value of channel ``c`` at strobe ``n`` the sample ``x[n]``. All rules
+below are stated per sample. The pipeline that implements them has fixed
+latencies in cycles, given in the section on latency.
+
+An acquisition run starts at the first strobe after either the end of a core
+reset while ``ACQ_ENABLE`` is 1, or a rising edge of ``ACQ_ENABLE``.
+
+Baseline
+~~~~~~~~
+
+Each slice keeps a baseline ``b`` as an 18-bit unsigned number in 12.6 fixed
+point, and forms the restored sample, a 13-bit signed value::
+
+    r[n] = x[n] - (b >> 6)
+
+using the baseline from before the update at ``n``. At strobe 0 of a run the
+baseline is loaded as ``b = x[0] << 6`` before ``r[0]`` is formed, so
+``r[0] = 0``, and no average step is taken at that strobe. At every later
+strobe the baseline either stays frozen or takes one step of the exponential
+average with the shift ``k = BASELINE_SHIFT``::
+
+    b = b + (((x[n] << 6) - b) >>> k)
+
+The shift is arithmetic, so a negative difference rounds toward minus
+infinity. The baseline then always stays between 0 and 4095 x 64.
+
+The baseline is frozen at sample ``n`` when the channel is in a claimed
+window at ``n`` (see below), or when ``r[n]`` is above ``PULSE_LEVEL`` and
+the run of consecutive samples above ``PULSE_LEVEL`` up to and including
+``n`` is at most 64 samples long. A pedestal step therefore freezes the
+baseline for 64 samples and then lets it follow. Time spent in a window
+never ends a freeze, so three pulses close together on one tube cannot pull
+the baseline up.
+
+Trigger
+~~~~~~~
+
+A channel triggers on a crossing, not on a level. Each slice has an ``armed``
+flag, cleared when a run starts. At every sample, in this order:
+
+* if ``armed`` and ``r[n] > TRIG_LEVEL``, the sample is a crossing and
+  ``armed`` is cleared;
+* otherwise, if ``r[n] < REARM_LEVEL``, ``armed`` is set.
+
+A crossing is a candidate when acquisition is enabled, the run has settled
+(``n >= SETTLE_SAMPLES``) and the channel is not in a claimed window at
+``n``. Crossings that are not candidates are used up, so each pulse is seen
+at most once. All comparisons are signed, with the register values taken as
+positive.
+
+Peak search
+~~~~~~~~~~~
+
+At each strobe the candidate with the largest ``r[n]`` is the winner. On a
+tie the lowest channel number wins. The candidates inside the winner's own
+window (row and column each within two of the winner) are the same pulse and
+are dropped silently. Every other candidate is a loser.
+
+Windows
+~~~~~~~
+
+The window of a channel is the 5x5 block of tubes around it, clipped at the
+array edge. Two windows overlap when their centres differ by four or less in
+both row and column, which is the same as saying that one contains a tube of
+the other. Each slice records whether it is claimed, and by what.
+
+An owned window belongs to an event engine. A window claimed at trigger
+sample ``n`` is owned for samples ``n+1`` to ``n+31``, and its engine is held
+for the same samples. A blocked window has no engine and is claimed for
+samples ``n+1`` to ``n+32``. A slice is in a claimed window whether it is
+owned or blocked.
+
+Dispatch
+~~~~~~~~
+
+Dispatch decides each strobe's winner in this order:
+
+1. If the winner's window overlaps any claimed window, owned or blocked, the
+   trigger is pile-up. It gets no engine, ``PILEUP_TRIGGERS`` counts it once,
+   and its window is blocked.
+2. Otherwise, if no engine is free, the trigger is lost. It gets no engine,
+   ``LOST_TRIGGERS`` counts it once, and its window is blocked.
+3. Otherwise the lowest free engine takes the event, and the winner's window
+   is owned by that engine. ``EVENTS`` counts it.
+
+If the strobe has losers, ``LOST_TRIGGERS`` counts one more, whatever their
+number. Every loser's window is blocked, except for tubes in the window that
+was just assigned.
+
+Blocking never overwrites a claimed tube: a tube already claimed stays as it
+was. A trigger that gets no engine, and every loser, marks as pile-up each
+event whose owned window overlaps its window. A loser whose window overlaps
+the window assigned at the same strobe marks that new event as well.
+
+Claims made at the decision for strobe ``n`` take effect for the candidates
+of strobe ``n+1``. This is the reason for masking the candidates late in the
+pipeline (see latency).
+
+Pile-up inside a window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second pulse inside an owned window is found by the slices. At every sample
+``m`` from ``n+3`` to ``n+31``, a slice owned by the event whose
+``r[m] - r[m-1]`` is larger than ``PILEUP_STEP`` marks the event as pile-up.
+
+Integration
+~~~~~~~~~~~
+
+Each owned slice integrates 32 restored samples, from ``n-2`` to ``n+29``.
+The two samples before the trigger come from a history of the last four
+restored samples, since the decision arrives two samples after the trigger.
+The sum is a signed 18-bit number. When the last sample is added, the slice
+stores the result, clipped at zero against ``TUBE_THRESHOLD`` (17 bits)::
+
+    v = (sum > TUBE_THRESHOLD) ? sum - TUBE_THRESHOLD : 0
+
+The threshold is subtracted here and nowhere else. A tube of the window
+outside the array contributes nothing.
+
+Position and energy
+~~~~~~~~~~~~~~~~~~~
+
+With the window centre at row ``rc`` and column ``cc``, the engine forms the
+energy and two moments over the tubes of the window::
+
+    E  = sum of v
+    Mx = sum of v * (col - cc)
+    My = sum of v * (row - rc)
+
+``E`` fits in 22 bits and each moment in 24 signed bits. The offsets are
+``128 * M / E`` truncated toward zero, and the positions are::
+
+    x = cc * 128 + 64 + (128 * Mx / E)
+    y = rc * 128 + 64 + (128 * My / E)
+
+each clamped to 0 to 1023. When ``E`` is 0 the position is the window
+centre (``cc * 128 + 64``, ``rc * 128 + 64``) and the zero-energy flag is
+set. The edge flag is set when the window is clipped by the array edge, that
+is when ``rc`` or ``cc`` is 0, 1, 6 or 7.
+
+Arbiter
+~~~~~~~
+
+The arbiter takes the engines' results in the order in which the events were
+assigned, one per cycle at most. For each event, in this order:
+
+1. An event marked as pile-up is dropped and ``PILEUP_DROPS`` counts it.
+2. An event that starts less than ``DEAD_TIME`` core cycles after the start
+   of the last event passed is dropped, and ``DEADTIME_DROPS`` counts it.
+   The start of an event is its timestamp. The elapsed time is counted by a
+   counter that saturates at 2^24 - 1 instead of wrapping, and the last
+   passed event is forgotten at a core reset, so the first event after a
+   reset always passes this test.
+3. Otherwise the event is passed to the correction pipeline and ``PASSED``
+   counts it.
+
+Dropped events do not restart the dead time. ``DEAD_TIME`` = 0 passes every
+event that is not pile-up.
+
+Correction
+~~~~~~~~~~
+
+The linearity and gain table is a 32x32 grid of nodes, 32 position units
+apart. Each node holds three 16-bit values: the offsets ``dx`` and ``dy``
+(signed, in position units) and the gain ``g`` (unsigned, 0x4000 is 1.0).
+Node ``(ix, iy)`` lives in bank ``{iy[0], ix[0]}`` at address
+``(iy >> 1) * 16 + (ix >> 1)``, with ``dx`` in bits 15:0, ``dy`` in bits
+31:16 and ``g`` in bits 47:32. The four nodes of a cell have four different
+parities, so all four are read in one cycle.
+
+For a position ``(x, y)`` the cell is ``ix = x >> 5``, ``iy = y >> 5`` and
+the fractions are ``f = x[4:0]``, ``g = y[4:0]``. The x factors are
+``32 - f`` for column ``ix`` and ``f`` for column ``ix + 1``. In the last
+column (``ix = 31``), where node 32 does not exist, the factors are 32 and
+0, which folds the weight of node 32 into node 31. The y factors follow the
+same rule. Each weight is the product of an x factor and a y factor (0 to
+1024, 11 bits) and the four weights sum to 1024. Each interpolated value is
+rounded half up::
+
+    d = (w00*d00 + w10*d10 + w01*d01 + w11*d11 + 512) >>> 10
+
+Then::
+
+    xc = clamp(x + dx, 0, 1023)
+    yc = clamp(y + dy, 0, 1023)
+    energy = min((E * g) >> 14, 65535)
+
+The energy-saturated flag is set when the minimum takes 65535 from a larger
+value.
+
+The uniformity map holds 64x64 16-bit thresholds, indexed by
+``ux = xc >> 4`` and ``uy = yc >> 4``. Entry ``(ux, uy)`` is in bank
+``uy >> 4`` at address ``(uy & 15) * 16 + (ux >> 2)``, lane ``ux & 3``
+(bits ``16*lane+15`` to ``16*lane``). Because the corrected position is
+clamped first, an event near an edge never reads the far column.
+
+The uniformity test uses a 16-bit Fibonacci LFSR with the polynomial
+x^16 + x^14 + x^13 + x^11 + 1. One step is::
+
+    s = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}
+
+Each event that reaches the test is compared with the current state, and the
+state then takes one step. The event is accepted when ``s <= threshold``, so
+0xFFFF accepts every event. A rejected event is counted in
+``UNIFORMITY_REJECTS``. The state is loaded by writing ``LFSR``. A core reset
+loads 0xACE1, and a written 0 is loaded as 1, because the all-zero state
+never leaves.
+
+Output word
+~~~~~~~~~~~
+
+Accepted events leave as 64-bit words:
+
+=========  =========  ===============================================
+bits       field      meaning
+=========  =========  ===============================================
+63:54      x          corrected x position, 0 to 1023
+53:44      y          corrected y position, 0 to 1023
+43:28      energy     energy after gain, saturated at 65535
+27:4       timestamp  core cycle of the trigger strobe, modulo 2^24
+3          spare      always 0
+2          saturated  the energy saturated
+1          zero       E was 0 and the position is the window centre
+0          edge       the window was clipped at the array edge
+=========  =========  ===============================================
+
+The timestamp counter is cleared by the core reset and counts every core
+cycle after it. An event's timestamp is the counter's value in the cycle in
+which the strobe of its trigger sample is high.
+
+FIFO
+~~~~
+
+Words go into a 256-entry FIFO built from two 256x32 two-port macros, written
+on the core clock and read on the fabric clock. A word that finds the FIFO
+full is dropped and counted in ``FIFO_DROPS``. The read side presents words
+on the AXI4-Stream port in order.
+
+End of acquisition
+~~~~~~~~~~~~~~~~~~
+
+Clearing ``ACQ_ENABLE`` stops new candidates. Events already in flight
+complete as long as the strobe runs. If acquisition is disabled and no strobe
+arrives for 16 core cycles, the block discards every event that is still
+integrating, clears all windows and frees the engines, without counting
+anything. Events that finished integrating before that leave normally. The
+root clock of the acquisition logic can then stop, which is the idle state.
+
+Throughput
+~~~~~~~~~~
+
+An engine is held for 31 samples (124 core cycles) per event and takes a new
+event from sample ``n+32``, while the previous result is still being
+computed. Three engines therefore sustain three events per 128 cycles, when
+no three consecutive events lie less than 32 samples apart. Three windows can
+be active together only with their centres in rows and columns 0 to 2 and
+5 to 7.
+
+Latency
+-------
+
+Cycles are counted from the cycle in which the strobe is high (cycle 0).
+
+=============================================  ======  ==========
+step                                            cycle   limit
+=============================================  ======  ==========
+sample captured                                 1
+restored sample and crossing                    2 to 3
+candidates masked by the claims, first maximum  4 to 5
+maximum of the whole array                      6
+decision registered, claims written             7       8
+=============================================  ======  ==========
+
+The decision for strobe ``n`` must be visible to the masking of strobe
+``n+1``, which happens in cycle 4 of that strobe, so cycle 8 of strobe ``n``
+is the latest a decision can arrive. The limit of 8 cycles is the
+requirement's.
+
+From the end of integration (the cycle in which the last sample, ``n+29``,
+is added) to the FIFO write, the requirement allows 30 cycles. The plan uses
+22: gather 3, engine sums 1, divide 6, arbiter 1, correction 10, FIFO write
+1. The arbiter waits until no mark for the event can still arrive (the
+decision for sample ``n+31`` and the rise test of sample ``n+31``), which
+the pipeline reaches within that budget. A unit whose clock gate opens on a
+registered valid costs a cycle unless its enable is looked ahead, and such
+cycles count here.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs at 6.25 ns. The chip divides ``fabric_clk`` from it by two
+and aligns their rising edges, so the two are timed together and every path
+between them is a normal single-cycle path. No synchronizer is needed between
+them. A handshake between the domains still never depends on which core cycle
+a fabric edge falls on.
+
+Each reset port is sampled by its own two-flop synchronizer, and the internal
+reset both asserts and releases synchronously. Every register that needs a
+reset takes it synchronously, so a reset that falls just before a clock edge
+cannot corrupt a register or an SRAM write. ``test_mode`` bypasses the
+synchronizers so that the reset ports drive the internal resets directly in
+test. While a reset is asserted, every clock gate of its domain is held open,
+so that the synchronous resets are taken.
+
+=====================  ============================================  ============================
+reset                  clears                                        leaves
+=====================  ============================================  ============================
+``core_rst_n``         slices, peak search, dispatch, engines,       configuration, tables,
+                       arbiter, correction pipeline, counters,       the AXI4-Lite slave
+                       LFSR (to 0xACE1), timestamp, FIFO
+``fabric_rst_n``       configuration (acquisition disabled),        tables, core units' state
+                       AXI4-Lite slave, FIFO, stream output
+=====================  ============================================  ============================
+
+Either reset empties the FIFO. A core reset alone leaves a word that is
+already presented on the stream (``m_axis_tvalid`` high) until it is taken.
+During a fabric reset, words that reach the FIFO are dropped and counted in
+``FIFO_DROPS``.
+
+A register access that reaches the core while the core is in reset completes
+with SLVERR and has no effect, and so does an access that is still
+outstanding when the core reset asserts. A table word being written at that
+moment is then either written or unchanged. No port accepts a transfer while
+the logic behind it is in reset.
+
+Each reset must be held low for at least 8 core cycles (4 fabric cycles).
+The synchronizer takes two cycles, the clock gates one more to open, and the
+cross-domain flags of the FIFO and the register bus need two fabric edges;
+8 core cycles covers all of them with margin. The same length holds when
+both resets are asserted together. After a reset ends, the first access may
+come in the next cycle: a core register access then waits in the register
+port until the core is out of reset.
+
+In mode ``shift`` both clock ports carry the 20 MHz test clock in phase,
+``scan_en`` and ``test_mode`` are 1, and eight scan chains run from
+``scan_in`` to ``scan_out``. In mode ``func``, ``scan_en`` and ``test_mode``
+are 0.
+
+Clock gating
+------------
+
+Clock gating has two levels. At the root, the core acquisition branch (slices,
+peak search, dispatch, gather, engines, arbiter) is enabled by the
+acquisition enable, any event in flight or a pending register access. The
+core correction branch (correction, FIFO write side and the table SRAM
+clocks) opens when an event enters the arbiter's output or a register access
+is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
+FIFO or a presented word. The root gates' enables are registered next to the
+gates. Below them, local gates clock each slice's capture registers on
+``adc_strobe`` taken straight from the pin, the rest of the slice on the
+captured strobe, integrators on ownership, the peak tree and gather on a
+valid candidate, engines and correction stages on their valids. In idle only
+the root gates, the synchronizers, the timestamp counter and the gate enable
+registers are clocked. Every clock gate is an integrated gate
+(``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test
+enable on ``scan_en``.
+
+Units
+-----
+
+============================  ===========  ======================================================
+unit                          instances    function
+============================  ===========  ======================================================
+``evp_slice``                 64           capture, baseline, restored sample, crossing, history,
+                                           integrator, clipped result, window state, rise test
+``evp_peak_search``           1            candidate mask, 64-to-1 maximum, lowest channel on a tie
+``evp_dispatch``              1            decisions, claims, engine holds, marks, counters,
+                                           timestamp, settling and end-of-acquisition flush
+``evp_gather``                N_ENGINES    per tube row, the window's five results reduced to a
+                                           partial energy and column moment, then totals
+``evp_engine``                N_ENGINES    two dividers, positions, flags
+``evp_arbiter``               1            order, pile-up and dead-time drops, live-time counters
+``evp_correction``            1            interpolation, gain, uniformity test, output word,
+                                           table access from the register port
+``evp_event_fifo``            1            256 x 64 FIFO between the clocks, drop counter
+``evp_axis_out``              1            AXI4-Stream master registers
+``evp_regs``                  1            AXI4-Lite slave, configuration, internal register bus
+``evp_sram_256x48``           4            offset and gain banks
+``evp_sram_256x64``           4            uniformity banks
+``evp_sram_2p_256x32``        2            FIFO halves
+``evp_clock_gate``            many         integrated clock gate
+``evp_reset_sync``            2            reset synchronizer with test bypass
+============================  ===========  ======================================================
+
+``N_ENGINES`` is 1 to 4. Status bits and counters live in the unit that sets
+them and are read over the internal register bus. Units hand off by valid and
+ready.
+
+Memories
+--------
+
+============================  =====  ================  =================================
+macro                         count  size (um)         use
+============================  =====  ================  =================================
+RM_IHPSG13_1P_256x48_c2_bm_bist  4   596.5 x 118.8     offsets and gain, by node parity
+RM_IHPSG13_1P_256x64_c2_bm_bist  4   784.5 x 118.8     uniformity thresholds
+RM_IHPSG13_2P_256x32_c2_bm_bist  2   702.8 x 137.0     event FIFO
+============================  =====  ================  =================================
+
+The LEFs give 0.849 mm2 in total, against about 0.66 mm2 in the Statement of
+Work, and the outline is sized from the LEF. Clock to DOUT is 5.26 to
+5.57 ns at the slow corner. At the worst Liberty entry a DOUT path has
+6.25 - 5.57 x 1.05 - 0.19 - 0.30 = -0.09 ns, so every DOUT goes straight
+into a register placed at the macro's pins, the macro clock pins are held to
+0.2 ns of slew with under 10 fF on DOUT (5.33 ns, +0.16 ns), and the macro
+clocks run about 0.3 ns early against the DOUT registers. The address and
+data inputs have about 5 ns to spare, which pays for the early clock.
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins to their inactive
+values.

@@ -1,0 +1,421 @@
+// Forecastle-EVP event processor, top level
+module evp
+    import evp_pkg::*;
+#(
+    parameter int N_ENGINES = 3
+) (
+    // clocks, resets and test
+    input  logic           core_clk,
+    input  logic           fabric_clk,
+    input  logic           core_rst_n,
+    input  logic           fabric_rst_n,
+    input  logic           scan_en,
+    input  logic           test_mode,
+    input  logic [7:0]     scan_in,
+    output logic [7:0]     scan_out,
+
+    // sample bus
+    input  logic [767:0]   adc_data,
+    input  logic           adc_strobe,
+
+    // register port
+    input  logic [15:0]    s_axil_awaddr,
+    input  logic           s_axil_awvalid,
+    output logic           s_axil_awready,
+    input  logic [31:0]    s_axil_wdata,
+    input  logic [3:0]     s_axil_wstrb,
+    input  logic           s_axil_wvalid,
+    output logic           s_axil_wready,
+    output logic [1:0]     s_axil_bresp,
+    output logic           s_axil_bvalid,
+    input  logic           s_axil_bready,
+    input  logic [15:0]    s_axil_araddr,
+    input  logic           s_axil_arvalid,
+    output logic           s_axil_arready,
+    output logic [31:0]    s_axil_rdata,
+    output logic [1:0]     s_axil_rresp,
+    output logic           s_axil_rvalid,
+    input  logic           s_axil_rready,
+
+    // event stream
+    output logic [63:0]    m_axis_tdata,
+    output logic           m_axis_tvalid,
+    input  logic           m_axis_tready
+);
+
+    // chains are stitched in the layout
+    assign scan_out = '0;
+
+    // resets
+    logic core_rst;
+    logic fabric_rst;
+
+    evp_reset_sync u_core_reset_sync (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_out   (core_rst)
+    );
+
+    evp_reset_sync u_fabric_reset_sync (
+        .clk       (fabric_clk),
+        .rst_in_n  (fabric_rst_n),
+        .test_mode (test_mode),
+        .rst_out   (fabric_rst)
+    );
+
+    // configuration and register bus
+    evp_config_t       config_fabric;
+    evp_reg_request_t  reg_request;
+    evp_reg_response_t dispatch_response;
+    evp_reg_response_t arbiter_response;
+    evp_reg_response_t correction_response;
+    evp_reg_response_t fifo_response;
+    logic              core_access_pending;
+
+    // branch enables
+    logic acq_busy;
+    logic dispatch_busy;
+    logic [N_ENGINES-1:0] engine_busy;
+    logic arbiter_busy;
+    logic correction_wakeup;
+    logic correction_busy;
+    logic fifo_write_busy;
+    logic fifo_read_wakeup;
+    logic axis_busy;
+    logic axil_busy;
+
+    // root clock gates with their enable registers beside them
+    logic acq_enable_q;
+    logic correction_enable_q;
+    logic axil_enable_q;
+    logic axis_enable_q;
+    logic acq_clk;
+    logic correction_clk;
+    logic axil_clk;
+    logic axis_clk;
+
+    assign acq_busy = dispatch_busy | (|engine_busy) | arbiter_busy;
+
+    always_ff @(posedge core_clk) begin
+        acq_enable_q        <= core_rst | config_fabric.acq_enable | acq_busy | core_access_pending;
+        correction_enable_q <= core_rst | correction_wakeup | correction_busy | fifo_write_busy
+                               | core_access_pending;
+    end
+
+    always_ff @(posedge fabric_clk) begin
+        axil_enable_q <= fabric_rst | core_rst | axil_busy | s_axil_awvalid | s_axil_wvalid
+                         | s_axil_arvalid;
+        axis_enable_q <= fabric_rst | core_rst | fifo_read_wakeup | axis_busy;
+    end
+
+    evp_clock_gate u_acq_gate (
+        .clk         (core_clk),
+        .enable      (acq_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (acq_clk)
+    );
+
+    evp_clock_gate u_correction_gate (
+        .clk         (core_clk),
+        .enable      (correction_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (correction_clk)
+    );
+
+    evp_clock_gate u_axil_gate (
+        .clk         (fabric_clk),
+        .enable      (axil_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (axil_clk)
+    );
+
+    evp_clock_gate u_axis_gate (
+        .clk         (fabric_clk),
+        .enable      (axis_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (axis_clk)
+    );
+
+    // register port
+    evp_regs u_regs (
+        .fabric_clk          (fabric_clk),
+        .axil_clk            (axil_clk),
+        .fabric_rst          (fabric_rst),
+        .core_clk            (core_clk),
+        .core_rst            (core_rst),
+        .scan_en             (scan_en),
+        .s_axil_awaddr       (s_axil_awaddr),
+        .s_axil_awvalid      (s_axil_awvalid),
+        .s_axil_awready      (s_axil_awready),
+        .s_axil_wdata        (s_axil_wdata),
+        .s_axil_wstrb        (s_axil_wstrb),
+        .s_axil_wvalid       (s_axil_wvalid),
+        .s_axil_wready       (s_axil_wready),
+        .s_axil_bresp        (s_axil_bresp),
+        .s_axil_bvalid       (s_axil_bvalid),
+        .s_axil_bready       (s_axil_bready),
+        .s_axil_araddr       (s_axil_araddr),
+        .s_axil_arvalid      (s_axil_arvalid),
+        .s_axil_arready      (s_axil_arready),
+        .s_axil_rdata        (s_axil_rdata),
+        .s_axil_rresp        (s_axil_rresp),
+        .s_axil_rvalid       (s_axil_rvalid),
+        .s_axil_rready       (s_axil_rready),
+        .config_out          (config_fabric),
+        .acq_clock_running   (acq_enable_q),
+        .reg_request         (reg_request),
+        .dispatch_response   (dispatch_response),
+        .arbiter_response    (arbiter_response),
+        .correction_response (correction_response),
+        .fifo_response       (fifo_response),
+        .core_access_pending (core_access_pending),
+        .busy                (axil_busy)
+    );
+
+    // channel slices and peak search
+    logic [N_CHANNELS-1:0]                 slice_crossing;
+    logic [N_CHANNELS-1:0][SAMPLE_W-1:0]   slice_peak_value;
+    logic [N_CHANNELS-1:0]                 slice_claimed;
+    logic [N_CHANNELS-1:0][N_ENGINES-1:0]  slice_owner;
+    logic [N_CHANNELS-1:0]                 slice_rise;
+    logic [N_CHANNELS-1:0][RESULT_W-1:0]   slice_result;
+
+    logic                                  strobe_captured;
+    logic                                  load_baseline;
+    logic                                  flush;
+    logic                                  claim_valid;
+    logic [N_CHANNELS-1:0]                 claim_own;
+    logic [N_CHANNELS-1:0]                 claim_block;
+    logic [N_ENGINES-1:0]                  claim_engine;
+
+    for (genvar c = 0; c < N_CHANNELS; c++) begin : g_slice
+        evp_slice #(
+            .N_ENGINES (N_ENGINES)
+        ) u_slice (
+            .clk            (acq_clk),
+            .rst            (core_rst),
+            .scan_en        (scan_en),
+            .adc_strobe     (adc_strobe),
+            .sample         (adc_data[12*c +: 12]),
+            .trig_level     (config_fabric.trig_level),
+            .rearm_level    (config_fabric.rearm_level),
+            .pulse_level    (config_fabric.pulse_level),
+            .pileup_step    (config_fabric.pileup_step),
+            .tube_threshold (config_fabric.tube_threshold),
+            .baseline_shift (config_fabric.baseline_shift),
+            .load_baseline  (load_baseline),
+            .flush          (flush),
+            .claim_valid    (claim_valid),
+            .claim_own      (claim_own[c]),
+            .claim_block    (claim_block[c]),
+            .claim_engine   (claim_engine),
+            .crossing       (slice_crossing[c]),
+            .peak_value     (slice_peak_value[c]),
+            .claimed        (slice_claimed[c]),
+            .owner          (slice_owner[c]),
+            .rise           (slice_rise[c]),
+            .result         (slice_result[c])
+        );
+    end
+
+    logic                          winner_valid;
+    logic [5:0]                    winner_channel;
+    logic [N_CHANNELS-1:0]         candidates;
+    logic                          candidate_enable;
+
+    evp_peak_search u_peak_search (
+        .clk              (acq_clk),
+        .rst              (core_rst),
+        .scan_en          (scan_en),
+        .adc_strobe       (adc_strobe),
+        .candidate_enable (candidate_enable),
+        .crossing         (slice_crossing),
+        .peak_value       (slice_peak_value),
+        .claimed          (slice_claimed),
+        .claim_valid      (claim_valid),
+        .claim_own        (claim_own),
+        .claim_block      (claim_block),
+        .winner_valid     (winner_valid),
+        .winner_channel   (winner_channel),
+        .candidates       (candidates)
+    );
+
+    // dispatch and engines
+    logic [N_ENGINES-1:0]          assign_valid;
+    logic [2:0]                    assign_row;
+    logic [2:0]                    assign_column;
+    logic [TIMESTAMP_W-1:0]        assign_timestamp;
+    logic [N_ENGINES-1:0]          integration_done;
+    logic [N_ENGINES-1:0]          event_release;
+    logic [N_ENGINES-1:0]          event_mark;
+
+    evp_dispatch #(
+        .N_ENGINES (N_ENGINES)
+    ) u_dispatch (
+        .clk              (acq_clk),
+        .free_clk         (core_clk),
+        .rst              (core_rst),
+        .scan_en          (scan_en),
+        .adc_strobe       (adc_strobe),
+        .acq_enable       (config_fabric.acq_enable),
+        .settle_samples   (config_fabric.settle_samples),
+        .winner_valid     (winner_valid),
+        .winner_channel   (winner_channel),
+        .candidates       (candidates),
+        .slice_claimed    (slice_claimed),
+        .slice_owner      (slice_owner),
+        .slice_rise       (slice_rise),
+        .candidate_enable (candidate_enable),
+        .load_baseline    (load_baseline),
+        .flush            (flush),
+        .claim_valid      (claim_valid),
+        .claim_own        (claim_own),
+        .claim_block      (claim_block),
+        .claim_engine     (claim_engine),
+        .assign_valid     (assign_valid),
+        .assign_row       (assign_row),
+        .assign_column    (assign_column),
+        .assign_timestamp (assign_timestamp),
+        .integration_done (integration_done),
+        .event_release    (event_release),
+        .event_mark       (event_mark),
+        .reg_request      (reg_request),
+        .reg_response     (dispatch_response),
+        .busy             (dispatch_busy)
+    );
+
+    evp_event_t [N_ENGINES-1:0] engine_event;
+    logic       [N_ENGINES-1:0] engine_event_valid;
+    logic       [N_ENGINES-1:0] engine_event_ready;
+
+    for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
+        logic                       gather_valid;
+        logic [ENERGY_W-1:0]        gather_energy;
+        logic signed [MOMENT_W-1:0] gather_moment_x;
+        logic signed [MOMENT_W-1:0] gather_moment_y;
+        logic [2:0]                 centre_row;
+        logic [2:0]                 centre_column;
+        logic                       gather_busy;
+        logic                       divide_busy;
+
+        evp_gather u_gather (
+            .clk              (acq_clk),
+            .rst              (core_rst),
+            .scan_en          (scan_en),
+            .assign_valid     (assign_valid[e]),
+            .assign_row       (assign_row),
+            .assign_column    (assign_column),
+            .integration_done (integration_done[e]),
+            .flush            (flush),
+            .result           (slice_result),
+            .centre_row       (centre_row),
+            .centre_column    (centre_column),
+            .sum_valid        (gather_valid),
+            .energy           (gather_energy),
+            .moment_x         (gather_moment_x),
+            .moment_y         (gather_moment_y),
+            .busy             (gather_busy)
+        );
+
+        evp_engine u_engine (
+            .clk              (acq_clk),
+            .rst              (core_rst),
+            .scan_en          (scan_en),
+            .assign_valid     (assign_valid[e]),
+            .assign_timestamp (assign_timestamp),
+            .event_mark       (event_mark[e]),
+            .event_release    (event_release[e]),
+            .flush            (flush),
+            .centre_row       (centre_row),
+            .centre_column    (centre_column),
+            .sum_valid        (gather_valid),
+            .energy           (gather_energy),
+            .moment_x         (gather_moment_x),
+            .moment_y         (gather_moment_y),
+            .event_valid      (engine_event_valid[e]),
+            .event_ready      (engine_event_ready[e]),
+            .event_data       (engine_event[e]),
+            .busy             (divide_busy)
+        );
+
+        assign engine_busy[e] = gather_busy | divide_busy;
+    end
+
+    // arbiter, correction and output
+    logic                   passed_valid;
+    logic                   passed_ready;
+    evp_event_t             passed_event;
+
+    evp_arbiter #(
+        .N_ENGINES (N_ENGINES)
+    ) u_arbiter (
+        .clk               (acq_clk),
+        .free_clk          (core_clk),
+        .rst               (core_rst),
+        .scan_en           (scan_en),
+        .acq_enable        (config_fabric.acq_enable),
+        .dead_time         (config_fabric.dead_time),
+        .engine_valid      (engine_event_valid),
+        .engine_ready      (engine_event_ready),
+        .engine_event      (engine_event),
+        .passed_valid      (passed_valid),
+        .passed_ready      (passed_ready),
+        .passed_event      (passed_event),
+        .correction_wakeup (correction_wakeup),
+        .reg_request       (reg_request),
+        .reg_response      (arbiter_response),
+        .busy              (arbiter_busy)
+    );
+
+    logic        word_valid;
+    logic [63:0] word_data;
+
+    evp_correction u_correction (
+        .clk          (correction_clk),
+        .rst          (core_rst),
+        .scan_en      (scan_en),
+        .event_valid  (passed_valid),
+        .event_ready  (passed_ready),
+        .event_data   (passed_event),
+        .word_valid   (word_valid),
+        .word_data    (word_data),
+        .reg_request  (reg_request),
+        .reg_response (correction_response),
+        .busy         (correction_busy)
+    );
+
+    logic        fifo_out_valid;
+    logic        fifo_out_ready;
+    logic [63:0] fifo_out_data;
+
+    evp_event_fifo u_event_fifo (
+        .core_clk      (correction_clk),
+        .core_rst      (core_rst),
+        .fabric_clk    (axis_clk),
+        .fabric_rst    (fabric_rst),
+        .scan_en       (scan_en),
+        .write_valid   (word_valid),
+        .write_data    (word_data),
+        .read_valid    (fifo_out_valid),
+        .read_ready    (fifo_out_ready),
+        .read_data     (fifo_out_data),
+        .reg_request   (reg_request),
+        .reg_response  (fifo_response),
+        .write_busy    (fifo_write_busy),
+        .read_wakeup   (fifo_read_wakeup)
+    );
+
+    evp_axis_out u_axis_out (
+        .clk           (axis_clk),
+        .rst           (fabric_rst),
+        .in_valid      (fifo_out_valid),
+        .in_ready      (fifo_out_ready),
+        .in_data       (fifo_out_data),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .busy          (axis_busy)
+    );
+
+endmodule
