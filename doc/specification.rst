@@ -252,8 +252,10 @@ bits       field      meaning
 =========  =========  ===============================================
 
 The timestamp counter is cleared by the core reset and counts every core
-cycle after it. An event's timestamp is the counter's value in the cycle in
-which the strobe of its trigger sample is high.
+cycle after it. When ``core_rst_n`` is first sampled high at rising edge
+``k``, the counter reads 0 in the cycle between edges ``k+1`` and ``k+2``
+and 1 in the next. An event's timestamp is the counter's value in the cycle
+in which the strobe of its trigger sample is high.
 
 FIFO
 ~~~~

@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan found six more cases. Every case below held for the plan as it was, and
+the specification now carries the fix. The last column names the bench run
+or the layout run that shows the fix holds.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A single pulse above the trigger level for two samples wins at two
+       consecutive strobes, overlaps its own window at the second and marks
+       the first event as pile-up, so every event is dropped.
+     - serious
+     - Triggers are armed crossings with a re-arm level, and the candidates
+       of a strobe are masked by every claim made up to the previous
+       decision.
+     - bench: one ten-sample pulse at every centre gives one word and no
+       pile-up
+   * - R2
+     - A pulse next to an active window is counted as pile-up at every strobe
+       it stays high, and with all engines busy it is dispatched late with a
+       truncated integration.
+     - serious
+     - A crossing is seen once. A pile-up or lost trigger blocks its window
+       for 32 samples.
+     - bench: an overlapping pulse of many strobes counts one pile-up; a
+       pulse with all engines busy counts one loss and gives no word
+   * - R3
+     - A second gamma on the peak tube at sample 12, or on the ring at sample
+       29, crosses no threshold outside the window and passes unflagged.
+     - serious
+     - Each owned slice marks the event when its sample rises by more than
+       ``PILEUP_STEP`` between samples n+3 and n+31.
+     - bench: both pulses are dropped and counted
+   * - R4
+     - A fabric reset disables acquisition and closes the root gate, so table
+       writes hang; disabling acquisition freezes events in flight.
+     - serious
+     - The root gate opens on the acquisition enable, events in flight or a
+       pending register access. The correction branch opens on register
+       traffic or events.
+     - bench: table load and read-back with acquisition disabled; three
+       events in flight at the disable are all delivered
+   * - R5
+     - After a core reset the baseline is 0, the restored sample equals the
+       pedestal, the average freezes for good and every strobe triggers.
+     - serious
+     - The baseline loads from the first sample of a run, candidates wait
+       for ``SETTLE_SAMPLES``, and a freeze on the pulse level ends after 64
+       samples.
+     - bench: pedestal 200 from reset, then correct events, and recovery
+       from a pedestal step
+   * - R6
+     - Per-slice gates on a registered strobe capture a cycle late and push
+       the decision to cycle 9.
+     - serious
+     - Capture registers are gated on ``adc_strobe`` from the pin.
+     - RTL assertion: decision within 8 cycles; placed timing of
+       ``adc_strobe`` to the gate enables
+   * - R7
+     - A 450 um south band holds slices, row gather and the peak tree at
+       over 100% after scan.
+     - serious
+     - Bands of about 730, 270 and 720 um, set again from the first
+       synthesis after scan.
+     - first placement: utilization per band
+   * - R8
+     - The SRAM read path at the worst Liberty entry misses by 0.09 ns.
+     - serious
+     - DOUT registers at the pins, 0.2 ns clock-pin slew, under 10 fF on
+       DOUT, macro clocks 0.3 ns early.
+     - placed and routed timing of every DOUT path at the slow corner
+   * - R9
+     - The per-strobe front end runs the same at full and partial load, so
+       partial load may reach 80% of full load.
+     - serious
+     - Two-level gating, one history entry per strobe, integrators and the
+       peak tree gated on use; the ratio is measured at the first placement.
+     - power at three loads on the placed and on the routed netlist
+   * - R10
+     - A core reset during a staged table write leaves the bus without a
+       response, and an asynchronous clear near the write edge writes a
+       random word.
+     - serious
+     - An outstanding core access completes with SLVERR at a core reset. All
+       internal resets are synchronous.
+     - bench: core reset in each cycle of a table write
+   * - R11
+     - Weights from 5-bit fractions are 0 at f = 0 or sum to 961.
+     - minor
+     - 6-bit factors, 11-bit weights summing to 1024.
+     - model self-test and bench at f = 0, g = 0 and f = g = 31
+   * - R12
+     - The threshold was subtracted in the slice and again in the engine.
+     - minor
+     - Subtracted once, in the slice's result register.
+     - bench against the model
+   * - R13
+     - Seed 0 locks the LFSR at 0, so threshold 0 accepts every event.
+     - minor
+     - Non-zero reset seed; a written 0 loads 1.
+     - bench: seed 0 and threshold 0 give no events
+   * - R14
+     - A corrected x of 1020 + 10 wraps to 6 and reads the far column.
+     - minor
+     - The corrected position is clamped before the index is taken.
+     - bench: an event near the edge with a large offset
+   * - R15
+     - Dead time after a core reset compares against an event at timestamp
+       0, and the 24-bit compare aliases after a wrap.
+     - minor
+     - The last passed event is forgotten at reset, and the elapsed time
+       saturates.
+     - bench: first event after reset passes
+   * - R16
+     - ``m_axis_tready`` has no input budget.
+     - minor
+     - Taken as 3.1 ns outside, stated as an assumption.
+     - sign-off's early run: no unconstrained input
+   * - R17
+     - With the FIFOs off centre the stream slot was 154 um wide.
+     - minor
+     - FIFOs centred between the SRAM columns.
+     - the project's floorplan check of pin sides and keep-outs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The candidates of the strobe after a decision were qualified before
+       that decision was visible, so the event's own neighbour could win the
+       maximum and be discarded, and a separate pulse elsewhere lost its only
+       crossing.
+     - serious
+     - The candidate mask is applied after the previous decision is visible
+       (cycle 4 of the next strobe), before the maximum. No winner is ever
+       discarded after the maximum.
+     - bench: A at (1,1), then (1,2) and B at (6,6) one strobe later; B is
+       assigned
+   * - S2
+     - A pulse that lost the maximum on its own strobe was neither counted
+       nor blocked, so its light could enter the winner's integral or start a
+       late event.
+     - serious
+     - Losers outside the winner's window block their windows, count one
+       loss for the strobe and mark every event whose window they overlap.
+     - bench: (3,3) and (3,6) on one strobe; (3,3) and (7,7) on one strobe
+   * - S3
+     - Asynchronous assertion of a reset could clear an SRAM data register
+       or reach the address registers at different times just before an
+       edge, writing a wrong word.
+     - serious
+     - Both resets assert and release through their synchronizers, every
+       register takes its reset synchronously, and the clock gates stay open
+       while a reset is asserted.
+     - bench: core reset in each cycle of a table write
+   * - S4
+     - Parking the ADCs during an integration left the event waiting for
+       samples through standby and finishing in the next run with mixed
+       data, and kept the root gate open.
+     - serious
+     - With acquisition disabled and no strobe for 16 cycles, events still
+       integrating are discarded, windows cleared and engines freed.
+     - bench: park during an integration, re-enable, no mixed word; idle
+       power run
+   * - S5
+     - Time in consecutive windows ended the 64-sample freeze, so the
+       baseline followed a third pulse on a busy tube.
+     - serious
+     - Only consecutive samples above ``PULSE_LEVEL`` count towards the
+       limit; time in a window never ends a freeze.
+     - bench: three pulses in 55 samples on one tube
+   * - S6
+     - It was open whether a trigger overlapping a blocked window is
+       pile-up, so dispatch, model and counters could differ.
+     - minor
+     - Overlap with any claimed window, owned or blocked, is pile-up.
+     - bench: a trigger overlapping a blocked window
