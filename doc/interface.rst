@@ -57,9 +57,10 @@ their old value.
 resp    when
 ======  =================================================================
 OKAY    the access was done
-SLVERR  an unmapped address, a write to a read-only register or a reserved
-        table word, or an access to a core register or table while the core
-        is in reset or when the core reset asserts during the access
+SLVERR  an unmapped address, a write to a read-only register, any access to
+        a reserved table word, or an access to a core register or table
+        while the core is in reset or when the core reset asserts during the
+        access
 ======  =================================================================
 
 While ``fabric_rst_n`` is in effect all ready and valid outputs are low.
@@ -108,7 +109,8 @@ offset  name                  bits  reset     meaning
 0x120   UNIFORMITY_REJECTS    31:0  0         events rejected by the uniformity test
 0x124   LFSR                  15:0  0xACE1    read: current state; write: load (0 loads 1)
 0x128   FIFO_DROPS            31:0  0         words dropped at a full FIFO or in fabric reset
-0x12C   FIFO_LEVEL            8:0   0         words in the FIFO, read-only
+0x12C   FIFO_LEVEL            8:0   0         words in the FIFO, read-only; a word already
+                                              presented on the stream is not counted
 ======  ====================  ====  ========  =================================================
 
 Every other address below 0x4000 is unmapped.
@@ -141,7 +143,8 @@ same word                                 the same fabric cycle
 counter read and its increment in the     the read returns the value before the increment, and the
 same cycle                                increment is kept
 LFSR write and an event's test in the     the test uses the old state and takes its step, then
-same cycle                                the write loads the new state
+same cycle                                the write loads the written bytes; bytes that wstrb
+                                          leaves out keep the stepped state
 configuration write and a strobe          the new value applies from the first sample whose
                                           processing starts after the write's response
 core reset and a register access          SLVERR, and the addressed word is written or unchanged
