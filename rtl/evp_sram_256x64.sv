@@ -1,3 +1,4 @@
+// Single-port 256x64 table bank
 module evp_sram_256x64 (
     input  logic        clk,
     input  logic        enable,
@@ -7,5 +8,26 @@ module evp_sram_256x64 (
     input  logic [63:0] wmask,
     output logic [63:0] rdata
 );
-    assign rdata = '0;
+
+    // REN stays low on a write, so a write never changes DOUT
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
 endmodule

@@ -1,3 +1,4 @@
+// Two-port 256x32 FIFO half, port A writes and port B reads
 module evp_sram_2p_256x32 (
     input  logic        write_clk,
     input  logic        write_enable,
@@ -8,5 +9,42 @@ module evp_sram_2p_256x32 (
     input  logic [7:0]  read_addr,
     output logic [31:0] read_data
 );
-    assign read_data = '0;
+
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (write_clk),
+        .A_MEN       (write_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (1'b0),
+        .A_ADDR      (write_addr),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0),
+        .B_CLK       (read_clk),
+        .B_MEN       (read_enable),
+        .B_WEN       (1'b0),
+        .B_REN       (read_enable),
+        .B_ADDR      (read_addr),
+        .B_DIN       (32'd0),
+        .B_DLY       (1'b1),
+        .B_DOUT      (read_data),
+        .B_BM        (32'd0),
+        .B_BIST_CLK  (1'b0),
+        .B_BIST_EN   (1'b0),
+        .B_BIST_MEN  (1'b0),
+        .B_BIST_WEN  (1'b0),
+        .B_BIST_REN  (1'b0),
+        .B_BIST_ADDR (8'd0),
+        .B_BIST_DIN  (32'd0),
+        .B_BIST_BM   (32'd0)
+    );
+
 endmodule
