@@ -1,0 +1,81 @@
+# Forecastle-EVP
+
+BUILD   ?= build/flow
+THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all synth floorplan place timing cts route check-floor check-design check-floor-fails check-design-fails gating gating-fails bands \
+        early eqcheck image FORCE
+all: place timing check-floor check-design
+
+stamp = $(BUILD)/stamps/$(1)
+include tools/flow.mk
+
+# Each stage restarts when the content of its inputs changes, not their dates.
+FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
+                  flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
+                  constraints/evp_func.sdc
+PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
+CTS_FILES       = flow/config.mk flow/cts_post.tcl constraints/evp_func.sdc
+ROUTE_FILES     = flow/config.mk flow/fastroute.tcl
+
+$(call stamp,synth): FORCE
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc
+$(call stamp,floorplan): FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(FLOORPLAN_FILES)
+$(call stamp,place): FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(PLACE_FILES)
+$(call stamp,cts): FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(CTS_FILES)
+$(call stamp,route): FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(ROUTE_FILES)
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACED_DEF)
+timing: $(BUILD)/placed_timing.txt
+
+# prepared for the next stages, not yet part of 'all'
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+
+check-floor: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(CHECK_FLOOR)
+
+check-design: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) SDC=constraints/evp_func.sdc $(CHECK_DESIGN)
+	DEF=$(PLACED_DEF) SDC=constraints/evp_shift.sdc $(CHECK_DESIGN)
+
+# Each check must fail on its bad input, and for the planted fault.
+check-floor-fails:
+	DEF=tests/cases/floorplan_misplaced.def $(CHECK_FLOOR) > $(BUILD)/check_floor_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL macro orientation .*R0 R0 R0 MX" $(BUILD)/check_floor_fails.log
+	grep -q "^FAIL pin sides .*adc_data.767. on north" $(BUILD)/check_floor_fails.log
+	@echo "check-floor failed on the bad floorplan, as expected"
+
+check-design-fails: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) SDC="constraints/evp_func.sdc tests/cases/constraint_missing.sdc" $(CHECK_DESIGN) \
+	    > $(BUILD)/check_design_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL constraint objects .*adc_valid" $(BUILD)/check_design_fails.log
+	@echo "check-design failed on the missing constraint object, as expected"
+
+gating-fails:
+	python3 scripts/gated_share.py tests/cases/ungated.v > $(BUILD)/gating_fails.log 2>&1; test $$? -eq 1
+	grep -q "gated_share: FAIL" $(BUILD)/gating_fails.log
+	@echo "gated_share failed on the ungated netlist, as expected"
+
+bands: $(PLACED_DEF)
+	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) BANDS=$(ORFS_REPORTS)/bands.txt \
+	$(LAYOUT_RUN) scripts/band_utilization.tcl 2>&1 | tee $(BUILD)/band_utilization.log | grep -A20 "^band "
+
+gating: $(PLACED_NETLIST)
+	python3 scripts/gated_share.py $(PLACED_NETLIST)
+
+early: $(PLACED_DEF)
+	signoff run signoff/evp.toml --early $(PLACED_DEF) --out $(BUILD)/early
+
+eqcheck: $(EQ_DIR)/result.txt
+
+image: $(PLACED_DEF)
+	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl

@@ -1,0 +1,4 @@
+# Before initialize_floorplan: scan flops in, then the outline from their area
+set flow_dir [file dirname [info script]]
+source $flow_dir/scan_swap.tcl
+source $flow_dir/outline.tcl

@@ -1,0 +1,168 @@
+# Scan chains stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+set lane_count 4
+set asynchronous_inputs {core_rst_n fabric_rst_n}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The port at the root of a net, through buffers, inverters and clock gates.
+proc root_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_slgcp} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc place_beside {inst neighbour} {
+    set location [$neighbour getLocation]
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+}
+
+# flops by clock, each with its place
+set flops {}
+set raw_reset {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} continue
+    set clock [root_port [[$inst findITerm CLK] getNet]]
+    if {$clock ni {core_clk fabric_clk}} { error "scan_stitch: [$inst getName] is clocked from '$clock'" }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $clock $x $y]
+    # A flop that samples an asynchronous pin is a synchronizer's first stage.
+    if {[root_port [[$inst findITerm D] getNet]] in $asynchronous_inputs} { dict set raw_reset $inst 1 }
+}
+set total [llength $flops]
+if {$total < $chain_count} { error "scan_stitch: only $total scan flops" }
+
+# Each chain takes a stripe of equal count by height and runs it in four
+# lanes, east and back twice, so that it ends on the west edge where its
+# pins are. Core flops come first and fabric flops last, so that a chain
+# changes clock at most once.
+set flops [lsort -real -index 3 $flops]
+set tiehi [$db findMaster sg13g2_tiehi]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set buffer_master [$db findMaster sg13g2_buf_1]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set order {}
+    foreach clock {core_clk fabric_clk} {
+        set members [lsearch -all -inline -index 1 $stripe $clock]
+        set lane_length [expr {int(ceil([llength $members] / double($lane_count)))}]
+        for {set lane 0} {$lane < $lane_count} {incr lane} {
+            set lane_members [lrange $members [expr {$lane * $lane_length}] [expr {($lane + 1) * $lane_length - 1}]]
+            if {$lane % 2 == 0} {
+                lappend order {*}[lsort -real -index 2 $lane_members]
+            } else {
+                lappend order {*}[lsort -real -decreasing -index 2 $lane_members]
+            }
+        }
+    }
+    # no chain ends on a synchronizer stage
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![dict exists $raw_reset [lindex $order end 0]]} break
+        set order [linsert [lrange $order 0 end-1] [expr {[llength $order] - 2}] [lindex $order end]]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous_net [$scan_in getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $previous_net
+    }
+    set previous ""
+    set lockups 0
+    foreach entry $order {
+        lassign $entry inst clock
+        if {$previous ne "" && [lindex $previous 1] ne $clock} {
+            # latch open while the launching clock is low, half a cycle of hold
+            set source [lindex $previous 0]
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
+            set tie [odb::dbInst_create $block $tiehi "scan_lockup_${chain}_${lockups}_tie"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_high"]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+            set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+            [$latch findITerm Q] connect $previous_net
+            place_beside $latch $source
+            place_beside $tie $source
+            incr lockups
+        }
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        $scd connect $previous_net
+        set previous_net [output_net $inst Q]
+        set previous $entry
+    }
+
+    # chain end to scan_out, in place of the tie that held it low
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [driver_of $port_net]
+    if {$driver ne "NULL" && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+        set buffer [$driver getInst]
+        [$buffer findITerm A] disconnect
+    } else {
+        if {$driver ne "NULL"} { $driver disconnect }
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+        [$buffer findITerm X] connect $port_net
+    }
+    [$buffer findITerm A] connect $previous_net
+    place_beside $buffer [lindex $previous 0]
+
+    puts $report [format "chain %d  flops %5d  lockups %d  first %s  last %s" $chain [llength $order] $lockups \
+        [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+}
+close $report
+
+# ties and buffers left without a load
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(tie|buf)} [[$inst getMaster] getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set loaded 1 }
+        }
+    }
+    if {!$loaded} { lappend unloaded $inst }
+}
+foreach inst $unloaded { odb::dbInst_destroy $inst }
+puts "scan_stitch: $total flops in $chain_count chains"
