@@ -72,7 +72,9 @@ Event stream
 ``m_axis_tdata`` stable until ``m_axis_tready`` is seen high at a rising
 edge of ``fabric_clk``. The stream carries up to one word per fabric cycle.
 The word layout is in the specification. There is no ``tlast`` or
-``tkeep``.
+``tkeep``. A word written into an empty FIFO is presented within 8 fabric
+cycles, and a register access is answered within 64 fabric cycles of its
+acceptance.
 
 Registers
 ---------
@@ -105,7 +107,9 @@ offset  name                  bits  reset     meaning
 0x110   PILEUP_DROPS          31:0  0         events dropped as pile-up (arbiter)
 0x114   DEADTIME_DROPS        31:0  0         events dropped in the dead time (arbiter)
 0x118   PASSED                31:0  0         events passed to correction (arbiter)
-0x11C   LIVE_CYCLES           31:0  0         core cycles with acquisition enabled (arbiter)
+0x11C   LIVE_CYCLES           31:0  0         core cycles in which the core sees ACQ_ENABLE
+                                              set (arbiter); the core sees a write two to
+                                              three core cycles after its fabric edge
 0x120   UNIFORMITY_REJECTS    31:0  0         events rejected by the uniformity test
 0x124   LFSR                  15:0  0xACE1    read: current state; write: load (0 loads 1)
 0x128   FIFO_DROPS            31:0  0         words dropped at a full FIFO or in fabric reset

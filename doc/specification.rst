@@ -91,6 +91,9 @@ array edge. Two windows overlap when their centres differ by four or less in
 both row and column, which is the same as saying that one contains a tube of
 the other. Each slice records whether it is claimed, and by what.
 
+Claims are held per tube. A window overlaps a claimed window at a sample
+when any of its tubes is claimed at that sample, whatever claim holds it.
+
 An owned window belongs to an event engine. A window claimed at trigger
 sample ``n`` is owned for samples ``n+1`` to ``n+31``, and its engine is held
 for the same samples. A blocked window has no engine and is claimed for
@@ -346,9 +349,15 @@ already presented on the stream (``m_axis_tvalid`` high) until it is taken.
 During a fabric reset, words that reach the FIFO are dropped and counted in
 ``FIFO_DROPS``.
 
-A register access that reaches the core while the core is in reset completes
-with SLVERR and has no effect, and so does an access that is still
-outstanding when the core reset asserts. A table word being written at that
+The core is in reset from the second rising edge of ``core_clk`` after
+``core_rst_n`` is first sampled low until the second after it is first
+sampled high. The register port decides a core access in the fabric cycle
+after it accepts it (the cycle after ``awready``/``wready`` or ``arready``).
+If the core is in reset then, the access completes with SLVERR and has no
+effect. Otherwise the access goes to the core, and it completes with SLVERR
+and no effect if the core reset asserts before the core has answered it. An
+access accepted during a core reset that has ended by the deciding cycle is
+therefore done normally. A table word being written at that
 moment is then either written or unchanged. No port accepts a transfer while
 the logic behind it is in reset.
 
