@@ -221,6 +221,7 @@ module evp
 
     logic                          winner_valid;
     logic [5:0]                    winner_channel;
+    logic [N_CHANNELS-1:0]         winner_window;
     logic [N_CHANNELS-1:0]         candidates;
     logic                          candidate_enable;
 
@@ -238,6 +239,7 @@ module evp
         .claim_block      (claim_block),
         .winner_valid     (winner_valid),
         .winner_channel   (winner_channel),
+        .winner_window    (winner_window),
         .candidates       (candidates)
     );
 
@@ -262,6 +264,7 @@ module evp
         .settle_samples   (config_fabric.settle_samples),
         .winner_valid     (winner_valid),
         .winner_channel   (winner_channel),
+        .winner_window    (winner_window),
         .candidates       (candidates),
         .slice_claimed    (slice_claimed),
         .slice_owner      (slice_owner),
@@ -325,6 +328,7 @@ module evp
             .assign_valid     (assign_valid[e]),
             .assign_timestamp (assign_timestamp),
             .event_mark       (event_mark[e]),
+            .integration_done (integration_done[e]),
             .event_release    (event_release[e]),
             .flush            (flush),
             .centre_row       (centre_row),

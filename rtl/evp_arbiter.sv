@@ -1,3 +1,7 @@
+// The arbiter sits between the engines and the correction pipeline. Of the
+// results on offer it takes the one with the oldest timestamp, which is the
+// assignment order, and drops it as pile-up, drops it in the dead time, or passes
+// it on. It also keeps the drop, pass and live-time counters.
 module evp_arbiter
     import evp_pkg::*;
 #(
@@ -20,10 +24,231 @@ module evp_arbiter
     output evp_reg_response_t           reg_response,
     output logic                        busy
 );
-    assign engine_ready = '0;
-    assign passed_valid = 1'b0;
-    assign passed_event = '0;
-    assign correction_wakeup = 1'b0;
-    assign reg_response = '0;
-    assign busy = 1'b0;
+
+    localparam int ELAPSED_W = 17;
+
+    // oldest result first
+    logic [N_ENGINES-1:0][N_ENGINES-1:0] earlier;
+    logic [N_ENGINES-1:0]                head;
+
+    for (genvar i = 0; i < N_ENGINES; i++) begin : g_order
+        for (genvar j = 0; j < N_ENGINES; j++) begin : g_pair
+            if (i < j) begin : g_compare
+                logic [TIMESTAMP_W-1:0] distance;
+                assign distance   = engine_event[j].timestamp - engine_event[i].timestamp;
+                assign earlier[i][j] = ~distance[TIMESTAMP_W-1];
+            end else if (i > j) begin : g_mirror
+                assign earlier[i][j] = ~earlier[j][i];
+            end else begin : g_self
+                assign earlier[i][j] = 1'b0;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            head[e] = engine_valid[e];
+            for (int other = 0; other < N_ENGINES; other++) begin
+                if (engine_valid[other] && earlier[other][e]) begin
+                    head[e] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // dead-time test for every result on offer
+    logic                   last_valid;
+    logic [TIMESTAMP_W-1:0] last_timestamp;
+    logic [N_ENGINES-1:0]   too_soon;
+
+    for (genvar e = 0; e < N_ENGINES; e++) begin : g_dead_time
+        logic [TIMESTAMP_W-1:0] since_last;
+        assign since_last  = engine_event[e].timestamp - last_timestamp;
+        assign too_soon[e] = last_valid && since_last < TIMESTAMP_W'(dead_time);
+    end
+
+    // decision
+    logic       output_free;
+    logic       take;
+    evp_event_t offered;
+    logic       offered_too_soon;
+    logic       pass;
+    logic       drop_pileup;
+    logic       drop_dead_time;
+
+    assign output_free  = ~rst & (~passed_valid | passed_ready);
+    assign engine_ready = output_free ? head : '0;
+    assign take         = output_free & (|head);
+
+    always_comb begin
+        offered          = '0;
+        offered_too_soon = 1'b0;
+        for (int e = 0; e < N_ENGINES; e++) begin
+            if (head[e]) begin
+                offered          = offered | engine_event[e];
+                offered_too_soon = offered_too_soon | too_soon[e];
+            end
+        end
+    end
+
+    assign drop_pileup    = take & offered.pileup;
+    assign drop_dead_time = take & ~offered.pileup & offered_too_soon;
+    assign pass           = take & ~offered.pileup & ~offered_too_soon;
+
+    // output to correction
+    localparam int EVENT_W = $bits(evp_event_t);
+
+    logic                 pass_clk;
+    logic [EVENT_W-2:0]   passed_fields;
+
+    evp_clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (pass),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+        passed_fields  <= offered[EVENT_W-1:1];
+        last_timestamp <= offered.timestamp;
+    end
+
+    // pileup is the last field of the record and is always 0 here
+    assign passed_event = {passed_fields, 1'b0};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            passed_valid <= 1'b0;
+        end else if (pass) begin
+            passed_valid <= 1'b1;
+        end else if (passed_ready) begin
+            passed_valid <= 1'b0;
+        end
+    end
+
+    // The correction branch clock opens one cycle after its enable, so the
+    // wakeup already rises with a result on offer.
+    assign correction_wakeup = (|engine_valid) | passed_valid;
+    assign busy              = passed_valid;
+
+    // The dead time is the 24-bit timestamp difference, which is exact only
+    // while the last passed event is less than 2^24 cycles old. We count cycles
+    // since that event passed and forget it after 2^17 - 1 of them. DEAD_TIME is
+    // at most 65535 and an event reaches the arbiter within a few hundred cycles
+    // of its start, so the decisions equal those of an elapsed time that
+    // saturates at 2^24 - 1.
+    logic                 elapsed_clk;
+    logic [ELAPSED_W-1:0] elapsed;
+
+    evp_clock_gate u_elapsed_gate (
+        .clk         (free_clk),
+        .enable      (rst | pass | last_valid),
+        .test_enable (scan_en),
+        .gated_clk   (elapsed_clk)
+    );
+
+    always_ff @(posedge elapsed_clk) begin
+        if (rst) begin
+            last_valid <= 1'b0;
+        end else if (pass) begin
+            last_valid <= 1'b1;
+            elapsed    <= '0;
+        end else if (elapsed == '1) begin
+            last_valid <= 1'b0;
+        end else begin
+            elapsed <= elapsed + 1'b1;
+        end
+    end
+
+    // counters
+    logic [31:0] pileup_drops;
+    logic [31:0] dead_time_drops;
+    logic [31:0] passed_count;
+    logic [31:0] live_cycles;
+    logic        pileup_clk;
+    logic        dead_time_clk;
+    logic        passed_clk;
+    logic        live_clk;
+
+    evp_clock_gate u_pileup_gate (
+        .clk         (clk),
+        .enable      (rst | drop_pileup),
+        .test_enable (scan_en),
+        .gated_clk   (pileup_clk)
+    );
+
+    evp_clock_gate u_dead_time_gate (
+        .clk         (clk),
+        .enable      (rst | drop_dead_time),
+        .test_enable (scan_en),
+        .gated_clk   (dead_time_clk)
+    );
+
+    evp_clock_gate u_passed_gate (
+        .clk         (clk),
+        .enable      (rst | pass),
+        .test_enable (scan_en),
+        .gated_clk   (passed_clk)
+    );
+
+    evp_clock_gate u_live_gate (
+        .clk         (free_clk),
+        .enable      (rst | acq_enable),
+        .test_enable (scan_en),
+        .gated_clk   (live_clk)
+    );
+
+    always_ff @(posedge pileup_clk) begin
+        pileup_drops <= rst ? '0 : pileup_drops + 1'b1;
+    end
+
+    always_ff @(posedge dead_time_clk) begin
+        dead_time_drops <= rst ? '0 : dead_time_drops + 1'b1;
+    end
+
+    always_ff @(posedge passed_clk) begin
+        passed_count <= rst ? '0 : passed_count + 1'b1;
+    end
+
+    always_ff @(posedge live_clk) begin
+        live_cycles <= rst ? '0 : live_cycles + 1'b1;
+    end
+
+    // register bus
+    logic        request_hit;
+    logic [31:0] read_value;
+    logic        response_clk;
+
+    assign request_hit = reg_request.valid
+                         && reg_request.addr[15:4] == ADDR_PILEUP_DROPS[15:4];
+
+    always_comb begin
+        case (reg_request.addr[3:2])
+            2'd0:    read_value = pileup_drops;
+            2'd1:    read_value = dead_time_drops;
+            2'd2:    read_value = passed_count;
+            default: read_value = live_cycles;
+        endcase
+    end
+
+    // The response runs on the free clock, so that clearing it never waits for
+    // the acquisition branch to open.
+    evp_clock_gate u_response_gate (
+        .clk         (free_clk),
+        .enable      (rst | request_hit | reg_response.valid),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    // every register here is read-only
+    always_ff @(posedge response_clk) begin
+        if (rst || !request_hit) begin
+            reg_response <= '0;
+        end else begin
+            reg_response.valid <= 1'b1;
+            reg_response.error <= reg_request.write;
+            reg_response.rdata <= reg_request.write ? '0 : read_value;
+        end
+    end
+
 endmodule

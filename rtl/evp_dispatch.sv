@@ -1,3 +1,10 @@
+// Dispatch of the peak-search winner.
+// In cycle 7 of each strobe the winner is checked against every tube claimed
+// at this sample and given the lowest free engine, or counted as pile-up or as
+// lost. The losers and an unassigned winner block their windows and mark the
+// events they overlap. The claims go out in cycle 8 and the slices and the
+// engine holds take them in cycle 4 of the next strobe, together with one step
+// of every countdown.
 module evp_dispatch
     import evp_pkg::*;
 #(
@@ -12,6 +19,7 @@ module evp_dispatch
     input  logic [15:0]                          settle_samples,
     input  logic                                 winner_valid,
     input  logic [5:0]                           winner_channel,
+    input  logic [N_CHANNELS-1:0]                winner_window,
     input  logic [N_CHANNELS-1:0]                candidates,
     input  logic [N_CHANNELS-1:0]                slice_claimed,
     input  logic [N_CHANNELS-1:0][N_ENGINES-1:0] slice_owner,
@@ -34,20 +42,358 @@ module evp_dispatch
     output evp_reg_response_t                    reg_response,
     output logic                                 busy
 );
-    assign candidate_enable = 1'b0;
-    assign load_baseline = 1'b0;
-    assign flush = 1'b0;
-    assign claim_valid = 1'b0;
-    assign claim_own = '0;
-    assign claim_block = '0;
-    assign claim_engine = '0;
-    assign assign_valid = '0;
-    assign assign_row = '0;
-    assign assign_column = '0;
-    assign assign_timestamp = '0;
-    assign integration_done = '0;
-    assign event_release = '0;
-    assign event_mark = '0;
-    assign reg_response = '0;
-    assign busy = 1'b0;
+
+    localparam int COUNT_W = 5;
+    localparam logic [COUNT_W-1:0] HELD_COUNT = COUNT_W'(OWNED_SAMPLES - 1);
+
+    // engine countdown at the last integrated sample (trigger + 29)
+    localparam logic [COUNT_W-1:0] LAST_SAMPLE_COUNT =
+        COUNT_W'(OWNED_SAMPLES - INTEGRATION_LENGTH + PRETRIGGER_SAMPLES + 1);
+
+    // cycles from the strobe to the decision register
+    localparam int DECISION_CYCLE = 7;
+
+    // every tube within two rows and columns of a set tube
+    function automatic logic [N_CHANNELS-1:0] dilate(input logic [N_CHANNELS-1:0] tubes);
+        logic [N_CHANNELS-1:0] grown;
+        for (int c = 0; c < N_CHANNELS; c++) begin
+            grown[c] = 1'b0;
+            for (int t = 0; t < N_CHANNELS; t++) begin
+                if (c / N_COLUMNS <= t / N_COLUMNS + 2 && t / N_COLUMNS <= c / N_COLUMNS + 2
+                    && c % N_COLUMNS <= t % N_COLUMNS + 2 && t % N_COLUMNS <= c % N_COLUMNS + 2) begin
+                    grown[c] = grown[c] | tubes[t];
+                end
+            end
+        end
+        return grown;
+    endfunction
+
+    // strobe pipeline
+    logic [8:1] stage;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage <= '0;
+        end else begin
+            stage <= {stage[7:1], adc_strobe};
+        end
+    end
+
+    assign claim_valid = stage[4];
+
+    // run start and settling, taken at the strobe
+    logic        run_active;
+    logic        run_start;
+    logic        strobe_clk;
+    logic [15:0] sample_index;
+    logic [15:0] next_index;
+
+    assign run_start  = acq_enable & ~run_active;
+    assign next_index = run_start ? '0 : (sample_index == '1 ? sample_index : sample_index + 1'b1);
+
+    always_ff @(posedge clk) begin
+        if (rst || !acq_enable) begin
+            run_active <= 1'b0;
+        end else if (adc_strobe) begin
+            run_active <= 1'b1;
+        end
+    end
+
+    evp_clock_gate u_strobe_gate (
+        .clk         (clk),
+        .enable      (adc_strobe | rst),
+        .test_enable (scan_en),
+        .gated_clk   (strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk) begin
+        if (rst) begin
+            load_baseline    <= 1'b0;
+            candidate_enable <= 1'b0;
+        end else begin
+            load_baseline    <= run_start;
+            candidate_enable <= acq_enable & (next_index >= settle_samples);
+        end
+        sample_index <= next_index;
+    end
+
+    // engine holds, stepped with the slices' countdowns
+    logic                                engine_clk;
+    logic [N_ENGINES-1:0]                engine_held;
+    logic [N_ENGINES-1:0][COUNT_W-1:0]   engine_count;
+    logic [N_ENGINES-1:0]                done_due;
+    logic [N_ENGINES-1:0]                release_due;
+
+    evp_clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (claim_valid | flush | rst),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
+    always_ff @(posedge engine_clk) begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            if (rst || flush) begin
+                engine_held[e] <= 1'b0;
+                done_due[e]    <= 1'b0;
+                release_due[e] <= 1'b0;
+            end else if (claim_engine[e]) begin
+                engine_held[e] <= 1'b1;
+                done_due[e]    <= 1'b0;
+                release_due[e] <= 1'b0;
+            end else begin
+                engine_held[e] <= engine_held[e] & (engine_count[e] != '0);
+                done_due[e]    <= engine_held[e] & (engine_count[e] == LAST_SAMPLE_COUNT + 1'b1);
+                release_due[e] <= engine_held[e] & (engine_count[e] == COUNT_W'(1));
+            end
+            engine_count[e] <= claim_engine[e] ? HELD_COUNT : engine_count[e] - 1'b1;
+        end
+    end
+
+    // claims in force at this sample, taken before the slices apply the new ones
+    logic                  claims_clk;
+    logic [N_CHANNELS-1:0] claimed_now;
+
+    evp_clock_gate u_claims_gate (
+        .clk         (clk),
+        .enable      (claim_valid),
+        .test_enable (scan_en),
+        .gated_clk   (claims_clk)
+    );
+
+    always_ff @(posedge claims_clk) begin
+        claimed_now <= slice_claimed | claim_own | claim_block;
+    end
+
+    // decision, cycle 7
+    logic [2:0]            winner_row;
+    logic [2:0]            winner_column;
+    logic [N_CHANNELS-1:0] claimed_reach;
+    logic                  pileup;
+    logic [N_ENGINES-1:0]  free;
+    logic [N_ENGINES-1:0]  lowest_free;
+    logic                  assigned;
+    logic                  lost;
+    logic                  no_engine;
+    logic [N_CHANNELS-1:0] losers;
+    logic                  any_loser;
+    logic [N_CHANNELS-1:0] loser_reach;
+    logic [N_CHANNELS-1:0] marking;
+    logic [N_CHANNELS-1:0] next_own;
+    logic [N_CHANNELS-1:0] next_block;
+    logic [N_ENGINES-1:0]  next_engine;
+    logic [N_ENGINES-1:0]  overlap_marks;
+    logic                  new_event_marked;
+
+    assign winner_row    = winner_channel[5:3];
+    assign winner_column = winner_channel[2:0];
+    assign claimed_reach = dilate(claimed_now);
+    assign pileup        = winner_valid & claimed_reach[winner_channel];
+    assign free          = ~engine_held;
+    assign lowest_free   = free & (~free + 1'b1);
+    assign assigned      = winner_valid & ~pileup & (|free);
+    assign lost          = winner_valid & ~pileup & ~(|free);
+    assign no_engine     = pileup | lost;
+    assign losers        = candidates & ~winner_window;
+    assign any_loser     = |losers;
+    assign loser_reach   = dilate(losers);
+    assign marking       = loser_reach | (no_engine ? winner_window : '0);
+    assign next_own      = assigned ? winner_window : '0;
+    assign next_block    = marking & ~next_own & ~claimed_now;
+    assign next_engine   = assigned ? lowest_free : '0;
+
+    always_comb begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            overlap_marks[e] = 1'b0;
+            for (int c = 0; c < N_CHANNELS; c++) begin
+                overlap_marks[e] = overlap_marks[e] | (marking[c] & slice_owner[c][e]);
+            end
+        end
+    end
+
+    assign new_event_marked = assigned & (|(loser_reach & winner_window));
+
+    logic decision_clk;
+
+    evp_clock_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (stage[DECISION_CYCLE] | flush | rst),
+        .test_enable (scan_en),
+        .gated_clk   (decision_clk)
+    );
+
+    // The counter runs on the free clock, so the strobe's timestamp is the
+    // present count less the decision delay.
+    logic [TIMESTAMP_W-1:0] timestamp;
+
+    always_ff @(posedge decision_clk) begin
+        if (rst || flush) begin
+            claim_own    <= '0;
+            claim_block  <= '0;
+            claim_engine <= '0;
+        end else begin
+            claim_own    <= next_own;
+            claim_block  <= next_block;
+            claim_engine <= next_engine;
+        end
+        assign_row       <= winner_row;
+        assign_column    <= winner_column;
+        assign_timestamp <= timestamp - TIMESTAMP_W'(DECISION_CYCLE);
+    end
+
+    // pulses
+    logic                 count_event;
+    logic                 count_pileup;
+    logic [1:0]           count_lost;
+    logic [N_ENGINES-1:0] rise_marks;
+    logic [N_ENGINES-1:0] new_event_mark;
+
+    always_comb begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            rise_marks[e] = 1'b0;
+            for (int c = 0; c < N_CHANNELS; c++) begin
+                rise_marks[e] = rise_marks[e] | (slice_rise[c] & slice_owner[c][e]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count_event      <= 1'b0;
+            count_pileup     <= 1'b0;
+            count_lost       <= '0;
+            assign_valid     <= '0;
+            new_event_mark   <= '0;
+            event_mark       <= '0;
+            integration_done <= '0;
+            event_release    <= '0;
+        end else begin
+            count_event      <= stage[DECISION_CYCLE] & assigned;
+            count_pileup     <= stage[DECISION_CYCLE] & pileup;
+            count_lost       <= stage[DECISION_CYCLE] ? 2'(lost) + 2'(any_loser) : '0;
+            assign_valid     <= stage[DECISION_CYCLE] ? next_engine : '0;
+            new_event_mark   <= stage[DECISION_CYCLE] && new_event_marked ? next_engine : '0;
+            event_mark       <= (stage[5] ? rise_marks : '0) | (stage[DECISION_CYCLE] ? overlap_marks : '0)
+                                | new_event_mark;
+            integration_done <= stage[5] ? done_due : '0;
+            event_release    <= stage[8] ? release_due : '0;
+        end
+    end
+
+    // The requirement sets the decision within 8 cycles of the strobe: the
+    // decision registers must have loaded at the eighth edge after it. A reset
+    // in between lasts at least 8 cycles, so it still holds at the check.
+    decision_latency: assert property (@(posedge clk) disable iff (rst)
+        $past(adc_strobe & ~rst, 8) |-> $past(stage[DECISION_CYCLE]));
+
+    // end of acquisition
+    logic       flush_pending;
+    logic       quiet;
+    logic [3:0] quiet_cycles;
+
+    assign quiet = ~acq_enable & ~adc_strobe;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            flush_pending <= 1'b0;
+            flush         <= 1'b0;
+            quiet_cycles  <= '0;
+        end else begin
+            flush <= flush_pending & quiet & (quiet_cycles == 4'd15);
+            if (!quiet) begin
+                flush_pending <= 1'b1;
+            end else if (quiet_cycles == 4'd15) begin
+                flush_pending <= 1'b0;
+            end
+            quiet_cycles <= quiet ? quiet_cycles + 1'b1 : '0;
+        end
+    end
+
+    // Every claim, hold and decision comes from a strobe, which restarts the
+    // flush count, and the flush clears them all.
+    assign busy = flush_pending | adc_strobe;
+
+    // timestamp
+    always_ff @(posedge free_clk) begin
+        if (rst) begin
+            timestamp <= '0;
+        end else begin
+            timestamp <= timestamp + 1'b1;
+        end
+    end
+
+    // counters
+    logic [31:0] events;
+    logic [31:0] pileup_triggers;
+    logic [31:0] lost_triggers;
+    logic        events_clk;
+    logic        pileup_clk;
+    logic        lost_clk;
+
+    evp_clock_gate u_events_gate (
+        .clk         (clk),
+        .enable      (count_event | rst),
+        .test_enable (scan_en),
+        .gated_clk   (events_clk)
+    );
+
+    evp_clock_gate u_pileup_gate (
+        .clk         (clk),
+        .enable      (count_pileup | rst),
+        .test_enable (scan_en),
+        .gated_clk   (pileup_clk)
+    );
+
+    evp_clock_gate u_lost_gate (
+        .clk         (clk),
+        .enable      ((|count_lost) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (lost_clk)
+    );
+
+    always_ff @(posedge events_clk) begin
+        events <= rst ? '0 : events + 1'b1;
+    end
+
+    always_ff @(posedge pileup_clk) begin
+        pileup_triggers <= rst ? '0 : pileup_triggers + 1'b1;
+    end
+
+    always_ff @(posedge lost_clk) begin
+        lost_triggers <= rst ? '0 : lost_triggers + 32'(count_lost);
+    end
+
+    // register bus; every register here is read-only
+    logic        request_hit;
+    logic [31:0] read_value;
+    logic        response_clk;
+
+    assign request_hit = reg_request.valid && reg_request.addr[15:4] == ADDR_EVENTS[15:4];
+
+    always_comb begin
+        case (reg_request.addr[3:2])
+            2'd0:    read_value = events;
+            2'd1:    read_value = pileup_triggers;
+            2'd2:    read_value = lost_triggers;
+            default: read_value = 32'(timestamp);
+        endcase
+    end
+
+    evp_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (rst | request_hit | reg_response.valid),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
+        if (rst || !request_hit) begin
+            reg_response <= '0;
+        end else begin
+            reg_response.valid <= 1'b1;
+            reg_response.error <= reg_request.write;
+            reg_response.rdata <= reg_request.write ? '0 : read_value;
+        end
+    end
+
 endmodule
