@@ -173,6 +173,26 @@ module evp
         .busy                (axil_busy)
     );
 
+    // configuration for the core, copied near its readers
+    // The fabric registers sit in the north-west slot, over a millimetre from
+    // most slices, so the core takes a copy first and each group of eight
+    // slices a copy of its own. A write reaches the slices two core cycles
+    // after it reaches the core copy.
+    localparam int SLICE_GROUPS = N_CHANNELS / 8;
+
+    evp_config_t config_core;
+    evp_config_t config_group [SLICE_GROUPS];
+
+    always_ff @(posedge acq_clk) begin
+        config_core <= config_fabric;
+    end
+
+    for (genvar g = 0; g < SLICE_GROUPS; g++) begin : g_config_group
+        always_ff @(posedge acq_clk) begin
+            config_group[g] <= config_core;
+        end
+    end
+
     // channel slices and peak search
     logic [N_CHANNELS-1:0]                 slice_crossing;
     logic [N_CHANNELS-1:0][SAMPLE_W-1:0]   slice_peak_value;
@@ -181,7 +201,6 @@ module evp
     logic [N_CHANNELS-1:0]                 slice_rise;
     logic [N_CHANNELS-1:0][RESULT_W-1:0]   slice_result;
 
-    logic                                  strobe_captured;
     logic                                  load_baseline;
     logic                                  flush;
     logic                                  claim_valid;
@@ -198,12 +217,12 @@ module evp
             .scan_en        (scan_en),
             .adc_strobe     (adc_strobe),
             .sample         (adc_data[12*c +: 12]),
-            .trig_level     (config_fabric.trig_level),
-            .rearm_level    (config_fabric.rearm_level),
-            .pulse_level    (config_fabric.pulse_level),
-            .pileup_step    (config_fabric.pileup_step),
-            .tube_threshold (config_fabric.tube_threshold),
-            .baseline_shift (config_fabric.baseline_shift),
+            .trig_level     (config_group[c / 8].trig_level),
+            .rearm_level    (config_group[c / 8].rearm_level),
+            .pulse_level    (config_group[c / 8].pulse_level),
+            .pileup_step    (config_group[c / 8].pileup_step),
+            .tube_threshold (config_group[c / 8].tube_threshold),
+            .baseline_shift (config_group[c / 8].baseline_shift),
             .load_baseline  (load_baseline),
             .flush          (flush),
             .claim_valid    (claim_valid),
@@ -260,8 +279,8 @@ module evp
         .rst              (core_rst),
         .scan_en          (scan_en),
         .adc_strobe       (adc_strobe),
-        .acq_enable       (config_fabric.acq_enable),
-        .settle_samples   (config_fabric.settle_samples),
+        .acq_enable       (config_core.acq_enable),
+        .settle_samples   (config_core.settle_samples),
         .winner_valid     (winner_valid),
         .winner_channel   (winner_channel),
         .winner_window    (winner_window),
@@ -358,8 +377,8 @@ module evp
         .free_clk          (core_clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
-        .acq_enable        (config_fabric.acq_enable),
-        .dead_time         (config_fabric.dead_time),
+        .acq_enable        (config_core.acq_enable),
+        .dead_time         (config_core.dead_time),
         .engine_valid      (engine_event_valid),
         .engine_ready      (engine_event_ready),
         .engine_event      (engine_event),
