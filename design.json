@@ -11,8 +11,31 @@
              {"port": "fabric_clk", "period_ns": 12.5, "target_ns": 12.5}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "evp_tb", "files": ["tb/evp_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=smoke"]},
+  "bench": {"top": "evp_tb", "files": ["tb/evp_tb.sv"], "inc": [], "seconds": 40,
+            "data": ["tests/cases/bench/workload.hex",
+                     "tests/cases/bench/idle.hex",
+                     "tests/cases/bench/partial.hex",
+                     "tests/cases/bench/edges.hex",
+                     "tests/cases/bench/correction.hex",
+                     "tests/cases/bench/pileup.hex",
+                     "tests/cases/bench/lost.hex",
+                     "tests/cases/bench/deadtime.hex",
+                     "tests/cases/bench/fifo.hex",
+                     "tests/cases/bench/tables.hex",
+                     "tests/cases/bench/baseline.hex",
+                     "tests/cases/bench/resets.hex"],
+            "plusargs": ["+test=workload",
+                         "+test=idle",
+                         "+test=partial",
+                         "+test=edges",
+                         "+test=correction",
+                         "+test=pileup",
+                         "+test=lost",
+                         "+test=deadtime",
+                         "+test=fifo",
+                         "+test=tables",
+                         "+test=baseline",
+                         "+test=resets"]},
   "spec": "doc/specification.rst",
   "model": "model/evp_model.py",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",

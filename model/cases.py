@@ -1,0 +1,891 @@
+"""Generates the testbench's cases from the reference model.
+
+    python3 -m model.cases                writes tests/cases/bench/NAME.hex
+    python3 -m model.cases --check        compares them with a fresh generation
+    python3 -m model.cases --explain NAME prints the model's decisions for a case
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+from model.evp_model import (
+    Action, Model, Pulse, Scenario, ScenarioError, evaluate, formula_fill,
+    linearity_address, uniformity_address,
+    SHAPED_SPREAD, FAST_SINGLE, SHAPED_SINGLE, STEP_ALL, FLAT_ALL,
+    CTRL, TUBE_THRESHOLD, SETTLE_SAMPLES, DEAD_TIME,
+    STATUS, EVENTS, PILEUP_TRIGGERS, LOST_TRIGGERS, PILEUP_DROPS, DEADTIME_DROPS,
+    PASSED, UNIFORMITY_REJECTS, LFSR, FIFO_DROPS, FIFO_LEVEL, LINEARITY_BASE,
+    UNIFORMITY_BASE, LFSR_RESET, REGISTER_NAMES,
+)
+
+CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "bench"
+COMMAND = "python3 -m model.cases"
+
+# A register access may take up to 64 fabric cycles, so bus actions are
+# spaced by more than that.
+BUS_SPACING = 160
+QUIET = 60
+
+ACTION_CODES = {"strobes": 1, "core_reset": 2, "fabric_reset": 3, "both_reset": 4,
+                "tready": 5, "write": 6, "read": 7, "mark": 8, "end": 15}
+FIGURES = {"window_start_ns": 1, "window_end_ns": 2}
+
+TAG_HEADER = 0x00
+TAG_SETUP = 0x01
+TAG_PULSE = 0x02
+TAG_ACTION = 0x03
+TAG_FILL = 0x04
+TAG_WORD = 0x10
+TAG_COUNTER = 0x11
+TAG_END = 0xFF
+MAGIC = 0xE7B0
+
+FINAL_COUNTERS = (EVENTS, PILEUP_TRIGGERS, LOST_TRIGGERS, PILEUP_DROPS, DEADTIME_DROPS,
+                  PASSED, UNIFORMITY_REJECTS, LFSR, FIFO_DROPS, FIFO_LEVEL)
+
+# Four corner regions of the array, rotated so that a region returns only
+# after 32 samples.
+REGIONS = ((0, 0), (0, 5), (5, 5), (5, 0))
+
+
+class Builder:
+    """Collects one test's setup, light and schedule on a cursor of core edges."""
+
+    def __init__(self, name, pedestal=200, noise_mask=0, junk=True, seed=1):
+        self.scenario = Scenario(name=name, pedestal=pedestal, noise_mask=noise_mask, junk=junk)
+        self.random = random.Random(seed)
+        self.edge = 0
+        self.strobes = 0
+        self.segments = []
+        self.figures = []
+
+    # setup before the first strobe
+
+    def set(self, address, value, strobe=0xF):
+        self.scenario.setup.append((address, value, strobe))
+
+    def node(self, ix, iy, dx, dy, gain):
+        self.set(linearity_address(ix, iy, 0), dx & 0xFFFF)
+        self.set(linearity_address(ix, iy, 1), dy & 0xFFFF)
+        self.set(linearity_address(ix, iy, 2), gain)
+
+    # light
+
+    def gamma(self, strobe, row, col, amplitude, skew_x=0, skew_y=0, length=10):
+        self.scenario.pulses.append(Pulse(strobe, row, col, amplitude, length, skew_x, skew_y,
+                                          SHAPED_SPREAD))
+
+    def spot(self, strobe, row, col, amplitude, length=4, shaped=False):
+        kind = SHAPED_SINGLE if shaped else FAST_SINGLE
+        self.scenario.pulses.append(Pulse(strobe, row, col, amplitude, length, 0, 0, kind))
+
+    def step(self, strobe, amplitude):
+        self.scenario.pulses.append(Pulse(strobe, amplitude=amplitude, length=0, kind=STEP_ALL))
+
+    def flat(self, strobe, amplitude, length):
+        self.scenario.pulses.append(Pulse(strobe, amplitude=amplitude, length=length,
+                                          kind=FLAT_ALL))
+
+    # schedule
+
+    def align(self, modulus=4):
+        self.edge += -self.edge % modulus
+
+    def run(self, count):
+        """Strobes from the cursor on; returns the number of the first."""
+        self.align()
+        self.scenario.actions.append(Action(self.edge, "strobes", count=count))
+        first = self.strobes
+        self.segments.append((first, self.edge, count))
+        self.strobes += count
+        self.edge += 4 * count
+        return first
+
+    def wait(self, cycles):
+        self.edge += cycles
+
+    def edge_of(self, strobe):
+        for first, edge, count in self.segments:
+            if first <= strobe < first + count:
+                return edge + 4 * (strobe - first)
+        raise ScenarioError("strobe %d is not scheduled" % strobe)
+
+    def bus_edge(self, edge):
+        if edge is None:
+            self.align(2)
+            edge = self.edge
+            self.edge += BUS_SPACING
+        if edge % 2:
+            raise ScenarioError("register access at odd edge %d" % edge)
+        return edge
+
+    def write(self, address, data, edge=None, strobe=0xF, error=False):
+        edge = self.bus_edge(edge)
+        self.scenario.actions.append(Action(edge, "write", address=address, data=data,
+                                            strobe=strobe, expect_error=error))
+
+    def read(self, address, expect=None, mask=0xFFFFFFFF, error=False, check=True, edge=None):
+        edge = self.bus_edge(edge)
+        self.scenario.actions.append(Action(edge, "read", address=address, expect=expect,
+                                            pattern=mask, expect_error=error, check_data=check))
+
+    def reset(self, kind, length, edge=None):
+        if edge is None:
+            self.align(2)
+            edge = self.edge
+            self.edge += length
+        self.scenario.actions.append(Action(edge, kind, length=length))
+        return edge
+
+    def tready(self, mode, pattern=0, edge=None):
+        self.scenario.actions.append(Action(self.edge if edge is None else edge, "tready",
+                                            mode=mode, pattern=pattern))
+
+    def mark(self, figure, edge=None):
+        self.scenario.actions.append(Action(self.edge if edge is None else edge, "mark",
+                                            name=figure))
+
+    def end(self):
+        self.align(2)
+        self.scenario.actions.append(Action(self.edge, "end"))
+
+
+def enable(builder, **registers):
+    """Configuration in the setup, acquisition enable last."""
+    for address, value in registers.items():
+        builder.set(globals()[address], value)
+    builder.set(CTRL, 1)
+
+
+def finalize(builder, overrides=None):
+    """Loads every table word that the events read, then runs the model."""
+    scenario = builder.scenario
+    if scenario.uniformity_fill is None or not scenario.linearity_fill:
+        filled = set()
+        trace = []
+        for lag in (0, Model.LAG_MAX):
+            model = Model(scenario, lag=lag, fill=formula_fill(0xFFFF))
+            model.run()
+            filled.update(model.tables.filled)
+            trace = model.trace if lag == 0 else trace
+        values = formula_fill(0xFFFF)
+        extra = overrides(trace) if overrides else {}
+        filled = neighbourhood(filled)
+        for address in sorted(filled | set(extra)):
+            scenario.setup.insert(0, (address, extra.get(address, values(address)), 0xF))
+    result = evaluate(scenario)
+    return result
+
+
+def neighbourhood(addresses):
+    """Whole cells and whole uniformity words around the words read.
+
+    A four-state simulation multiplies an unloaded node by a weight of 0 into
+    an unknown, so every node of a cell and every lane of a word is loaded.
+    """
+    result = set()
+    for address in addresses:
+        if address >= UNIFORMITY_BASE:
+            word = (address - UNIFORMITY_BASE) & ~0xF
+            result.update(UNIFORMITY_BASE + word + 4 * lane for lane in range(4))
+        else:
+            node = (address - LINEARITY_BASE) // 16
+            ix, iy = node % 32, node // 32
+            for nx in (ix, min(ix + 1, 31)):
+                for ny in (iy, min(iy + 1, 31)):
+                    result.update(linearity_address(nx, ny, f) for f in range(3))
+    return result
+
+
+# Cases
+
+def workload():
+    builder = Builder("workload", pedestal=300, noise_mask=3, junk=False, seed=11)
+    builder.scenario.uniformity_fill = 0xFFFF
+    builder.scenario.linearity_fill = True
+    enable(builder)
+    builder.tready(1)
+    offered = 3 * 100 + 1
+    first = 80
+    total = first + 32 * 100 + 40
+    start = builder.run(total)
+    recent = []
+    for index in range(offered):
+        strobe = start + first + (32 * index) // 3
+        base_row, base_col = REGIONS[index % 4]
+        while True:
+            row = base_row + builder.random.randrange(3)
+            col = base_col + builder.random.randrange(3)
+            if all(abs(row - r) >= 5 or abs(col - c) >= 5 for r, c in recent[-2:]):
+                break
+        recent.append((row, col))
+        builder.gamma(strobe, row, col, builder.random.randrange(850, 1400),
+                      builder.random.randrange(-3, 4), builder.random.randrange(-3, 4))
+    builder.mark("window_start_ns", edge=builder.edge_of(start + first))
+    builder.mark("window_end_ns", edge=builder.edge_of(start + total - 1))
+    builder.wait(400)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=offered, EVENTS=offered, PASSED=offered, PILEUP_TRIGGERS=0,
+           LOST_TRIGGERS=0, PILEUP_DROPS=0, DEADTIME_DROPS=0)
+    return builder, result
+
+
+def idle():
+    builder = Builder("idle", pedestal=300, junk=False)
+    builder.tready(1)
+    builder.wait(100)
+    builder.mark("window_start_ns")
+    builder.wait(8000)
+    builder.mark("window_end_ns")
+    builder.read(STATUS, expect=0)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def partial():
+    builder = Builder("partial", pedestal=300, noise_mask=3, junk=False, seed=12)
+    enable(builder)
+    builder.tready(1)
+    events = 16
+    start = builder.run(80 + 128 * events + 40)
+    for index in range(events):
+        row = builder.random.randrange(8)
+        col = builder.random.randrange(8)
+        builder.gamma(start + 80 + 128 * index, row, col, builder.random.randrange(600, 1400),
+                      builder.random.randrange(-3, 4), builder.random.randrange(-3, 4))
+    builder.mark("window_start_ns", edge=builder.edge_of(start + 80))
+    builder.mark("window_end_ns", edge=builder.edge_of(start + 80 + 128 * events))
+    builder.wait(400)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=events, PASSED=events)
+    return builder, result
+
+
+def edges():
+    """One pulse of ten samples at every centre gives one word and no pile-up."""
+    builder = Builder("edges", pedestal=250, noise_mask=1, seed=13)
+    enable(builder)
+    builder.tready(1)
+    start = builder.run(80 + 34 * 64 + 40)
+    for channel in range(64):
+        row, col = divmod(channel, 8)
+        builder.gamma(start + 80 + 34 * channel, row, col, builder.random.randrange(500, 1400),
+                      builder.random.randrange(-3, 4), builder.random.randrange(-3, 4))
+    builder.wait(400)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=64, EVENTS=64, PILEUP_TRIGGERS=0, PILEUP_DROPS=0, LOST_TRIGGERS=0)
+    return builder, result
+
+
+def correction():
+    builder = Builder("correction", pedestal=200, seed=14)
+    enable(builder)
+    builder.tready(1)
+    phases = {}
+
+    def phase(name, count):
+        first = builder.run(count)
+        phases[name] = (first, first + count)
+        return first
+
+    # interpolation weights at f = g = 0 and f = g = 31, and in the outer cells (R11)
+    base = phase("weights", 64 + 5 * 40)
+    builder.gamma(base + 64, 3, 4, 1200)
+    builder.spot(base + 104, 2, 2, 900, length=1)
+    builder.spot(base + 105, 2, 3, 3000, length=28)
+    builder.spot(base + 105, 3, 2, 3000, length=28)
+    builder.spot(base + 144, 6, 3, 900, length=1)
+    builder.spot(base + 145, 7, 3, 3000, length=28)
+    builder.spot(base + 184, 7, 7, 900, length=4)
+    builder.spot(base + 224, 0, 0, 900, length=4)
+    builder.wait(QUIET)
+
+    # the threshold is subtracted once: 1000 with threshold 100 gives 900 (R12)
+    builder.write(TUBE_THRESHOLD, 100)
+    base = phase("clip", 40)
+    builder.spot(base + 2, 4, 4, 250, length=4)
+    builder.wait(QUIET)
+    builder.write(TUBE_THRESHOLD, 0)
+
+    # seed 0 is loaded as 1, and threshold 0 then rejects every event (R13)
+    builder.write(LFSR, 0)
+    builder.read(LFSR, expect=1)
+    base = phase("seed", 3 * 40)
+    for index, (row, col) in enumerate(((1, 5), (5, 1), (4, 6))):
+        builder.gamma(base + 2 + 40 * index, row, col, 1000, 1, -1)
+    builder.wait(QUIET)
+    builder.read(UNIFORMITY_REJECTS)
+    builder.read(LFSR)
+
+    # clamp of the corrected position before the uniformity index (R14)
+    base = phase("clamp", 2 * 40)
+    builder.spot(base + 2, 3, 6, 900, length=1)
+    builder.spot(base + 3, 3, 7, 3000, length=28)
+    builder.spot(base + 42, 4, 0, 1500, length=4)
+    builder.wait(QUIET)
+
+    # saturated energy, then zero energy
+    base = phase("saturate", 40)
+    builder.gamma(base + 2, 1, 1, 1500)
+    builder.wait(QUIET)
+    builder.write(TUBE_THRESHOLD, 0x1FFFF)
+    base = phase("zero", 48)
+    builder.gamma(base + 2, 6, 2, 1500)
+    builder.gamma(base + 6, 1, 6, 1500)
+    builder.gamma(base + 10, 1, 1, 1500)
+    builder.wait(QUIET)
+    builder.write(TUBE_THRESHOLD, 0)
+
+    # uniformity test against thresholds of one half
+    builder.write(LFSR, 0x9D2C)
+    base = phase("lfsr", 16 * 34)
+    spread = ((2, 5), (2, 6), (3, 1), (3, 3), (5, 5), (5, 6), (6, 5), (6, 6),
+              (5, 3), (4, 2), (2, 4), (1, 3), (0, 3), (3, 7), (6, 0), (7, 4))
+    for index, (row, col) in enumerate(spread):
+        builder.gamma(base + 2 + 34 * index, row, col, 1300,
+                      builder.random.randrange(-2, 3), builder.random.randrange(-2, 3))
+    builder.wait(QUIET)
+    builder.end()
+
+    def overrides(trace):
+        values = {}
+
+        def put(address, value):
+            if values.get(address, value) != value:
+                raise ScenarioError("correction: two phases need %#x" % address)
+            values[address] = value
+
+        def nodes(x, y):
+            return [(ix, iy) for ix in (x >> 5, min((x >> 5) + 1, 31))
+                    for iy in (y >> 5, min((y >> 5) + 1, 31))]
+
+        thresholds = {"seed": 0, "lfsr": 0x8000}
+        gains = {"weights": 0x4000, "clip": 0x4000, "clamp": 0x4000, "saturate": 0xFFFF}
+        for entry in trace:
+            name = next(name for name, (low, high) in phases.items()
+                        if low <= entry["strobe"] < high)
+            x, y = entry["x"], entry["y"]
+            ux, uy = entry["index"]
+            for ix, iy in nodes(x, y):
+                if name in gains:
+                    put(linearity_address(ix, iy, 2), gains[name])
+            if name == "clamp":
+                shift = 80 if x > 512 else -100
+                for ix, iy in nodes(x, y):
+                    put(linearity_address(ix, iy, 0), shift & 0xFFFF)
+                ux = max(0, min(1023, x + shift)) >> 4
+                put(uniformity_address(((x + shift) & 1023) >> 4, uy), 0)
+            put(uniformity_address(ux, uy), thresholds.get(name, 0xFFFF))
+        return values
+
+    result = finalize(builder, overrides=overrides)
+    return builder, result
+
+
+def pileup():
+    builder = Builder("pileup", pedestal=200, seed=15)
+    enable(builder)
+    builder.tready(1)
+    start = builder.run(64 + 16 * 80 + 40)
+    cases = iter(range(start + 64, start + 64 + 16 * 80, 80))
+
+    # an overlapping pulse of twelve strobes is one pile-up trigger (R2),
+    # then a trigger that overlaps only that blocked window (S6)
+    base = next(cases)
+    builder.gamma(base, 2, 2, 1000)
+    builder.spot(base + 5, 2, 5, 600, length=12)
+    builder.spot(base + 12, 6, 7, 500, length=20)
+    builder.spot(base + 15, 1, 6, 700, length=4)
+
+    # second pulse on the peak tube at sample 12, and on the ring at 29 (R3)
+    base = next(cases)
+    builder.spot(base, 5, 2, 800, length=6)
+    builder.spot(base + 12, 5, 2, 700)
+    base = next(cases)
+    builder.spot(base, 2, 5, 800, length=6)
+    builder.spot(base + 29, 0, 5, 600)
+
+    # the rise test ends at sample 31; a pulse at 32 is an event of its own
+    base = next(cases)
+    builder.spot(base, 5, 5, 800, length=6)
+    builder.spot(base + 31, 7, 5, 600)
+    base = next(cases)
+    builder.spot(base, 5, 2, 800, length=6)
+    builder.spot(base + 32, 3, 2, 600)
+
+    # a rise of exactly the pile-up step is not pile-up, one more is
+    base = next(cases)
+    builder.spot(base, 2, 2, 800, length=40)
+    builder.spot(base + 10, 2, 2, 400, length=10)
+    base = next(cases)
+    builder.spot(base + 40, 5, 6, 800, length=40)
+    builder.spot(base + 50, 5, 6, 401, length=10)
+
+    # the rise test starts at sample 3
+    base = next(cases)
+    builder.spot(base, 2, 5, 800, length=20)
+    builder.spot(base + 2, 2, 5, 600, length=10)
+    builder.spot(base + 40, 5, 2, 800, length=20)
+    builder.spot(base + 43, 5, 2, 600, length=10)
+
+    # a neighbour crossing one strobe later must not hide pulse B (S1)
+    base = next(cases)
+    builder.spot(base, 1, 1, 900)
+    builder.spot(base + 1, 1, 2, 900)
+    builder.spot(base + 1, 6, 6, 400)
+
+    # two pulses on one strobe (S2); (3,3) and (7,7) still overlap at tube (5,5)
+    base = next(cases)
+    builder.spot(base, 3, 3, 900)
+    builder.spot(base, 3, 6, 400)
+    base = next(cases)
+    builder.spot(base, 3, 3, 900)
+    builder.spot(base, 7, 7, 400)
+    base = next(cases)
+    builder.spot(base, 2, 2, 900)
+    builder.spot(base, 7, 7, 400)
+
+    # a loser marks an older event whose window it overlaps
+    base = next(cases)
+    builder.spot(base, 1, 6, 800)
+    builder.spot(base + 5, 6, 1, 900)
+    builder.spot(base + 5, 4, 6, 500)
+
+    # a pile-up trigger marks both events that it overlaps
+    base = next(cases)
+    builder.spot(base, 1, 1, 800)
+    builder.spot(base + 2, 1, 6, 800)
+    builder.spot(base + 6, 4, 4, 600)
+
+    # largest sample wins, and the lowest channel on a tie
+    base = next(cases)
+    builder.spot(base, 1, 1, 700)
+    builder.spot(base, 6, 6, 700)
+    base = next(cases)
+    builder.spot(base, 6, 1, 700)
+    builder.spot(base, 1, 6, 701)
+
+    builder.wait(400)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def lost():
+    builder = Builder("lost", pedestal=200, noise_mask=1, seed=16)
+    enable(builder)
+    builder.tready(1)
+    start = builder.run(64 + 4 * 100 + 40)
+    cases = iter(range(start + 64, start + 64 + 4 * 100, 100))
+
+    # every engine busy: the fourth pulse is lost once and never dispatched (R2)
+    base = next(cases)
+    builder.spot(base, 0, 0, 800)
+    builder.spot(base + 1, 0, 7, 800)
+    builder.spot(base + 2, 7, 0, 800)
+    builder.spot(base + 6, 7, 7, 600, length=45)
+
+    # an engine is held up to sample n+31 and free at n+32
+    base = next(cases)
+    builder.spot(base, 0, 0, 800)
+    builder.spot(base + 1, 0, 7, 800)
+    builder.spot(base + 2, 7, 0, 800)
+    builder.spot(base + 31, 7, 7, 800)
+    builder.spot(base + 32, 1, 1, 800)
+
+    # a lost winner and a loser on one strobe count two
+    base = next(cases)
+    builder.spot(base, 0, 0, 800)
+    builder.spot(base + 1, 0, 7, 800)
+    builder.spot(base + 2, 7, 0, 800)
+    builder.spot(base + 5, 7, 7, 900)
+    builder.spot(base + 5, 7, 4, 400)
+
+    # three events in 32 samples pass, with their windows apart
+    base = next(cases)
+    builder.gamma(base, 1, 1, 1000, 1, 1)
+    builder.gamma(base + 10, 1, 6, 1000, -1, 1)
+    builder.gamma(base + 21, 6, 6, 1000, -1, -1)
+    builder.gamma(base + 32, 6, 1, 1000, 1, -1)
+
+    builder.wait(400)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def deadtime():
+    builder = Builder("deadtime", pedestal=200, seed=17)
+    enable(builder, DEAD_TIME=300)
+    builder.tready(1)
+
+    # dropped inside the dead time, passed at exactly DEAD_TIME cycles, and
+    # a dropped event does not restart it
+    start = builder.run(64 + 400)
+    base = start + 64
+    builder.spot(base, 1, 1, 800)
+    builder.spot(base + 40, 6, 6, 800)
+    builder.spot(base + 75, 1, 6, 800)
+    builder.spot(base + 149, 6, 1, 800)
+    builder.spot(base + 151, 1, 6, 800)
+    builder.spot(base + 240, 1, 1, 800)
+
+    # pile-up comes before the dead time
+    builder.spot(base + 280, 6, 6, 800)
+    builder.spot(base + 285, 6, 3, 800)
+    builder.wait(QUIET)
+    for address in (PASSED, DEADTIME_DROPS, PILEUP_DROPS, PILEUP_TRIGGERS):
+        builder.read(address)
+
+    # the first event after a core reset passes whatever the dead time
+    builder.write(DEAD_TIME, 0xFFFF)
+    builder.write(SETTLE_SAMPLES, 8)
+    builder.wait(QUIET)
+    builder.reset("core_reset", 8)
+    builder.wait(16)
+    first = builder.run(16000 + 600)
+    builder.spot(first + 12, 2, 2, 800)
+    builder.spot(first + 12 + 16000, 5, 5, 800)
+    builder.spot(first + 12 + 16400, 2, 5, 800)
+    builder.wait(400)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def fifo():
+    builder = Builder("fifo", pedestal=250, noise_mask=1, seed=18)
+    enable(builder)
+    builder.tready(0)
+
+    # a full FIFO with the stream stopped drops and counts the rest
+    offered = 300
+    start = builder.run(64 + (32 * offered) // 3 + 40)
+    recent = []
+    for index in range(offered):
+        base_row, base_col = REGIONS[index % 4]
+        while True:
+            row = base_row + builder.random.randrange(3)
+            col = base_col + builder.random.randrange(3)
+            if all(abs(row - r) >= 5 or abs(col - c) >= 5 for r, c in recent[-2:]):
+                break
+        recent.append((row, col))
+        builder.gamma(start + 64 + (32 * index) // 3, row, col, builder.random.randrange(850, 1300))
+    builder.wait(QUIET)
+    builder.read(FIFO_LEVEL)
+    builder.read(FIFO_DROPS)
+    builder.tready(1)
+    builder.wait(2000)
+
+    # back-pressure patterns slower than the events, and a burst
+    for pattern in (0x55, 0x11, 0x01, 0x0F):
+        builder.tready(2, pattern)
+        builder.wait(QUIET)
+        base = builder.run(20 * 11 + 40)
+        for index in range(20):
+            builder.gamma(base + 11 * index, *REGIONS[index % 4], 1000)
+        builder.wait(QUIET)
+    builder.tready(0)
+    base = builder.run(10 * 11 + 40)
+    for index in range(10):
+        builder.gamma(base + 11 * index, *REGIONS[index % 4], 1000)
+    builder.wait(QUIET)
+    builder.tready(1)
+    builder.wait(400)
+    builder.end()
+    result = finalize(builder)
+    if result["reads"][0] != 256:
+        raise ScenarioError("fifo: the FIFO is not full when read")
+    return builder, result
+
+
+def tables():
+    """Runs after the testbench's own register and table checks."""
+    builder = Builder("tables", pedestal=220, noise_mask=3, seed=19)
+    enable(builder)
+    builder.tready(1)
+    builder.read(STATUS, expect=2, mask=2)
+
+    # disabling acquisition with three events in flight delivers exactly three (R4)
+    start = builder.run(64 + 200)
+    base = start + 64
+    builder.gamma(base, 1, 1, 1000)
+    builder.gamma(base + 8, 6, 6, 1000)
+    builder.gamma(base + 16, 1, 6, 1000)
+    builder.write(CTRL, 0, edge=builder.edge_of(base + 19))
+    builder.gamma(base + 60, 6, 1, 1000)
+    builder.gamma(base + 120, 3, 3, 1000)
+    builder.wait(600)
+    builder.read(STATUS, expect=0)
+    builder.read(EVENTS)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=3, EVENTS=3)
+    return builder, result
+
+
+def baseline():
+    builder = Builder("baseline", pedestal=200, noise_mask=3, seed=20)
+    enable(builder)
+    builder.tready(1)
+    start = builder.run(1000)
+
+    # pedestal 200 from reset: no event while settling, then correct ones (R5)
+    builder.gamma(start + 10, 3, 3, 1000)
+    builder.gamma(start + 40, 5, 2, 1000)
+    builder.gamma(start + 80, 2, 5, 1000, 1, -1)
+    builder.gamma(start + 120, 6, 6, 900, -2, 1)
+
+    # a small pedestal step freezes the baseline for 64 samples, then it follows
+    builder.step(start + 160, 120)
+    builder.gamma(start + 190, 2, 2, 1000)
+    builder.gamma(start + 300, 5, 5, 1000)
+
+    # a large step looks like a pulse on every tube, and the baseline recovers
+    builder.step(start + 360, 300)
+    builder.gamma(start + 520, 1, 6, 1000)
+    builder.step(start + 600, -150)
+    builder.gamma(start + 640, 6, 1, 1000)
+
+    # three pulses in 55 samples over tube (3,3) leave its baseline alone (S5),
+    # which a later event at (3,3) reads. C is at (3,2), not (3,1): at (3,1)
+    # its window meets only the part of B's blocked window that A's claim
+    # kept, and the outcome would depend on reading claims by tube or by window.
+    builder.gamma(start + 700, 3, 1, 1000, length=30)
+    builder.gamma(start + 725, 3, 5, 1000, length=30)
+    builder.gamma(start + 755, 3, 2, 1000, length=30)
+    builder.gamma(start + 830, 3, 3, 1000)
+    builder.wait(QUIET)
+
+    # acquisition disabled and the ADCs parked during an integration: the
+    # event is discarded, and the next run starts afresh (S4)
+    first = builder.run(100)
+    builder.gamma(first + 20, 2, 2, 1000)
+    builder.gamma(first + 80, 5, 5, 1000)
+    builder.write(CTRL, 0, edge=builder.edge_of(first + 90))
+    builder.wait(400)
+    builder.write(CTRL, 1)
+    builder.wait(QUIET)
+    second = builder.run(64 + 400)
+    builder.gamma(second + 70, 5, 5, 1000)
+
+    # baselines above half the sample range
+    builder.step(second + 120, 2100)
+    builder.gamma(second + 330, 3, 4, 1000, 1, 1)
+    builder.gamma(second + 370, 4, 3, 1000, -1, 1)
+    builder.wait(400)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def resets():
+    """Runs before the testbench's sweep of resets across register accesses."""
+    builder = Builder("resets", pedestal=230, noise_mask=1, seed=21)
+    enable(builder, DEAD_TIME=1)
+    builder.tready(0)
+
+    # core reset alone with words waiting: the presented word stays, the FIFO
+    # and the events in flight are lost, and a strobe inside the reset is ignored
+    start = builder.run(64 + 120)
+    for index, (row, col) in enumerate(((1, 1), (6, 6), (1, 6), (6, 1), (1, 1))):
+        builder.gamma(start + 64 + 12 * index, row, col, 1000)
+    builder.gamma(start + 64 + 100, 2, 2, 1000)
+    builder.wait(8)
+    edge = builder.reset("core_reset", 8)
+    builder.scenario.actions.append(Action(edge + 4, "strobes", count=1))
+    builder.segments.append((builder.strobes, edge + 4, 1))
+    builder.flat(builder.strobes, 3000, 1)
+    builder.strobes += 1
+    builder.read(LFSR, expect=LFSR_RESET, edge=edge + 8 + 2)
+    builder.wait(32)
+    start = builder.run(64 + 60)
+    builder.gamma(start + 64, 5, 5, 1000)
+    builder.wait(QUIET)
+    builder.tready(1)
+    builder.wait(QUIET)
+
+    # fabric reset alone: configuration cleared, in-flight events still leave
+    start = builder.run(64 + 120)
+    builder.gamma(start + 72, 1, 1, 1000)
+    builder.gamma(start + 78, 6, 6, 1000)
+    edge = builder.edge_of(start + 80) + 2
+    builder.reset("fabric_reset", 8, edge=edge)
+    builder.read(CTRL, expect=0, edge=edge + 8 + 2)
+    builder.read(DEAD_TIME, expect=0, edge=edge + 8 + 2 + BUS_SPACING)
+    builder.wait(QUIET)
+    builder.write(CTRL, 1)
+    builder.wait(QUIET)
+
+    # a long fabric reset drops and counts a word that reaches the FIFO
+    start = builder.run(64 + 100)
+    builder.gamma(start + 64, 1, 6, 1000)
+    edge = builder.edge_of(start + 64 + 29) - 20
+    builder.reset("fabric_reset", 120, edge=edge)
+    builder.read(FIFO_DROPS, edge=edge + 400)
+    builder.edge = max(builder.edge, edge + 600)
+    builder.write(CTRL, 1)
+    builder.wait(QUIET)
+
+    # both resets together for the minimum length
+    start = builder.run(64 + 60)
+    builder.gamma(start + 64, 6, 1, 1000)
+    builder.gamma(start + 100, 1, 6, 1000)
+    builder.wait(8)
+    edge = builder.reset("both_reset", 8)
+    builder.read(CTRL, expect=0, edge=edge + 8 + 2)
+    builder.read(LFSR, expect=LFSR_RESET, edge=edge + 8 + 2 + BUS_SPACING)
+    builder.edge = edge + 8 + 2 + 2 * BUS_SPACING
+    builder.write(CTRL, 1)
+    builder.wait(QUIET)
+    start = builder.run(64 + 60)
+    builder.gamma(start + 64, 2, 5, 1000)
+    builder.wait(QUIET)
+
+    # a long core reset: the register port answers, core registers give SLVERR
+    edge = builder.reset("core_reset", 600, edge=builder.edge + 8)
+    builder.read(STATUS, expect=1, mask=1, edge=edge + 40)
+    builder.read(EVENTS, error=True, edge=edge + 40 + BUS_SPACING)
+    builder.write(LFSR, 0x1234, error=True, edge=edge + 40 + 2 * BUS_SPACING)
+    builder.edge = edge + 600 + 40
+    builder.read(LFSR, expect=LFSR_RESET)
+    builder.read(STATUS, expect=0, mask=1)
+    builder.wait(QUIET)
+    builder.end()
+    return builder, finalize(builder)
+
+
+def expect(result, words=None, **counters):
+    if words is not None and len(result["words"]) != words:
+        raise ScenarioError("expected %d words, the model gives %d" % (words, len(result["words"])))
+    for name, value in counters.items():
+        got = result["counters"][globals()[name]]
+        if got != value:
+            raise ScenarioError("expected %s = %d, the model gives %d" % (name, value, got))
+
+
+CASES = [workload, idle, partial, edges, correction, pileup, lost, deadtime, fifo, tables,
+         baseline, resets]
+
+
+# Files
+
+def hexline(tag, fields):
+    value = tag << 120
+    for field_value, high, low in fields:
+        width = high - low + 1
+        value |= (field_value & ((1 << width) - 1)) << low
+    return "%032x" % value
+
+
+def render(builder, result):
+    scenario = builder.scenario
+    lines = ["// Generated by %s from model/evp_model.py; do not edit." % COMMAND,
+             "// case %s" % scenario.name]
+    records = []
+    for address, data, strobe in scenario.setup:
+        records.append(hexline(TAG_SETUP, [(address, 119, 104), (data, 103, 72), (strobe, 71, 68)]))
+    if scenario.uniformity_fill is not None:
+        records.append(hexline(TAG_FILL, [(1, 119, 112), (scenario.uniformity_fill, 111, 96)]))
+    if scenario.linearity_fill:
+        records.append(hexline(TAG_FILL, [(2, 119, 112)]))
+    for pulse in sorted(scenario.pulses, key=lambda p: p.start):
+        records.append(hexline(TAG_PULSE, [
+            (pulse.start, 119, 96), (pulse.row, 95, 92), (pulse.col, 91, 88),
+            (pulse.amplitude, 87, 72), (pulse.length, 71, 64), (pulse.skew_x, 63, 60),
+            (pulse.skew_y, 59, 56), (pulse.kind, 55, 52)]))
+    reads = iter(result["reads"])
+    for action in sorted(scenario.actions, key=lambda a: a.edge):
+        code = ACTION_CODES[action.kind]
+        flags = int(action.expect_error) | int(not action.check_data) << 1
+        data = action.data
+        mask = 0
+        address = action.address
+        if action.kind == "strobes":
+            data = action.count
+        elif action.kind in ("core_reset", "fabric_reset", "both_reset"):
+            data = action.length
+        elif action.kind == "tready":
+            address = action.mode
+            mask = action.pattern
+        elif action.kind == "read":
+            data = next(reads) or 0
+            mask = action.pattern
+        elif action.kind == "mark":
+            address = FIGURES[action.name]
+        records.append(hexline(TAG_ACTION, [
+            (action.edge, 119, 96), (code, 95, 88), (address, 87, 72), (data, 71, 40),
+            (action.strobe, 39, 36), (flags, 35, 32), (mask, 31, 0)]))
+    for value, relative, end_strobe in result["words"]:
+        records.append(hexline(TAG_WORD, [(int(relative), 119, 112), (end_strobe, 111, 88),
+                                          (value, 63, 0)]))
+    for address in FINAL_COUNTERS:
+        records.append(hexline(TAG_COUNTER, [(address, 119, 104),
+                                             (result["counters"][address], 103, 72)]))
+    header = hexline(TAG_HEADER, [
+        (MAGIC, 119, 104), (1, 103, 96), (scenario.pedestal, 95, 84),
+        (scenario.noise_mask, 83, 72), (int(scenario.junk), 71, 64),
+        (max(a.edge for a in scenario.actions) + 20000, 63, 32), (len(records) + 2, 31, 0)])
+    records.insert(0, header)
+    records.append(hexline(TAG_END, []))
+    return "\n".join(lines + records) + "\n"
+
+
+def summary(builder, result):
+    counters = result["counters"]
+    shown = ", ".join("%s %d" % (REGISTER_NAMES[a], counters[a]) for a in FINAL_COUNTERS
+                      if a not in (LFSR, FIFO_LEVEL) and counters[a])
+    return "%-11s %4d words, %4d events, %s" % (builder.scenario.name, len(result["words"]),
+                                               result["events"], shown)
+
+
+def explain(name):
+    case = next((c for c in CASES if c.__name__ == name), None)
+    if case is None:
+        print("no case %s" % name)
+        return 1
+    builder, result = case()
+    model = Model(builder.scenario)
+    model.run()
+    for line in model.log:
+        print(line)
+    for index, (value, relative, end_strobe) in enumerate(result["words"]):
+        print("word %d: %016x, last sample at strobe %d%s"
+              % (index, value, end_strobe, ", timestamp from the first strobe" if relative else ""))
+    print(summary(builder, result))
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true",
+                        help="compare the committed cases with a fresh generation")
+    parser.add_argument("--only", nargs="*", help="cases to generate")
+    parser.add_argument("--explain", metavar="NAME",
+                        help="print the model's decisions and words for one case")
+    arguments = parser.parse_args(argv)
+    if arguments.explain:
+        return explain(arguments.explain)
+    failures = 0
+    for case in CASES:
+        if arguments.only and case.__name__ not in arguments.only:
+            continue
+        builder, result = case()
+        text = render(builder, result)
+        path = CASE_DIR / (builder.scenario.name + ".hex")
+        if arguments.check:
+            same = path.exists() and path.read_text() == text
+            print("%-4s %s" % ("same" if same else "DIFF", path.name))
+            failures += not same
+        else:
+            CASE_DIR.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+            print(summary(builder, result))
+    if arguments.check:
+        print("%d passed, %d failed" % (len(CASES) - failures, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
