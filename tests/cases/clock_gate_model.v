@@ -1,0 +1,14 @@
+// Zero-delay model of the scan clock gate, for the power runs on the netlist
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+  reg enable;
+
+  // latch open while the clock is low
+  always @*
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
