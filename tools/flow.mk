@@ -26,6 +26,10 @@ FLOORPLAN_DB   := $(ORFS_RESULTS)/2_floorplan.odb
 PLACED_DB      := $(ORFS_RESULTS)/3_place.odb
 CTS_DB         := $(ORFS_RESULTS)/4_cts.odb
 ROUTED_DB      := $(ORFS_RESULTS)/5_route.odb
+FINAL_DB       := $(ORFS_RESULTS)/6_final.odb
+FINAL_GDS      := $(BUILD)/evp_final.gds
+FINAL_DEF      := $(BUILD)/evp_final.def
+FINAL_NETLIST  := $(ORFS_RESULTS)/6_final.v
 PLACED_DEF     := $(BUILD)/evp_placed.def
 PLACED_NETLIST := $(BUILD)/evp_placed.v
 
@@ -46,6 +50,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        NUM_CORES=$(THREADS) OR_SEED=1
 
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -exit -no_init
+
+# The tree builder's own options replace the flow's list. No buffer
+# distance: a bound of 100 um (raised to 40 rows) doubled the tree's depth
+# and took its latency from 2.1 to 3.7 ns. -latency_as_skew builds the
+# latencies that flow/cts_pre.tcl sets on the memory read clocks.
+CTS_ARGS = -sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew $$(CTS_MAX_SKEW) -latency_as_skew
 
 SYNTH_VERSION  := $(shell $(SYNTHESIS) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null | tail -1)
@@ -69,10 +79,22 @@ $(PLACED_DB): $(FLOORPLAN_DB) $(call stamp,place)
 
 # clock tree, then global and detailed routing with fill
 $(CTS_DB): $(PLACED_DB) $(call stamp,cts)
-	$(ORFS) do-cts
+	$(ORFS) do-cts CTS_ARGS='$(CTS_ARGS)'
 
 $(ROUTED_DB): $(CTS_DB) $(call stamp,route)
 	$(ORFS) do-route
+
+# finished layout with extraction, and the GDS merged with the cells and memories
+$(FINAL_DB): $(ROUTED_DB)
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(FINAL_DEF): $(FINAL_DB)
+	echo 'read_db $(FINAL_DB); write_def $(FINAL_DEF)' > $(BUILD)/export_final.tcl
+	$(LAYOUT_RUN) $(BUILD)/export_final.tcl > $(BUILD)/export_final.log 2>&1 || { tail $(BUILD)/export_final.log; exit 1; }
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 	echo 'read_db $(PLACED_DB); write_def $(PLACED_DEF); write_verilog $(PLACED_NETLIST)' > $(BUILD)/export.tcl
@@ -85,19 +107,58 @@ $(BUILD)/placed_timing.txt: $(PLACED_DB) scripts/placed_timing.tcl constraints/e
 	$(LAYOUT_RUN) scripts/placed_timing.tcl > $(BUILD)/placed_timing.log 2>&1 || { tail -30 $(BUILD)/placed_timing.log; exit 1; }
 	cat $@
 
+# Setup and hold of the finished layout by mode and corner, and the router's
+# rule check, for check-route. Each corner is extracted with the nominal
+# rules scaled to sign-off's maximum (slow) or minimum (fast) RC.
+ROUTE_REPORTS  := $(BUILD)/route_check
+LIBS_slow      := $(STDCELL_SLOW) $(SRAM_SLOW)
+LIBS_fast      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+SDC_func       := constraints/evp_func.sdc constraints/evp_func_case.sdc
+SDC_shift      := constraints/evp_shift.sdc
+RC_slow        := 1.11
+RC_fast        := 0.89
+ROUTE_TIMING   := $(foreach mode,func shift,$(foreach corner,slow fast,$(ROUTE_REPORTS)/$(mode)_$(corner).txt))
+
+$(ROUTE_REPORTS)/rc_%.rules: scripts/scale_rc.py
+	@mkdir -p $(ROUTE_REPORTS)
+	python3 scripts/scale_rc.py $(PLATFORM_DIR)/rcx_patterns.rules $@ $(RC_$*)
+
+$(ROUTE_REPORTS)/%.txt: $(FINAL_DB) scripts/layout_timing.tcl $(SDC_func) $(SDC_shift) \
+                        $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
+	@mkdir -p $(ROUTE_REPORTS)
+	LIBS="$(LIBS_$(lastword $(subst _, ,$*)))" SDC="$(SDC_$(firstword $(subst _, ,$*)))" \
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	DB=$(FINAL_DB) RC_RULES=$(ROUTE_REPORTS)/rc_$(lastword $(subst _, ,$*)).rules REPORT=$@ \
+	$(LAYOUT_RUN) scripts/layout_timing.tcl > $(ROUTE_REPORTS)/$*.log 2>&1 || { rm -f $@; tail -20 $(ROUTE_REPORTS)/$*.log; exit 1; }
+
+$(ROUTE_REPORTS)/drc.txt: $(FINAL_DB) scripts/route_drc.tcl
+	@mkdir -p $(ROUTE_REPORTS)
+	DB=$(FINAL_DB) MARKERS=$(ROUTE_REPORTS)/drc_markers.rpt REPORT=$@ \
+	$(LAYOUT_RUN) scripts/route_drc.tcl > $(ROUTE_REPORTS)/drc.log 2>&1 || { rm -f $@; tail -20 $(ROUTE_REPORTS)/drc.log; exit 1; }
+
 # floorplan and scan targets on the placed design
 CHECK_FLOOR = FLOW_DIR=flow LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" $(LAYOUT_RUN) scripts/check_floorplan.tcl
 CHECK_DESIGN = LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" \
                $(LAYOUT_RUN) scripts/check_design.tcl
 
-# equivalence of the synthesized netlist with the RTL
-EQ_DIR := $(BUILD)/eqcheck
-$(EQ_DIR)/result.txt: $(NETLIST)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIS) ref --top evp $(foreach l,$(STDCELL_SLOW) $(SRAM_SLOW),--lib $(l)) --findings $(EQ_DIR)/in/findings.txt \
-	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	cp $(NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(STDCELL_SLOW), $(SRAM_SLOW)|' tools/eqcheck.yaml | sed -e 's|\.lib |.lib, |g' -e 's|@THREADS@|$(THREADS)|' > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > result.txt
-	tail -5 $(EQ_DIR)/eqcheck.log; cat $@; grep -qx "exit 0" $@
+# Equivalence of a netlist with the RTL in functional mode: scan_en held at
+# 0 and the scan outputs taken off both sides, since the RTL ties them low
+# and the layout's chains drive them.
+# $(1) folder, $(2) netlist
+define equivalence
+$(1)/result.txt: $(2)
+	rm -rf $(1) && mkdir -p $(1)/in
+	$$(SYNTHESIS) ref --top evp $$(foreach l,$$(STDCELL_SLOW) $$(SRAM_SLOW),--lib $$(l)) --remove-port scan_out \
+	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $$(RTL_FILES) > $(1)/ref.log 2>&1
+	python3 scripts/drop_ports.py $(2) $(1)/in/net.v scan_out
+	cp -r $$(SYNTH_DIR)/stages $(1)/in/stages
+	sed -e 's|@LIBS@|$$(STDCELL_SLOW), $$(SRAM_SLOW)|' tools/eqcheck.yaml | sed -e 's|\.lib |.lib, |g' -e 's|@THREADS@|$$(THREADS)|' > $(1)/job.yaml
+	cd $(1) && $$(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo "exit $$$$?" > result.txt
+	tail -5 $(1)/eqcheck.log; cat $$@; grep -qx "exit 0" $$@
+endef
+
+EQ_DIR       := $(BUILD)/eqcheck
+EQ_FINAL_DIR := $(BUILD)/eqcheck_final
+$(eval $(call equivalence,$(EQ_DIR),$(NETLIST)))
+$(eval $(call equivalence,$(EQ_FINAL_DIR),$(FINAL_NETLIST)))
