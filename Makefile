@@ -4,8 +4,9 @@ BUILD   ?= build/flow
 THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan place timing cts route check-floor check-design check-floor-fails check-design-fails gating gating-fails bands \
-        early eqcheck image FORCE
+.PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
+        check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
+        image FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -16,8 +17,8 @@ FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outl
                   flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
 PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
-CTS_FILES       = flow/config.mk flow/cts_post.tcl constraints/evp_func.sdc
-ROUTE_FILES     = flow/config.mk flow/fastroute.tcl
+CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/memory_clocks.tcl constraints/evp_func.sdc
+ROUTE_FILES     = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
 
 $(call stamp,synth): FORCE
 	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc
@@ -26,7 +27,7 @@ $(call stamp,floorplan): FORCE
 $(call stamp,place): FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(PLACE_FILES)
 $(call stamp,cts): FORCE
-	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(CTS_FILES)
+	@scripts/stamp.sh $@ '$(LAYOUT_VERSION) $(THREADS) $(CTS_ARGS)' $(CTS_FILES)
 $(call stamp,route): FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(ROUTE_FILES)
 
@@ -35,9 +36,29 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DEF)
 timing: $(BUILD)/placed_timing.txt
 
-# prepared for the next stages, not yet part of 'all'
+# clock tree, routing with fill, then the finished layout, its GDS and DEF
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
+def: $(FINAL_DEF)
+
+# Router violations and slack of the finished layout; misses pass only as
+# rows of signoff/pending.
+check-route: $(ROUTE_TIMING) $(ROUTE_REPORTS)/drc.txt
+	python3 scripts/check_route.py $(ROUTE_REPORTS) signoff/pending
+
+check-route-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_route.py tests/cases/route_check tests/cases/route_check/pending \
+	    > $(BUILD)/check_route_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL route_drc .*3 router violations" $(BUILD)/check_route_fails.log
+	grep -q "^FAIL route_unrouted .*2 signal nets" $(BUILD)/check_route_fails.log
+	grep -q "^OPEN route_setup_func_slow" $(BUILD)/check_route_fails.log
+	grep -q "^FAIL route_hold_func_fast" $(BUILD)/check_route_fails.log
+	grep -q "^FAIL shift_fast.txt: no hold_wns" $(BUILD)/check_route_fails.log
+	grep -q "^FAIL shift_slow.txt: missing" $(BUILD)/check_route_fails.log
+	@echo "check_route failed on the bad reports, as expected"
 
 check-floor: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(CHECK_FLOOR)
@@ -74,7 +95,8 @@ gating: $(PLACED_NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/evp.toml --early $(PLACED_DEF) --out $(BUILD)/early
 
-eqcheck: $(EQ_DIR)/result.txt
+equivalence: $(EQ_DIR)/result.txt
+equivalence-final: $(EQ_FINAL_DIR)/result.txt
 
 image: $(PLACED_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \

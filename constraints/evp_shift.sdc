@@ -33,15 +33,19 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
 
-# functional ports, held by the tester while shifting
-set held_inputs [get_ports {adc_data[*] adc_strobe s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
-                            s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready m_axis_tready}]
-set held_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*]
-                             s_axil_rresp[*] s_axil_rvalid m_axis_tdata[*] m_axis_tvalid}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 $held_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $held_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 $held_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $held_outputs
+# functional ports, held by the tester while shifting, each against the
+# clock that times it in functional operation
+set held_core_inputs [get_ports {adc_data[*] adc_strobe}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 $held_core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $held_core_inputs
+set held_fabric_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+                                   s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready m_axis_tready}]
+set_input_delay {*}[at_mean_arrival fabric_clk] -max 10.0 $held_fabric_inputs
+set_input_delay {*}[at_mean_arrival fabric_clk] -min 0.0 $held_fabric_inputs
+set held_fabric_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+                                    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid m_axis_tdata[*] m_axis_tvalid}]
+set_output_delay {*}[at_mean_arrival fabric_clk] -max 10.0 $held_fabric_outputs
+set_output_delay {*}[at_mean_arrival fabric_clk] -min 0.0 $held_fabric_outputs
 
 # The resets reach every flip-flop through the synchronizer bypass. They
 # are held inactive while shifting, so they are bounded to half the test

@@ -41,6 +41,10 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export REMOVE_ABC_BUFFERS  = 1
 
+# Repair keeps a fifth of each capacitance limit in hand: on estimated
+# wires one register output was left at 309 fF against 300 after routing.
+export CAP_MARGIN          = 20
+
 # placement
 export PLACE_DENSITY       = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -48,14 +52,9 @@ export GPL_TIMING_DRIVEN   = 1
 export TNS_END_PERCENT     = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 
-# clock tree, for the next stage
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL        = $(PROJECT_DIR)/flow/cts_post.tcl
-export CONSTRAINTS         = $(SDC_FILE)
-export HOLD_SLACK_MARGIN   = 0.1
-
-# routing, for the next stage
-export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# stock stage reports off, to save time
 export SKIP_REPORT_METRICS = 1
+
+# later stages, each in its own file so that a change restarts only that stage
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -35,8 +35,10 @@ foreach kind {offset uniform fifo} {
 
 # Facing macros share a pin channel that holds their DOUT registers. Back
 # to back they keep a gap for the grid, and every side without pins keeps
-# a placement halo.
-set channel 60.48
+# a placement halo. The channel is 22 rows high because DOUT, DIN and the
+# address of both banks leave it along its length, and at 16 rows global
+# routing ran short by up to 8 tracks a gcell there.
+set channel 83.16
 set back_gap 22.68
 set halo 10.08
 
