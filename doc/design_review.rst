@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work started, by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan found six more cases. Every case below held for the plan as it was, and
+plan found six more cases. Every case of both readings held for the plan as it was, and
 the specification now carries the fix. The last column names the bench run
 or the layout run that shows the fix holds.
 
@@ -198,3 +198,29 @@ Second review
      - minor
      - Overlap with any claimed window, owned or blocked, is pile-up.
      - bench: a trigger overlapping a blocked window
+
+Changes after the first synthesis
+---------------------------------
+
+Changes to the architecture after the review get the same treatment: the
+case that forced them, and the run that shows they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - case
+     - severity
+     - change
+     - test or run
+   * - A1
+     - The plan gave each engine its own gather. The first synthesis put the
+       three gathers at 34,400 cells, and their row sums crossed the band
+       three times.
+     - minor
+     - One gather serves all engines in assignment order. Integrations end
+       at least one strobe apart and the gather takes three cycles, so it is
+       never asked for two windows at once.
+     - bench: every run against the model; the gather's assertion that no
+       two integrations end together

@@ -309,9 +309,10 @@ is the latest a decision can arrive. The limit of 8 cycles is the
 requirement's.
 
 From the end of integration (the cycle in which the last sample, ``n+29``,
-is added) to the FIFO write, the requirement allows 30 cycles. The plan uses
+is added) to the FIFO write, the requirement allows 30 cycles. The plan used
 22: gather 3, engine sums 1, divide 6, arbiter 1, correction 10, FIFO write
-1. The arbiter waits until no mark for the event can still arrive (the
+1. The RTL takes one cycle more in the divide and one more in the arbiter,
+which registers each engine's offer beside itself before deciding. The arbiter waits until no mark for the event can still arrive (the
 decision for sample ``n+31`` and the rise test of sample ``n+31``), which
 the pipeline reaches within that budget. A unit whose clock gate opens on a
 registered valid costs a cycle unless its enable is looked ahead, and such
@@ -349,12 +350,14 @@ already presented on the stream (``m_axis_tvalid`` high) until it is taken.
 During a fabric reset, words that reach the FIFO are dropped and counted in
 ``FIFO_DROPS``.
 
-The core is in reset from the second rising edge of ``core_clk`` after
-``core_rst_n`` is first sampled low until the second after it is first
-sampled high. The register port decides a core access in the fabric cycle
-after it accepts it (the cycle after ``awready``/``wready`` or ``arready``).
-If the core is in reset then, the access completes with SLVERR and has no
-effect. Otherwise the access goes to the core, and it completes with SLVERR
+The internal core reset rises just after the second rising edge of
+``core_clk`` at which ``core_rst_n`` is sampled low (edge ``j+1`` when ``j``
+is the first) and falls just after the second edge at which it is sampled
+high (edge ``k+1`` when ``k`` is the first). The register port decides a
+core access at the fabric edge that follows the one accepting it (edge
+``F+2`` when ``awready``/``wready`` or ``arready`` is taken at ``F``). If
+the internal core reset is high in the core cycle that ends at that edge,
+the access completes with SLVERR and has no effect. Otherwise the access goes to the core, and it completes with SLVERR
 and no effect if the core reset asserts before the core has answered it. An
 access accepted during a core reset that has ended by the deciding cycle is
 therefore done normally. A table word being written at that
@@ -404,8 +407,9 @@ unit                          instances    function
 ``evp_peak_search``           1            candidate mask, 64-to-1 maximum, lowest channel on a tie
 ``evp_dispatch``              1            decisions, claims, engine holds, marks, counters,
                                            timestamp, settling and end-of-acquisition flush
-``evp_gather``                N_ENGINES    per tube row, the window's five results reduced to a
-                                           partial energy and column moment, then totals
+``evp_gather``                1            per tube row, the window's five results reduced to a
+                                           partial energy and column moment, then totals, for
+                                           each engine in turn
 ``evp_engine``                N_ENGINES    two dividers, positions, flags
 ``evp_arbiter``               1            order, pile-up and dead-time drops, live-time counters
 ``evp_correction``            1            interpolation, gain, uniformity test, output word,
@@ -420,7 +424,16 @@ unit                          instances    function
 ``evp_reset_sync``            2            reset synchronizer with test bypass
 ============================  ===========  ======================================================
 
-``N_ENGINES`` is 1 to 4. Status bits and counters live in the unit that sets
+``N_ENGINES`` is 1 to 4, and is 3. Three engines are the fewest that sustain
+three events per 128 cycles. A fourth would never see a trigger lost for
+want of an engine, because no fifth window fits beside four that do not
+overlap, so it would leave that path of dispatch without any input that
+reaches it.
+
+One gather serves all engines. Integrations end in the order in which the
+events were assigned and at least one strobe apart, and the gather takes
+three cycles, so it is never asked for two windows at once. The centres of
+the assigned events wait in a short queue in assignment order. Status bits and counters live in the unit that sets
 them and are read over the internal register bus. Units hand off by valid and
 ready.
 

@@ -13,8 +13,8 @@ import sys
 from model.evp_model import (
     Action, Model, Pulse, Scenario, ScenarioError, evaluate, formula_fill,
     linearity_address, uniformity_address,
-    SHAPED_SPREAD, FAST_SINGLE, SHAPED_SINGLE, STEP_ALL, FLAT_ALL,
-    CTRL, TUBE_THRESHOLD, SETTLE_SAMPLES, DEAD_TIME,
+    SHAPED_SPREAD, FAST_SPREAD, FAST_SINGLE, SHAPED_SINGLE, STEP_ALL, FLAT_ALL,
+    CTRL, TRIG_LEVEL, PULSE_LEVEL, PILEUP_STEP, TUBE_THRESHOLD, SETTLE_SAMPLES, DEAD_TIME,
     STATUS, EVENTS, PILEUP_TRIGGERS, LOST_TRIGGERS, PILEUP_DROPS, DEADTIME_DROPS,
     PASSED, UNIFORMITY_REJECTS, LFSR, FIFO_DROPS, FIFO_LEVEL, LINEARITY_BASE,
     UNIFORMITY_BASE, LFSR_RESET, REGISTER_NAMES,
@@ -73,9 +73,10 @@ class Builder:
 
     # light
 
-    def gamma(self, strobe, row, col, amplitude, skew_x=0, skew_y=0, length=10):
+    def gamma(self, strobe, row, col, amplitude, skew_x=0, skew_y=0, length=10, shaped=True):
+        kind = SHAPED_SPREAD if shaped else FAST_SPREAD
         self.scenario.pulses.append(Pulse(strobe, row, col, amplitude, length, skew_x, skew_y,
-                                          SHAPED_SPREAD))
+                                          kind))
 
     def spot(self, strobe, row, col, amplitude, length=4, shaped=False):
         kind = SHAPED_SINGLE if shaped else FAST_SINGLE
@@ -266,19 +267,26 @@ def partial():
 
 
 def edges():
-    """One pulse of ten samples at every centre gives one word and no pile-up."""
+    """One pulse of ten samples at every centre gives one word and no pile-up.
+
+    The second pass lights the whole window at once, so that every tube of it
+    is a candidate on the same strobe and the maximum must pick the centre.
+    """
     builder = Builder("edges", pedestal=250, noise_mask=1, seed=13)
     enable(builder)
     builder.tready(1)
-    start = builder.run(80 + 34 * 64 + 40)
-    for channel in range(64):
-        row, col = divmod(channel, 8)
-        builder.gamma(start + 80 + 34 * channel, row, col, builder.random.randrange(500, 1400),
-                      builder.random.randrange(-3, 4), builder.random.randrange(-3, 4))
+    start = builder.run(80 + 34 * 128 + 40)
+    for shaped in (True, False):
+        for channel in range(64):
+            row, col = divmod(channel, 8)
+            builder.gamma(start + 80 + 34 * channel, row, col, builder.random.randrange(500, 1400),
+                          builder.random.randrange(-3, 4), builder.random.randrange(-3, 4),
+                          shaped=shaped)
+        start += 34 * 64
     builder.wait(400)
     builder.end()
     result = finalize(builder)
-    expect(result, words=64, EVENTS=64, PILEUP_TRIGGERS=0, PILEUP_DROPS=0, LOST_TRIGGERS=0)
+    expect(result, words=128, EVENTS=128, PILEUP_TRIGGERS=0, PILEUP_DROPS=0, LOST_TRIGGERS=0)
     return builder, result
 
 
@@ -328,6 +336,11 @@ def correction():
     builder.spot(base + 3, 3, 7, 3000, length=28)
     builder.spot(base + 42, 4, 0, 1500, length=4)
     builder.wait(QUIET)
+    base = phase("clamp_y", 2 * 40)
+    builder.spot(base + 2, 6, 5, 900, length=1)
+    builder.spot(base + 3, 7, 5, 3000, length=28)
+    builder.spot(base + 42, 0, 5, 1500, length=4)
+    builder.wait(QUIET)
 
     # saturated energy, then zero energy
     base = phase("saturate", 40)
@@ -365,7 +378,8 @@ def correction():
                     for iy in (y >> 5, min((y >> 5) + 1, 31))]
 
         thresholds = {"seed": 0, "lfsr": 0x8000}
-        gains = {"weights": 0x4000, "clip": 0x4000, "clamp": 0x4000, "saturate": 0xFFFF}
+        gains = {"weights": 0x4000, "clip": 0x4000, "clamp": 0x4000, "clamp_y": 0x4000,
+                 "saturate": 0xFFFF}
         for entry in trace:
             name = next(name for name, (low, high) in phases.items()
                         if low <= entry["strobe"] < high)
@@ -380,6 +394,12 @@ def correction():
                     put(linearity_address(ix, iy, 0), shift & 0xFFFF)
                 ux = max(0, min(1023, x + shift)) >> 4
                 put(uniformity_address(((x + shift) & 1023) >> 4, uy), 0)
+            if name == "clamp_y":
+                shift = 80 if y > 512 else -100
+                for ix, iy in nodes(x, y):
+                    put(linearity_address(ix, iy, 1), shift & 0xFFFF)
+                uy = max(0, min(1023, y + shift)) >> 4
+                put(uniformity_address(ux, ((y + shift) & 1023) >> 4), 0)
             put(uniformity_address(ux, uy), thresholds.get(name, 0xFFFF))
         return values
 
@@ -469,8 +489,114 @@ def pileup():
     base = next(cases)
     builder.spot(base, 6, 1, 700)
     builder.spot(base, 1, 6, 701)
+    builder.wait(QUIET)
 
-    builder.wait(400)
+    # the same within every row, with the two windows apart
+    base = builder.run(8 * 3 * 34 + 40)
+    for row in range(8):
+        for index, (first, second) in enumerate(((700, 700), (700, 701), (701, 700))):
+            strobe = base + 34 * (3 * row + index)
+            builder.spot(strobe, row, index, first)
+            builder.spot(strobe, row, index + 5, second)
+    builder.wait(QUIET)
+
+    # A loser's window is blocked up to sample n+32, except the tubes of the
+    # window assigned at the same strobe, and a later block claims no tube
+    # that is already claimed.
+    base = builder.run(4 * 80 + 40)
+    for first, winner, loser, delay, late in (
+            (base, (1, 1), (6, 6), 33, (5, 6)),
+            (base + 80, (1, 1), (6, 6), 20, (3, 6)),
+            (base + 160, (2, 1), (2, 5), 32, (2, 1)),
+            (base + 240, (2, 1), (2, 5), 31, (5, 6))):
+        builder.spot(first, *winner, 900)
+        builder.spot(first, *loser, 400)
+        builder.spot(first + delay, *late, 600)
+    builder.wait(QUIET)
+
+    # A rise of exactly PILEUP_STEP on every tube of a window is not pile-up,
+    # and one more on a single tube is, in every row. The second step value
+    # sets the bits that the reset value leaves clear.
+    for step in (400, 0x26F):
+        builder.write(PILEUP_STEP, step)
+        base = builder.run(12 * 60 + 40)
+        for index, (row, col) in enumerate(((2, 2), (2, 5), (5, 2), (5, 5))):
+            first = base + 60 * index
+            builder.spot(first, row, col, 800, length=30)
+            for tube_row in range(row - 2, row + 3):
+                for tube_col in range(col - 2, col + 3):
+                    builder.spot(first + 10, tube_row, tube_col, step, length=10)
+        for row in range(8):
+            first = base + 240 + 60 * row
+            col = (3 * row + 1) % 8
+            builder.spot(first, row, col, 800, length=40)
+            builder.spot(first + 10, row, col, step + 1, length=10)
+        builder.wait(QUIET)
+    builder.write(PILEUP_STEP, 400)
+
+    # A loser or a lost trigger five or six tubes from an owned window, in
+    # either direction along a row or a column, marks nothing. The winner
+    # and the two other busy engines sit where no window meets another.
+    base = builder.run(8 * 100 + 40)
+    across = ((7, 3), (7, 0), (7, 6))
+    down = ((4, 7), (0, 7), (5, 7))
+    for index, (owned, other, (winner, busy, more)) in enumerate((
+            ((2, 1), (2, 6), across), ((2, 1), (2, 7), across),
+            ((2, 6), (2, 1), across), ((2, 6), (2, 0), across),
+            ((1, 2), (6, 2), down), ((1, 2), (7, 2), down),
+            ((6, 2), (1, 2), down), ((6, 2), (0, 2), down))):
+        first = base + 100 * index
+        builder.spot(first, *owned, 800)
+        builder.spot(first + 5, *winner, 900)
+        builder.spot(first + 5, *other, 400)
+        builder.spot(first + 50, *owned, 800)
+        builder.spot(first + 51, *busy, 800)
+        builder.spot(first + 52, *more, 800)
+        builder.spot(first + 56, *other, 800)
+    builder.wait(QUIET)
+
+    # A trigger four tubes along a row or a column from an owned window is
+    # pile-up and marks the event, from every tube.
+    base = builder.run(128 * 40 + 40)
+    for index in range(128):
+        row, col = divmod(index % 64, 8)
+        if index < 64:
+            owned = (row, col - 4 if col >= 4 else col + 4)
+        else:
+            owned = (row - 4 if row >= 4 else row + 4, col)
+        first = base + 40 * index
+        builder.spot(first, *owned, 800)
+        builder.spot(first + 3, row, col, 600)
+    builder.wait(QUIET)
+
+    # With a window owned in a corner region, every tube whose window does not
+    # meet it is a loser on one strobe, and none of them marks the event.
+    corners = [(row, col) for row in (0, 1, 6, 7) for col in (0, 1, 6, 7)]
+    base = builder.run(len(corners) * 40 + 40)
+    for index, (row, col) in enumerate(corners):
+        first = base + 40 * index
+        winner = (7 - row, 7 - col)
+        builder.spot(first, row, col, 800)
+        builder.spot(first + 3, *winner, 900)
+        for tube in range(64):
+            tube_row, tube_col = divmod(tube, 8)
+            apart = abs(tube_row - row) > 4 or abs(tube_col - col) > 4
+            beside = abs(tube_row - winner[0]) <= 2 and abs(tube_col - winner[1]) <= 2
+            if apart and not beside:
+                builder.spot(first + 3, tube_row, tube_col, 400)
+    builder.wait(QUIET)
+
+    # A restored sample of exactly TRIG_LEVEL on every tube is no crossing,
+    # and one more on each tube alone is, for two levels as above.
+    for level in (200, 0x137):
+        builder.write(TRIG_LEVEL, level)
+        base = builder.run(20 + 64 * 34 + 40)
+        builder.flat(base, level, 4)
+        for channel in range(64):
+            builder.spot(base + 20 + 34 * channel, *divmod(channel, 8), level + 1)
+        builder.wait(QUIET)
+    builder.write(TRIG_LEVEL, 200)
+
     builder.end()
     return builder, finalize(builder)
 
@@ -511,8 +637,68 @@ def lost():
     builder.gamma(base + 10, 1, 6, 1000, -1, 1)
     builder.gamma(base + 21, 6, 6, 1000, -1, -1)
     builder.gamma(base + 32, 6, 1, 1000, 1, -1)
+    builder.wait(QUIET)
 
-    builder.wait(400)
+    # Results leave in the order of assignment, whatever the shape of each
+    # event, also when the events come on consecutive strobes.
+    base = builder.run(4 * 50 + 40)
+    for index, shapes in enumerate(("gss", "sgg", "gsg", "ssg")):
+        first = base + 50 * index
+        for offset, ((row, col), shape) in enumerate(zip(((1, 1), (1, 6), (6, 3)), shapes)):
+            if shape == "g":
+                builder.gamma(first + offset, row, col, 1400, 3 - 2 * offset, -3 + index)
+            else:
+                builder.spot(first + offset, row, col, 250 + 100 * index)
+    builder.wait(QUIET)
+
+    # A loser four tubes from the winner along a row or a column marks the new
+    # event, and one five tubes away does not, with the loser on every tube.
+    pairs = []
+    for channel in range(64):
+        row, col = divmod(channel, 8)
+        for distance in (4, 5):
+            if col >= distance or col + distance <= 7:
+                pairs.append(((row, col - distance if col >= distance else col + distance),
+                              (row, col)))
+            if row >= distance or row + distance <= 7:
+                pairs.append(((row - distance if row >= distance else row + distance, col),
+                              (row, col)))
+    base = builder.run(len(pairs) * 34 + 40)
+    for index, (winner, loser) in enumerate(pairs):
+        builder.spot(base + 34 * index, *winner, 900)
+        builder.spot(base + 34 * index, *loser, 400)
+    builder.wait(QUIET)
+
+    # Random light: groups of one to three pulses of every kind, close enough
+    # for pile-up, losses and losers of all sorts.
+    base = builder.run(150 * 18 + 40)
+    for index in range(150):
+        strobe = base + 18 * index + builder.random.randrange(4)
+        for _ in range(builder.random.choice((1, 1, 2, 3))):
+            row, col = builder.random.randrange(8), builder.random.randrange(8)
+            if builder.random.random() < 0.5:
+                builder.spot(strobe, row, col, builder.random.randrange(250, 900),
+                             length=builder.random.randrange(1, 8))
+            else:
+                builder.gamma(strobe, row, col, builder.random.randrange(800, 1400),
+                              builder.random.randrange(-3, 4), builder.random.randrange(-3, 4),
+                              shaped=builder.random.random() < 0.5)
+    builder.wait(QUIET)
+
+    # A loser at every tube blocks its whole window: crossings on each of its
+    # tubes two samples later are no candidates. The winner sits in the far
+    # corner, so that the windows overlap only for the centre rows.
+    base = builder.run(64 * 40 + 40)
+    for channel in range(64):
+        row, col = divmod(channel, 8)
+        first = base + 40 * channel
+        builder.spot(first, 7 if row < 4 else 0, 7 if col < 4 else 0, 900)
+        builder.spot(first, row, col, 400, length=1)
+        for tube_row in range(max(row - 2, 0), min(row + 2, 7) + 1):
+            for tube_col in range(max(col - 2, 0), min(col + 2, 7) + 1):
+                builder.spot(first + 2, tube_row, tube_col, 600)
+    builder.wait(QUIET)
+
     builder.end()
     return builder, finalize(builder)
 
@@ -630,7 +816,7 @@ def baseline():
     builder = Builder("baseline", pedestal=200, noise_mask=3, seed=20)
     enable(builder)
     builder.tready(1)
-    start = builder.run(1000)
+    start = builder.run(1100)
 
     # pedestal 200 from reset: no event while settling, then correct ones (R5)
     builder.gamma(start + 10, 3, 3, 1000)
@@ -650,13 +836,15 @@ def baseline():
     builder.gamma(start + 640, 6, 1, 1000)
 
     # three pulses in 55 samples over tube (3,3) leave its baseline alone (S5),
-    # which a later event at (3,3) reads. C is at (3,2), not (3,1): at (3,1)
-    # its window meets only the part of B's blocked window that A's claim
-    # kept, and the outcome would depend on reading claims by tube or by window.
-    builder.gamma(start + 700, 3, 1, 1000, length=30)
-    builder.gamma(start + 725, 3, 5, 1000, length=30)
-    builder.gamma(start + 755, 3, 2, 1000, length=30)
-    builder.gamma(start + 830, 3, 3, 1000)
+    # which a later event at (3,3) reads, first with C at (3,2), then as the
+    # review wrote it with C at (3,1). At (3,1) the window of C meets B's
+    # window only in column 3, whose tubes A's claim held when B was blocked,
+    # so B never claimed them. Claims are held per tube, so C takes an engine.
+    for base, third in ((start + 700, (3, 2)), (start + 900, (3, 1))):
+        builder.gamma(base, 3, 1, 1000, length=30)
+        builder.gamma(base + 25, 3, 5, 1000, length=30)
+        builder.gamma(base + 55, *third, 1000, length=30)
+        builder.gamma(base + 130, 3, 3, 1000)
     builder.wait(QUIET)
 
     # acquisition disabled and the ADCs parked during an integration: the
@@ -666,6 +854,7 @@ def baseline():
     builder.gamma(first + 80, 5, 5, 1000)
     builder.write(CTRL, 0, edge=builder.edge_of(first + 90))
     builder.wait(400)
+    builder.read(STATUS, expect=0, mask=2)
     builder.write(CTRL, 1)
     builder.wait(QUIET)
     second = builder.run(64 + 400)
@@ -675,6 +864,38 @@ def baseline():
     builder.step(second + 120, 2100)
     builder.gamma(second + 330, 3, 4, 1000, 1, 1)
     builder.gamma(second + 370, 4, 3, 1000, -1, 1)
+    builder.wait(QUIET)
+
+    # With PULSE_LEVEL at its top, a step of 60 moves every baseline by
+    # about 4 counts a sample. Windows that cover all tubes freeze them
+    # halfway, and the next events read where each one resumed. The events
+    # are small, so that their energy does not saturate and shows the rest
+    # of the step in every tube.
+    builder.write(PULSE_LEVEL, 0xFFF)
+    base = builder.run(140)
+    builder.step(base, 60)
+    for offset, row, col in ((3, 1, 1), (4, 1, 6), (5, 6, 1), (36, 6, 6),
+                             (40, 1, 1), (41, 1, 6), (68, 6, 1), (72, 6, 6)):
+        builder.spot(base + offset, row, col, 300)
+    builder.wait(QUIET)
+    builder.write(PULSE_LEVEL, 50)
+
+    # Parked with two events past their integration and a third inside it:
+    # the two leave together at the flush, in the order of assignment, and
+    # the third is discarded (S4).
+    base = builder.run(31)
+    for offset, row, col in ((0, 1, 1), (1, 1, 6), (2, 6, 3)):
+        builder.gamma(base + offset, row, col, 1000)
+    builder.write(CTRL, 0)
+    builder.wait(400)
+    builder.read(STATUS, expect=0, mask=2)
+
+    # The flush cleared the windows, so with a short settling the tube of the
+    # discarded event triggers again at once.
+    builder.write(SETTLE_SAMPLES, 2)
+    builder.write(CTRL, 1)
+    base = builder.run(80)
+    builder.gamma(base + 3, 6, 3, 1000)
     builder.wait(400)
     builder.end()
     return builder, finalize(builder)
@@ -751,6 +972,20 @@ def resets():
     builder.edge = edge + 600 + 40
     builder.read(LFSR, expect=LFSR_RESET)
     builder.read(STATUS, expect=0, mask=1)
+    builder.wait(QUIET)
+
+    # A core reset clears every window, owned or blocked, so with a short
+    # settling the tubes of events cut by the reset trigger again at once.
+    builder.write(SETTLE_SAMPLES, 2)
+    corners = ((1, 1), (1, 6), (6, 1), (6, 6))
+    for length in (12, 48):
+        start = builder.run(length)
+        for index, tube in enumerate(corners):
+            builder.spot(start + 3 + index, *tube, 800)
+        if length == 12:
+            builder.wait(8)
+            builder.reset("core_reset", 8)
+            builder.wait(16)
     builder.wait(QUIET)
     builder.end()
     return builder, finalize(builder)

@@ -27,6 +27,7 @@ BLOCKED_SAMPLES = 32
 LAST_INTEGRATED = 29
 FREEZE_LIMIT = 64
 FLUSH_CYCLES = 16
+FLUSHED = (1 << 24) - 1
 
 # Cycles from the strobe of sample n+29 within which a word must be at the
 # port, when the stream is ready: end of integration by cycle 4, 30 cycles
@@ -476,7 +477,6 @@ class Model:
         self.epoch = epoch
         self.origin = origin
         self.slices = [Slice() for _ in range(CHANNELS)]
-        self.windows = []
         self.engines = [None] * ENGINES
         self.in_flight = []
         self.sample = -1
@@ -533,17 +533,7 @@ class Model:
             return claim.event
         return None
 
-    def in_any_window(self, channel, sample):
-        """The other reading of a claim: by window, not by tube."""
-        return any(claim.start <= sample <= claim.until and channel in window_of(centre)
-                   for centre, claim in self.windows)
-
-    def note_claim(self, centre, claim):
-        self.windows = [(c, w) for c, w in self.windows if w.until >= claim.start - 1]
-        self.windows.append((centre, claim))
-
     def block(self, centre, sample, keep=()):
-        self.note_claim(centre, Claim(sample + 1, sample + BLOCKED_SAMPLES))
         for channel in window_of(centre):
             if channel in keep:
                 continue
@@ -611,10 +601,6 @@ class Model:
                 event.end_edge = edge
 
         # candidates, peak search and dispatch
-        for channel in crossings:
-            if self.claimed(channel, sample) != self.in_any_window(channel, sample):
-                self.corners.append("strobe %d: masking of %s depends on reading claims by tube"
-                                    % (strobe, divmod(channel, COLUMNS)))
         candidates = [c for c in crossings
                       if cfg[CTRL] & 1 and self.run_sample >= cfg[SETTLE_SAMPLES]
                       and not self.claimed(c, sample)]
@@ -636,11 +622,8 @@ class Model:
         new_event = None
         free = [e for e in range(ENGINES)
                 if self.engines[e] is None or self.engines[e].sample + OWNED_SAMPLES < sample]
-        by_tube = any(self.claimed(c, sample) for c in window)
-        if by_tube != any(self.in_any_window(c, sample) for c in window):
-            self.corners.append("strobe %d: the overlap test depends on reading claims by tube"
-                                % strobe)
-        if by_tube:
+        # claims are held per tube, whatever window made them
+        if any(self.claimed(c, sample) for c in window):
             self.count(PILEUP_TRIGGERS, decision_edge)
             self.mark_owners(window, sample)
             self.block(winner, sample)
@@ -655,7 +638,6 @@ class Model:
                 history = self.slices[channel].history
                 new_event.sums[channel] = history[0] + history[1] + history[2]
                 self.slices[channel].claim = Claim(sample + 1, sample + OWNED_SAMPLES, new_event)
-            self.note_claim(winner, Claim(sample + 1, sample + OWNED_SAMPLES, new_event))
             self.engines[free[0]] = new_event
             self.events.append(new_event)
             self.in_flight.append(new_event)
@@ -767,12 +749,14 @@ class Model:
             return
         for event in list(self.in_flight):
             if event.end_edge >= 0:
+                # released by the flush, so its word has no latency bound
+                event.end_strobe = FLUSHED
+                event.end_edge = quiet_since + FLUSH_CYCLES
                 self.finish(event, quiet_since + FLUSH_CYCLES)
             else:
                 self.in_flight.remove(event)
         for slice_ in self.slices:
             slice_.claim = None
-        self.windows = []
         self.engines = [None] * ENGINES
         self.last_strobe_edge = None
 
@@ -909,7 +893,7 @@ def evaluate(scenario):
 # Self-test
 
 def self_test():
-    """Hand-computed cases of the design review's findings R11 to R14."""
+    """Hand-computed cases of the design review's findings R11 to R14 and S5."""
     outcomes = []
 
     def check(name, got, want):
@@ -964,6 +948,20 @@ def self_test():
     check("0.5 rounds up", interpolate([1, 0], [512, 512]), 1)
     check("-0.5 rounds up", interpolate([-1, 0], [512, 512]), 0)
     check("baseline step of -65 >>> 4", ((99 << 6) - 6401) >> 4, -5)
+
+    # S5 as written: C at (3,1) meets B's window only in tubes that A's claim
+    # held, so with claims held per tube it takes an engine
+    scenario = Scenario(name="claims per tube", setup=[(SETTLE_SAMPLES, 4, 0xF), (CTRL, 1, 0xF)],
+                        pulses=[Pulse(10, 3, 1, 1000, 30, kind=FAST_SINGLE),
+                                Pulse(35, 3, 5, 1000, 30, kind=FAST_SINGLE),
+                                Pulse(65, 3, 1, 1000, 30, kind=FAST_SINGLE)],
+                        actions=[Action(0, "strobes", count=120), Action(600, "end")])
+    model = Model(scenario, fill=formula_fill(0xFFFF))
+    model.run()
+    decisions = [line.split(": ", 1)[1] for line in model.log if "winner" in line]
+    check("C at (3,1) after B's block", decisions,
+          ["winner (3, 1) engine 0, losers []", "winner (3, 5) pile-up, losers []",
+           "winner (3, 1) engine 0, losers []"])
 
     passed = sum(outcomes)
     print("%d passed, %d failed" % (passed, len(outcomes) - passed))

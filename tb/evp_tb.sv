@@ -713,6 +713,9 @@ module evp_tb;
             end else if (fabric_rst_n && checks_on) begin
                 if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
                     miss("unknown ready or valid on the register port");
+                if ((s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+                    || (s_axil_rvalid === 1'b1 && $isunknown(s_axil_rresp)))
+                    miss("unknown response code on the register port");
                 if (b_held && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_held_response))
                     miss("write response changed before it was taken");
                 if (r_held && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== r_held_value))
@@ -1065,9 +1068,8 @@ module evp_tb;
         write_check(LIVE_CYCLES, 32'h55, 4'hF, SLVERR);
         write_check(LINEARITY_BASE + 16'h000C, 32'h1234, 4'hF, SLVERR);
         write_check(LINEARITY_BASE + 16'h3FFC, 32'h1234, 4'hF, SLVERR);
-        bus_read(LINEARITY_BASE + 16'h000C, data, read_response, read_done);
-        if (read_done && read_response !== OKAY)
-            miss("read of a reserved table word is not OKAY");
+        read_check(LINEARITY_BASE + 16'h000C, 0, 0, SLVERR);
+        read_check(LINEARITY_BASE + 16'h3FFC, 0, 0, SLVERR);
 
         // LFSR: written value, byte lanes, and 0 loads 1
         write_check(LFSR, 32'h0000_1234);
@@ -1107,6 +1109,53 @@ module evp_tb;
         else if (read_accept_edge > write_accept_edge && data !== 32'h0000_2222)
             miss($sformatf("read accepted after the write returned %h", data));
         read_check(LINEARITY_BASE + 16'h0104, 32'h0000_2222);
+
+        // a write and a read of other core words in flight together
+        crossed_accesses();
+    endtask
+
+    task automatic crossed_accesses();
+        logic [15:0] written [4];
+        logic [15:0] read [4];
+        logic [31:0] known [4];
+        logic [31:0] value;
+        logic [31:0] data;
+        logic [1:0] write_response;
+        logic [1:0] read_response;
+        logic write_done;
+        logic read_done;
+        written = '{LINEARITY_BASE + 16'(16 * (3 * 32 + 2)), UNIFORMITY_BASE + 16'(4 * (10 * 64 + 33)),
+                    LFSR, LINEARITY_BASE + 16'(16 * (3 * 32 + 2))};
+        read = '{UNIFORMITY_BASE + 16'(4 * (50 * 64 + 2)), LINEARITY_BASE + 16'(16 * (7 * 32 + 12) + 8),
+                 LINEARITY_BASE + 16'(16 * (7 * 32 + 12) + 8), LFSR};
+        known = '{32'h0000_5A01, 32'h0000_A5C3, 32'h0000_A5C3, 32'h0000_ACE1};
+        write_check(read[0], known[0]);
+        write_check(read[1], known[1]);
+        for (int pair = 0; pair < 4; pair++)
+            for (int gap = -3; gap <= 3; gap++) begin
+                value = 32'(16'h7000 + 16'h0010 * pair + 16'(gap + 3));
+                align_drive_point();
+                fork
+                    begin
+                        repeat (gap > 0 ? 2 * gap : 0) next_point();
+                        bus_write(written[pair], value, 4'hF, write_response, write_done);
+                    end
+                    begin
+                        repeat (gap < 0 ? -2 * gap : 0) next_point();
+                        bus_read(read[pair], data, read_response, read_done);
+                    end
+                join
+                if (!write_done || !read_done || write_response !== OKAY || read_response !== OKAY)
+                    miss($sformatf("crossed write of %h and read of %h, %0d cycles apart: not both OKAY",
+                                   written[pair], read[pair], gap));
+                else if (data !== known[pair])
+                    miss($sformatf("crossed write of %h and read of %h, %0d cycles apart: read %h, expected %h",
+                                   written[pair], read[pair], gap, data, known[pair]));
+                read_check(written[pair], value);
+                read_check(read[pair], known[pair]);
+                if (written[pair] == LFSR)
+                    write_check(LFSR, 32'h0000_ACE1);
+            end
     endtask
 
     always @(negedge core_clk)
@@ -1273,6 +1322,29 @@ module evp_tb;
         write_check(DEAD_TIME, 0);
     endtask
 
+    // Core reset against one register access
+    // The reset is sampled low first at edge A and high first at A + 8, so
+    // the internal reset is high in the core cycles from A + 1 to A + 9. With
+    // the access accepted at fabric edge F, it is decided by the core cycle
+    // from F + 1 to F + 2, and a nominal access is answered at the handshake
+    // edge F + r. The outcome is fixed
+    // where the specification fixes it and open where the core's own answer
+    // may fall on either side of the reset.
+    localparam int SWEEP_DONE    = 0;
+    localparam int SWEEP_REFUSED = 1;
+    localparam int SWEEP_EITHER  = 2;
+    localparam int SWEEP_FIRST   = -12;
+
+    function automatic int sweep_rule(longint d, longint r);
+        if (d <= -8)
+            return SWEEP_DONE;
+        if (d <= 0)
+            return SWEEP_REFUSED;
+        if (d <= r - 3)
+            return SWEEP_EITHER;
+        return SWEEP_DONE;
+    endfunction
+
     // Core reset in each cycle of a register access that crosses to the core
     task automatic reset_sweep();
         logic [15:0] targets [4];
@@ -1282,11 +1354,16 @@ module evp_tb;
         logic [1:0] response;
         logic done;
         longint start;
+        longint nominal;
         longint span;
         longint assert_edge;
+        longint d;
+        int rule;
         logic [31:0] old_value;
         logic [31:0] new_value;
-        string outcome;
+        logic [31:0] want_lfsr;
+        string outcome [longint];
+        string line;
         targets[0] = LINEARITY_BASE + 16'(16 * (5 * 32 + 6));
         neighbours[0] = '{targets[0] + 4, targets[0] + 8, LINEARITY_BASE + 16'(16 * (5 * 32 + 7)),
                           LINEARITY_BASE + 16'(16 * (4 * 32 + 6)), LINEARITY_BASE + 16'(16 * (5 * 32 + 8))};
@@ -1298,7 +1375,7 @@ module evp_tb;
         targets[3] = EVENTS;
         neighbours[3] = '{DEAD_TIME, TRIG_LEVEL, LINEARITY_BASE, UNIFORMITY_BASE, SETTLE_SAMPLES};
         align_drive_point();
-        deadline = core_edge + 400000;
+        deadline = core_edge + 600000;
         write_check(CTRL, 0);
         for (int t = 0; t < 2; t++)
             for (int n = 0; n < 5; n++)
@@ -1308,25 +1385,29 @@ module evp_tb;
         for (int t = 0; t < 2; t++)
             write_check(targets[t], 32'h0000_0000);
 
-        // nominal length of each access, without a reset
         for (int t = 0; t < 4; t++) begin
+            // nominal time from acceptance to the response, without a reset
             align_drive_point();
-            start = core_edge + 2;
             if (t < 3)
                 bus_write(targets[t], 32'h0000_0FF0, 4'hF, response, done);
             else
                 bus_read(targets[t], data, response, done);
-            span = last_response_edge - start;
+            nominal = last_response_edge - last_accept_edge;
+            if (!done || response !== OKAY)
+                miss($sformatf("sweep %0d: the access without a reset failed", t));
             if (t == 2)
                 write_check(LFSR, 32'h0000_ACE1);
-            old_value = t == 2 ? 32'h0000_ACE1 : t == 3 ? 32'h0 : 32'h0000_0FF0;
-            outcome = "";
-            for (longint offset = -6; offset <= span + 2; offset++) begin
+            old_value = t == 3 ? 32'h0 : 32'h0000_0FF0;
+            outcome.delete();
+
+            // The access is accepted two or four edges after it is offered,
+            // so the reset is swept wider than the offsets that are judged.
+            for (longint offset = SWEEP_FIRST - 4; offset <= nominal + 6; offset++) begin
                 for (int n = 0; n < 5; n++)
                     read_return(neighbours[t][n], previous[n]);
                 new_value = 32'(16'h5000 + offset + 16'h0100 * t);
                 align_drive_point();
-                start = core_edge + 2 + 8;
+                start = core_edge + 2 + 16;
                 assert_edge = start + offset;
                 fork
                     begin
@@ -1350,31 +1431,61 @@ module evp_tb;
                     miss($sformatf("sweep %0d offset %0d: no response", t, offset));
                     continue;
                 end
-                outcome = {outcome, response === OKAY ? "O" : response === SLVERR ? "S" : "?"};
-                if (response !== OKAY && response !== SLVERR)
+                if (response !== OKAY && response !== SLVERR) begin
                     miss($sformatf("sweep %0d offset %0d: response %b", t, offset, response));
-                if (last_response_edge < assert_edge && response !== OKAY)
-                    miss($sformatf("sweep %0d offset %0d: SLVERR for an access done before the reset",
-                                   t, offset));
-                if (assert_edge + 4 <= start && response !== SLVERR)
-                    miss($sformatf("sweep %0d offset %0d: access in reset was not refused", t, offset));
+                    continue;
+                end
+                d = assert_edge - last_accept_edge;
+                rule = sweep_rule(d, nominal);
+                if (d >= SWEEP_FIRST && d <= nominal + 2)
+                    outcome[d] = response === OKAY ? "O" : "S";
+                if (rule == SWEEP_DONE && response !== OKAY)
+                    miss($sformatf("sweep %0d: reset at %0d edges from acceptance: SLVERR, expected OKAY",
+                                   t, d));
+                if (rule == SWEEP_REFUSED && response !== SLVERR)
+                    miss($sformatf("sweep %0d: reset at %0d edges from acceptance: OKAY, expected SLVERR",
+                                   t, d));
+
+                // effect: an OKAY write is done, a refused one leaves the word,
+                // and a table word whose write meets the reset is written or unchanged
                 if (t < 2) begin
                     read_return(targets[t], data);
                     if (response === OKAY && data !== new_value)
-                        miss($sformatf("sweep %0d offset %0d: OKAY but the word is %h", t, offset, data));
-                    if (response !== OKAY && data !== new_value && data !== old_value)
-                        miss($sformatf("sweep %0d offset %0d: word is %h, neither old %h nor new %h",
-                                       t, offset, data, old_value, new_value));
+                        miss($sformatf("sweep %0d: reset at %0d: OKAY but the word is %h, expected %h",
+                                       t, d, data, new_value));
+                    if (response === SLVERR && d >= -9 && d <= -2 && data !== old_value)
+                        miss($sformatf("sweep %0d: reset at %0d: refused in reset but the word is %h, expected %h",
+                                       t, d, data, old_value));
+                    if (response === SLVERR && data !== new_value && data !== old_value)
+                        miss($sformatf("sweep %0d: reset at %0d: word is %h, neither old %h nor new %h",
+                                       t, d, data, old_value, new_value));
                     old_value = data;
                 end else if (t == 2) begin
-                    read_check(LFSR, 32'h0000_ACE1);
+                    want_lfsr = response === OKAY && d < 0 ? new_value : 32'h0000_ACE1;
+                    read_return(LFSR, data);
+                    if (data !== want_lfsr)
+                        miss($sformatf("sweep 2: reset at %0d, response %s: LFSR %h, expected %h",
+                                       d, response === OKAY ? "OKAY" : "SLVERR", data, want_lfsr));
+                    write_check(LFSR, 32'h0000_ACE1);
                 end else if (response === OKAY && data !== 0) begin
-                    miss($sformatf("sweep %0d offset %0d: EVENTS read %h", t, offset, data));
+                    miss($sformatf("sweep 3: reset at %0d: EVENTS read %h", d, data));
                 end
                 for (int n = 0; n < 5; n++)
                     read_check(neighbours[t][n], previous[n]);
             end
-            $display("sweep %0d: access of %0d edges, responses from offset -6: %s", t, span, outcome);
+
+            // every judged offset was reached
+            line = "";
+            for (longint k = SWEEP_FIRST; k <= nominal + 2; k++) begin
+                if (!outcome.exists(k)) begin
+                    miss($sformatf("sweep %0d: no access met the reset at %0d edges from acceptance", t, k));
+                    line = {line, "-"};
+                end else begin
+                    line = {line, outcome[k]};
+                end
+            end
+            $display("sweep %0d: answered %0d edges after acceptance; responses for resets from %0d edges: %s",
+                     t, nominal, SWEEP_FIRST, line);
         end
 
         // fabric reset in each cycle of a table write
