@@ -176,21 +176,56 @@ module evp
     // configuration for the core, copied near its readers
     // The fabric registers sit in the north-west slot, over a millimetre from
     // most slices, so the core takes a copy first and each group of eight
-    // slices a copy of its own. A write reaches the slices two core cycles
-    // after it reaches the core copy.
+    // slices a copy of its own, one core cycle later. The group copy holds the
+    // tube threshold inverted, as the integrators subtract it. The copies are
+    // clocked only while the register port's branch clock runs, which it does
+    // in every fabric cycle in which the configuration can change and in the
+    // one after, and during a core reset.
     localparam int SLICE_GROUPS = N_CHANNELS / 8;
 
-    evp_config_t config_core;
-    evp_config_t config_group [SLICE_GROUPS];
+    evp_config_t         config_core;
+    evp_config_t         config_group [SLICE_GROUPS];
+    logic [RESULT_W-1:0] inverted_threshold [SLICE_GROUPS];
+    logic                config_core_due;
+    logic                config_group_due;
+    logic                config_core_clk;
 
-    always_ff @(posedge acq_clk) begin
+    assign config_core_due = axil_enable_q | core_rst;
+
+    evp_clock_gate u_config_core_gate (
+        .clk         (acq_clk),
+        .enable      (config_core_due),
+        .test_enable (scan_en),
+        .gated_clk   (config_core_clk)
+    );
+
+    always_ff @(posedge config_core_clk) begin
         config_core <= config_fabric;
     end
 
+    always_ff @(posedge acq_clk) begin
+        config_group_due <= config_core_due;
+    end
+
     for (genvar g = 0; g < SLICE_GROUPS; g++) begin : g_config_group
-        always_ff @(posedge acq_clk) begin
-            config_group[g] <= config_core;
+        logic                config_group_clk;
+        evp_config_t         copy;
+        logic [RESULT_W-1:0] inverted;
+
+        evp_clock_gate u_config_group_gate (
+            .clk         (acq_clk),
+            .enable      (config_group_due),
+            .test_enable (scan_en),
+            .gated_clk   (config_group_clk)
+        );
+
+        always_ff @(posedge config_group_clk) begin
+            copy     <= config_core;
+            inverted <= ~config_core.tube_threshold;
         end
+
+        assign config_group[g]       = copy;
+        assign inverted_threshold[g] = inverted;
     end
 
     // channel slices and peak search
@@ -206,35 +241,123 @@ module evp
     logic                                  claim_valid;
     logic [N_CHANNELS-1:0]                 claim_own;
     logic [N_CHANNELS-1:0]                 claim_block;
-    logic [N_ENGINES-1:0]                  claim_engine;
+    logic [N_ROWS-1:0][N_ENGINES-1:0]      claim_engine;
+
+    // Each tube row keeps its own strobe timing and the clocks that all eight
+    // slices share, so that no strobe-timed enable crosses the band.
+    logic [N_ROWS-1:0]       row_capture_clk;
+    logic [N_ROWS-1:0]       row_load_clk;
+    logic [N_ROWS-1:0]       row_restore_clk;
+    logic [N_ROWS-1:0][1:0]  row_history_clk;
+    logic [N_ROWS-1:0]       row_test_clk;
+    logic [N_ROWS-1:0]       row_apply_clk;
+    logic [N_ROWS-1:0]       row_reset;
+    logic [N_ROWS-1:0]       row_flush;
+    logic [N_ROWS-1:0][5:1]  row_stage;
+    logic [N_ROWS-1:0]       row_history_oldest;
+
+    for (genvar r = 0; r < N_ROWS; r++) begin : g_row
+        // The slices take the reset and the flush a cycle late, which is
+        // harmless because a reset lasts 8 cycles and no strobe has come for
+        // 16 cycles before a flush.
+        always_ff @(posedge acq_clk) begin
+            row_reset[r] <= core_rst;
+        end
+
+        // the oldest of the two history entries is the next one written
+        always_ff @(posedge acq_clk) begin
+            if (core_rst) begin
+                row_stage[r]          <= '0;
+                row_flush[r]          <= 1'b0;
+                row_history_oldest[r] <= 1'b0;
+            end else begin
+                row_stage[r] <= {row_stage[r][4:1], adc_strobe};
+                row_flush[r] <= flush;
+                if (row_stage[r][2]) begin
+                    row_history_oldest[r] <= ~row_history_oldest[r];
+                end
+            end
+        end
+
+        evp_clock_gate u_capture_gate (
+            .clk         (acq_clk),
+            .enable      (adc_strobe),
+            .test_enable (scan_en),
+            .gated_clk   (row_capture_clk[r])
+        );
+
+        evp_clock_gate u_load_gate (
+            .clk         (acq_clk),
+            .enable      (row_stage[r][1]),
+            .test_enable (scan_en),
+            .gated_clk   (row_load_clk[r])
+        );
+
+        evp_clock_gate u_restore_gate (
+            .clk         (acq_clk),
+            .enable      (row_stage[r][2]),
+            .test_enable (scan_en),
+            .gated_clk   (row_restore_clk[r])
+        );
+
+        for (genvar i = 0; i < 2; i++) begin : g_history
+            evp_clock_gate u_history_gate (
+                .clk         (acq_clk),
+                .enable      (row_stage[r][2] & (row_history_oldest[r] == 1'(i))),
+                .test_enable (scan_en),
+                .gated_clk   (row_history_clk[r][i])
+            );
+        end
+
+        evp_clock_gate u_test_gate (
+            .clk         (acq_clk),
+            .enable      (row_stage[r][3]),
+            .test_enable (scan_en),
+            .gated_clk   (row_test_clk[r])
+        );
+
+        evp_clock_gate u_apply_gate (
+            .clk         (acq_clk),
+            .enable      (row_stage[r][4] | row_flush[r] | row_reset[r]),
+            .test_enable (scan_en),
+            .gated_clk   (row_apply_clk[r])
+        );
+    end
 
     for (genvar c = 0; c < N_CHANNELS; c++) begin : g_slice
         evp_slice #(
             .N_ENGINES (N_ENGINES)
         ) u_slice (
-            .clk            (acq_clk),
-            .rst            (core_rst),
-            .scan_en        (scan_en),
-            .adc_strobe     (adc_strobe),
-            .sample         (adc_data[12*c +: 12]),
-            .trig_level     (config_group[c / 8].trig_level),
-            .rearm_level    (config_group[c / 8].rearm_level),
-            .pulse_level    (config_group[c / 8].pulse_level),
-            .pileup_step    (config_group[c / 8].pileup_step),
-            .tube_threshold (config_group[c / 8].tube_threshold),
-            .baseline_shift (config_group[c / 8].baseline_shift),
-            .load_baseline  (load_baseline),
-            .flush          (flush),
-            .claim_valid    (claim_valid),
-            .claim_own      (claim_own[c]),
-            .claim_block    (claim_block[c]),
-            .claim_engine   (claim_engine),
-            .crossing       (slice_crossing[c]),
-            .peak_value     (slice_peak_value[c]),
-            .claimed        (slice_claimed[c]),
-            .owner          (slice_owner[c]),
-            .rise           (slice_rise[c]),
-            .result         (slice_result[c])
+            .clk                (acq_clk),
+            .capture_clk        (row_capture_clk[c / 8]),
+            .load_clk           (row_load_clk[c / 8]),
+            .restore_clk        (row_restore_clk[c / 8]),
+            .history_clk        (row_history_clk[c / 8]),
+            .test_clk           (row_test_clk[c / 8]),
+            .apply_clk          (row_apply_clk[c / 8]),
+            .rst                (row_reset[c / 8]),
+            .scan_en            (scan_en),
+            .sample             (adc_data[12*c +: 12]),
+            .trig_level         (config_group[c / 8].trig_level),
+            .rearm_level        (config_group[c / 8].rearm_level),
+            .pulse_level        (config_group[c / 8].pulse_level),
+            .pileup_step        (config_group[c / 8].pileup_step),
+            .inverted_threshold (inverted_threshold[c / 8]),
+            .baseline_shift     (config_group[c / 8].baseline_shift),
+            .load_baseline      (load_baseline),
+            .flush              (row_flush[c / 8]),
+            .claim_valid        (row_stage[c / 8][4]),
+            .after_claim        (row_stage[c / 8][5]),
+            .history_oldest     (row_history_oldest[c / 8]),
+            .claim_own          (claim_own[c]),
+            .claim_block        (claim_block[c]),
+            .claim_engine       (claim_engine[c / 8]),
+            .crossing           (slice_crossing[c]),
+            .peak_value         (slice_peak_value[c]),
+            .claimed            (slice_claimed[c]),
+            .owner              (slice_owner[c]),
+            .rise               (slice_rise[c]),
+            .result             (slice_result[c])
         );
     end
 
@@ -311,34 +434,38 @@ module evp
     logic       [N_ENGINES-1:0] engine_event_valid;
     logic       [N_ENGINES-1:0] engine_event_ready;
 
-    for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
-        logic                       gather_valid;
-        logic [ENERGY_W-1:0]        gather_energy;
-        logic signed [MOMENT_W-1:0] gather_moment_x;
-        logic signed [MOMENT_W-1:0] gather_moment_y;
-        logic [2:0]                 centre_row;
-        logic [2:0]                 centre_column;
-        logic                       gather_busy;
-        logic                       divide_busy;
+    // one gather for every engine
+    logic [N_ENGINES-1:0]       gather_valid;
+    logic [ENERGY_W-1:0]        gather_energy;
+    logic signed [MOMENT_W-1:0] gather_moment_x;
+    logic signed [MOMENT_W-1:0] gather_moment_y;
+    logic [2:0]                 gather_row;
+    logic [2:0]                 gather_column;
+    logic                       gather_busy;
 
-        evp_gather u_gather (
-            .clk              (acq_clk),
-            .rst              (core_rst),
-            .scan_en          (scan_en),
-            .assign_valid     (assign_valid[e]),
-            .assign_row       (assign_row),
-            .assign_column    (assign_column),
-            .integration_done (integration_done[e]),
-            .flush            (flush),
-            .result           (slice_result),
-            .centre_row       (centre_row),
-            .centre_column    (centre_column),
-            .sum_valid        (gather_valid),
-            .energy           (gather_energy),
-            .moment_x         (gather_moment_x),
-            .moment_y         (gather_moment_y),
-            .busy             (gather_busy)
-        );
+    evp_gather #(
+        .N_ENGINES (N_ENGINES)
+    ) u_gather (
+        .clk              (acq_clk),
+        .rst              (core_rst),
+        .scan_en          (scan_en),
+        .assign_valid     (assign_valid),
+        .assign_row       (assign_row),
+        .assign_column    (assign_column),
+        .integration_done (integration_done),
+        .flush            (flush),
+        .result           (slice_result),
+        .centre_row       (gather_row),
+        .centre_column    (gather_column),
+        .sum_valid        (gather_valid),
+        .energy           (gather_energy),
+        .moment_x         (gather_moment_x),
+        .moment_y         (gather_moment_y),
+        .busy             (gather_busy)
+    );
+
+    for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
+        logic divide_busy;
 
         evp_engine u_engine (
             .clk              (acq_clk),
@@ -350,9 +477,9 @@ module evp
             .integration_done (integration_done[e]),
             .event_release    (event_release[e]),
             .flush            (flush),
-            .centre_row       (centre_row),
-            .centre_column    (centre_column),
-            .sum_valid        (gather_valid),
+            .centre_row       (gather_row),
+            .centre_column    (gather_column),
+            .sum_valid        (gather_valid[e]),
             .energy           (gather_energy),
             .moment_x         (gather_moment_x),
             .moment_y         (gather_moment_y),

@@ -25,18 +25,67 @@ module evp_arbiter
     output logic                        busy
 );
 
-    localparam int ELAPSED_W = 17;
+    // Offers on the table together started within a few hundred cycles of each
+    // other, because an engine holds one finished result and a longer stall
+    // trips its no_overwrite check, so the low 12 timestamp bits order them.
+    // The last passed event is forgotten 2^17 cycles after its pass, so its
+    // distance to an offer, less DEAD_TIME, fits in 19 bits with the sign.
+    localparam int ELAPSED_W  = 17;
+    localparam int ORDER_W    = 12;
+    localparam int DISTANCE_W = ELAPSED_W + 2;
 
-    // oldest result first
+    // The engines sit side by side across the block, so each offer is first
+    // copied next to the arbiter and decided in the next cycle. An offer stays
+    // unchanged until it is taken, so the copy still matches it then.
+    logic [N_ENGINES-1:0]                 offer_valid;
+    logic [N_ENGINES-1:0][DISTANCE_W-1:0] offer_timestamp;
+    logic [N_ENGINES-1:0]                 offer_pileup;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            offer_valid <= '0;
+        end else begin
+            offer_valid <= engine_valid & ~engine_ready;
+        end
+    end
+
+    for (genvar e = 0; e < N_ENGINES; e++) begin : g_offer
+        logic                  offer_clk;
+        logic [DISTANCE_W-1:0] timestamp;
+        logic                  pileup;
+
+        evp_clock_gate u_offer_gate (
+            .clk         (clk),
+            .enable      (engine_valid[e]),
+            .test_enable (scan_en),
+            .gated_clk   (offer_clk)
+        );
+
+        always_ff @(posedge offer_clk) begin
+            timestamp <= engine_event[e].timestamp[DISTANCE_W-1:0];
+            pileup    <= engine_event[e].pileup;
+        end
+
+        assign offer_timestamp[e] = timestamp;
+        assign offer_pileup[e]    = pileup;
+    end
+
+    // oldest offer first
     logic [N_ENGINES-1:0][N_ENGINES-1:0] earlier;
     logic [N_ENGINES-1:0]                head;
 
     for (genvar i = 0; i < N_ENGINES; i++) begin : g_order
         for (genvar j = 0; j < N_ENGINES; j++) begin : g_pair
             if (i < j) begin : g_compare
-                logic [TIMESTAMP_W-1:0] distance;
-                assign distance   = engine_event[j].timestamp - engine_event[i].timestamp;
-                assign earlier[i][j] = ~distance[TIMESTAMP_W-1];
+                logic [ORDER_W-1:0]     distance;
+                logic [TIMESTAMP_W-1:0] full_distance;
+                assign distance      = offer_timestamp[j][ORDER_W-1:0] - offer_timestamp[i][ORDER_W-1:0];
+                assign earlier[i][j] = ~distance[ORDER_W-1];
+                assign full_distance = engine_event[j].timestamp - engine_event[i].timestamp;
+                close_offers: assert property (@(posedge clk) disable iff (rst)
+                    engine_valid[i] && engine_valid[j]
+                    |-> full_distance < TIMESTAMP_W'(1 << (ORDER_W - 1))
+                        || full_distance > TIMESTAMP_W'(-(1 << (ORDER_W - 1))));
             end else if (i > j) begin : g_mirror
                 assign earlier[i][j] = ~earlier[j][i];
             end else begin : g_self
@@ -47,53 +96,84 @@ module evp_arbiter
 
     always_comb begin
         for (int e = 0; e < N_ENGINES; e++) begin
-            head[e] = engine_valid[e];
+            head[e] = offer_valid[e];
             for (int other = 0; other < N_ENGINES; other++) begin
-                if (engine_valid[other] && earlier[other][e]) begin
+                if (offer_valid[other] && earlier[other][e]) begin
                     head[e] = 1'b0;
                 end
             end
         end
     end
 
-    // dead-time test for every result on offer
+    // dead-time test for every offer
+    // An offer is too soon when it starts before the deadline, the last passed
+    // start plus DEAD_TIME. The deadline is registered, so the cycle after a
+    // pass takes nothing.
     logic                   last_valid;
-    logic [TIMESTAMP_W-1:0] last_timestamp;
+    logic [DISTANCE_W-1:0]  last_timestamp;
+    logic                   passed_before;
+    logic                   deadline_clk;
+    logic [DISTANCE_W-1:0]  deadline;
     logic [N_ENGINES-1:0]   too_soon;
 
+    evp_clock_gate u_deadline_gate (
+        .clk         (clk),
+        .enable      (last_valid | passed_before),
+        .test_enable (scan_en),
+        .gated_clk   (deadline_clk)
+    );
+
+    always_ff @(posedge deadline_clk) begin
+        deadline <= last_timestamp + DISTANCE_W'(dead_time);
+    end
+
     for (genvar e = 0; e < N_ENGINES; e++) begin : g_dead_time
-        logic [TIMESTAMP_W-1:0] since_last;
-        assign since_last  = engine_event[e].timestamp - last_timestamp;
-        assign too_soon[e] = last_valid && since_last < TIMESTAMP_W'(dead_time);
+        logic [DISTANCE_W-1:0] to_deadline;
+        assign to_deadline = offer_timestamp[e] - deadline;
+        assign too_soon[e] = last_valid & to_deadline[DISTANCE_W-1];
     end
 
     // decision
-    logic       output_free;
-    logic       take;
-    evp_event_t offered;
-    logic       offered_too_soon;
-    logic       pass;
-    logic       drop_pileup;
-    logic       drop_dead_time;
+    logic                   output_free;
+    logic                   take;
+    evp_event_t             offered;
+    logic [DISTANCE_W-1:0]  offered_timestamp;
+    logic                   offered_too_soon;
+    logic                   offered_pileup;
+    logic                   pass;
+    logic                   drop_pileup;
+    logic                   drop_dead_time;
 
-    assign output_free  = ~rst & (~passed_valid | passed_ready);
+    assign output_free  = ~rst & ~passed_before & (~passed_valid | passed_ready);
     assign engine_ready = output_free ? head : '0;
     assign take         = output_free & (|head);
 
     always_comb begin
-        offered          = '0;
-        offered_too_soon = 1'b0;
+        offered           = '0;
+        offered_timestamp = '0;
+        offered_too_soon  = 1'b0;
+        offered_pileup    = 1'b0;
         for (int e = 0; e < N_ENGINES; e++) begin
             if (head[e]) begin
-                offered          = offered | engine_event[e];
-                offered_too_soon = offered_too_soon | too_soon[e];
+                offered           = offered | engine_event[e];
+                offered_timestamp = offered_timestamp | offer_timestamp[e];
+                offered_too_soon  = offered_too_soon | too_soon[e];
+                offered_pileup    = offered_pileup | offer_pileup[e];
             end
         end
     end
 
-    assign drop_pileup    = take & offered.pileup;
-    assign drop_dead_time = take & ~offered.pileup & offered_too_soon;
-    assign pass           = take & ~offered.pileup & ~offered_too_soon;
+    assign drop_pileup    = take & offered_pileup;
+    assign drop_dead_time = take & ~offered_pileup & offered_too_soon;
+    assign pass           = take & ~offered_pileup & ~offered_too_soon;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            passed_before <= 1'b0;
+        end else begin
+            passed_before <= pass;
+        end
+    end
 
     // output to correction
     localparam int EVENT_W = $bits(evp_event_t);
@@ -110,7 +190,7 @@ module evp_arbiter
 
     always_ff @(posedge pass_clk) begin
         passed_fields  <= offered[EVENT_W-1:1];
-        last_timestamp <= offered.timestamp;
+        last_timestamp <= offered_timestamp;
     end
 
     // pileup is the last field of the record and is always 0 here
@@ -131,18 +211,16 @@ module evp_arbiter
     assign correction_wakeup = (|engine_valid) | passed_valid;
     assign busy              = passed_valid;
 
-    // The dead time is the 24-bit timestamp difference, which is exact only
-    // while the last passed event is less than 2^24 cycles old. We count cycles
-    // since that event passed and forget it after 2^17 - 1 of them. DEAD_TIME is
-    // at most 65535 and an event reaches the arbiter within a few hundred cycles
-    // of its start, so the decisions equal those of an elapsed time that
-    // saturates at 2^24 - 1.
+    // We count cycles from the one after a pass and forget the passed event
+    // after 2^17 of them. DEAD_TIME is at most 65535 and an event reaches the
+    // arbiter within a few hundred cycles of its start, so the decisions equal
+    // those of an elapsed time that saturates at 2^24 - 1.
     logic                 elapsed_clk;
     logic [ELAPSED_W-1:0] elapsed;
 
     evp_clock_gate u_elapsed_gate (
         .clk         (free_clk),
-        .enable      (rst | pass | last_valid),
+        .enable      (rst | passed_before | last_valid),
         .test_enable (scan_en),
         .gated_clk   (elapsed_clk)
     );
@@ -150,7 +228,7 @@ module evp_arbiter
     always_ff @(posedge elapsed_clk) begin
         if (rst) begin
             last_valid <= 1'b0;
-        end else if (pass) begin
+        end else if (passed_before) begin
             last_valid <= 1'b1;
             elapsed    <= '0;
         end else if (elapsed == '1) begin

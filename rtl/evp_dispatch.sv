@@ -30,7 +30,7 @@ module evp_dispatch
     output logic                                 claim_valid,
     output logic [N_CHANNELS-1:0]                claim_own,
     output logic [N_CHANNELS-1:0]                claim_block,
-    output logic [N_ENGINES-1:0]                 claim_engine,
+    output logic [N_ROWS-1:0][N_ENGINES-1:0]     claim_engine,
     output logic [N_ENGINES-1:0]                 assign_valid,
     output logic [2:0]                           assign_row,
     output logic [2:0]                           assign_column,
@@ -53,19 +53,43 @@ module evp_dispatch
     // cycles from the strobe to the decision register
     localparam int DECISION_CYCLE = 7;
 
-    // every tube within two rows and columns of a set tube
+    // every tube within two rows and columns of a set tube, along the rows first
     function automatic logic [N_CHANNELS-1:0] dilate(input logic [N_CHANNELS-1:0] tubes);
+        logic [N_CHANNELS-1:0] wide;
         logic [N_CHANNELS-1:0] grown;
+        for (int c = 0; c < N_CHANNELS; c++) begin
+            wide[c] = 1'b0;
+            for (int t = 0; t < N_CHANNELS; t++) begin
+                if (c / N_COLUMNS == t / N_COLUMNS
+                    && c % N_COLUMNS <= t % N_COLUMNS + 2 && t % N_COLUMNS <= c % N_COLUMNS + 2) begin
+                    wide[c] = wide[c] | tubes[t];
+                end
+            end
+        end
         for (int c = 0; c < N_CHANNELS; c++) begin
             grown[c] = 1'b0;
             for (int t = 0; t < N_CHANNELS; t++) begin
-                if (c / N_COLUMNS <= t / N_COLUMNS + 2 && t / N_COLUMNS <= c / N_COLUMNS + 2
-                    && c % N_COLUMNS <= t % N_COLUMNS + 2 && t % N_COLUMNS <= c % N_COLUMNS + 2) begin
-                    grown[c] = grown[c] | tubes[t];
+                if (c % N_COLUMNS == t % N_COLUMNS
+                    && c / N_COLUMNS <= t / N_COLUMNS + 2 && t / N_COLUMNS <= c / N_COLUMNS + 2) begin
+                    grown[c] = grown[c] | wide[t];
                 end
             end
         end
         return grown;
+    endfunction
+
+    // tubes within four rows and columns of a channel, whose windows overlap its own
+    function automatic logic [N_CHANNELS-1:0] reach_of(input logic [5:0] channel);
+        logic [N_CHANNELS-1:0] tubes;
+        int                    row;
+        int                    column;
+        row    = int'(channel[5:3]);
+        column = int'(channel[2:0]);
+        for (int c = 0; c < N_CHANNELS; c++) begin
+            tubes[c] = (c / N_COLUMNS <= row + 4) && (c / N_COLUMNS + 4 >= row)
+                       && (c % N_COLUMNS <= column + 4) && (c % N_COLUMNS + 4 >= column);
+        end
+        return tubes;
     endfunction
 
     // strobe pipeline
@@ -121,6 +145,7 @@ module evp_dispatch
     logic                                engine_clk;
     logic [N_ENGINES-1:0]                engine_held;
     logic [N_ENGINES-1:0][COUNT_W-1:0]   engine_count;
+    logic [N_ENGINES-1:0]                engine_claim;
     logic [N_ENGINES-1:0]                done_due;
     logic [N_ENGINES-1:0]                release_due;
 
@@ -137,7 +162,7 @@ module evp_dispatch
                 engine_held[e] <= 1'b0;
                 done_due[e]    <= 1'b0;
                 release_due[e] <= 1'b0;
-            end else if (claim_engine[e]) begin
+            end else if (engine_claim[e]) begin
                 engine_held[e] <= 1'b1;
                 done_due[e]    <= 1'b0;
                 release_due[e] <= 1'b0;
@@ -146,7 +171,7 @@ module evp_dispatch
                 done_due[e]    <= engine_held[e] & (engine_count[e] == LAST_SAMPLE_COUNT + 1'b1);
                 release_due[e] <= engine_held[e] & (engine_count[e] == COUNT_W'(1));
             end
-            engine_count[e] <= claim_engine[e] ? HELD_COUNT : engine_count[e] - 1'b1;
+            engine_count[e] <= engine_claim[e] ? HELD_COUNT : engine_count[e] - 1'b1;
         end
     end
 
@@ -168,7 +193,6 @@ module evp_dispatch
     // decision, cycle 7
     logic [2:0]            winner_row;
     logic [2:0]            winner_column;
-    logic [N_CHANNELS-1:0] claimed_reach;
     logic                  pileup;
     logic [N_ENGINES-1:0]  free;
     logic [N_ENGINES-1:0]  lowest_free;
@@ -183,12 +207,12 @@ module evp_dispatch
     logic [N_CHANNELS-1:0] next_block;
     logic [N_ENGINES-1:0]  next_engine;
     logic [N_ENGINES-1:0]  overlap_marks;
-    logic                  new_event_marked;
+    logic [N_CHANNELS-1:0] winner_reach;
+    logic                  loser_near_winner;
 
     assign winner_row    = winner_channel[5:3];
     assign winner_column = winner_channel[2:0];
-    assign claimed_reach = dilate(claimed_now);
-    assign pileup        = winner_valid & claimed_reach[winner_channel];
+    assign pileup        = winner_valid & (|(winner_window & claimed_now));
     assign free          = ~engine_held;
     assign lowest_free   = free & (~free + 1'b1);
     assign assigned      = winner_valid & ~pileup & (|free);
@@ -202,16 +226,45 @@ module evp_dispatch
     assign next_block    = marking & ~next_own & ~claimed_now;
     assign next_engine   = assigned ? lowest_free : '0;
 
-    always_comb begin
+    // An engine's owned window is the window of its centre for exactly the
+    // samples that the engine is held, so a window overlaps it when the
+    // trigger lies within its centre's reach. This keeps the slices' owners
+    // out of the decision.
+    logic                                 centre_clk;
+    logic [N_ENGINES-1:0][5:0]            engine_centre;
+    logic [N_ENGINES-1:0][N_CHANNELS-1:0] engine_reach;
+
+    evp_clock_gate u_centre_gate (
+        .clk         (clk),
+        .enable      (stage[DECISION_CYCLE] & assigned),
+        .test_enable (scan_en),
+        .gated_clk   (centre_clk)
+    );
+
+    always_ff @(posedge centre_clk) begin
         for (int e = 0; e < N_ENGINES; e++) begin
-            overlap_marks[e] = 1'b0;
-            for (int c = 0; c < N_CHANNELS; c++) begin
-                overlap_marks[e] = overlap_marks[e] | (marking[c] & slice_owner[c][e]);
+            if (lowest_free[e]) begin
+                engine_centre[e] <= winner_channel;
             end
         end
     end
 
-    assign new_event_marked = assigned & (|(loser_reach & winner_window));
+    always_comb begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            logic winner_near;
+            winner_near = (int'(winner_row) <= int'(engine_centre[e][5:3]) + 4)
+                          && (int'(winner_row) + 4 >= int'(engine_centre[e][5:3]))
+                          && (int'(winner_column) <= int'(engine_centre[e][2:0]) + 4)
+                          && (int'(winner_column) + 4 >= int'(engine_centre[e][2:0]));
+            engine_reach[e]  = reach_of(engine_centre[e]);
+            overlap_marks[e] = engine_held[e] & ((|(losers & engine_reach[e])) | (no_engine & winner_near));
+        end
+    end
+
+    // A loser near the winner marks the new event in the cycle after the
+    // decision, from the assignment, while the candidates and the window hold.
+    assign winner_reach      = reach_of(winner_channel);
+    assign loser_near_winner = |(losers & winner_reach);
 
     logic decision_clk;
 
@@ -226,36 +279,62 @@ module evp_dispatch
     // present count less the decision delay.
     logic [TIMESTAMP_W-1:0] timestamp;
 
+    // Each tube row gets a copy of the engine of a claim, as the slices of all
+    // rows take it in the same cycle.
     always_ff @(posedge decision_clk) begin
         if (rst || flush) begin
             claim_own    <= '0;
             claim_block  <= '0;
             claim_engine <= '0;
+            engine_claim <= '0;
         end else begin
             claim_own    <= next_own;
             claim_block  <= next_block;
-            claim_engine <= next_engine;
+            claim_engine <= {N_ROWS{next_engine}};
+            engine_claim <= next_engine;
         end
         assign_row       <= winner_row;
         assign_column    <= winner_column;
         assign_timestamp <= timestamp - TIMESTAMP_W'(DECISION_CYCLE);
     end
 
+    // rise marks, gathered by tube row in cycle 5 and marked in cycle 6
+    // The row terms are registered where the rows' wires arrive, because one
+    // tree over the whole band does not fit in a cycle.
+    logic                             rise_clk;
+    logic [N_ROWS-1:0][N_ENGINES-1:0] row_rise;
+    logic [N_ROWS-1:0][N_ENGINES-1:0] rise_rows;
+    logic [N_ENGINES-1:0]             rise_marks;
+
+    always_comb begin
+        row_rise = '0;
+        for (int c = 0; c < N_CHANNELS; c++) begin
+            row_rise[c / N_COLUMNS] = row_rise[c / N_COLUMNS] | (slice_rise[c] ? slice_owner[c] : '0);
+        end
+    end
+
+    evp_clock_gate u_rise_gate (
+        .clk         (clk),
+        .enable      (stage[5]),
+        .test_enable (scan_en),
+        .gated_clk   (rise_clk)
+    );
+
+    always_ff @(posedge rise_clk) begin
+        rise_rows <= row_rise;
+    end
+
+    always_comb begin
+        rise_marks = '0;
+        for (int r = 0; r < N_ROWS; r++) begin
+            rise_marks = rise_marks | rise_rows[r];
+        end
+    end
+
     // pulses
     logic                 count_event;
     logic                 count_pileup;
     logic [1:0]           count_lost;
-    logic [N_ENGINES-1:0] rise_marks;
-    logic [N_ENGINES-1:0] new_event_mark;
-
-    always_comb begin
-        for (int e = 0; e < N_ENGINES; e++) begin
-            rise_marks[e] = 1'b0;
-            for (int c = 0; c < N_CHANNELS; c++) begin
-                rise_marks[e] = rise_marks[e] | (slice_rise[c] & slice_owner[c][e]);
-            end
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -263,7 +342,6 @@ module evp_dispatch
             count_pileup     <= 1'b0;
             count_lost       <= '0;
             assign_valid     <= '0;
-            new_event_mark   <= '0;
             event_mark       <= '0;
             integration_done <= '0;
             event_release    <= '0;
@@ -272,9 +350,8 @@ module evp_dispatch
             count_pileup     <= stage[DECISION_CYCLE] & pileup;
             count_lost       <= stage[DECISION_CYCLE] ? 2'(lost) + 2'(any_loser) : '0;
             assign_valid     <= stage[DECISION_CYCLE] ? next_engine : '0;
-            new_event_mark   <= stage[DECISION_CYCLE] && new_event_marked ? next_engine : '0;
-            event_mark       <= (stage[5] ? rise_marks : '0) | (stage[DECISION_CYCLE] ? overlap_marks : '0)
-                                | new_event_mark;
+            event_mark       <= (stage[6] ? rise_marks : '0) | (stage[DECISION_CYCLE] ? overlap_marks : '0)
+                                | (loser_near_winner ? assign_valid : '0);
             integration_done <= stage[5] ? done_due : '0;
             event_release    <= stage[8] ? release_due : '0;
         end

@@ -1,8 +1,9 @@
 // The engine turns the gathered energy and moments into a position on each axis.
-// A radix-4 restoring divider per axis forms 128 |M| / E in five steps and the
-// sign is put back at the end, so the offset truncates toward zero. A finished
-// event moves to the output register once it is released, and the next event's
-// state builds up beside it while it waits for the arbiter.
+// A radix-4 restoring divider per axis forms 128 |M| / E in five steps after a
+// start cycle, and the sign is put back at the end, so the offset truncates
+// toward zero. A finished event moves to the output register once it is
+// released, and the next event's state builds up beside it while it waits for
+// the arbiter.
 module evp_engine
     import evp_pkg::*;
 (
@@ -27,7 +28,6 @@ module evp_engine
     output logic                        busy
 );
 
-    localparam int MAGNITUDE_W = MOMENT_W - 1;
     localparam int QUOTIENT_W  = 10;
     localparam int DIGITS      = QUOTIENT_W / 2;
     localparam int REMAINDER_W = ENERGY_W;
@@ -85,7 +85,7 @@ module evp_engine
                 end
             end
             if (sum_valid) begin
-                digits_left <= 3'(DIGITS);
+                digits_left <= 3'(DIGITS + 1);
             end else if (digits_left != '0) begin
                 digits_left <= digits_left - 3'd1;
             end
@@ -112,21 +112,17 @@ module evp_engine
     end
 
     // operands
+    // The gather feeds every engine from the south band, so its results are
+    // registered here as they come and the magnitudes are formed a cycle later.
+    // A window's moments fit in 22 bits with the sign, the remainder's width.
     logic                   operand_clk;
     logic [ENERGY_W-1:0]    divisor;
-    logic [ENERGY_W+1:0]    divisor_triple;
-    logic                   zero_energy;
-    logic                   negative_x;
-    logic                   negative_y;
     logic [2:0]             row;
     logic [2:0]             column;
-    logic [MAGNITUDE_W-1:0] magnitude_x;
-    logic [MAGNITUDE_W-1:0] magnitude_y;
 
-    // |M| <= 2E always holds for the window weights, so the magnitude needs
-    // one bit less than the moment and the quotient stays within 256.
-    assign magnitude_x = MAGNITUDE_W'(moment_x < 0 ? -moment_x : moment_x);
-    assign magnitude_y = MAGNITUDE_W'(moment_y < 0 ? -moment_y : moment_y);
+    window_moments: assert property (@(posedge clk) disable iff (rst)
+        sum_valid |-> moment_x[MOMENT_W-1:REMAINDER_W-1] inside {'0, '1}
+                      && moment_y[MOMENT_W-1:REMAINDER_W-1] inside {'0, '1});
 
     evp_clock_gate u_operand_gate (
         .clk         (clk),
@@ -136,16 +132,20 @@ module evp_engine
     );
 
     always_ff @(posedge operand_clk) begin
-        divisor        <= energy;
-        divisor_triple <= (ENERGY_W + 2)'(energy) + ((ENERGY_W + 2)'(energy) << 1);
-        zero_energy    <= energy == '0;
-        negative_x     <= moment_x < 0;
-        negative_y     <= moment_y < 0;
-        row            <= centre_row;
-        column         <= centre_column;
+        divisor <= energy;
+        row     <= centre_row;
+        column  <= centre_column;
     end
 
     // dividers
+    logic                   start;
+    logic                   start_clk;
+    logic [ENERGY_W+1:0]    divisor_triple;
+    logic                   zero_energy;
+    logic                   negative_x;
+    logic                   negative_y;
+    logic [REMAINDER_W-1:0] magnitude_x;
+    logic [REMAINDER_W-1:0] magnitude_y;
     logic                   divide_clk;
     logic [REMAINDER_W-1:0] remainder_x;
     logic [REMAINDER_W-1:0] remainder_y;
@@ -155,6 +155,30 @@ module evp_engine
     logic [REMAINDER_W-1:0] next_remainder_y;
     logic [1:0]             digit_x;
     logic [1:0]             digit_y;
+
+    // In the start cycle the remainders still hold the signed moments.
+    assign start       = digits_left == 3'(DIGITS + 1);
+    assign magnitude_x = remainder_x[REMAINDER_W-1] ? -remainder_x : remainder_x;
+    assign magnitude_y = remainder_y[REMAINDER_W-1] ? -remainder_y : remainder_y;
+
+    // |M| <= 2E always holds for the window weights, so the quotient stays
+    // within 256.
+    within_range: assert property (@(posedge clk) disable iff (rst)
+        start |-> {1'b0, magnitude_x} <= {divisor, 1'b0} && {1'b0, magnitude_y} <= {divisor, 1'b0});
+
+    evp_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+        divisor_triple <= (ENERGY_W + 2)'(divisor) + ((ENERGY_W + 2)'(divisor) << 1);
+        zero_energy    <= divisor == '0;
+        negative_x     <= remainder_x[REMAINDER_W-1];
+        negative_y     <= remainder_y[REMAINDER_W-1];
+    end
 
     function automatic logic [REMAINDER_W+1:0] divide_step(
         input logic [REMAINDER_W-1:0] remainder,
@@ -195,10 +219,15 @@ module evp_engine
 
     // The dividend is 128 |M|. Its top bits start as the remainder and the low
     // ten bits are shifted in from the quotient register, which fills with digits.
+    // An idle divider is clocked only by sum_valid, which comes from across the
+    // band, so the idle state and not sum_valid selects the load of the moments.
     always_ff @(posedge divide_clk) begin
-        if (sum_valid) begin
-            remainder_x <= REMAINDER_W'(magnitude_x >> 3);
-            remainder_y <= REMAINDER_W'(magnitude_y >> 3);
+        if (digits_left == '0) begin
+            remainder_x <= REMAINDER_W'(moment_x);
+            remainder_y <= REMAINDER_W'(moment_y);
+        end else if (start) begin
+            remainder_x <= magnitude_x >> 3;
+            remainder_y <= magnitude_y >> 3;
             quotient_x  <= {magnitude_x[2:0], 7'd0};
             quotient_y  <= {magnitude_y[2:0], 7'd0};
         end else begin

@@ -1,41 +1,53 @@
-// The gather collects the 5x5 window of one engine in three cycles. Each tube row
-// picks the results of the window's five columns (zero outside the array) and
-// reduces them to a partial energy and column moment next to its slices. The
-// eight row partials then cross to the engine side, where the window's five rows
-// are selected and added to the energy, the column moment and the row moment.
+// The gather collects the 5x5 window of an event in three cycles. Each tube row
+// shifts its eight results by the centre column, keeps the window's five columns
+// (zero outside the array) and reduces them to a partial energy and column moment
+// next to its slices. The eight row partials then cross to the engine side, where
+// the window's five rows are selected and added to the energy and both moments.
+// One gather serves every engine, because integrations end at different strobes.
 module evp_gather
     import evp_pkg::*;
-(
+#(
+    parameter int N_ENGINES = 3
+) (
     input  logic                                 clk,
     input  logic                                 rst,
     input  logic                                 scan_en,
-    input  logic                                 assign_valid,
+    input  logic [N_ENGINES-1:0]                 assign_valid,
     input  logic [2:0]                           assign_row,
     input  logic [2:0]                           assign_column,
-    input  logic                                 integration_done,
+    input  logic [N_ENGINES-1:0]                 integration_done,
     input  logic                                 flush,
     input  logic [N_CHANNELS-1:0][RESULT_W-1:0]  result,
     output logic [2:0]                           centre_row,
     output logic [2:0]                           centre_column,
-    output logic                                 sum_valid,
+    output logic [N_ENGINES-1:0]                 sum_valid,
     output logic [ENERGY_W-1:0]                  energy,
     output logic signed [MOMENT_W-1:0]           moment_x,
     output logic signed [MOMENT_W-1:0]           moment_y,
     output logic                                 busy
 );
 
-    localparam int ROW_ENERGY_W = RESULT_W + 3;
-    localparam int ROW_MOMENT_W = RESULT_W + 3;
+    // A row holds five results of 17 bits, so its energy needs 20 bits and its
+    // moment (weights -2 to 2) 20 bits with the sign. The window moments reach at
+    // most 15 results, 22 bits with the sign.
+    localparam int ROW_ENERGY_W    = RESULT_W + 3;
+    localparam int ROW_MOMENT_W    = RESULT_W + 3;
+    localparam int WINDOW_MOMENT_W = RESULT_W + 5;
+    localparam int COUNT_W         = $clog2(N_ENGINES + 1);
 
-    // pipeline valids
-    logic row_valid;
-    logic select_valid;
+    logic done;
+
+    assign done = |integration_done;
+
+    // pipeline valids, one bit per engine
+    logic [N_ENGINES-1:0] row_valid;
+    logic [N_ENGINES-1:0] select_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            row_valid    <= 1'b0;
-            select_valid <= 1'b0;
-            sum_valid    <= 1'b0;
+            row_valid    <= '0;
+            select_valid <= '0;
+            sum_valid    <= '0;
         end else begin
             row_valid    <= integration_done;
             select_valid <= row_valid;
@@ -43,28 +55,68 @@ module evp_gather
         end
     end
 
+    // Integrations all last 32 samples and at most one starts per strobe, so they
+    // end in the order of assignment and never in the same cycle. The centres wait
+    // in that order, and the head is the window of the next integration_done.
+    one_done: assert property (@(posedge clk) disable iff (rst) $onehot0(integration_done));
+
     // The engine's busy covers the whole event, from its assignment until the
-    // arbiter takes the result, and so the gather's pipeline as well.
+    // arbiter takes the result, and so the gather's queue and pipeline as well.
     assign busy = 1'b0;
 
-    // window centre
-    logic centre_clk;
+    // centres in the order of assignment
+    logic                   push;
+    logic [COUNT_W-1:0]     waiting;
+    logic [COUNT_W-1:0]     write_index;
+    logic [2:0]             queue_row [N_ENGINES];
+    logic [2:0]             queue_column [N_ENGINES];
+    logic [2:0]             next_row [N_ENGINES];
+    logic [2:0]             next_column [N_ENGINES];
+    logic                   queue_clk;
 
-    evp_clock_gate u_centre_gate (
+    assign push        = (|assign_valid) & ~flush;
+    assign write_index = waiting - COUNT_W'(done);
+
+    head_present: assert property (@(posedge clk) disable iff (rst) done |-> waiting != '0);
+
+    always_comb begin
+        for (int i = 0; i < N_ENGINES; i++) begin
+            next_row[i]    = queue_row[i];
+            next_column[i] = queue_column[i];
+            if (done && i + 1 < N_ENGINES) begin
+                next_row[i]    = queue_row[i + 1];
+                next_column[i] = queue_column[i + 1];
+            end
+            if (push && write_index == COUNT_W'(i)) begin
+                next_row[i]    = assign_row;
+                next_column[i] = assign_column;
+            end
+        end
+    end
+
+    evp_clock_gate u_queue_gate (
         .clk         (clk),
-        .enable      (assign_valid),
+        .enable      (push | done | flush | rst),
         .test_enable (scan_en),
-        .gated_clk   (centre_clk)
+        .gated_clk   (queue_clk)
     );
 
-    // Every row keeps its own copy of the centre column, so that the column
+    always_ff @(posedge queue_clk) begin
+        if (rst || flush) begin
+            waiting <= '0;
+        end else begin
+            waiting <= write_index + COUNT_W'(push);
+        end
+    end
+
+    // Every row keeps its own copy of the head's column, so that the column
     // select is driven from next to the row and not across the whole band.
     logic [N_ROWS-1:0][2:0] row_column;
 
-    always_ff @(posedge centre_clk) begin
-        centre_row    <= assign_row;
-        centre_column <= assign_column;
-        row_column    <= {N_ROWS{assign_column}};
+    always_ff @(posedge queue_clk) begin
+        queue_row    <= next_row;
+        queue_column <= next_column;
+        row_column   <= {N_ROWS{next_column[0]}};
     end
 
     // per-row selection and partial sums
@@ -72,26 +124,34 @@ module evp_gather
     logic signed [ROW_MOMENT_W-1:0] row_moment [N_ROWS];
 
     for (genvar r = 0; r < N_ROWS; r++) begin : g_row
+        logic [RESULT_W-1:0]            padded [12];
+        logic [RESULT_W-1:0]            by_four [8];
+        logic [RESULT_W-1:0]            by_two [6];
         logic [RESULT_W-1:0]            tube [5];
         logic [ROW_ENERGY_W-1:0]        partial_energy;
         logic signed [ROW_MOMENT_W-1:0] partial_moment;
         logic                           row_clk;
 
-        // tube k sits at column offset k - 2 from the centre
+        // Two empty tubes pad each end of the row, and a shift by the centre
+        // column leaves tube k at column offset k - 2.
         always_comb begin
+            for (int i = 0; i < 12; i++) begin
+                padded[i] = (i >= 2 && i < 10) ? result[r * N_COLUMNS + i - 2] : '0;
+            end
+            for (int i = 0; i < 8; i++) begin
+                by_four[i] = row_column[r][2] ? padded[i + 4] : padded[i];
+            end
+            for (int i = 0; i < 6; i++) begin
+                by_two[i] = row_column[r][1] ? by_four[i + 2] : by_four[i];
+            end
             for (int k = 0; k < 5; k++) begin
-                tube[k] = '0;
-                for (int column = 0; column < N_COLUMNS; column++) begin
-                    if (int'(row_column[r]) == column - k + 2) begin
-                        tube[k] = result[r * N_COLUMNS + column];
-                    end
-                end
+                tube[k] = row_column[r][0] ? by_two[k + 1] : by_two[k];
             end
         end
 
         evp_clock_gate u_row_gate (
             .clk         (clk),
-            .enable      (integration_done),
+            .enable      (done),
             .test_enable (scan_en),
             .gated_clk   (row_clk)
         );
@@ -108,38 +168,75 @@ module evp_gather
         assign row_moment[r] = partial_moment;
     end
 
-    // row selection on the engine side
+    // centre of the event in the row stage
+    logic       centre_clk;
+    logic [2:0] row_stage_row;
+    logic [2:0] row_stage_column;
+
+    evp_clock_gate u_centre_gate (
+        .clk         (clk),
+        .enable      (done),
+        .test_enable (scan_en),
+        .gated_clk   (centre_clk)
+    );
+
+    always_ff @(posedge centre_clk) begin
+        row_stage_row    <= queue_row[0];
+        row_stage_column <= queue_column[0];
+    end
+
+    // row selection on the engine side, the same shift as in the rows
+    logic [ROW_ENERGY_W-1:0]        padded_energy [12];
+    logic signed [ROW_MOMENT_W-1:0] padded_moment [12];
+    logic [ROW_ENERGY_W-1:0]        energy_by_four [8];
+    logic signed [ROW_MOMENT_W-1:0] moment_by_four [8];
+    logic [ROW_ENERGY_W-1:0]        energy_by_two [6];
+    logic signed [ROW_MOMENT_W-1:0] moment_by_two [6];
     logic [ROW_ENERGY_W-1:0]        select_energy [5];
     logic signed [ROW_MOMENT_W-1:0] select_moment [5];
-    logic select_clk;
+    logic [2:0]                     select_row;
+    logic [2:0]                     select_column;
+    logic                           select_clk;
+
+    always_comb begin
+        for (int i = 0; i < 12; i++) begin
+            padded_energy[i] = (i >= 2 && i < 10) ? row_energy[i - 2] : '0;
+            padded_moment[i] = (i >= 2 && i < 10) ? row_moment[i - 2] : '0;
+        end
+        for (int i = 0; i < 8; i++) begin
+            energy_by_four[i] = row_stage_row[2] ? padded_energy[i + 4] : padded_energy[i];
+            moment_by_four[i] = row_stage_row[2] ? padded_moment[i + 4] : padded_moment[i];
+        end
+        for (int i = 0; i < 6; i++) begin
+            energy_by_two[i] = row_stage_row[1] ? energy_by_four[i + 2] : energy_by_four[i];
+            moment_by_two[i] = row_stage_row[1] ? moment_by_four[i + 2] : moment_by_four[i];
+        end
+    end
 
     evp_clock_gate u_select_gate (
         .clk         (clk),
-        .enable      (row_valid),
+        .enable      (|row_valid),
         .test_enable (scan_en),
         .gated_clk   (select_clk)
     );
 
-    // row k sits at offset k - 2 from the centre row
     always_ff @(posedge select_clk) begin
         for (int k = 0; k < 5; k++) begin
-            select_energy[k] <= '0;
-            select_moment[k] <= '0;
-            for (int row = 0; row < N_ROWS; row++) begin
-                if (int'(centre_row) == row - k + 2) begin
-                    select_energy[k] <= row_energy[row];
-                    select_moment[k] <= row_moment[row];
-                end
-            end
+            select_energy[k] <= row_stage_row[0] ? energy_by_two[k + 1] : energy_by_two[k];
+            select_moment[k] <= row_stage_row[0] ? moment_by_two[k + 1] : moment_by_two[k];
         end
+        select_row    <= row_stage_row;
+        select_column <= row_stage_column;
     end
 
     // window totals
-    logic sum_clk;
+    logic                              sum_clk;
+    logic signed [WINDOW_MOMENT_W-1:0] window_moment_x;
+    logic signed [WINDOW_MOMENT_W-1:0] window_moment_y;
 
     evp_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (select_valid),
+        .enable      (|select_valid),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -148,11 +245,16 @@ module evp_gather
         energy <= ENERGY_W'(select_energy[0]) + ENERGY_W'(select_energy[1])
                   + ENERGY_W'(select_energy[2]) + ENERGY_W'(select_energy[3])
                   + ENERGY_W'(select_energy[4]);
-        moment_x <= MOMENT_W'(select_moment[0]) + MOMENT_W'(select_moment[1])
-                    + MOMENT_W'(select_moment[2]) + MOMENT_W'(select_moment[3])
-                    + MOMENT_W'(select_moment[4]);
-        moment_y <= (MOMENT_W'(select_energy[4]) << 1) + MOMENT_W'(select_energy[3])
-                    - MOMENT_W'(select_energy[1]) - (MOMENT_W'(select_energy[0]) << 1);
+        window_moment_x <= WINDOW_MOMENT_W'(select_moment[0]) + WINDOW_MOMENT_W'(select_moment[1])
+                           + WINDOW_MOMENT_W'(select_moment[2]) + WINDOW_MOMENT_W'(select_moment[3])
+                           + WINDOW_MOMENT_W'(select_moment[4]);
+        window_moment_y <= (WINDOW_MOMENT_W'(select_energy[4]) << 1) + WINDOW_MOMENT_W'(select_energy[3])
+                           - WINDOW_MOMENT_W'(select_energy[1]) - (WINDOW_MOMENT_W'(select_energy[0]) << 1);
+        centre_row    <= select_row;
+        centre_column <= select_column;
     end
+
+    assign moment_x = MOMENT_W'(window_moment_x);
+    assign moment_y = MOMENT_W'(window_moment_y);
 
 endmodule

@@ -1,8 +1,9 @@
 // Peak search over the 64 channels.
-// The crossings are masked with the claims of the previous decision while the
-// first stage loads, in the cycle in which the dispatch presents them, and three
-// stages of four-way maxima then pick the largest restored sample. The lowest
-// channel wins a tie.
+// In cycle 3 each tube row compares the restored samples within each half of
+// the row, and in cycle 4 it masks its crossings with the claims of the previous
+// decision and keeps its best channel. Only the eight row winners cross the
+// band, to the best of each half of the array in cycle 5 and to the winner and
+// its window in cycle 6. The lowest channel wins a tie.
 module evp_peak_search
     import evp_pkg::*;
 (
@@ -23,17 +24,17 @@ module evp_peak_search
     output logic [N_CHANNELS-1:0]                candidates
 );
 
-    localparam int FIRST_GROUPS  = N_CHANNELS / 4;
-    localparam int SECOND_GROUPS = FIRST_GROUPS / 4;
+    localparam int HALVES = 2;
+    localparam int HALF_ROWS = N_ROWS / HALVES;
 
     typedef struct packed {
         logic                valid;
-        logic [1:0]          index;
+        logic [2:0]          index;
         logic [SAMPLE_W-1:0] value;
     } best_t;
 
-    // All six pairs are compared side by side, so the valid bits, which arrive
-    // last in the first stage, only steer the selection.
+    // All six pairs are compared side by side, so the valid bits only steer
+    // the selection.
     function automatic best_t best_of_four(
         input logic [3:0]               valid,
         input logic [3:0][SAMPLE_W-1:0] value
@@ -51,7 +52,7 @@ module evp_peak_search
             end
         end
         best.valid = |valid;
-        best.index = {wins[3] | wins[2], wins[3] | wins[1]};
+        best.index = {1'b0, wins[3] | wins[2], wins[3] | wins[1]};
         best.value = '0;
         for (int i = 0; i < 4; i++) begin
             best.value = best.value | (wins[i] ? value[i] : '0);
@@ -59,174 +60,248 @@ module evp_peak_search
         return best;
     endfunction
 
-    // tubes within two rows and columns of a channel
-    function automatic logic [N_CHANNELS-1:0] window_of(input logic [5:0] channel);
-        logic [N_CHANNELS-1:0] tubes;
-        int                    row;
-        int                    column;
-        row    = int'(channel[5:3]);
-        column = int'(channel[2:0]);
-        for (int c = 0; c < N_CHANNELS; c++) begin
-            tubes[c] = (c / N_COLUMNS <= row + 2) && (c / N_COLUMNS + 2 >= row)
-                       && (c % N_COLUMNS <= column + 2) && (c % N_COLUMNS + 2 >= column);
+    // pairs of four channels, in the order of the stored comparisons
+    localparam int PAIRS = 6;
+    localparam int PAIR_FIRST  [PAIRS] = '{0, 0, 0, 1, 1, 2};
+    localparam int PAIR_SECOND [PAIRS] = '{1, 2, 3, 2, 3, 3};
+
+    // later[k] holds whether the second channel of pair k is strictly larger
+    function automatic logic [PAIRS-1:0] compare_four(input logic [3:0][SAMPLE_W-1:0] value);
+        logic [PAIRS-1:0] later;
+        for (int k = 0; k < PAIRS; k++) begin
+            later[k] = value[PAIR_SECOND[k]] > value[PAIR_FIRST[k]];
         end
-        return tubes;
+        return later;
     endfunction
 
-    // The peak search has no use for the strobe itself: its first stage runs
-    // on claim_valid, which the dispatch raises in cycle 4 of every strobe.
-    logic unused_strobe;
-    assign unused_strobe = adc_strobe;
+    function automatic best_t best_of_four_stored(
+        input logic [3:0]               valid,
+        input logic [3:0][SAMPLE_W-1:0] value,
+        input logic [PAIRS-1:0]         later
+    );
+        logic [3:0] wins;
+        best_t      best;
+        wins = valid;
+        for (int k = 0; k < PAIRS; k++) begin
+            wins[PAIR_FIRST[k]]  = wins[PAIR_FIRST[k]] & (~valid[PAIR_SECOND[k]] | ~later[k]);
+            wins[PAIR_SECOND[k]] = wins[PAIR_SECOND[k]] & (~valid[PAIR_FIRST[k]] | later[k]);
+        end
+        best.valid = |valid;
+        best.index = {1'b0, wins[3] | wins[2], wins[3] | wins[1]};
+        best.value = '0;
+        for (int i = 0; i < 4; i++) begin
+            best.value = best.value | (wins[i] ? value[i] : '0);
+        end
+        return best;
+    endfunction
 
-    // stage 1, cycle 4: mask and sixteen groups of four
-    logic [N_CHANNELS-1:0] masked;
-    best_t [FIRST_GROUPS-1:0] first_best;
+    // stage timing
+    logic [3:1] strobe_stage;
+    logic       half_due;
+    logic       final_due;
 
-    assign masked = crossing & ~claimed & ~claim_own & ~claim_block & {N_CHANNELS{candidate_enable}};
-
-    for (genvar g = 0; g < FIRST_GROUPS; g++) begin : g_first
-        assign first_best[g] = best_of_four(masked[4*g +: 4], peak_value[4*g +: 4]);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            strobe_stage <= '0;
+            half_due     <= 1'b0;
+            final_due    <= 1'b0;
+        end else begin
+            strobe_stage <= {strobe_stage[2:1], adc_strobe};
+            half_due     <= claim_valid;
+            final_due    <= half_due;
+        end
     end
 
-    logic                                 first_valid_clk;
-    logic                                 first_data_clk;
-    logic [FIRST_GROUPS-1:0]              first_valid;
-    logic [FIRST_GROUPS-1:0][1:0]         first_index;
-    logic [FIRST_GROUPS-1:0][SAMPLE_W-1:0] first_value;
+    // row maxima, cycle 4
+    logic [N_CHANNELS-1:0]           masked;
+    logic [N_ROWS-1:0]               row_found;
+    logic [N_ROWS-1:0]               row_valid;
+    logic [N_ROWS-1:0][2:0]          row_column;
+    logic [N_ROWS-1:0][SAMPLE_W-1:0] row_value;
+    logic                            row_valid_clk;
 
-    evp_clock_gate u_first_valid_gate (
+    evp_clock_gate u_row_valid_gate (
         .clk         (clk),
         .enable      (claim_valid | rst),
         .test_enable (scan_en),
-        .gated_clk   (first_valid_clk)
-    );
-
-    // the maxima load only when some channel crossed
-    evp_clock_gate u_first_data_gate (
-        .clk         (clk),
-        .enable      (claim_valid & (|crossing)),
-        .test_enable (scan_en),
-        .gated_clk   (first_data_clk)
+        .gated_clk   (row_valid_clk)
     );
 
     // The candidates load at every strobe, so that they are all 0 when there
     // is no winner and the dispatch need not qualify them.
-    always_ff @(posedge first_valid_clk) begin
+    always_ff @(posedge row_valid_clk) begin
         if (rst) begin
-            first_valid <= '0;
-            candidates  <= '0;
+            row_valid <= '0;
         end else begin
-            for (int g = 0; g < FIRST_GROUPS; g++) begin
-                first_valid[g] <= first_best[g].valid;
-            end
-            candidates <= masked;
+            row_valid <= row_found;
         end
+        candidates <= masked;
     end
 
-    always_ff @(posedge first_data_clk) begin
-        for (int g = 0; g < FIRST_GROUPS; g++) begin
-            first_index[g] <= first_best[g].index;
-            first_value[g] <= first_best[g].value;
+    for (genvar r = 0; r < N_ROWS; r++) begin : g_row
+        logic [N_COLUMNS-1:0]               row_masked;
+        logic [N_COLUMNS-1:0][SAMPLE_W-1:0] row_samples;
+        logic                               compare_clk;
+        logic                               row_enable;
+        logic [1:0][PAIRS-1:0]              later;
+        best_t                              lower;
+        best_t                              upper;
+        best_t                              row_best;
+        logic                               row_data_clk;
+        logic [2:0]                         column;
+        logic [SAMPLE_W-1:0]                value;
+
+        assign row_samples = peak_value[N_COLUMNS*r +: N_COLUMNS];
+
+        // The samples hold from cycle 3 to the next restore, so the comparisons
+        // are taken a cycle before the claims and the crossings arrive. Each
+        // row keeps its own copy of the candidate enable, which the dispatch
+        // holds from strobe to strobe.
+        evp_clock_gate u_compare_gate (
+            .clk         (clk),
+            .enable      (strobe_stage[3]),
+            .test_enable (scan_en),
+            .gated_clk   (compare_clk)
+        );
+
+        always_ff @(posedge compare_clk) begin
+            later[0]   <= compare_four(row_samples[3:0]);
+            later[1]   <= compare_four(row_samples[7:4]);
+            row_enable <= candidate_enable;
         end
-    end
 
-    // stage timing
-    logic second_due;
-    logic third_due;
+        assign row_masked = crossing[N_COLUMNS*r +: N_COLUMNS] & ~claimed[N_COLUMNS*r +: N_COLUMNS]
+                            & ~claim_own[N_COLUMNS*r +: N_COLUMNS] & ~claim_block[N_COLUMNS*r +: N_COLUMNS]
+                            & {N_COLUMNS{row_enable}};
+        assign masked[N_COLUMNS*r +: N_COLUMNS] = row_masked;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            second_due <= 1'b0;
-            third_due  <= 1'b0;
-        end else begin
-            second_due <= claim_valid;
-            third_due  <= second_due;
-        end
-    end
+        // the upper half wins only when strictly larger
+        assign lower = best_of_four_stored(row_masked[3:0], row_samples[3:0], later[0]);
+        assign upper = best_of_four_stored(row_masked[7:4], row_samples[7:4], later[1]);
 
-    // stage 2, cycle 5: four groups of four
-    best_t [SECOND_GROUPS-1:0] second_best;
-
-    for (genvar g = 0; g < SECOND_GROUPS; g++) begin : g_second
-        assign second_best[g] = best_of_four(first_valid[4*g +: 4], first_value[4*g +: 4]);
-    end
-
-    logic                                   second_valid_clk;
-    logic                                   second_data_clk;
-    logic [SECOND_GROUPS-1:0]               second_valid;
-    logic [SECOND_GROUPS-1:0][3:0]          second_index;
-    logic [SECOND_GROUPS-1:0][SAMPLE_W-1:0] second_value;
-
-    evp_clock_gate u_second_valid_gate (
-        .clk         (clk),
-        .enable      (second_due | rst),
-        .test_enable (scan_en),
-        .gated_clk   (second_valid_clk)
-    );
-
-    evp_clock_gate u_second_data_gate (
-        .clk         (clk),
-        .enable      (second_due & (|first_valid)),
-        .test_enable (scan_en),
-        .gated_clk   (second_data_clk)
-    );
-
-    always_ff @(posedge second_valid_clk) begin
-        for (int g = 0; g < SECOND_GROUPS; g++) begin
-            if (rst) begin
-                second_valid[g] <= 1'b0;
+        always_comb begin
+            if (upper.valid && (!lower.valid || upper.value > lower.value)) begin
+                row_best       = upper;
+                row_best.index = {1'b1, upper.index[1:0]};
             end else begin
-                second_valid[g] <= second_best[g].valid;
+                row_best = lower;
+            end
+        end
+
+        assign row_found[r] = row_best.valid;
+
+        // the maxima load only when some channel of the row crossed
+        evp_clock_gate u_row_data_gate (
+            .clk         (clk),
+            .enable      (claim_valid & (|crossing[N_COLUMNS*r +: N_COLUMNS])),
+            .test_enable (scan_en),
+            .gated_clk   (row_data_clk)
+        );
+
+        always_ff @(posedge row_data_clk) begin
+            column <= row_best.index;
+            value  <= row_best.value;
+        end
+
+        assign row_column[r] = column;
+        assign row_value[r]  = value;
+    end
+
+    // best row of each half, cycle 5
+    logic [HALVES-1:0]               half_valid;
+    logic [HALVES-1:0][1:0]          half_row;
+    logic [HALVES-1:0][2:0]          half_column;
+    logic [HALVES-1:0][SAMPLE_W-1:0] half_value;
+    logic                            half_valid_clk;
+    logic                            half_data_clk;
+    best_t [HALVES-1:0]              half_best;
+
+    for (genvar h = 0; h < HALVES; h++) begin : g_half
+        assign half_best[h] = best_of_four(row_valid[HALF_ROWS*h +: HALF_ROWS], row_value[HALF_ROWS*h +: HALF_ROWS]);
+    end
+
+    evp_clock_gate u_half_valid_gate (
+        .clk         (clk),
+        .enable      (half_due | rst),
+        .test_enable (scan_en),
+        .gated_clk   (half_valid_clk)
+    );
+
+    evp_clock_gate u_half_data_gate (
+        .clk         (clk),
+        .enable      (half_due & (|row_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (half_data_clk)
+    );
+
+    always_ff @(posedge half_valid_clk) begin
+        for (int h = 0; h < HALVES; h++) begin
+            if (rst) begin
+                half_valid[h] <= 1'b0;
+            end else begin
+                half_valid[h] <= half_best[h].valid;
             end
         end
     end
 
-    always_ff @(posedge second_data_clk) begin
-        for (int g = 0; g < SECOND_GROUPS; g++) begin
-            second_index[g] <= {second_best[g].index, first_index[4*g + 32'(second_best[g].index)]};
-            second_value[g] <= second_best[g].value;
+    always_ff @(posedge half_data_clk) begin
+        for (int h = 0; h < HALVES; h++) begin
+            half_row[h]    <= half_best[h].index[1:0];
+            half_column[h] <= row_column[HALF_ROWS*h + 32'(half_best[h].index[1:0])];
+            half_value[h]  <= half_best[h].value;
         end
     end
 
-    // stage 3, cycle 6: the winner
-    best_t third_best;
+    // winner and its window, cycle 6
+    logic                 upper_wins;
+    logic [2:0]           winner_row;
+    logic [2:0]           winner_column;
+    logic [N_ROWS-1:0]    window_rows;
+    logic [N_COLUMNS-1:0] window_columns;
 
-    assign third_best = best_of_four(second_valid, second_value);
+    assign upper_wins    = half_valid[1] & (~half_valid[0] | (half_value[1] > half_value[0]));
+    assign winner_row    = {upper_wins, half_row[upper_wins]};
+    assign winner_column = half_column[upper_wins];
 
-    logic third_valid_clk;
-    logic third_data_clk;
+    always_comb begin
+        for (int r = 0; r < N_ROWS; r++) begin
+            window_rows[r] = (r <= int'(winner_row) + 2) && (r + 2 >= int'(winner_row));
+        end
+        for (int c = 0; c < N_COLUMNS; c++) begin
+            window_columns[c] = (c <= int'(winner_column) + 2) && (c + 2 >= int'(winner_column));
+        end
+    end
 
-    evp_clock_gate u_third_valid_gate (
+    logic final_valid_clk;
+    logic final_data_clk;
+
+    evp_clock_gate u_final_valid_gate (
         .clk         (clk),
-        .enable      (third_due | rst),
+        .enable      (final_due | rst),
         .test_enable (scan_en),
-        .gated_clk   (third_valid_clk)
+        .gated_clk   (final_valid_clk)
     );
 
-    evp_clock_gate u_third_data_gate (
+    evp_clock_gate u_final_data_gate (
         .clk         (clk),
-        .enable      (third_due & (|second_valid)),
+        .enable      (final_due & (|half_valid)),
         .test_enable (scan_en),
-        .gated_clk   (third_data_clk)
+        .gated_clk   (final_data_clk)
     );
 
-    always_ff @(posedge third_valid_clk) begin
+    always_ff @(posedge final_valid_clk) begin
         if (rst) begin
             winner_valid <= 1'b0;
         end else begin
-            winner_valid <= third_best.valid;
+            winner_valid <= |half_valid;
         end
     end
 
-    // The window is decoded here, where the stage has time to spare, to shorten
-    // the decision path in the dispatch.
-    logic [5:0] third_channel;
-
-    assign third_channel = {third_best.index, second_index[third_best.index]};
-
-    always_ff @(posedge third_data_clk) begin
-        winner_channel <= third_channel;
-        winner_window  <= window_of(third_channel);
+    always_ff @(posedge final_data_clk) begin
+        winner_channel <= {winner_row, winner_column};
+        for (int c = 0; c < N_CHANNELS; c++) begin
+            winner_window[c] <= window_rows[c / N_COLUMNS] & window_columns[c % N_COLUMNS];
+        end
     end
 
 endmodule

@@ -1,28 +1,37 @@
 // Channel slice.
 // Each strobe the slice captures its sample, restores it against an exponential
-// baseline and reports an armed crossing to the peak search. It records the claim
-// on its tube (owning engine or blocked, with a countdown in samples), and while
-// it is owned it integrates 32 restored samples, adding the three samples from
-// before the claim out of its history over the first three owned strobes.
+// baseline and registers an armed crossing for the peak search. It keeps the
+// claim on its tube, and while the tube is owned it integrates 32 restored
+// samples, three of them from its history, then subtracts the threshold in
+// place and shows the result, clipped at zero, until the tube is owned again.
+// The eight slices of a tube row share their strobe timing and their capture,
+// run start, restore, history, test and claim clocks.
 module evp_slice
     import evp_pkg::*;
 #(
     parameter int N_ENGINES = 3
 ) (
     input  logic                  clk,
+    input  logic                  capture_clk,
+    input  logic                  load_clk,
+    input  logic                  restore_clk,
+    input  logic [1:0]            history_clk,
+    input  logic                  test_clk,
+    input  logic                  apply_clk,
     input  logic                  rst,
     input  logic                  scan_en,
-    input  logic                  adc_strobe,
     input  logic [SAMPLE_W-1:0]   sample,
     input  logic [SAMPLE_W-1:0]   trig_level,
     input  logic [SAMPLE_W-1:0]   rearm_level,
     input  logic [SAMPLE_W-1:0]   pulse_level,
     input  logic [SAMPLE_W-1:0]   pileup_step,
-    input  logic [RESULT_W-1:0]   tube_threshold,
+    input  logic [RESULT_W-1:0]   inverted_threshold,
     input  logic [3:0]            baseline_shift,
     input  logic                  load_baseline,
     input  logic                  flush,
     input  logic                  claim_valid,
+    input  logic                  after_claim,
+    input  logic                  history_oldest,
     input  logic                  claim_own,
     input  logic                  claim_block,
     input  logic [N_ENGINES-1:0]  claim_engine,
@@ -34,9 +43,9 @@ module evp_slice
     output logic [RESULT_W-1:0]   result
 );
 
-    localparam int COUNT_W    = 5;
-    localparam int FRACTION_W = 6;
-    localparam int RUN_W      = 7;
+    localparam int COUNT_W      = 5;
+    localparam int FRACTION_W   = 6;
+    localparam int RUN_W        = 7;
     localparam int DIFFERENCE_W = BASELINE_W + 1;
 
     // The countdown holds the samples left after the current one, so it reads 0
@@ -53,79 +62,79 @@ module evp_slice
     localparam logic [RUN_W-1:0] FREEZE_LIMIT = RUN_W'(64);
 
     // capture, in the strobe cycle
-    logic                capture_clk;
     logic [SAMPLE_W-1:0] captured;
-
-    evp_clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (adc_strobe),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
 
     always_ff @(posedge capture_clk) begin
         captured <= sample;
     end
 
-    logic strobe_captured;
+    // The run start is copied in cycle 1, because each slice reads it in
+    // almost fifty places from cycle 2 to cycle 5.
+    logic loading;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            strobe_captured <= 1'b0;
-        end else begin
-            strobe_captured <= adc_strobe;
-        end
+    always_ff @(posedge load_clk) begin
+        loading <= load_baseline;
     end
 
-    // restored sample and history, one cycle after capture
-    logic                         restore_clk;
+    // restored sample and history, cycle 2
+    // The previous sample has a register of its own and the two before it share
+    // two entries, written in turn. A trigger at sample 1 of a run integrates
+    // from sample -1, so the run start clears the sample before it.
     logic [BASELINE_W-1:0]        baseline;
     logic signed [RESTORED_W-1:0] restored;
-    logic signed [RESTORED_W-1:0] history [1:3];
+    logic signed [RESTORED_W-1:0] previous;
+    logic signed [RESTORED_W-1:0] history [2];
 
-    evp_clock_gate u_restore_gate (
-        .clk         (clk),
-        .enable      (strobe_captured),
-        .test_enable (scan_en),
-        .gated_clk   (restore_clk)
-    );
-
-    // A trigger at sample 1 of a run integrates from sample -1, so the entry
-    // before the run start is cleared with the load.
     always_ff @(posedge restore_clk) begin
-        if (load_baseline) begin
-            restored   <= '0;
-            history[1] <= '0;
+        if (loading) begin
+            restored <= '0;
+            previous <= '0;
         end else begin
-            restored   <= RESTORED_W'({1'b0, captured}) - RESTORED_W'({1'b0, baseline[BASELINE_W-1:FRACTION_W]});
-            history[1] <= restored;
+            restored <= RESTORED_W'({1'b0, captured}) - RESTORED_W'({1'b0, baseline[BASELINE_W-1:FRACTION_W]});
+            previous <= restored;
         end
-        history[2] <= history[1];
-        history[3] <= history[2];
     end
 
-    assign peak_value = restored[SAMPLE_W-1:0];
+    for (genvar i = 0; i < 2; i++) begin : g_history
+        logic signed [RESTORED_W-1:0] entry;
 
-    // sample tests
-    logic above_trigger;
-    logic below_rearm;
-    logic above_pulse;
+        always_ff @(posedge history_clk[i]) begin
+            entry <= previous;
+        end
+
+        assign history[i] = entry;
+    end
+
+    // The shift of this sample's average step is copied here, so that it is
+    // a local signal in the step.
+    logic [3:0] shift;
+
+    always_ff @(posedge restore_clk) begin
+        shift <= baseline_shift;
+    end
+
+    // crossing and rise step, cycle 3
+    logic armed;
+    logic crossing_q;
     logic step_up;
 
-    assign above_trigger = restored > $signed({1'b0, trig_level});
-    assign below_rearm   = restored < $signed({1'b0, rearm_level});
-    assign above_pulse   = restored > $signed({1'b0, pulse_level});
-    assign step_up       = (RESTORED_W + 1)'(restored) - (RESTORED_W + 1)'(history[1])
-                           > $signed({2'b0, pileup_step});
+    always_ff @(posedge test_clk) begin
+        crossing_q <= armed & (restored > $signed({1'b0, trig_level}));
+        step_up    <= (RESTORED_W + 1)'(restored) - (RESTORED_W + 1)'(previous) > $signed({2'b0, pileup_step});
+    end
 
-    // armed crossing; the run start clears the armed flag
-    logic armed;
-    logic armed_now;
-    logic next_armed;
+    // The peak search gets the value through gates of its own, so that its long
+    // wires do not load the restored register that the slice reads. Only an
+    // armed channel can cross.
+    assign crossing   = crossing_q;
+    assign peak_value = armed ? restored[SAMPLE_W-1:0] : '0;
 
-    assign armed_now  = armed & ~load_baseline;
-    assign crossing   = armed_now & above_trigger;
-    assign next_armed = ~crossing & (below_rearm | armed_now);
+    // sample tests
+    logic below_rearm;
+    logic above_pulse;
+
+    assign below_rearm = restored < $signed({1'b0, rearm_level});
+    assign above_pulse = restored > $signed({1'b0, pulse_level});
 
     // window state
     logic                 claimed_q;
@@ -136,11 +145,11 @@ module evp_slice
     logic                 next_claimed;
     logic [N_ENGINES-1:0] next_owner;
     logic [COUNT_W-1:0]   next_count;
+    logic                 next_armed;
 
-    assign owned     = |owner_q;
-    assign continues = claimed_q & (count != '0);
-    assign claimed   = continues;
-    assign owner     = owner_q;
+    assign owned      = |owner_q;
+    assign continues  = claimed_q & (count != '0);
+    assign next_armed = ~crossing_q & (below_rearm | (armed & ~loading));
 
     // Dispatch never claims a tube that is still claimed, so a new claim can
     // simply replace the expired state.
@@ -180,57 +189,60 @@ module evp_slice
         end
     end
 
-    // per-sample update, when the claims of the previous decision arrive
-    logic apply_clk;
+    // per-sample update, cycle 4, when the claims of the previous decision arrive
+    // The integrator's first and last samples are noted here, so that its
+    // operand selects do not wait for the countdown.
     logic rise_q;
-
-    evp_clock_gate u_apply_gate (
-        .clk         (clk),
-        .enable      (claim_valid | flush | rst),
-        .test_enable (scan_en),
-        .gated_clk   (apply_clk)
-    );
+    logic step_baseline;
+    logic first_owned;
+    logic last_owned;
 
     always_ff @(posedge apply_clk) begin
         if (rst || flush) begin
-            claimed_q <= 1'b0;
-            owner_q   <= '0;
-            armed     <= 1'b0;
-            rise_q    <= 1'b0;
+            claimed_q   <= 1'b0;
+            owner_q     <= '0;
+            armed       <= 1'b0;
+            rise_q      <= 1'b0;
+            first_owned <= 1'b0;
+            last_owned  <= 1'b0;
         end else begin
-            claimed_q <= next_claimed;
-            owner_q   <= next_owner;
-            armed     <= next_armed;
-            rise_q    <= next_rise;
+            claimed_q   <= next_claimed;
+            owner_q     <= next_owner;
+            armed       <= next_armed;
+            rise_q      <= next_rise;
+            first_owned <= claim_own;
+            last_owned  <= (|next_owner) & (next_count == LAST_SAMPLE_COUNT);
         end
-        count     <= next_count;
-        pulse_run <= next_pulse_run;
+        count         <= next_count;
+        pulse_run     <= next_pulse_run;
+        step_baseline <= ~loading & ~next_claimed & ~pulse_freeze;
     end
 
-    assign rise = rise_q;
+    assign claimed = continues;
+    assign owner   = owner_q;
+    assign rise    = rise_q;
 
-    // baseline average
-    // (x << 6) - b equals (r << 6) - b[5:0], which reuses the restored sample and
-    // keeps the step within one cycle.
+    // baseline, loaded in cycle 4 of the run start and stepped in cycle 5
+    // The step takes the cycle after the claims, so that its clock enable is a
+    // local register, and ends before the restore of the next strobe.
+    // (x << 6) - b equals (r << 6) - b[5:0], which reuses the restored sample.
     logic                           baseline_clk;
-    logic                           baseline_step;
     logic signed [DIFFERENCE_W-1:0] difference;
     logic signed [DIFFERENCE_W-1:0] shifted;
 
-    assign baseline_step = claim_valid & (load_baseline | ~(next_claimed | pulse_freeze));
-    assign difference    = $signed({restored, FRACTION_W'(0)})
-                           - $signed({{(DIFFERENCE_W - FRACTION_W){1'b0}}, baseline[FRACTION_W-1:0]});
-    assign shifted       = difference >>> baseline_shift;
+    assign difference = $signed({restored, FRACTION_W'(0)})
+                        - $signed({{(DIFFERENCE_W - FRACTION_W){1'b0}}, baseline[FRACTION_W-1:0]});
+    assign shifted    = difference >>> shift;
 
     evp_clock_gate u_baseline_gate (
         .clk         (clk),
-        .enable      (baseline_step),
+        .enable      ((claim_valid & loading) | (after_claim & step_baseline)),
         .test_enable (scan_en),
         .gated_clk   (baseline_clk)
     );
 
     always_ff @(posedge baseline_clk) begin
-        if (load_baseline) begin
+        if (loading) begin
             baseline <= {captured, FRACTION_W'(0)};
         end else begin
             baseline <= baseline + BASELINE_W'(shifted);
@@ -238,76 +250,71 @@ module evp_slice
     end
 
     // integrator
-    // The claim arrives two strobes after the trigger, when samples n-2 to n+1
-    // are in the history. The first three owned strobes therefore add two
-    // samples each, the second in the cycle after the claim. In the cycle after
-    // the last sample the same adder subtracts the threshold for the result.
-    localparam int TOTAL_W = SUM_W + 1;
-
+    // The claim of a trigger at sample n arrives with sample n+1, which starts
+    // the sum. The three cycles after it add samples n-2, n and n-1 out of the
+    // history, and every later claim cycle adds its own sample up to n+29. The
+    // cycle after that subtracts the threshold unless the sum is negative. A
+    // two-bit phase counts these cycles in the slice itself, so that the
+    // adder's operands are selected by local registers.
     logic                         integrate_clk;
     logic                         start;
-    logic                         integrate;
-    logic                         catch_up;
-    logic                         finishing;
-    logic                         next_catch_up;
-    logic                         next_finishing;
+    logic                         integrating;
+    logic [1:0]                   phase;
+    logic                         start_entry;
+    logic                         showing;
+    logic                         catching_up;
+    logic                         subtracting;
     logic signed [RESTORED_W-1:0] addend;
-    logic signed [TOTAL_W-1:0]    operand;
+    logic signed [SUM_W-1:0]      operand;
     logic signed [SUM_W-1:0]      integral;
-    logic signed [TOTAL_W-1:0]    total;
 
-    assign start          = claim_valid & claim_own;
-    assign integrate      = start | (claim_valid & owned & (count > LAST_SAMPLE_COUNT));
-    assign next_catch_up  = start | (claim_valid & owned & (count >= OWNED_COUNT - 1'b1));
-    assign next_finishing = claim_valid & owned & (count == LAST_SAMPLE_COUNT + 1'b1);
+    assign start       = claim_valid & claim_own;
+    assign integrating = claim_valid & owned & (count > LAST_SAMPLE_COUNT);
+    assign catching_up = first_owned & (phase != 2'd0);
+    assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
 
     always_comb begin
-        if (count == OWNED_COUNT) begin
-            addend = history[2];
-        end else if (count == OWNED_COUNT - 1'b1) begin
-            addend = history[1];
-        end else begin
-            addend = restored;
+        addend = catching_up ? '0 : restored;
+        if (catching_up && phase == 2'd2) begin
+            addend = previous;
+        end else if (catching_up) begin
+            addend = history[start_entry ^ phase[1]];
         end
-        if (finishing) begin
-            operand = ~$signed({2'b0, tube_threshold});
-        end else begin
-            operand = TOTAL_W'(addend);
-        end
+        operand = subtracting ? $signed({1'b1, inverted_threshold}) : SUM_W'(addend);
     end
-
-    assign total = TOTAL_W'(integral) + operand + TOTAL_W'(finishing);
 
     evp_clock_gate u_integrate_gate (
         .clk         (clk),
-        .enable      (integrate | catch_up | finishing | rst),
+        .enable      (start | integrating | catching_up | subtracting),
         .test_enable (scan_en),
         .gated_clk   (integrate_clk)
     );
 
+    // The phase is 1 to 3 after a start and 2 after the last sample, and may
+    // rest at 2 or 3 once a result is kept, because every use also checks the
+    // flags of the first and the last owned sample.
     always_ff @(posedge integrate_clk) begin
-        if (rst) begin
-            catch_up  <= 1'b0;
-            finishing <= 1'b0;
+        if (start) begin
+            integral <= SUM_W'(restored);
         end else begin
-            catch_up  <= next_catch_up;
-            finishing <= next_finishing;
+            integral <= integral + operand + SUM_W'(subtracting);
         end
-        integral <= start ? SUM_W'(history[3]) : total[SUM_W-1:0];
+        if (start) begin
+            phase       <= 2'd1;
+            start_entry <= history_oldest;
+            showing     <= 1'b0;
+        end else if (integrating) begin
+            phase <= (count == LAST_SAMPLE_COUNT + 1'b1) ? 2'd2 : 2'd0;
+        end else begin
+            phase   <= phase + 1'b1;
+            showing <= showing | subtracting;
+        end
     end
 
-    // clipped result, held until the next integration ends
-    logic result_clk;
-
-    evp_clock_gate u_result_gate (
-        .clk         (clk),
-        .enable      (finishing),
-        .test_enable (scan_en),
-        .gated_clk   (result_clk)
-    );
-
-    always_ff @(posedge result_clk) begin
-        result <= total > 0 ? total[RESULT_W-1:0] : '0;
-    end
+    // The result shows from the cycle after the subtraction until the tube is
+    // owned again, and reads 0 otherwise, so that the gather's logic does not
+    // follow every step of the sum. The gates also keep the gather's long
+    // wires off the integrator's own register.
+    assign result = (showing && !integral[SUM_W-1]) ? integral[RESULT_W-1:0] : '0;
 
 endmodule
