@@ -6,11 +6,13 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
-        image FORCE
+        image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-fails \
+        ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
 include tools/flow.mk
+include tools/checks.mk
 
 # Each stage restarts when the content of its inputs changes, not their dates.
 FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
@@ -101,3 +103,75 @@ equivalence-final: $(EQ_FINAL_DIR)/result.txt
 image: $(PLACED_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# scan shift through every chain of the placed netlist
+scan: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) $(SCAN_NETLIST) +flops=$$($(SCAN_FLOPS) $(SCAN_NETLIST)) > $(BUILD)/scan_shift.log 2>&1 \
+	    || { tail -20 $(BUILD)/scan_shift.log; exit 1; }
+	grep "^chain" $(BUILD)/scan_shift.log
+	grep -q "^SCAN PASS" $(BUILD)/scan_shift.log
+
+# outputs known after reset, RTL in four states
+reset-state:
+	@mkdir -p $(BUILD)
+	$(RESET_STATE) $(RTL_FILES) > $(BUILD)/reset_state.log 2>&1 || { tail -20 $(BUILD)/reset_state.log; exit 1; }
+	grep -q "^RESET STATE PASS" $(BUILD)/reset_state.log
+
+# standard-cell power at idle and partial load against full load
+power: $(POWER_REPORTS)
+	python3 scripts/power_units.py $(POWER_DIR) $(SYNTH_DIR)/units.tsv
+	python3 scripts/power_ratios.py $(POWER_DIR) signoff/pending
+
+power-cts: $(CTS_NETLIST) $(CTS_DEF)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power \
+	    POWER_NETLIST=$(CTS_NETLIST) POWER_DEF=$(CTS_DEF) POWER_DIR=$(BUILD)/power_cts
+
+# each must fail on its bad input
+scan-fails: $(SCAN_NETLIST)
+	python3 scripts/scan_cut.py $(SCAN_NETLIST) $(BUILD)/scan_cut.v
+	$(SCAN_SHIFT) $(BUILD)/scan_cut.v +flops=$$($(SCAN_FLOPS) $(SCAN_NETLIST)) > $(BUILD)/scan_cut.log 2>&1; test $$? -eq 1
+	grep -q "^SCAN MISS: chain [0-7]: the walking one did not arrive" $(BUILD)/scan_cut.log
+	@echo "the scan shift failed on the cut chain, as expected"
+
+reset-state-fails:
+	@mkdir -p $(BUILD)/reset_state_bad
+	sed -e '/^ *rresp *<= *RESP_OKAY;/d' rtl/evp_regs.sv > $(BUILD)/reset_state_bad/evp_regs.sv
+	! cmp -s rtl/evp_regs.sv $(BUILD)/reset_state_bad/evp_regs.sv
+	$(RESET_STATE) $(subst rtl/evp_regs.sv,$(BUILD)/reset_state_bad/evp_regs.sv,$(RTL_FILES)) \
+	    > $(BUILD)/reset_state_fails.log 2>&1; test $$? -eq 1
+	grep -q "^UNKNOWN .* s_axil_rresp" $(BUILD)/reset_state_fails.log
+	@echo "the reset state check failed on the register port without the reset of rresp, as expected"
+
+power-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/power_ratios.py tests/cases/power_ratios > $(BUILD)/power_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL idle: 15.0 % of full load, over the limit of 12 %" $(BUILD)/power_fails.log
+	grep -q "^FAIL .*partial.json: no group Clock" $(BUILD)/power_fails.log
+	grep -q "^FAIL .*workload.annotation: 1 standard-cell pins without activity" $(BUILD)/power_fails.log
+	python3 scripts/power_ratios.py tests/cases/power_ratios tests/cases/power_ratios/pending \
+	    > $(BUILD)/power_fails_pending.log 2>&1; test $$? -eq 1
+	grep -q "^OPEN idle: 15.0 %" $(BUILD)/power_fails_pending.log
+	grep -q "^FAIL .*partial.json: no group Clock" $(BUILD)/power_fails_pending.log
+	@echo "power_ratios failed on the bad reports, as expected"
+
+# reference model's own test, and the committed cases against a fresh generation
+model-check:
+	python3 -m model.evp_model --self-test
+	python3 -m model.cases --check
+
+# sign-off's checks of the sources: lock, design, bench and mutants
+SIGNOFF_JOBS ?= $(THREADS)
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run signoff/evp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+
+# what CI runs on every landing
+ci: model-check function check-floor-fails check-route-fails gating-fails power-fails reset-state reset-state-fails \
+    place timing check-floor check-design check-design-fails gating early scan scan-fails \
+    def gds check-route equivalence-final
+
+# the whole sign-off on the finished layout, then the project's own checks
+signoff: def gds
+	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory check-route gating scan power-cts

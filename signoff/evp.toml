@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/evp.v"
-def = "build/flow/evp_placed.def"
+def = "build/flow/evp_final.def"
+gds = "build/flow/evp_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -53,3 +54,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# The kit's extra rules take over an hour at this size; they run at a release.
+[decks]
+extra_rules = false
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

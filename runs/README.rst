@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a run that decided something; its record (``NNN-*.rst``) has
+the report lines, the diagnosis and the figures before and after. Slack is
+at the slow corner in mode ``func`` as the flow timed it unless the row says
+sign-off; hold is the worst at the fast corner. A dash means the stage was
+not reached or the figure not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 002 first full placement
+     - placement
+     - -5.39
+     - -4584
+     - -0.43 (no tree)
+     - --
+     - --
+     - 1,829,881 synthesized
+   * - 003 route trial
+     - detailed route, fill
+     - -0.28 (after global-route repair)
+     - --
+     - --
+     - 134 edges before detailed routing
+     - 0 router
+     - --
+   * - 004 power grid
+     - grid built, routed in 006
+     - --
+     - --
+     - --
+     - 0 on Metal4 (first route)
+     - --
+     - --
+   * - 005 clock tree
+     - clock tree, routed in 006
+     - -1.171
+     - -17.22
+     - +0.077
+     - 0
+     - 0 router
+     - 2,739,205
+   * - 006 routed layout, run 11
+     - GDS and DEF
+     - -1.171 (sign-off -1.223)
+     - -17.22 (sign-off -18.42)
+     - +0.077 (sign-off +0.034)
+     - 0
+     - 0 router
+     - 2,739,205 (66 %)
+   * - 007 power at three loads
+     - placement and clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 115,888 cells
