@@ -387,10 +387,13 @@ core correction branch (correction, FIFO write side and the table SRAM
 clocks) opens when an event enters the arbiter's output or a register access
 is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
 FIFO or a presented word. The root gates' enables are registered next to the
-gates. Below them, local gates clock each slice's capture registers on
-``adc_strobe`` taken straight from the pin, the rest of the slice on the
-captured strobe, integrators on ownership, the peak tree and gather on a
-valid candidate, engines and correction stages on their valids. In idle only
+gates. Below them, local gates clock each tube row's capture registers on
+``adc_strobe`` taken straight from the pin, the rest of the row's slices on
+the captured strobe, integrators on ownership, the peak search's compares
+once per strobe and its later stages on a valid candidate, the gather on an
+integration that ends, engines and correction stages on their valids. The
+configuration copies in the core are clocked only around register-port
+activity. In idle only
 the root gates, the synchronizers, the timestamp counter and the gate enable
 registers are clocked. Every clock gate is an integrated gate
 (``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test
