@@ -124,18 +124,59 @@ $(ROUTE_REPORTS)/rc_%.rules: scripts/scale_rc.py
 	@mkdir -p $(ROUTE_REPORTS)
 	python3 scripts/scale_rc.py $(PLATFORM_DIR)/rcx_patterns.rules $@ $(RC_$*)
 
-$(ROUTE_REPORTS)/%.txt: $(FINAL_DB) scripts/layout_timing.tcl $(SDC_func) $(SDC_shift) \
-                        $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
-	@mkdir -p $(ROUTE_REPORTS)
-	LIBS="$(LIBS_$(lastword $(subst _, ,$*)))" SDC="$(SDC_$(firstword $(subst _, ,$*)))" \
-	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	DB=$(FINAL_DB) RC_RULES=$(ROUTE_REPORTS)/rc_$(lastword $(subst _, ,$*)).rules REPORT=$@ \
-	$(LAYOUT_RUN) scripts/layout_timing.tcl > $(ROUTE_REPORTS)/$*.log 2>&1 || { rm -f $@; tail -20 $(ROUTE_REPORTS)/$*.log; exit 1; }
+# $(1) report folder, $(2) finished layout
+define layout_checks
+$(1)/%.txt: $(2) scripts/layout_timing.tcl $$(SDC_func) $$(SDC_shift) \
+            $$(ROUTE_REPORTS)/rc_slow.rules $$(ROUTE_REPORTS)/rc_fast.rules
+	@mkdir -p $(1)
+	LIBS="$$(LIBS_$$(lastword $$(subst _, ,$$*)))" SDC="$$(SDC_$$(firstword $$(subst _, ,$$*)))" \
+	MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
+	DB=$(2) RC_RULES=$$(ROUTE_REPORTS)/rc_$$(lastword $$(subst _, ,$$*)).rules REPORT=$$@ \
+	$$(LAYOUT_RUN) scripts/layout_timing.tcl > $(1)/$$*.log 2>&1 || { rm -f $$@; tail -20 $(1)/$$*.log; exit 1; }
 
-$(ROUTE_REPORTS)/drc.txt: $(FINAL_DB) scripts/route_drc.tcl
-	@mkdir -p $(ROUTE_REPORTS)
-	DB=$(FINAL_DB) MARKERS=$(ROUTE_REPORTS)/drc_markers.rpt REPORT=$@ \
-	$(LAYOUT_RUN) scripts/route_drc.tcl > $(ROUTE_REPORTS)/drc.log 2>&1 || { rm -f $@; tail -20 $(ROUTE_REPORTS)/drc.log; exit 1; }
+$(1)/drc.txt: $(2) scripts/route_drc.tcl
+	@mkdir -p $(1)
+	DB=$(2) MARKERS=$(1)/drc_markers.rpt REPORT=$$@ \
+	$$(LAYOUT_RUN) scripts/route_drc.tcl > $(1)/drc.log 2>&1 || { rm -f $$@; tail -20 $(1)/drc.log; exit 1; }
+endef
+
+$(eval $(call layout_checks,$(ROUTE_REPORTS),$(FINAL_DB)))
+
+# Timing ECO on the finished layout, as the flow variant eco: two rounds of
+# repair against the wires extracted at both corners, each legalized and
+# routed again, then fill (flow/eco.tcl), the flow's final report and the
+# GDS merge.
+ECO_DIR        := $(BUILD)/eco
+ECO_REPORTS    := $(ECO_DIR)/route_check
+ECO_RESULTS    := $(ORFS_WORK)/results/ihp-sg13g2/evp/eco
+ECO_DB         := $(ECO_RESULTS)/6_final.odb
+ECO_NETLIST    := $(ECO_RESULTS)/6_final.v
+ECO_GDS        := $(BUILD)/evp_eco.gds
+ECO_DEF        := $(BUILD)/evp_eco.def
+ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/$(mode)_$(corner).txt))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl constraints/evp_func.sdc \
+                              $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
+	@mkdir -p $(ECO_DIR)
+	rm -f $@
+	ECO_DB=$(FINAL_DB) ECO_REPORT=$(abspath $(ECO_DIR))/eco.txt \
+	ECO_RULES_SLOW=$(abspath $(ROUTE_REPORTS))/rc_slow.rules ECO_RULES_FAST=$(abspath $(ROUTE_REPORTS))/rc_fast.rules \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco.txt
+
+$(ECO_DB): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+
+$(ECO_GDS): $(ECO_DB)
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_DEF): $(ECO_DB)
+	echo 'read_db $(ECO_DB); write_def $(ECO_DEF)' > $(ECO_DIR)/export.tcl
+	$(LAYOUT_RUN) $(ECO_DIR)/export.tcl > $(ECO_DIR)/export.log 2>&1 || { tail $(ECO_DIR)/export.log; exit 1; }
+
+$(eval $(call layout_checks,$(ECO_REPORTS),$(ECO_DB)))
 
 # floorplan and scan targets on the placed design
 CHECK_FLOOR = FLOW_DIR=flow LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" $(LAYOUT_RUN) scripts/check_floorplan.tcl
@@ -160,5 +201,7 @@ endef
 
 EQ_DIR       := $(BUILD)/eqcheck
 EQ_FINAL_DIR := $(BUILD)/eqcheck_final
+EQ_ECO_DIR   := $(BUILD)/eqcheck_eco
 $(eval $(call equivalence,$(EQ_DIR),$(NETLIST)))
 $(eval $(call equivalence,$(EQ_FINAL_DIR),$(FINAL_NETLIST)))
+$(eval $(call equivalence,$(EQ_ECO_DIR),$(ECO_NETLIST)))
