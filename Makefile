@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-fails \
-        ci signoff FORCE
+        eco check-eco equivalence-eco ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -61,6 +61,14 @@ check-route-fails:
 	grep -q "^FAIL shift_fast.txt: no hold_wns" $(BUILD)/check_route_fails.log
 	grep -q "^FAIL shift_slow.txt: missing" $(BUILD)/check_route_fails.log
 	@echo "check_route failed on the bad reports, as expected"
+
+# timing ECO on the finished layout, and the same router and slack checks on its result
+eco: $(ECO_DEF) $(ECO_GDS)
+
+check-eco: $(ECO_TIMING) $(ECO_REPORTS)/drc.txt
+	python3 scripts/check_route.py $(ECO_REPORTS) signoff/pending
+
+equivalence-eco: $(EQ_ECO_DIR)/result.txt
 
 check-floor: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(CHECK_FLOOR)
@@ -169,9 +177,9 @@ function:
 # what CI runs on every landing
 ci: model-check function check-floor-fails check-route-fails gating-fails power-fails reset-state reset-state-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
-    def gds check-route equivalence-final
+    eco check-eco equivalence-eco
 
 # the whole sign-off on the finished layout, then the project's own checks
-signoff: def gds
+signoff: eco
 	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory check-route gating scan power-cts
+	$(MAKE) --no-print-directory check-eco gating scan power-cts

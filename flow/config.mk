@@ -34,6 +34,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 # Halos are drawn by the macro script, open on the pin edges.
 export MACRO_PLACE_HALO    = 0 0
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export UTILIZATION         = 0.62
 export ASPECT_RATIO        = 1.5

@@ -5,14 +5,40 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# Hold into the FIFO's write port came out up to 0.08 ns under what repair
-# had left on estimated wires, so repair aims 0.1 ns further there. The
-# extra hold uncertainty stays in the flow's constraints alone.
-set fifo_write_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} { lappend fifo_write_clocks [$inst getName]/A_CLK }
+# Hold came out up to 0.085 ns under the repair's margin of 0.1 ns once
+# routed and extracted with minimum RC, at the registers that take an input
+# port and at the memories' inputs, whose clocks run early. Repair aims
+# 0.1 ns further there. A margin of 0.2 ns everywhere took 11,457 hold
+# buffers in place of 1,601. The extra uncertainty stays in the flow's
+# constraints alone.
+set hold_pins {}
+foreach port [get_ports -filter "direction == input" {adc_data[*] adc_strobe s_axil_* m_axis_tready scan_in[*]}] {
+    set nets [list [[[ord::get_db_block] findBTerm [get_name $port]] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[$inst findITerm CLK] ne "NULL"} {
+                dict set hold_pins [$inst getName]/CLK 1
+            }
+        }
+    }
 }
-set_clock_uncertainty -hold 0.15 [get_pins $fifo_write_clocks]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin {A_CLK B_CLK} {
+        if {[$inst findITerm $pin] ne "NULL"} { dict set hold_pins [$inst getName]/$pin 1 }
+    }
+}
+set_clock_uncertainty -hold 0.15 [get_pins [dict keys $hold_pins]]
+puts "cts_post: hold uncertainty 0.15 ns at [dict size $hold_pins] clock pins"
 
 # repair at both corners
 estimate_parasitics -placement

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/evp.v"
-def = "build/flow/evp_final.def"
-gds = "build/flow/evp_final.gds"
+def = "build/flow/evp_eco.def"
+gds = "build/flow/evp_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -63,3 +63,15 @@ extra_rules = false
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# lockup latches join chains where they change clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock to the other"
+
+# the register port ignores address bits 1:0 and holds no field above bit 16
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[3]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "accesses are word-aligned, and no register or table field reaches above bit 16, so these bits are ignored as the interface specification states"
