@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-fails \
-        eco check-eco equivalence-eco ci signoff FORCE
+        eco check-eco equivalence-eco image-final ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -16,7 +16,7 @@ include tools/checks.mk
 
 # Each stage restarts when the content of its inputs changes, not their dates.
 FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
-                  flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
+                  flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
 PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
 CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/memory_clocks.tcl constraints/evp_func.sdc
@@ -110,6 +110,11 @@ equivalence-final: $(EQ_FINAL_DIR)/result.txt
 
 image: $(PLACED_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+
+# picture of the finished layout for the README (runs/evp_layout.png)
+image-final: $(ECO_DEF)
+	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(ECO_DEF) IMAGE=$(BUILD)/evp_layout.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
 
 # scan shift through every chain of the placed netlist

@@ -32,7 +32,7 @@ and 2.1 um from its sides (1.8 + 0.225 + 0.39 and 1.8 + 0.24, rounded up).
 That removes the first row above each of the four flipped table banks and
 one site at the memory end of the rows beside them, 8,793 sites in all
 (0.5 %). Sign-off's DRC then passed every table, wells included, on the
-GDS of run 2 and on both ECO layouts below.
+GDS of run 2 and of three ECO layouts below.
 
 Hold margin
 -----------
@@ -46,8 +46,8 @@ one path from the fabric registers to the core.
 
 A margin of 0.2 ns everywhere (run 1) cleared them, with the worst hold at
 0.127 ns, but it took 11,457 hold buffers at the clock tree and 700 at
-global routing, against 1,601 and 245. Most went on scan paths that had
-never come close. Run 2 keeps the margin at 0.1 ns and gives 833 clock
+global routing, against 1,601 and 245, where only 95 endpoints had been
+short of the margin. Run 2 keeps the margin at 0.1 ns and gives 833 clock
 pins a hold uncertainty of 0.15 ns in the flow's constraints alone
 (``flow/cts_post.tcl``): the registers that an input port reaches through
 buffers, and the FIFO's write port, which had its own entry before. That
@@ -64,7 +64,7 @@ Timing ECO
 
 ``flow/eco.tcl`` runs as the flow variant ``eco`` on the finished layout.
 It removes the fill and then, twice, extracts both corners with the rules
-of ``make check-route``, repairs setup (aiming 0.03 ns past zero) and hold
+of ``make check-route``, repairs setup (aiming 0.1 ns past zero) and hold
 (0.05 ns), legalizes the new and resized cells alone, clears the wires of
 every net whose pins changed or moved, and routes again. It ends with fill,
 the flow's final report and the GDS merge. ``tools/flow.mk`` has the rules
@@ -82,15 +82,26 @@ first round closed them with 67 resized cells and 130 hold buffers::
     round 1 touched_nets 472 wires_removed 143
     extracted setup_wns -0.0744 setup_tns -0.2372 setup_failing 6 hold_wns 0.1001 ...
 
-Routing the changed nets again cost up to 0.09 ns, so a second round
-mends what the first one left. With one round sign-off read -0.013 ns,
-with two rounds and no setup margin -0.011 ns, hence the margin. On run 3
-the first round took the setup misses to +0.031 ns and the second found
-nothing left to mend on setup::
+Routing the changed nets again cost 0.07 ns on the worst path, and 0.14 ns
+in a single round that aimed 0.05 ns past zero, so a second round mends
+what the first one left. The setup margin came from sign-off. With one
+round and none it read -0.013 ns, with two rounds -0.011 ns, and on run 3
+with a margin of 0.03 ns -0.041 ns. That last miss runs from
+``u_gather.row_stage_row[0]`` through a ``nor2_1`` and a ``buf_2`` that
+switch with 1 ns slews, where sign-off reads 0.07 ns more than the flow's
+extraction. With 0.1 ns sign-off passed on run 3::
 
     extracted setup_wns -0.9206 setup_tns -11.2508 setup_failing 42 hold_wns 0.0591 ...
-    repaired  setup_wns 0.0312 setup_tns 0.0000 setup_failing 0 hold_wns 0.1045 ...
-    final     setup_wns 0.0304 setup_tns 0.0000 setup_failing 0 hold_wns 0.1051 ...
+    repaired  setup_wns 0.0994 setup_tns 0.0000 setup_failing 0 hold_wns 0.1045 ...
+    extracted setup_wns -0.0384 setup_tns -0.0384 setup_failing 1 hold_wns 0.1052 ...
+    final     setup_wns 0.0770 setup_tns 0.0000 setup_failing 0 hold_wns 0.1049 ...
+
+    PASS  slack        30 of 30 items passed, 330 s
+    figures: period_ns=6.25 setup_slack_ns=0.062048 hold_slack_ns=0.048426
+
+Sign-off reads hold lower than the flow's check on some peak-search
+registers of run 3 (0.049 ns against 0.105 ns at the worst), so its hold
+margin after the ECO is 0.05 ns, not 0.1 ns.
 
 Results
 -------
@@ -103,33 +114,43 @@ threads. The router's check found no violation and no unrouted net on
 every layout.
 
 ============================ ============== =============== =============== ======== ============ ===========
-run                          hold buffers,  setup ns        hold ns         overflow DRC          time
-                             tree and GR    (ends)                          (edges)
+run                          hold buffers   setup ns        hold ns         overflow DRC, LVS     time
+                             (tree, GR) or  (ends)                          (edges)
+                             ECO changes
 ============================ ============== =============== =============== ======== ============ ===========
-006 run 12                   1,601, 245     -0.990 (41),    +0.016,         2        NW.b1, 2     2:35 on 8
+006 run 12                   1,601, 245     -0.990 (41),    +0.016,         2        NW.b1 2      2:35 on 8
                                             SO -0.991 (40)  SO +0.023                markers (SO) threads
 1: rows cut, margin 0.2      11,457, 700    -1.006 (58)     +0.127          0        not run      3:38
-2: rows cut, 0.15 ns at      2,282, 242     -0.955 (56),    +0.076,         0        pass (SO)    2:40 from
-833 pins                                    SO -0.933 (49)  SO +0.057                             the tree
-ECO on 2, one round          +130, 74       -0.035 (1),     +0.100,         --       pass (SO)    1:38
-                             resized        SO -0.013 (2)   SO +0.072
-ECO on 2, two rounds,        +145, 86       0.000 (0),      +0.100          --       @ECO4DRC@    2:01
-setup margin 0                              SO -0.011 (2)
-3: new RTL, 0.15 ns at       2,081, 561     -0.921 (42)     +0.059          0        --           3:29 from
+2: rows cut, 0.15 ns at      2,282, 242     -0.955 (56),    +0.076,         0        DRC pass     2:40 from
+833 pins                                    SO -0.933 (49)  SO +0.057                (SO)         the tree
+ECO on 2, one round, setup   130 hold       -0.035 (1),     +0.100,         unread   DRC pass     1:38
+margin 0                     buffers, 74    SO -0.013 (2)   SO +0.072                (SO)
+                             resized
+ECO on 2, two rounds,        145, 86        0.000 (0),      +0.100,         unread   DRC pass     2:01
+setup margin 0                              SO -0.011 (2)   SO +0.072                (SO)
+3: new RTL, 0.15 ns at       2,081, 561     -0.921 (42)     +0.059          0        not run      3:29 from
 843 pins                                                                                          synthesis
-ECO on 3, two rounds         +191, 83       +0.030 (0),     +0.105,         --       @NEWDRC@     1:44
-                             resized        @NEWSETUP@      @NEWHOLD@
+ECO on 3, two rounds,        191, 83        +0.030 (0),     +0.105,         unread   both pass    1:44
+setup margin 0.03                           SO -0.041 (2)   SO +0.049                (SO)
+ECO on 3, two rounds,        186, 125       +0.077 (0),     +0.105,         unread   not run      2:08
+setup margin 0.1                            SO +0.062       SO +0.048
 ============================ ============== =============== =============== ======== ============ ===========
 
 Cell and memory area was 2,751,128 um2 in run 12, 2,749,226 um2 in run 2
 and 2,798,886 um2 in run 3, 66 % of the core each time. The global-route
 overflow of 0 to 2 edges is over the reserved capacity only (``all have
 free tracks``), at the foot of the engine strip near x = 1,400 um, and
-detailed routing closed in every run.
+detailed routing closed in every run. The ECO's incremental global routes
+were not counted in every run. In the last one the first round left 11
+edges over the reserve, again with free tracks, and detailed routing
+closed there too.
 
 Not checked
 -----------
 
-Equivalence of the ECO's netlist with the RTL was not run. Sign-off's IR
-drop and power were not run on any of these layouts, nor LVS on runs 1 and
-2 and their ECOs.
+Sign-off's DRC, LVS and routing checks were not run on the last ECO
+layout (setup margin 0.1 ns). They passed on the one before it, which
+differs only in the cells that the repair changed. Equivalence of the ECO's
+netlist with the RTL was not run, nor sign-off's IR drop and power on any
+of these layouts. Why sign-off reads some high-slew setup paths slower and
+some peak-search hold paths faster than the flow's check was not traced.
