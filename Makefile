@@ -172,9 +172,9 @@ model-check:
 	python3 -m model.evp_model --self-test
 	python3 -m model.cases --check
 
-# sign-off's checks of the sources: lock, design, bench and mutants
+# sign-off's checks of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
 SIGNOFF_JOBS ?= $(THREADS)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/evp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function

@@ -461,3 +461,41 @@ clocks run about 0.3 ns early against the DOUT registers. The address and
 data inputs have about 5 ns to spare, which pays for the early clock.
 ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins to their inactive
 values.
+
+Size and outline
+----------------
+
+The RTL was frozen once the whole sign-off had run on a routed layout of it
+(the README names the commit). Later RTL changes need a reason from a
+report, a review or a failing test. The figures below come from that
+synthesis and the layout built from it.
+
+=====================  ========  ============  =======  ============
+unit                   places    logic cells   flops    area (um2)
+=====================  ========  ============  =======  ============
+``evp_slice``          64        61,184        8,448    942,264
+``evp_correction``     1         10,422        1,545    173,636
+``evp_gather``         1         10,399        657      134,939
+``evp_engine``         3         4,595         663      74,825
+``evp_peak_search``    1         4,386         408      61,385
+``evp_dispatch``       1         2,411         518      45,664
+``evp_arbiter``        1         1,385         351      29,295
+``evp_regs``           1         905           264      19,881
+``evp_event_fifo``     1         520           159      12,324
+``evp_axis_out``       1         199           65       4,726
+top level              1         926           727      47,759
+total                            97,332        13,805   1,546,698
+=====================  ========  ============  =======  ============
+
+Logic cells leave out buffers and tie cells. The Statement of Work
+estimates about 106,000 cells. ``N_ENGINES`` stays at 3, the fewest
+engines that sustain the required throughput. A fourth engine would bring
+the total about 1,600 cells nearer the estimate, but with four engines no
+trigger could ever be lost for want of an engine (see Units), so that path
+of dispatch would be left without an input that reaches it.
+
+After the flops are swapped for scan flops the cells take 1,772,596 um2,
+and with the memories' 848,655 um2 at 62% utilization the outline is
+2545.92 x 1697.22 um (core 2525.76 x 1674.54 um), a 3:2 rectangle. The
+clock tree, timing repair and the ECO bring the routed layout to
+1,951,977 um2 of cells, 66.2% of the core.

@@ -66,3 +66,20 @@ not reached or the figure not taken.
      - --
      - --
      - 115,888 cells
+   * - 008 wells, hold and ECO (new RTL, margin 0.1)
+     - ECO on the finished layout
+     - +0.077 (sign-off +0.062)
+     - 0
+     - +0.105 (sign-off +0.048)
+     - 0
+     - 0 router, 0 DRC (sign-off)
+     - 2,749,226 (66 %)
+   * - 009 whole sign-off of the ECO layout
+     - sign-off, both modes
+     - +0.062
+     - 0
+     - +0.048
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 1,951,977 (66.2 %)
+
