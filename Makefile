@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-fails \
-        eco check-eco equivalence-eco image-final ci signoff FORCE
+        eco check-eco equivalence-eco image-final signoff-power-fails feeds ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -179,12 +179,39 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/evp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
+# sign-off's power check with the idle and partial-load runs, each with its
+# own --out, and the ratios of standard-cell power against the workload's
+$(BUILD)/evp_power_%.toml: signoff/evp.toml
+	@mkdir -p $(BUILD)
+	sed -e 's/^workload = "test=workload"/workload = "test=$*"/' signoff/evp.toml > $@
+	grep -q '^workload = "test=$*"' $@
+
+signoff-power-%: $(BUILD)/evp_power_%.toml eco
+	signoff run $(BUILD)/evp_power_$*.toml --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-power-$*
+
+signoff-power-ratios: signoff-power-idle signoff-power-partial
+	python3 scripts/signoff_power_ratios.py $(BUILD)/signoff/report.json $(BUILD)/signoff-power-idle/report.json \
+	    $(BUILD)/signoff-power-partial/report.json signoff/pending
+
+signoff-power-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/signoff_power_ratios.py tests/cases/signoff_power/workload.json tests/cases/signoff_power/idle.json \
+	    tests/cases/signoff_power/partial.json > $(BUILD)/signoff_power_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL idle: 15.0 % of full load" $(BUILD)/signoff_power_fails.log
+	grep -q "^FAIL partial: .* has no power figures" $(BUILD)/signoff_power_fails.log
+	@echo "signoff_power_ratios failed on the bad reports, as expected"
+
+# IR-drop feed points at the chip's TopMetal2 crossings, written into the
+# sign-off configuration from the finished layout (rerun when the grid moves)
+feeds: $(ECO_DEF)
+	python3 scripts/supply_feeds.py $(ECO_DEF) signoff/evp_feeds.toml
+
 # what CI runs on every landing
-ci: model-check function check-floor-fails check-route-fails gating-fails power-fails reset-state reset-state-fails \
+ci: model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 
 # the whole sign-off on the finished layout, then the project's own checks
 signoff: eco
 	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory check-eco gating scan power-cts
+	$(MAKE) --no-print-directory check-eco gating scan power-cts signoff-power-ratios

@@ -54,3 +54,12 @@ Power
 
 The static IR-drop limit of 3% per rail is the block's share. The chip's own
 drop from its pads to the block's TopMetal1 pins adds to it.
+
+The block's supply pins are its 33 TopMetal1 straps per rail, 3.6 um wide and
+75.6 um apart for each net. We measure the block's drop with the chip's
+TopMetal2 straps taken as horizontal lines that alternate VDD and VSS, each
+net every 200 um (VDD at 100 um from the die's bottom edge and every 200 um
+above, VSS 100 um above each VDD line), and feed the block only where those
+lines cross its straps of the same net (``scripts/supply_feeds.py`` writes
+the points from the finished layout). A chip grid with a coarser TopMetal2
+pitch needs the drop measured again with its own crossings.

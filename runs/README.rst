@@ -82,4 +82,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 1,951,977 (66.2 %)
-
+   * - 010 power and IR on the routed layout
+     - sign-off power and IR checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

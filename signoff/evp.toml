@@ -1,4 +1,4 @@
-include = "signoff/evp.limits.toml"
+include = ["signoff/evp.limits.toml", "signoff/evp_feeds.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Idle and partial-load standard-cell power against full load, from the
+reports of sign-off's power check on the routed layout.
+
+usage: signoff_power_ratios.py FULL.json IDLE.json PARTIAL.json [PENDING]
+
+Each report is sign-off's report.json of a run whose power check took that
+load's bench run. Standard-cell power is the total less the macros and
+pads. A ratio over its limit fails unless PENDING lists power_idle or
+power_partial; a missing report or figure fails.
+"""
+import json
+import os
+import sys
+
+LIMITS = {"idle": 12.0, "partial": 70.0}
+
+if len(sys.argv) not in (4, 5):
+    sys.exit(__doc__)
+paths = dict(zip(("workload", "idle", "partial"), sys.argv[1:4]))
+pending = {}
+faults = []
+if len(sys.argv) == 5 and os.path.exists(sys.argv[4]):
+    for line in open(sys.argv[4]):
+        fields = line.split(None, 1)
+        if len(fields) == 2 and not line.lstrip().startswith("#"):
+            pending[fields[0]] = fields[1].strip()
+
+cells = {}
+for load, path in paths.items():
+    if not os.path.exists(path):
+        faults.append("%s: %s missing" % (load, path))
+        continue
+    try:
+        report = json.load(open(path))
+        figures = report["figures"]
+        total = float(figures["power_mw"])
+        macros = float(figures["macro_power_mw"])
+        pads = float(figures["pad_power_mw"])
+    except (ValueError, KeyError, TypeError) as error:
+        faults.append("%s: %s has no power figures (%s)" % (load, path, error))
+        continue
+    cells[load] = total - macros - pads
+    print("%-9s standard cells %8.3f mW (total %.3f, macros %.3f, pads %.3f)" % (load, cells[load], total, macros, pads))
+
+opened = []
+if "workload" in cells and cells["workload"] > 0:
+    for load, limit in LIMITS.items():
+        if load not in cells:
+            continue
+        ratio = 100.0 * cells[load] / cells["workload"]
+        key = "power_" + load
+        text = "%s: %.1f %% of full load (limit %.0f %%)" % (load, ratio, limit)
+        if ratio > limit and key in pending:
+            opened.append("OPEN %s (pending: %s)" % (text, pending[key]))
+        elif ratio > limit:
+            faults.append(text + ", over the limit")
+        elif key in pending:
+            faults.append("pending row %s covers nothing that fails" % key)
+        else:
+            print("PASS " + text)
+elif "workload" in cells:
+    faults.append("workload: no standard-cell power")
+
+for line in opened:
+    print(line)
+for fault in faults:
+    print("FAIL " + fault)
+print("signoff_power_ratios: " + ("FAIL" if faults else "OPEN" if opened else "PASS"))
+sys.exit(1 if faults else 0)
