@@ -2,7 +2,7 @@ Forecastle-EVP interface
 ========================
 
 This is what the block shows at its ports and registers. The function behind
-them is in the specification (doc/specification.rst).
+them is in the specification.
 
 Ports
 -----

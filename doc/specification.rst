@@ -9,8 +9,8 @@ peak search, a set of event engines, an arbiter and one correction pipeline,
 and leave as 64-bit words through a FIFO on the north edge.
 
 This document is the specification of the block. Ports, registers and the
-order of simultaneous requests are in the interface specification
-(doc/interface.rst). The reference model in model/ implements every rule
+order of simultaneous requests are in the interface specification. The
+reference model in model/ implements every rule
 below bit for bit, and the testbench compares the RTL against it.
 
 Data flow

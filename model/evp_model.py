@@ -1,7 +1,7 @@
 """Bit-exact reference model of the Forecastle-EVP data path.
 
-We model the block one sample at a time, exactly as doc/specification.rst
-states its rules, and the register side as doc/interface.rst does. Time is
+We model the block one sample at a time, exactly as the specification
+states its rules, and the register side as the interface specification does. Time is
 counted in core clock edges relative to the first strobe of a test, so the
 model can give timestamps and tell which words a reset or a full FIFO takes.
 Only the standard library is used.
