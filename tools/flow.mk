@@ -205,3 +205,12 @@ EQ_ECO_DIR   := $(BUILD)/eqcheck_eco
 $(eval $(call equivalence,$(EQ_DIR),$(NETLIST)))
 $(eval $(call equivalence,$(EQ_FINAL_DIR),$(FINAL_NETLIST)))
 $(eval $(call equivalence,$(EQ_ECO_DIR),$(ECO_NETLIST)))
+
+# The four tools must be installed; the project cannot install them itself.
+.PHONY: installed-tools
+installed-tools:
+	@missing=0; \
+	for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "required tool not found: $$tool"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
