@@ -207,7 +207,7 @@ feeds: $(ECO_DEF)
 	python3 scripts/supply_feeds.py $(ECO_DEF) signoff/evp_feeds.toml
 
 # what CI runs on every landing
-ci: model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 

@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
+# planned size, set at twice the estimate of about 106,000 cells, since
+# synthesis settings alone move the count by half
 cells = 212000
 related_clocks = [["core_clk", "fabric_clk"]]
 
@@ -66,3 +68,8 @@ output_ns = [0.0, 3.1]
 [[goal]]
 figure = "bench_events_per_mcycle"
 min = 23437
+
+# outline at RTL freeze: 3:2 at 62% starting utilization, 2545.92 x 1697.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 4321000
