@@ -105,29 +105,33 @@ module evp_slice
         assign history[i] = entry;
     end
 
-    // The shift of this sample's average step is copied here, so that it is
-    // a local signal in the step.
-    logic [3:0] shift;
-
-    always_ff @(posedge restore_clk) begin
-        shift <= baseline_shift;
-    end
-
     // crossing and rise step, cycle 3
-    logic armed;
-    logic crossing_q;
-    logic step_up;
+    logic                           armed;
+    logic                           crossing_now;
+    logic                           crossing_q;
+    logic                           step_up;
+    logic                           owned;
+    logic signed [RESTORED_W-1:0]   rise_sample;
+    logic signed [RESTORED_W-1:0]   rise_previous;
+
+    assign crossing_now = armed & (restored > $signed({1'b0, trig_level}));
+
+    // The rise test only matters while the tube is owned, so its subtractor
+    // sees constant operands otherwise and stays quiet at the pedestal.
+    assign rise_sample   = owned ? restored : '0;
+    assign rise_previous = owned ? previous : '0;
 
     always_ff @(posedge test_clk) begin
-        crossing_q <= armed & (restored > $signed({1'b0, trig_level}));
-        step_up    <= (RESTORED_W + 1)'(restored) - (RESTORED_W + 1)'(previous) > $signed({2'b0, pileup_step});
+        crossing_q <= crossing_now;
+        step_up    <= (RESTORED_W + 1)'(rise_sample) - (RESTORED_W + 1)'(rise_previous) > $signed({2'b0, pileup_step});
     end
 
-    // The peak search gets the value through gates of its own, so that its long
-    // wires do not load the restored register that the slice reads. Only an
-    // armed channel can cross.
+    // Only a crossing channel shows its value to the peak search, so that the
+    // comparisons there stay still while the channels sit at the pedestal. The
+    // value holds from cycle 3 to cycle 4, because armed changes only at the
+    // end of cycle 4.
     assign crossing   = crossing_q;
-    assign peak_value = armed ? restored[SAMPLE_W-1:0] : '0;
+    assign peak_value = crossing_now ? restored[SAMPLE_W-1:0] : '0;
 
     // sample tests
     logic below_rearm;
@@ -140,7 +144,6 @@ module evp_slice
     logic                 claimed_q;
     logic [N_ENGINES-1:0] owner_q;
     logic [COUNT_W-1:0]   count;
-    logic                 owned;
     logic                 continues;
     logic                 next_claimed;
     logic [N_ENGINES-1:0] next_owner;
@@ -213,7 +216,9 @@ module evp_slice
             first_owned <= claim_own;
             last_owned  <= (|next_owner) & (next_count == LAST_SAMPLE_COUNT);
         end
-        count         <= next_count;
+        if (next_claimed) begin
+            count <= next_count;
+        end
         pulse_run     <= next_pulse_run;
         step_baseline <= ~loading & ~next_claimed & ~pulse_freeze;
     end
@@ -232,7 +237,7 @@ module evp_slice
 
     assign difference = $signed({restored, FRACTION_W'(0)})
                         - $signed({{(DIFFERENCE_W - FRACTION_W){1'b0}}, baseline[FRACTION_W-1:0]});
-    assign shifted    = difference >>> shift;
+    assign shifted    = difference >>> baseline_shift;
 
     evp_clock_gate u_baseline_gate (
         .clk         (clk),
@@ -273,8 +278,10 @@ module evp_slice
     assign catching_up = first_owned & (phase != 2'd0);
     assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
 
+    // The adder's operands are held at 0 while the tube is not owned, so
+    // that the sum logic does not follow the restored sample at rest.
     always_comb begin
-        addend = catching_up ? '0 : restored;
+        addend = (catching_up || !owned) ? '0 : restored;
         if (catching_up && phase == 2'd2) begin
             addend = previous;
         end else if (catching_up) begin
