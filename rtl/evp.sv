@@ -243,41 +243,55 @@ module evp
     logic [N_CHANNELS-1:0]                 claim_block;
     logic [N_ROWS-1:0][N_ENGINES-1:0]      claim_engine;
 
-    // Each tube row keeps its own strobe timing and the clocks that all eight
-    // slices share, so that no strobe-timed enable crosses the band.
+    // Each half of the array (four tube rows) keeps its own strobe timing, and
+    // each tube row the clocks that its eight slices share. Only these row
+    // gates take the acquisition clock itself; the slices' own gates for the
+    // baseline and the integrator hang below row gates that open in the
+    // cycles where those can work.
+    localparam int HALVES = 2;
+
     logic [N_ROWS-1:0]       row_capture_clk;
     logic [N_ROWS-1:0]       row_load_clk;
     logic [N_ROWS-1:0]       row_restore_clk;
     logic [N_ROWS-1:0][1:0]  row_history_clk;
     logic [N_ROWS-1:0]       row_test_clk;
     logic [N_ROWS-1:0]       row_apply_clk;
-    logic [N_ROWS-1:0]       row_reset;
-    logic [N_ROWS-1:0]       row_flush;
-    logic [N_ROWS-1:0][5:1]  row_stage;
-    logic [N_ROWS-1:0]       row_history_oldest;
+    logic [N_ROWS-1:0]       row_step_clk;
+    logic [N_ROWS-1:0]       row_sum_clk;
+    logic [HALVES-1:0]       half_reset;
+    logic [HALVES-1:0]       half_flush;
+    logic [HALVES-1:0][5:1]  half_stage;
+    logic [HALVES-1:0]       half_history_oldest;
+    logic [N_CHANNELS-1:0]   slice_summing;
 
-    for (genvar r = 0; r < N_ROWS; r++) begin : g_row
+    for (genvar h = 0; h < HALVES; h++) begin : g_half
         // The slices take the reset and the flush a cycle late, which is
         // harmless because a reset lasts 8 cycles and no strobe has come for
         // 16 cycles before a flush.
         always_ff @(posedge acq_clk) begin
-            row_reset[r] <= core_rst;
+            half_reset[h] <= core_rst;
         end
 
         // the oldest of the two history entries is the next one written
         always_ff @(posedge acq_clk) begin
             if (core_rst) begin
-                row_stage[r]          <= '0;
-                row_flush[r]          <= 1'b0;
-                row_history_oldest[r] <= 1'b0;
+                half_stage[h]          <= '0;
+                half_flush[h]          <= 1'b0;
+                half_history_oldest[h] <= 1'b0;
             end else begin
-                row_stage[r] <= {row_stage[r][4:1], adc_strobe};
-                row_flush[r] <= flush;
-                if (row_stage[r][2]) begin
-                    row_history_oldest[r] <= ~row_history_oldest[r];
+                half_stage[h] <= {half_stage[h][4:1], adc_strobe};
+                half_flush[h] <= flush;
+                if (half_stage[h][2]) begin
+                    half_history_oldest[h] <= ~half_history_oldest[h];
                 end
             end
         end
+    end
+
+    for (genvar r = 0; r < N_ROWS; r++) begin : g_row
+        localparam int H = r / (N_ROWS / HALVES);
+
+        logic summing;
 
         evp_clock_gate u_capture_gate (
             .clk         (acq_clk),
@@ -288,14 +302,14 @@ module evp
 
         evp_clock_gate u_load_gate (
             .clk         (acq_clk),
-            .enable      (row_stage[r][1]),
+            .enable      (half_stage[H][1]),
             .test_enable (scan_en),
             .gated_clk   (row_load_clk[r])
         );
 
         evp_clock_gate u_restore_gate (
             .clk         (acq_clk),
-            .enable      (row_stage[r][2]),
+            .enable      (half_stage[H][2]),
             .test_enable (scan_en),
             .gated_clk   (row_restore_clk[r])
         );
@@ -303,7 +317,7 @@ module evp
         for (genvar i = 0; i < 2; i++) begin : g_history
             evp_clock_gate u_history_gate (
                 .clk         (acq_clk),
-                .enable      (row_stage[r][2] & (row_history_oldest[r] == 1'(i))),
+                .enable      (half_stage[H][2] & (half_history_oldest[H] == 1'(i))),
                 .test_enable (scan_en),
                 .gated_clk   (row_history_clk[r][i])
             );
@@ -311,16 +325,36 @@ module evp
 
         evp_clock_gate u_test_gate (
             .clk         (acq_clk),
-            .enable      (row_stage[r][3]),
+            .enable      (half_stage[H][3]),
             .test_enable (scan_en),
             .gated_clk   (row_test_clk[r])
         );
 
         evp_clock_gate u_apply_gate (
             .clk         (acq_clk),
-            .enable      (row_stage[r][4] | row_flush[r] | row_reset[r]),
+            .enable      (half_stage[H][4] | half_flush[H] | half_reset[H]),
             .test_enable (scan_en),
             .gated_clk   (row_apply_clk[r])
+        );
+
+        // baseline load (cycle 4) and step (cycle 5)
+        evp_clock_gate u_step_gate (
+            .clk         (acq_clk),
+            .enable      (half_stage[H][4] | half_stage[H][5]),
+            .test_enable (scan_en),
+            .gated_clk   (row_step_clk[r])
+        );
+
+        // Integrators work at a claim of the row, in the cycles of a claimed
+        // sample of an owned tube, and while a slice catches up or subtracts.
+        assign summing = (half_stage[H][4] & ((|claim_own[8*r +: 8]) | (|slice_owner[8*r +: 8])))
+                         | (|slice_summing[8*r +: 8]);
+
+        evp_clock_gate u_sum_gate (
+            .clk         (acq_clk),
+            .enable      (summing),
+            .test_enable (scan_en),
+            .gated_clk   (row_sum_clk[r])
         );
     end
 
@@ -328,14 +362,15 @@ module evp
         evp_slice #(
             .N_ENGINES (N_ENGINES)
         ) u_slice (
-            .clk                (acq_clk),
+            .step_clk           (row_step_clk[c / 8]),
+            .sum_clk            (row_sum_clk[c / 8]),
             .capture_clk        (row_capture_clk[c / 8]),
             .load_clk           (row_load_clk[c / 8]),
             .restore_clk        (row_restore_clk[c / 8]),
             .history_clk        (row_history_clk[c / 8]),
             .test_clk           (row_test_clk[c / 8]),
             .apply_clk          (row_apply_clk[c / 8]),
-            .rst                (row_reset[c / 8]),
+            .rst                (half_reset[c / 32]),
             .scan_en            (scan_en),
             .sample             (adc_data[12*c +: 12]),
             .trig_level         (config_group[c / 8].trig_level),
@@ -345,10 +380,10 @@ module evp
             .inverted_threshold (inverted_threshold[c / 8]),
             .baseline_shift     (config_group[c / 8].baseline_shift),
             .load_baseline      (load_baseline),
-            .flush              (row_flush[c / 8]),
-            .claim_valid        (row_stage[c / 8][4]),
-            .after_claim        (row_stage[c / 8][5]),
-            .history_oldest     (row_history_oldest[c / 8]),
+            .flush              (half_flush[c / 32]),
+            .claim_valid        (half_stage[c / 32][4]),
+            .after_claim        (half_stage[c / 32][5]),
+            .history_oldest     (half_history_oldest[c / 32]),
             .claim_own          (claim_own[c]),
             .claim_block        (claim_block[c]),
             .claim_engine       (claim_engine[c / 8]),
@@ -357,6 +392,7 @@ module evp
             .claimed            (slice_claimed[c]),
             .owner              (slice_owner[c]),
             .rise               (slice_rise[c]),
+            .summing            (slice_summing[c]),
             .result             (slice_result[c])
         );
     end

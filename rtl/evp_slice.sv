@@ -11,7 +11,8 @@ module evp_slice
 #(
     parameter int N_ENGINES = 3
 ) (
-    input  logic                  clk,
+    input  logic                  step_clk,
+    input  logic                  sum_clk,
     input  logic                  capture_clk,
     input  logic                  load_clk,
     input  logic                  restore_clk,
@@ -40,6 +41,7 @@ module evp_slice
     output logic                  claimed,
     output logic [N_ENGINES-1:0]  owner,
     output logic                  rise,
+    output logic                  summing,
     output logic [RESULT_W-1:0]   result
 );
 
@@ -240,7 +242,7 @@ module evp_slice
     assign shifted    = difference >>> baseline_shift;
 
     evp_clock_gate u_baseline_gate (
-        .clk         (clk),
+        .clk         (step_clk),
         .enable      ((claim_valid & loading) | (after_claim & step_baseline)),
         .test_enable (scan_en),
         .gated_clk   (baseline_clk)
@@ -276,6 +278,7 @@ module evp_slice
     assign start       = claim_valid & claim_own;
     assign integrating = claim_valid & owned & (count > LAST_SAMPLE_COUNT);
     assign catching_up = first_owned & (phase != 2'd0);
+    assign summing     = first_owned | last_owned;
     assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
 
     // The adder's operands are held at 0 while the tube is not owned, so
@@ -291,7 +294,7 @@ module evp_slice
     end
 
     evp_clock_gate u_integrate_gate (
-        .clk         (clk),
+        .clk         (sum_clk),
         .enable      (start | integrating | catching_up | subtracting),
         .test_enable (scan_en),
         .gated_clk   (integrate_clk)
