@@ -73,7 +73,8 @@ A crossing is a candidate when acquisition is enabled, the run has settled
 (``n >= SETTLE_SAMPLES``) and the channel is not in a claimed window at
 ``n``. Crossings that are not candidates are used up, so each pulse is seen
 at most once. All comparisons are signed, with the register values taken as
-positive.
+positive. The slices test the raw sample against ``(b >> 6) + LEVEL``, which
+gives the same result and keeps the comparators quiet at the pedestal.
 
 Peak search
 ~~~~~~~~~~~
@@ -136,11 +137,25 @@ A second pulse inside an owned window is found by the slices. At every sample
 Integration
 ~~~~~~~~~~~
 
-Each owned slice integrates 32 restored samples, from ``n-2`` to ``n+29``.
-The two samples before the trigger come from a history of the last four
-restored samples, since the decision arrives two samples after the trigger.
-The sum is a signed 18-bit number. When the last sample is added, the slice
-stores the result, clipped at zero against ``TUBE_THRESHOLD`` (17 bits)::
+Each owned slice integrates the 32 samples from ``n-2`` to ``n+29``
+against the baseline of its window. The baseline is frozen from ``n+1`` to
+the end of the window, and its integer part at ``n+1``, ``B = b >> 6``, is
+subtracted from every sample::
+
+    sum = x[n-2] + x[n-1] + ... + x[n+29] - 32 * B
+
+The sum is a signed 18-bit number. The two samples before the trigger and
+the trigger sample come from a history of raw samples, since the decision
+arrives after the trigger. Samples before the start of a run read as
+``x[0]``. Note that the three samples before ``n+1`` count against ``B``
+even where the baseline still took a step after them, so the sum can differ
+by a few counts from the sum of the restored samples ``r[n-2]`` to
+``r[n+29]``. Keeping raw samples lets the history and the tests of the
+front end change only in their low bits at the pedestal, which is where
+most of the block's power went.
+
+When the last sample is added, the slice stores the result, clipped at zero
+against ``TUBE_THRESHOLD`` (17 bits)::
 
     v = (sum > TUBE_THRESHOLD) ? sum - TUBE_THRESHOLD : 0
 
@@ -297,7 +312,7 @@ Cycles are counted from the cycle in which the strobe is high (cycle 0).
 step                                            cycle   limit
 =============================================  ======  ==========
 sample captured                                 1
-restored sample and crossing                    2 to 3
+sample copied, tests and crossing              2 to 3
 candidates masked by the claims, first maximum  4 to 5
 maximum of the whole array                      6
 decision registered, claims written             7       8
@@ -389,9 +404,14 @@ is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
 FIFO or a presented word. The root gates' enables are registered next to the
 gates. Below them, local gates clock each tube row's capture registers on
 ``adc_strobe`` taken straight from the pin, the rest of the row's slices on
-the captured strobe, integrators on ownership, the peak search's compares
-once per strobe and its later stages on a valid candidate, the gather on an
-integration that ends, engines and correction stages on their valids. The
+the strobe timing that each half of the array keeps, the peak search's
+compares once per strobe and its later stages on a valid candidate, the
+gather on an integration that ends, engines and correction stages on their
+valids. In the slices only these row gates take the acquisition clock. Each
+slice's baseline gate hangs below its row's step gate, which opens in
+cycles 4 and 5 of a strobe, and its integrator gate below the row's sum
+gate, which opens only where the row has a claim, an owned tube, or a slice
+that catches up or subtracts. The
 configuration copies in the core are clocked only around register-port
 activity. In idle only
 the root gates, the synchronizers, the timestamp counter and the gate enable
@@ -405,7 +425,7 @@ Units
 ============================  ===========  ======================================================
 unit                          instances    function
 ============================  ===========  ======================================================
-``evp_slice``                 64           capture, baseline, restored sample, crossing, history,
+``evp_slice``                 64           capture, baseline, level tests, crossing, raw history,
                                            integrator, clipped result, window state, rise test
 ``evp_peak_search``           1            candidate mask, 64-to-1 maximum, lowest channel on a tie
 ``evp_dispatch``              1            decisions, claims, engine holds, marks, counters,

@@ -25,6 +25,7 @@ LFSR_RESET = 0xACE1
 OWNED_SAMPLES = 31
 BLOCKED_SAMPLES = 32
 LAST_INTEGRATED = 29
+INTEGRATION_LENGTH = 32
 FREEZE_LIMIT = 64
 FLUSH_CYCLES = 16
 FLUSHED = (1 << 24) - 1
@@ -393,6 +394,7 @@ class Event:
     timestamp: int
     relative: bool
     sums: dict = field(default_factory=dict)
+    bases: dict = field(default_factory=dict)
     results: dict = field(default_factory=dict)
     pileup: bool = False
     end_strobe: int = -1
@@ -569,6 +571,7 @@ class Model:
                 slice_.baseline = x << 6
                 slice_.armed = False
                 slice_.above_run = 0
+                slice_.history = [x, x, x]
                 r = 0
             else:
                 r = x - (slice_.baseline >> 6)
@@ -578,7 +581,7 @@ class Model:
                 if not frozen:
                     slice_.baseline += ((x << 6) - slice_.baseline) >> cfg[BASELINE_SHIFT]
             restored[channel] = r
-            slice_.history = [slice_.history[1], slice_.history[2], r]
+            slice_.history = [slice_.history[1], slice_.history[2], x]
             if slice_.armed and r > cfg[TRIG_LEVEL]:
                 slice_.armed = False
                 crossings.append(channel)
@@ -594,9 +597,10 @@ class Model:
                 if sample >= event.sample + 3 and history[2] - history[1] > cfg[PILEUP_STEP]:
                     event.pileup = True
                 if sample <= event.sample + LAST_INTEGRATED:
-                    event.sums[channel] += restored[channel]
+                    event.sums[channel] += samples[channel]
             if sample == event.sample + LAST_INTEGRATED:
-                event.results = {c: clip(s, cfg[TUBE_THRESHOLD]) for c, s in event.sums.items()}
+                event.results = {c: clip(s - INTEGRATION_LENGTH * event.bases[c], cfg[TUBE_THRESHOLD])
+                                 for c, s in event.sums.items()}
                 event.end_strobe = strobe
                 event.end_edge = edge
 
@@ -637,6 +641,7 @@ class Model:
             for channel in window:
                 history = self.slices[channel].history
                 new_event.sums[channel] = history[0] + history[1] + history[2]
+                new_event.bases[channel] = self.slices[channel].baseline >> 6
                 self.slices[channel].claim = Claim(sample + 1, sample + OWNED_SAMPLES, new_event)
             self.engines[free[0]] = new_event
             self.events.append(new_event)

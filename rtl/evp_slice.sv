@@ -1,11 +1,12 @@
 // Channel slice.
-// Each strobe the slice captures its sample, restores it against an exponential
-// baseline and registers an armed crossing for the peak search. It keeps the
-// claim on its tube, and while the tube is owned it integrates 32 restored
-// samples, three of them from its history, then subtracts the threshold in
-// place and shows the result, clipped at zero, until the tube is owned again.
-// The eight slices of a tube row share their strobe timing and their capture,
-// run start, restore, history, test and claim clocks.
+// Each strobe the slice captures its sample, tests it against levels referred
+// to an exponential baseline and registers an armed crossing for the peak
+// search. It keeps the claim on its tube, and while the tube is owned it
+// integrates 32 samples against the baseline frozen for the window, three of
+// them from its history, then subtracts the threshold in place and shows the
+// result, clipped at zero, until the tube is owned again. The eight slices of
+// a tube row share their strobe timing and their capture, run start, restore,
+// history, test, claim, step and sum clocks.
 module evp_slice
     import evp_pkg::*;
 #(
@@ -78,27 +79,26 @@ module evp_slice
         loading <= load_baseline;
     end
 
-    // restored sample and history, cycle 2
-    // The previous sample has a register of its own and the two before it share
-    // two entries, written in turn. A trigger at sample 1 of a run integrates
-    // from sample -1, so the run start clears the sample before it.
-    logic [BASELINE_W-1:0]        baseline;
-    logic signed [RESTORED_W-1:0] restored;
-    logic signed [RESTORED_W-1:0] previous;
-    logic signed [RESTORED_W-1:0] history [2];
+    // sample and history, cycle 2
+    // The slice keeps raw samples, which change only in their low bits at the
+    // pedestal, and refers every test to the baseline instead. The previous
+    // sample has a register of its own and the two before it share two
+    // entries, written in turn. Samples before the run start read as x[0].
+    logic [BASELINE_W-1:0] baseline;
+    logic [SAMPLE_W-1:0]   level_base;
+    logic [SAMPLE_W-1:0]   current;
+    logic [SAMPLE_W-1:0]   previous;
+    logic [SAMPLE_W-1:0]   history [2];
+
+    assign level_base = baseline[BASELINE_W-1:FRACTION_W];
 
     always_ff @(posedge restore_clk) begin
-        if (loading) begin
-            restored <= '0;
-            previous <= '0;
-        end else begin
-            restored <= RESTORED_W'({1'b0, captured}) - RESTORED_W'({1'b0, baseline[BASELINE_W-1:FRACTION_W]});
-            previous <= restored;
-        end
+        current  <= captured;
+        previous <= loading ? captured : current;
     end
 
     for (genvar i = 0; i < 2; i++) begin : g_history
-        logic signed [RESTORED_W-1:0] entry;
+        logic [SAMPLE_W-1:0] entry;
 
         always_ff @(posedge history_clk[i]) begin
             entry <= previous;
@@ -107,40 +107,56 @@ module evp_slice
         assign history[i] = entry;
     end
 
+    // levels referred to the baseline
+    // x > (b >> 6) + level is the same test as r > level. The sums change only
+    // with the baseline's integer part or the configuration.
+    logic [SAMPLE_W:0] trig_point;
+    logic [SAMPLE_W:0] rearm_point;
+    logic [SAMPLE_W:0] pulse_point;
+
+    assign trig_point  = {1'b0, level_base} + {1'b0, trig_level};
+    assign rearm_point = {1'b0, level_base} + {1'b0, rearm_level};
+    assign pulse_point = {1'b0, level_base} + {1'b0, pulse_level};
+
     // crossing and rise step, cycle 3
-    logic                           armed;
-    logic                           crossing_now;
-    logic                           crossing_q;
-    logic                           step_up;
-    logic                           owned;
-    logic signed [RESTORED_W-1:0]   rise_sample;
-    logic signed [RESTORED_W-1:0]   rise_previous;
+    // At the run start the baseline is loaded only in cycle 4, and the sample
+    // counts as r[0] = 0, so the tests take that value directly.
+    logic                 armed;
+    logic                 crossing_now;
+    logic                 crossing_q;
+    logic                 step_up;
+    logic                 owned;
+    logic [SAMPLE_W-1:0]  rise_sample;
+    logic [SAMPLE_W-1:0]  rise_previous;
+    logic [SAMPLE_W-1:0]  peak_sample;
 
-    assign crossing_now = armed & (restored > $signed({1'b0, trig_level}));
+    assign crossing_now = armed & ~loading & ({1'b0, current} > trig_point);
 
-    // The rise test only matters while the tube is owned, so its subtractor
-    // sees constant operands otherwise and stays quiet at the pedestal.
-    assign rise_sample   = owned ? restored : '0;
+    // The baseline is frozen while a tube is owned, so the rise of the raw
+    // samples equals that of the restored ones. The subtractor sees constant
+    // operands while the tube is not owned.
+    assign rise_sample   = owned ? current : '0;
     assign rise_previous = owned ? previous : '0;
 
     always_ff @(posedge test_clk) begin
         crossing_q <= crossing_now;
-        step_up    <= (RESTORED_W + 1)'(rise_sample) - (RESTORED_W + 1)'(rise_previous) > $signed({2'b0, pileup_step});
+        step_up    <= $signed({1'b0, rise_sample}) - $signed({1'b0, rise_previous}) > $signed({1'b0, pileup_step});
     end
 
-    // Only a crossing channel shows its value to the peak search, so that the
-    // comparisons there stay still while the channels sit at the pedestal. The
-    // value holds from cycle 3 to cycle 4, because armed changes only at the
-    // end of cycle 4.
-    assign crossing   = crossing_q;
-    assign peak_value = crossing_now ? restored[SAMPLE_W-1:0] : '0;
+    // Only a crossing channel shows its restored value to the peak search, so
+    // that the comparisons there stay still at the pedestal. Any other channel
+    // subtracts the baseline from itself. The value holds from cycle 3 to
+    // cycle 4, because armed changes only at the end of cycle 4.
+    assign peak_sample = crossing_now ? current : level_base;
+    assign crossing    = crossing_q;
+    assign peak_value  = peak_sample - level_base;
 
     // sample tests
     logic below_rearm;
     logic above_pulse;
 
-    assign below_rearm = restored < $signed({1'b0, rearm_level});
-    assign above_pulse = restored > $signed({1'b0, pulse_level});
+    assign below_rearm = loading ? (rearm_level != '0) : ({1'b0, current} < rearm_point);
+    assign above_pulse = ~loading & ({1'b0, current} > pulse_point);
 
     // window state
     logic                 claimed_q;
@@ -232,13 +248,11 @@ module evp_slice
     // baseline, loaded in cycle 4 of the run start and stepped in cycle 5
     // The step takes the cycle after the claims, so that its clock enable is a
     // local register, and ends before the restore of the next strobe.
-    // (x << 6) - b equals (r << 6) - b[5:0], which reuses the restored sample.
     logic                           baseline_clk;
     logic signed [DIFFERENCE_W-1:0] difference;
     logic signed [DIFFERENCE_W-1:0] shifted;
 
-    assign difference = $signed({restored, FRACTION_W'(0)})
-                        - $signed({{(DIFFERENCE_W - FRACTION_W){1'b0}}, baseline[FRACTION_W-1:0]});
+    assign difference = $signed({1'b0, current, FRACTION_W'(0)}) - $signed({1'b0, baseline});
     assign shifted    = difference >>> baseline_shift;
 
     evp_clock_gate u_baseline_gate (
@@ -258,11 +272,13 @@ module evp_slice
 
     // integrator
     // The claim of a trigger at sample n arrives with sample n+1, which starts
-    // the sum. The three cycles after it add samples n-2, n and n-1 out of the
-    // history, and every later claim cycle adds its own sample up to n+29. The
-    // cycle after that subtracts the threshold unless the sum is negative. A
-    // two-bit phase counts these cycles in the slice itself, so that the
-    // adder's operands are selected by local registers.
+    // the sum at that sample less 32 times the baseline's integer part, which
+    // stays frozen for the whole window. The three cycles after it add samples
+    // n-2, n and n-1 out of the history, and every later claim cycle adds its
+    // own sample up to n+29. The cycle after that subtracts the threshold
+    // unless the sum is negative. A two-bit phase counts these cycles in the
+    // slice itself, so that the adder's operands are selected by local
+    // registers.
     logic                         integrate_clk;
     logic                         start;
     logic                         integrating;
@@ -271,9 +287,14 @@ module evp_slice
     logic                         showing;
     logic                         catching_up;
     logic                         subtracting;
-    logic signed [RESTORED_W-1:0] addend;
+    logic [SAMPLE_W-1:0]          addend;
     logic signed [SUM_W-1:0]      operand;
     logic signed [SUM_W-1:0]      integral;
+    logic signed [SUM_W-1:0]      window_base;
+    logic signed [SUM_W-1:0]      first_sum;
+
+    assign window_base = -$signed(SUM_W'({level_base, 5'b0}));
+    assign first_sum   = window_base + $signed(SUM_W'(current));
 
     assign start       = claim_valid & claim_own;
     assign integrating = claim_valid & owned & (count > LAST_SAMPLE_COUNT);
@@ -282,15 +303,15 @@ module evp_slice
     assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
 
     // The adder's operands are held at 0 while the tube is not owned, so
-    // that the sum logic does not follow the restored sample at rest.
+    // that the sum logic does not follow the sample at rest.
     always_comb begin
-        addend = (catching_up || !owned) ? '0 : restored;
+        addend = (catching_up || !owned) ? '0 : current;
         if (catching_up && phase == 2'd2) begin
             addend = previous;
         end else if (catching_up) begin
             addend = history[start_entry ^ phase[1]];
         end
-        operand = subtracting ? $signed({1'b1, inverted_threshold}) : SUM_W'(addend);
+        operand = subtracting ? $signed({1'b1, inverted_threshold}) : $signed(SUM_W'(addend));
     end
 
     evp_clock_gate u_integrate_gate (
@@ -305,7 +326,7 @@ module evp_slice
     // flags of the first and the last owned sample.
     always_ff @(posedge integrate_clk) begin
         if (start) begin
-            integral <= SUM_W'(restored);
+            integral <= first_sum;
         end else begin
             integral <= integral + operand + SUM_W'(subtracting);
         end
