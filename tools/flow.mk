@@ -214,3 +214,61 @@ installed-tools:
 	    command -v $$tool >/dev/null 2>&1 || { echo "required tool not found: $$tool"; missing=1; }; \
 	done; \
 	test $$missing -eq 0
+
+# Hand-off views of the finished layout, all rebuilt by each call: GDS,
+# netlist, LEF abstract, the SDC of each mode, and SPEF and Liberty at each
+# corner, from the layout after the timing ECO.
+VIEWS_DIR      ?= $(BUILD)/views
+VIEWS_WORK     ?= $(BUILD)/views_work
+VIEW_CORNERS   := slow typ fast
+LIBS_typ       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+RULES_slow      = $(VIEWS_WORK)/rc_slow.rules
+RULES_typ       = $(PLATFORM_DIR)/rcx_patterns.rules
+RULES_fast      = $(VIEWS_WORK)/rc_fast.rules
+VIEW_SPEFS      = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evp_$(corner).spef)
+VIEW_LIBERTY    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evp_$(corner).lib)
+VIEW_FILES      = $(VIEWS_DIR)/evp.gds $(VIEWS_DIR)/evp.v $(VIEWS_DIR)/evp.lef $(VIEW_SPEFS) $(VIEW_LIBERTY) \
+                  $(VIEWS_DIR)/evp_func.sdc $(VIEWS_DIR)/evp_shift.sdc
+
+views: $(ECO_DB) $(ECO_DEF) $(ECO_GDS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(VIEW_FILES)
+	python3 scripts/check_views.py $(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(ECO_DEF) $(VIEW_LIBERTY)
+
+$(VIEWS_DIR)/evp.gds:
+	@mkdir -p $(VIEWS_DIR)
+	cp $(ECO_GDS) $@
+
+$(VIEWS_WORK)/rc_%.rules: scripts/scale_rc.py
+	@mkdir -p $(VIEWS_WORK)
+	python3 scripts/scale_rc.py $(PLATFORM_DIR)/rcx_patterns.rules $@ $(RC_$*)
+
+# abstract, netlist, and the wires extracted at each corner
+$(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(VIEW_SPEFS) &: scripts/write_views.tcl $(RULES_slow) $(RULES_fast)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	DB=$(ECO_DB) LEF=$(VIEWS_DIR)/evp.lef RAW_LEF=$(VIEWS_WORK)/evp_raw.lef NETLIST=$(VIEWS_DIR)/evp.v SPEF_DIR=$(VIEWS_DIR) \
+	RC_RULES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(RULES_$(corner)))" \
+	$(LAYOUT_RUN) scripts/write_views.tcl > $(VIEWS_WORK)/write_views.log 2>&1 || { tail -20 $(VIEWS_WORK)/write_views.log; exit 1; }
+
+# Constraints of each mode as timed at the slow corner. The timing models
+# read the functional ones without sign-off's tie on scan_en, so that the
+# scan ports keep their arcs.
+SDC_model      := constraints/evp_func.sdc
+
+VIEW_SDC = LIBS="$(LIBS_slow)" DB=$(ECO_DB) SPEF=$(VIEWS_DIR)/evp_slow.spef SDC="$(SDC_$*)" SDC_OUT=$@ \
+           $(LAYOUT_RUN) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/evp_%.sdc: $(VIEWS_DIR)/evp_slow.spef scripts/views_sdc.tcl
+	$(VIEW_SDC)
+
+$(VIEWS_WORK)/evp_%.sdc: $(VIEWS_DIR)/evp_slow.spef scripts/views_sdc.tcl
+	$(VIEW_SDC)
+
+# Each corner's model is written in a session of its own. With both corners
+# loaded, the fast model took the slow corner's minimum period (6.17 ns for
+# 2.57 ns).
+$(VIEWS_DIR)/evp_%.lib: $(VIEWS_DIR)/evp_%.spef $(VIEWS_WORK)/evp_model.sdc scripts/write_liberty.tcl
+	LIBS="$(LIBS_$*)" DB=$(ECO_DB) SPEF=$(VIEWS_DIR)/evp_$*.spef SDC=$(VIEWS_WORK)/evp_model.sdc \
+	MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc CORNER=$* LIBERTY=$@ \
+	$(LAYOUT_RUN) scripts/write_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
