@@ -6,8 +6,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
-        image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-fails \
-        eco check-eco equivalence-eco image-final signoff-power-fails feeds ci signoff FORCE
+        image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
+        eco check-eco equivalence-eco image-final signoff-power-fails feeds clock-report clock-report-fails views views-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -135,6 +135,14 @@ power: $(POWER_REPORTS)
 	python3 scripts/power_units.py $(POWER_DIR) $(SYNTH_DIR)/units.tsv
 	python3 scripts/power_ratios.py $(POWER_DIR) signoff/pending
 
+# power of each load by net group, with toggle rates (partial.groups, ...)
+power-groups: $(POWER_REPORTS)
+	for load in $(POWER_LOADS); do \
+	    python3 scripts/power_groups.py $(POWER_NETLIST) $(POWER_DIR)/$$load.cells $(POWER_DIR)/$$load.saif 60 \
+	        > $(POWER_DIR)/$$load.groups || exit 1; \
+	done
+	head -25 $(POWER_DIR)/partial.groups
+
 power-cts: $(CTS_NETLIST) $(CTS_DEF)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power \
 	    POWER_NETLIST=$(CTS_NETLIST) POWER_DEF=$(CTS_DEF) POWER_DIR=$(BUILD)/power_cts
@@ -205,6 +213,93 @@ signoff-power-fails:
 # sign-off configuration from the finished layout (rerun when the grid moves)
 feeds: $(ECO_DEF)
 	python3 scripts/supply_feeds.py $(ECO_DEF) signoff/evp_feeds.toml
+
+# Clock insertion delay, skew and worst clock slew of the finished layout,
+# in mode func at both corners, for the integration notes
+CLOCK_DB      ?= $(ECO_DB)
+CLOCK_REPORTS := $(BUILD)/clock_report
+
+$(CLOCK_REPORTS)/%.txt: $(CLOCK_DB) scripts/clock_report.tcl $(SDC_func) $(ROUTE_REPORTS)/rc_%.rules
+	@mkdir -p $(CLOCK_REPORTS)
+	LIBS="$(LIBS_$*)" SDC="$(SDC_func)" MODE=func CORNER=$* DB=$(CLOCK_DB) \
+	RC_RULES=$(ROUTE_REPORTS)/rc_$*.rules REPORT=$@ \
+	$(LAYOUT_RUN) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$*.log 2>&1 || { rm -f $@; tail -20 $(CLOCK_REPORTS)/$*.log; exit 1; }
+
+# Each corner needs exactly one line of registers, memories and slew for
+# each clock and one for each direction between the clocks, and any other
+# line fails.
+CLOCK_CORNERS := slow fast
+CLOCK_NAMES   := core_clk fabric_clk
+CLOCK_REPORT_CHECK = awk -v corners="$(CLOCK_CORNERS)" -v clocks="$(CLOCK_NAMES)" ' \
+    BEGIN { number = "-?[0-9]+\\.[0-9]+"; pins = " pins [1-9][0-9]* min " number " mean " number " max " number }; \
+    /^corner [a-z]+ mode func$$/ && index(" " corners " ", " " $$2 " ") { corner = $$2; next }; \
+    corner != "" && $$0 ~ ("^clock [a-z_]+ registers" pins " skew " number "$$") { seen[corner, $$2, "registers"]++; next }; \
+    corner != "" && $$0 ~ ("^clock [a-z_]+ memories" pins "$$") { seen[corner, $$2, "memories"]++; next }; \
+    corner != "" && $$0 ~ ("^clock [a-z_]+ slew " number " pin [^ ]+$$") { seen[corner, $$2, "slew"]++; next }; \
+    corner != "" && $$0 ~ ("^crossing [a-z_]+ [a-z_]+ setup " number " hold " number "$$") { seen[corner, $$2 " to " $$3, "crossing"]++; next }; \
+    { printf "clock report: unparsed line %d: %s\n", NR, $$0; failed = 1 }; \
+    END { \
+        corner_count = split(corners, corner_list, " "); clock_count = split(clocks, clock_list, " "); \
+        split("registers memories slew", kinds, " "); \
+        for (i = 1; i <= corner_count; i++) for (j = 1; j <= clock_count; j++) for (k = 1; k <= 3; k++) { \
+            count = seen[corner_list[i], clock_list[j], kinds[k]] + 0; \
+            if (count != 1) { printf "clock report: %s %s %s: %d lines\n", corner_list[i], clock_list[j], kinds[k], count; failed = 1 } \
+        }; \
+        for (i = 1; i <= corner_count; i++) for (j = 1; j <= clock_count; j++) for (k = 1; k <= clock_count; k++) if (j != k) { \
+            count = seen[corner_list[i], clock_list[j] " to " clock_list[k], "crossing"] + 0; \
+            if (count != 1) { printf "clock report: %s %s to %s crossing: %d lines\n", corner_list[i], clock_list[j], clock_list[k], count; failed = 1 } \
+        }; \
+        exit failed \
+    }'
+
+$(BUILD)/clock_report.txt: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(corner).txt)
+	cat $^ > $@.part
+	$(CLOCK_REPORT_CHECK) $@.part || { rm -f $@ $@.part; exit 1; }
+	mv $@.part $@
+
+clock-report: $(BUILD)/clock_report.txt
+	cat $<
+
+# the check must fail on a report with a missing and an unparsed line
+clock-report-fails:
+	@mkdir -p $(BUILD)
+	printf '%s\n' 'corner slow mode func' \
+	    'clock core_clk registers pins 13458 min 2.1034 mean 2.1700 max 2.4489 skew 0.3455' \
+	    'clock core_clk memories pins 10 min 1.8190 mean 1.8900 max 2.0220' \
+	    'clock core_clk slew 0.1119 pin u_macro/A_CLK' \
+	    'clock fabric_clk registers pins 347 min 1.5868 mean 1.6064 max 1.6690 skew 0.0822' \
+	    'clock fabric_clk slew 0.0600 pin u_macro/B_CLK' \
+	    'crossing core_clk fabric_clk setup 4.2000 hold 0.3000' \
+	    'crossing fabric_clk core_clk setup 1.1000 hold 0.2000' \
+	    'corner fast mode func' \
+	    'clock core_clk registers pins 13458 min 0.9 mean 0.96 max 1.1 skew' \
+	    > $(BUILD)/clock_report_bad.txt
+	$(CLOCK_REPORT_CHECK) $(BUILD)/clock_report_bad.txt > $(BUILD)/clock_report_fails.log 2>&1; test $$? -eq 1
+	grep -q "^clock report: unparsed line 10: clock core_clk registers" $(BUILD)/clock_report_fails.log
+	grep -q "^clock report: slow fabric_clk memories: 0 lines" $(BUILD)/clock_report_fails.log
+	grep -q "^clock report: fast fabric_clk slew: 0 lines" $(BUILD)/clock_report_fails.log
+	grep -q "^clock report: fast core_clk to fabric_clk crossing: 0 lines" $(BUILD)/clock_report_fails.log
+	@echo "the clock report check failed on the bad report, as expected"
+
+# Each fault planted in the small views must show as its own FAIL line, and
+# the clean Liberty with buses must pass.
+views-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/check_views.py tests/cases/views/evp.lef tests/cases/views/evp.v tests/cases/views/evp.def \
+	    tests/cases/views/evp_good.lib tests/cases/views/evp_extra.lib tests/cases/views/evp_nocell.lib \
+	    tests/cases/views/evp_missing.lib > $(BUILD)/views_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL lef_size .*SIZE 40 x 32 um, die 40 x 30 um" $(BUILD)/views_fails.log
+	grep -q "^FAIL lef_pins .*LEF lacks netlist ports: adc_data\[1\]$$" $(BUILD)/views_fails.log
+	grep -q "^FAIL lef_supply .*off TopMetal1: VSS" $(BUILD)/views_fails.log
+	grep -q "^FAIL lef_chip_layer .*TopMetal2" $(BUILD)/views_fails.log
+	grep -q "^FAIL lef_obstruction .*TopMetal2, not on exactly Metal1" $(BUILD)/views_fails.log
+	grep -q "^FAIL lef_obstruction .*under an obstruction: VSS, adc_data\[0\], adc_data\[2\], adc_data\[3\], adc_strobe" $(BUILD)/views_fails.log
+	grep -q "^FAIL liberty_pins .*evp_extra.lib has pins that the netlist lacks: spare_out" $(BUILD)/views_fails.log
+	grep -q "^FAIL liberty_pins .*evp_extra.lib gives pins another direction .*: m_axis_tready" $(BUILD)/views_fails.log
+	grep -q "^FAIL read .*evp_nocell.lib: no cell evp" $(BUILD)/views_fails.log
+	grep -q "^FAIL read .*evp_missing.lib: missing" $(BUILD)/views_fails.log
+	grep -q "^PASS liberty_pins .*evp_good.lib: 10 signal pins" $(BUILD)/views_fails.log
+	@echo "check_views failed on the bad views, as expected"
 
 # what CI runs on every landing
 ci: installed-tools model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \

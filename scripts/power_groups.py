@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Standard-cell power of one load by net group, with toggle rates.
+
+Usage: power_groups.py NETLIST CELLS SAIF [ROWS]
+
+NETLIST is the flat netlist that power analysis read, CELLS its
+per-instance report (report_power -instances), SAIF the activity. A
+register counts under its own name, with bit and slice indices folded. A
+gate that is not a register counts under the registers or clock gates that
+its output reaches first, through other logic, so that the logic of a
+signal's next state is charged to that signal. Clock buffers count under
+the clock gate or port at the root of their branch. Toggles are per core
+cycle of 6.25 ns, averaged over the group's output pins.
+"""
+
+import collections
+import re
+import sys
+
+CYCLE_PS = 6250.0
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "Z", "COUT", "S"}
+
+instance_line = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\(")
+pin_pattern = re.compile(r"\.(\w+)\(([^()]*)\)")
+saif_net = re.compile(r"\((\S+) \(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC (\d+)\)\)")
+
+
+def fail(message):
+    print("FAIL " + message)
+    sys.exit(1)
+
+
+def plain(name):
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def is_output(pin):
+    return pin in OUTPUT_PINS or "DOUT" in pin
+
+
+def is_register(cell):
+    return "dfrbp" in cell or "dllrq" in cell or cell.startswith("RM_")
+
+
+def is_clock_gate(cell):
+    return "lgcp" in cell
+
+
+def folded(name):
+    name = re.sub(r"\$_\w+$", "", name)
+    name = re.sub(r"\[\d+\]", "[]", name)
+    return re.sub(r"\.g_\w+\[\]\.", ".", name)
+
+
+def read_netlist(path):
+    instances = {}
+    current = None
+    text = ""
+    for line in open(path):
+        match = instance_line.match(line)
+        if match:
+            current = (match.group(1), plain(match.group(2)))
+            text = line
+        elif current:
+            text += line
+        if current and ");" in line:
+            instances[current[1]] = (current[0], {p: plain(n) for p, n in pin_pattern.findall(text)})
+            current = None
+    if not instances:
+        fail("%s: no cell instances" % path)
+    return instances
+
+
+def read_cells(path):
+    power = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 5 and re.match(r"^[-\d.e+]+$", fields[0]):
+            power[plain(fields[4])] = tuple(float(f) for f in fields[:4])
+    if not power:
+        fail("%s: no instance power" % path)
+    return power
+
+
+def read_saif(path):
+    toggles = {}
+    duration = None
+    for line in open(path):
+        if line.startswith("(DURATION"):
+            duration = float(line.split()[1].rstrip(")"))
+        match = saif_net.match(line)
+        if match:
+            toggles[plain(match.group(1))] = int(match.group(2))
+    if not duration or not toggles:
+        fail("%s: no duration or no nets" % path)
+    return toggles, duration / CYCLE_PS
+
+
+def main(argv):
+    if len(argv) not in (4, 5):
+        print(__doc__)
+        return 2
+    instances = read_netlist(argv[1])
+    power = read_cells(argv[2])
+    toggles, cycles = read_saif(argv[3])
+    rows = int(argv[4]) if len(argv) == 5 else 40
+
+    loads = collections.defaultdict(list)
+    driver = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if is_output(pin):
+                driver[net] = name
+            else:
+                loads[net].append(name)
+
+    missing = [name for name in instances if name not in power]
+    if len(missing) > len(instances) // 100:
+        fail("%d of %d instances have no power figure" % (len(missing), len(instances)))
+
+    # first registers or gates reached from each logic cell's output
+    reached = {}
+
+    def reach(name):
+        if name in reached:
+            return reached[name]
+        reached[name] = frozenset()
+        found = set()
+        for pin, net in instances[name][1].items():
+            if not is_output(pin):
+                continue
+            for load in loads.get(net, []):
+                cell = instances[load][0]
+                if is_register(cell):
+                    found.add(folded(load))
+                elif is_clock_gate(cell):
+                    found.add("enable of " + folded(load))
+                else:
+                    found |= reach(load)
+        reached[name] = frozenset(found)
+        return reached[name]
+
+    def clock_root(name):
+        for _ in range(64):
+            cell, pins = instances[name]
+            if is_clock_gate(cell):
+                return folded(name)
+            inputs = [net for pin, net in pins.items() if not is_output(pin)]
+            if not inputs or inputs[0] not in driver:
+                return "port " + (inputs[0] if inputs else "?")
+            name = driver[inputs[0]]
+        return "?"
+
+    sys.setrecursionlimit(200000)
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0])
+    for name, (cell, pins) in instances.items():
+        if any(kind in cell for kind in ("fill", "tap", "decap", "antenna")):
+            continue
+        if is_clock_gate(cell):
+            group = "clock gate " + folded(name)
+        elif is_register(cell):
+            group = "register " + folded(name)
+        elif "clkbuf" in name:
+            group = "clock buffers below " + clock_root(name)
+        else:
+            targets = sorted(reach(name))
+            if not targets:
+                group = "logic to no register"
+            elif len(targets) == 1:
+                group = "logic to " + targets[0]
+            elif len(targets) <= 3:
+                group = "logic to " + ", ".join(targets)
+            else:
+                group = "logic to %d groups, first %s" % (len(targets), targets[0])
+        internal, switching, leakage, total = power.get(name, (0.0, 0.0, 0.0, 0.0))
+        entry = groups[group]
+        entry[0] += 1
+        entry[1] += internal
+        entry[2] += switching
+        entry[3] += total
+        entry[4] += sum(toggles.get(net, 0) for pin, net in pins.items() if is_output(pin))
+
+    everything = sum(entry[3] for entry in groups.values())
+    print("total %.3f mW over %d cycles" % (everything * 1e3, cycles))
+    print("%9s %9s %9s %7s %8s  %s" % ("total", "internal", "switching", "cells", "toggles", "group"))
+    for group, entry in sorted(groups.items(), key=lambda item: -item[1][3])[:rows]:
+        print("%9.3f %9.3f %9.3f %7d %8.4f  %s" % (entry[3] * 1e3, entry[1] * 1e3, entry[2] * 1e3,
+                                                 entry[0], entry[4] / entry[0] / cycles, group))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
