@@ -243,21 +243,22 @@ module evp
     logic [N_CHANNELS-1:0]                 claim_block;
     logic [N_ROWS-1:0][N_ENGINES-1:0]      claim_engine;
 
-    // Each half of the array (four tube rows) keeps its own strobe timing, and
-    // each tube row the clocks that its eight slices share. Only these row
-    // gates take the acquisition clock itself; the slices' own gates for the
-    // baseline and the integrator hang below row gates that open in the
-    // cycles where those can work.
+    // Each half of the array (four tube rows) keeps its own strobe timing and
+    // the clocks that its 32 slices share, so that few gates take the
+    // acquisition clock itself and the long branches below them run once per
+    // strobe. The slices' own gates for the baseline and the integrator hang
+    // below half gates that open in the cycles where those can work.
     localparam int HALVES = 2;
+    localparam int HALF_CHANNELS = N_CHANNELS / HALVES;
 
-    logic [N_ROWS-1:0]       row_capture_clk;
-    logic [N_ROWS-1:0]       row_load_clk;
-    logic [N_ROWS-1:0]       row_restore_clk;
-    logic [N_ROWS-1:0][1:0]  row_history_clk;
-    logic [N_ROWS-1:0]       row_test_clk;
-    logic [N_ROWS-1:0]       row_apply_clk;
-    logic [N_ROWS-1:0]       row_step_clk;
-    logic [N_ROWS-1:0]       row_sum_clk;
+    logic [HALVES-1:0]       half_capture_clk;
+    logic [HALVES-1:0]       half_load_clk;
+    logic [HALVES-1:0]       half_restore_clk;
+    logic [HALVES-1:0][1:0]  half_history_clk;
+    logic [HALVES-1:0]       half_test_clk;
+    logic [HALVES-1:0]       half_apply_clk;
+    logic [HALVES-1:0]       half_step_clk;
+    logic [HALVES-1:0]       half_sum_clk;
     logic [HALVES-1:0]       half_reset;
     logic [HALVES-1:0]       half_flush;
     logic [HALVES-1:0][5:1]  half_stage;
@@ -265,6 +266,8 @@ module evp
     logic [N_CHANNELS-1:0]   slice_summing;
 
     for (genvar h = 0; h < HALVES; h++) begin : g_half
+        logic summing;
+
         // The slices take the reset and the flush a cycle late, which is
         // harmless because a reset lasts 8 cycles and no strobe has come for
         // 16 cycles before a flush.
@@ -286,75 +289,70 @@ module evp
                 end
             end
         end
-    end
-
-    for (genvar r = 0; r < N_ROWS; r++) begin : g_row
-        localparam int H = r / (N_ROWS / HALVES);
-
-        logic summing;
 
         evp_clock_gate u_capture_gate (
             .clk         (acq_clk),
             .enable      (adc_strobe),
             .test_enable (scan_en),
-            .gated_clk   (row_capture_clk[r])
+            .gated_clk   (half_capture_clk[h])
         );
 
         evp_clock_gate u_load_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[H][1]),
+            .enable      (half_stage[h][1]),
             .test_enable (scan_en),
-            .gated_clk   (row_load_clk[r])
+            .gated_clk   (half_load_clk[h])
         );
 
         evp_clock_gate u_restore_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[H][2]),
+            .enable      (half_stage[h][2]),
             .test_enable (scan_en),
-            .gated_clk   (row_restore_clk[r])
+            .gated_clk   (half_restore_clk[h])
         );
 
         for (genvar i = 0; i < 2; i++) begin : g_history
             evp_clock_gate u_history_gate (
                 .clk         (acq_clk),
-                .enable      (half_stage[H][2] & (half_history_oldest[H] == 1'(i))),
+                .enable      (half_stage[h][2] & (half_history_oldest[h] == 1'(i))),
                 .test_enable (scan_en),
-                .gated_clk   (row_history_clk[r][i])
+                .gated_clk   (half_history_clk[h][i])
             );
         end
 
         evp_clock_gate u_test_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[H][3]),
+            .enable      (half_stage[h][3]),
             .test_enable (scan_en),
-            .gated_clk   (row_test_clk[r])
+            .gated_clk   (half_test_clk[h])
         );
 
         evp_clock_gate u_apply_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[H][4] | half_flush[H] | half_reset[H]),
+            .enable      (half_stage[h][4] | half_flush[h] | half_reset[h]),
             .test_enable (scan_en),
-            .gated_clk   (row_apply_clk[r])
+            .gated_clk   (half_apply_clk[h])
         );
 
         // baseline load (cycle 4) and step (cycle 5)
         evp_clock_gate u_step_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[H][4] | half_stage[H][5]),
+            .enable      (half_stage[h][4] | half_stage[h][5]),
             .test_enable (scan_en),
-            .gated_clk   (row_step_clk[r])
+            .gated_clk   (half_step_clk[h])
         );
 
-        // Integrators work at a claim of the row, in the cycles of a claimed
+        // Integrators work at a claim in the half, in the cycles of a claimed
         // sample of an owned tube, and while a slice catches up or subtracts.
-        assign summing = (half_stage[H][4] & ((|claim_own[8*r +: 8]) | (|slice_owner[8*r +: 8])))
-                         | (|slice_summing[8*r +: 8]);
+        assign summing = (half_stage[h][4] & ((|claim_own[HALF_CHANNELS*h +: HALF_CHANNELS])
+                                              | (|slice_owner[HALF_CHANNELS*h +: HALF_CHANNELS])))
+                         | (|slice_summing[HALF_CHANNELS*h +: HALF_CHANNELS]);
 
         evp_clock_gate u_sum_gate (
             .clk         (acq_clk),
             .enable      (summing),
             .test_enable (scan_en),
-            .gated_clk   (row_sum_clk[r])
+            .gated_clk   (half_sum_clk[h])
         );
     end
 
@@ -362,14 +360,14 @@ module evp
         evp_slice #(
             .N_ENGINES (N_ENGINES)
         ) u_slice (
-            .step_clk           (row_step_clk[c / 8]),
-            .sum_clk            (row_sum_clk[c / 8]),
-            .capture_clk        (row_capture_clk[c / 8]),
-            .load_clk           (row_load_clk[c / 8]),
-            .restore_clk        (row_restore_clk[c / 8]),
-            .history_clk        (row_history_clk[c / 8]),
-            .test_clk           (row_test_clk[c / 8]),
-            .apply_clk          (row_apply_clk[c / 8]),
+            .step_clk           (half_step_clk[c / 32]),
+            .sum_clk            (half_sum_clk[c / 32]),
+            .capture_clk        (half_capture_clk[c / 32]),
+            .load_clk           (half_load_clk[c / 32]),
+            .restore_clk        (half_restore_clk[c / 32]),
+            .history_clk        (half_history_clk[c / 32]),
+            .test_clk           (half_test_clk[c / 32]),
+            .apply_clk          (half_apply_clk[c / 32]),
             .rst                (half_reset[c / 32]),
             .scan_en            (scan_en),
             .sample             (adc_data[12*c +: 12]),
