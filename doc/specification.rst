@@ -41,21 +41,30 @@ point, and forms the restored sample, a 13-bit signed value::
     r[n] = x[n] - (b >> 6)
 
 using the baseline from before the update at ``n``. At strobe 0 of a run the
-baseline is loaded as ``b = x[0] << 6`` before ``r[0]`` is formed, so
-``r[0] = 0``, and no average step is taken at that strobe. At every later
-strobe the baseline either stays frozen or takes one step of the exponential
-average with the shift ``k = BASELINE_SHIFT``::
+baseline is loaded as ``b = x[0] << 6``, and ``r[0] = 0`` whatever the
+baseline held before, so at that strobe there is no crossing, ``armed`` is
+set exactly when ``REARM_LEVEL`` is above 0, and the sample does not count as
+above ``PULSE_LEVEL``. No average step is taken at strobe 0. A run start
+loads the baseline of every slice, also one in a claimed window. At every
+fourth sample after that (``n = 4, 8, 12, ...``) the baseline either stays
+frozen or takes one step of the exponential average with the shift
+``k = BASELINE_SHIFT``, and at the other samples it holds::
 
     b = b + (((x[n] << 6) - b) >>> k)
 
 The shift is arithmetic, so a negative difference rounds toward minus
-infinity. The baseline then always stays between 0 and 4095 x 64.
+infinity. The baseline then always stays between 0 and 4095 x 64. The
+average's time constant is therefore about ``4 * 2^k`` samples. Stepping at
+every fourth sample only quarters the power of the baseline's registers and
+adders, which are busy at every load, while drifts of the pedestal are far
+slower than even the longest setting.
 
 The baseline is frozen at sample ``n`` when the channel is in a claimed
 window at ``n`` (see below), or when ``r[n]`` is above ``PULSE_LEVEL`` and
 the run of consecutive samples above ``PULSE_LEVEL`` up to and including
-``n`` is at most 64 samples long. A pedestal step therefore freezes the
-baseline for 64 samples and then lets it follow. Time spent in a window
+``n`` is at most 64 samples long. The run counts every sample, stepping or
+not. A pedestal step therefore freezes the baseline for 64 samples and then
+lets it follow. Time spent in a window
 never ends a freeze, so three pulses close together on one tube cannot pull
 the baseline up.
 
@@ -73,8 +82,9 @@ A crossing is a candidate when acquisition is enabled, the run has settled
 (``n >= SETTLE_SAMPLES``) and the channel is not in a claimed window at
 ``n``. Crossings that are not candidates are used up, so each pulse is seen
 at most once. All comparisons are signed, with the register values taken as
-positive. The slices test the raw sample against ``(b >> 6) + LEVEL``, which
-gives the same result and keeps the comparators quiet at the pedestal.
+positive. The slices test the raw sample against ``(b >> 6) + LEVEL``, a
+13-bit sum, which gives the same result from strobe 1 on and keeps the
+comparators quiet at the pedestal.
 
 Peak search
 ~~~~~~~~~~~
@@ -132,25 +142,33 @@ Pile-up inside a window
 
 A second pulse inside an owned window is found by the slices. At every sample
 ``m`` from ``n+3`` to ``n+31``, a slice owned by the event whose
-``r[m] - r[m-1]`` is larger than ``PILEUP_STEP`` marks the event as pile-up.
+``x[m] - x[m-1]`` is larger than ``PILEUP_STEP`` marks the event as pile-up.
+Samples before a run start read as ``x[0]``. The baseline takes no step in
+an owned window, so this is the rise of the restored samples as well, except
+across a run start inside the window.
 
 Integration
 ~~~~~~~~~~~
 
 Each owned slice integrates the 32 samples from ``n-2`` to ``n+29``
-against the baseline of its window. The baseline is frozen from ``n+1`` to
-the end of the window, and its integer part at ``n+1``, ``B = b >> 6``, is
-subtracted from every sample::
+against the baseline of its window. The baseline takes no average step from
+``n+1`` to the end of the window, and its integer part at ``n+1``,
+``B = b >> 6``, is subtracted from every sample, even where a run start
+reloads the baseline inside the window::
 
     sum = x[n-2] + x[n-1] + ... + x[n+29] - 32 * B
 
 The sum is a signed 18-bit number. The two samples before the trigger and
 the trigger sample come from a history of raw samples, since the decision
 arrives after the trigger. Samples before the start of a run read as
-``x[0]``. Note that the three samples before ``n+1`` count against ``B``
-even where the baseline still took a step after them, so the sum can differ
-by a few counts from the sum of the restored samples ``r[n-2]`` to
-``r[n+29]``. Keeping raw samples lets the history and the tests of the
+``x[0]``. The three samples up to ``n`` count against ``B`` even where the
+baseline still took a step after them. With ``s[m]`` the step of the
+baseline's integer part at sample ``m``, the sum is therefore
+``s[n-2] + 2 s[n-1] + 3 s[n]`` less than the sum of the restored samples
+``r[n-2]`` to ``r[n+29]``. That is zero where the baseline was frozen at
+those samples, which a pulse above ``PULSE_LEVEL`` usually makes it, but it
+can reach hundreds of counts on a tube that follows a pedestal step when a
+neighbour triggers. Keeping raw samples lets the history and the tests of the
 front end change only in their low bits at the pedestal, which is where
 most of the block's power went.
 
@@ -402,16 +420,16 @@ core correction branch (correction, FIFO write side and the table SRAM
 clocks) opens when an event enters the arbiter's output or a register access
 is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
 FIFO or a presented word. The root gates' enables are registered next to the
-gates. Below them, local gates clock each tube row's capture registers on
-``adc_strobe`` taken straight from the pin, the rest of the row's slices on
-the strobe timing that each half of the array keeps, the peak search's
+gates. Below them, local gates clock the capture registers of each half of
+the array (four tube rows) on ``adc_strobe`` taken straight from the pin, the
+rest of the half's slices on the strobe timing that each half keeps, the peak search's
 compares once per strobe and its later stages on a valid candidate, the
 gather on an integration that ends, engines and correction stages on their
-valids. In the slices only these row gates take the acquisition clock. Each
-slice's baseline gate hangs below its row's step gate, which opens in
-cycles 4 and 5 of a strobe, and its integrator gate below the row's sum
-gate, which opens only where the row has a claim, an owned tube, or a slice
-that catches up or subtracts. The
+valids. In the slices only these half gates take the acquisition clock. Each
+slice's baseline gate hangs below its half's step gate, which opens in cycle
+4 of a run start and in cycle 5 of every fourth sample, and its integrator
+gate below the half's sum gate, which opens only where the half has a claim,
+an owned tube, or a slice that catches up or subtracts. The
 configuration copies in the core are clocked only around register-port
 activity. In idle only
 the root gates, the synchronizers, the timestamp counter and the gate enable

@@ -27,6 +27,7 @@ BLOCKED_SAMPLES = 32
 LAST_INTEGRATED = 29
 INTEGRATION_LENGTH = 32
 FREEZE_LIMIT = 64
+BASELINE_STEP_SAMPLES = 4
 FLUSH_CYCLES = 16
 FLUSHED = (1 << 24) - 1
 
@@ -578,7 +579,7 @@ class Model:
                 slice_.above_run = slice_.above_run + 1 if r > cfg[PULSE_LEVEL] else 0
                 frozen = self.claimed(channel, sample) or (
                     r > cfg[PULSE_LEVEL] and slice_.above_run <= FREEZE_LIMIT)
-                if not frozen:
+                if not frozen and self.run_sample % BASELINE_STEP_SAMPLES == 0:
                     slice_.baseline += ((x << 6) - slice_.baseline) >> cfg[BASELINE_SHIFT]
             restored[channel] = r
             slice_.history = [slice_.history[1], slice_.history[2], x]

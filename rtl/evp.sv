@@ -237,6 +237,7 @@ module evp
     logic [N_CHANNELS-1:0][RESULT_W-1:0]   slice_result;
 
     logic                                  load_baseline;
+    logic                                  baseline_step;
     logic                                  flush;
     logic                                  claim_valid;
     logic [N_CHANNELS-1:0]                 claim_own;
@@ -263,6 +264,8 @@ module evp
     logic [HALVES-1:0]       half_flush;
     logic [HALVES-1:0][5:1]  half_stage;
     logic [HALVES-1:0]       half_history_oldest;
+    logic [HALVES-1:0]       half_loading;
+    logic [HALVES-1:0]       half_step_due;
     logic [N_CHANNELS-1:0]   slice_summing;
 
     for (genvar h = 0; h < HALVES; h++) begin : g_half
@@ -288,6 +291,13 @@ module evp
                     half_history_oldest[h] <= ~half_history_oldest[h];
                 end
             end
+        end
+
+        // The run start and the step sample are copied in cycle 1, as in the
+        // slices, so that they hold until the step in cycle 5.
+        always_ff @(posedge half_load_clk[h]) begin
+            half_loading[h]  <= load_baseline;
+            half_step_due[h] <= baseline_step;
         end
 
         evp_clock_gate u_capture_gate (
@@ -334,10 +344,11 @@ module evp
             .gated_clk   (half_apply_clk[h])
         );
 
-        // baseline load (cycle 4) and step (cycle 5)
+        // baseline load (cycle 4 of the run start) and step (cycle 5 of every
+        // fourth sample)
         evp_clock_gate u_step_gate (
             .clk         (acq_clk),
-            .enable      (half_stage[h][4] | half_stage[h][5]),
+            .enable      ((half_stage[h][4] & half_loading[h]) | (half_stage[h][5] & half_step_due[h])),
             .test_enable (scan_en),
             .gated_clk   (half_step_clk[h])
         );
@@ -378,6 +389,7 @@ module evp
             .inverted_threshold (inverted_threshold[c / 8]),
             .baseline_shift     (config_group[c / 8].baseline_shift),
             .load_baseline      (load_baseline),
+            .step_due           (half_step_due[c / 32]),
             .flush              (half_flush[c / 32]),
             .claim_valid        (half_stage[c / 32][4]),
             .after_claim        (half_stage[c / 32][5]),
@@ -447,6 +459,7 @@ module evp
         .slice_rise       (slice_rise),
         .candidate_enable (candidate_enable),
         .load_baseline    (load_baseline),
+        .baseline_step    (baseline_step),
         .flush            (flush),
         .claim_valid      (claim_valid),
         .claim_own        (claim_own),

@@ -26,6 +26,7 @@ module evp_dispatch
     input  logic [N_CHANNELS-1:0]                slice_rise,
     output logic                                 candidate_enable,
     output logic                                 load_baseline,
+    output logic                                 baseline_step,
     output logic                                 flush,
     output logic                                 claim_valid,
     output logic [N_CHANNELS-1:0]                claim_own,
@@ -111,9 +112,12 @@ module evp_dispatch
     logic        strobe_clk;
     logic [15:0] sample_index;
     logic [15:0] next_index;
+    logic [1:0]  step_phase;
+    logic [1:0]  next_phase;
 
     assign run_start  = acq_enable & ~run_active;
     assign next_index = run_start ? '0 : (sample_index == '1 ? sample_index : sample_index + 1'b1);
+    assign next_phase = run_start ? '0 : step_phase + 1'b1;
 
     always_ff @(posedge clk) begin
         if (rst || !acq_enable) begin
@@ -133,12 +137,15 @@ module evp_dispatch
     always_ff @(posedge strobe_clk) begin
         if (rst) begin
             load_baseline    <= 1'b0;
+            baseline_step    <= 1'b0;
             candidate_enable <= 1'b0;
         end else begin
             load_baseline    <= run_start;
+            baseline_step    <= next_phase == '0;
             candidate_enable <= acq_enable & (next_index >= settle_samples);
         end
         sample_index <= next_index;
+        step_phase   <= next_phase;
     end
 
     // engine holds, stepped with the slices' countdowns

@@ -30,6 +30,7 @@ module evp_slice
     input  logic [RESULT_W-1:0]   inverted_threshold,
     input  logic [3:0]            baseline_shift,
     input  logic                  load_baseline,
+    input  logic                  step_due,
     input  logic                  flush,
     input  logic                  claim_valid,
     input  logic                  after_claim,
@@ -245,14 +246,21 @@ module evp_slice
     assign owner   = owner_q;
     assign rise    = rise_q;
 
-    // baseline, loaded in cycle 4 of the run start and stepped in cycle 5
+    // baseline, loaded in cycle 4 of the run start and stepped in cycle 5 of
+    // every fourth sample
     // The step takes the cycle after the claims, so that its clock enable is a
     // local register, and ends before the restore of the next strobe.
     logic                           baseline_clk;
     logic signed [DIFFERENCE_W-1:0] difference;
     logic signed [DIFFERENCE_W-1:0] shifted;
 
-    assign difference = $signed({1'b0, current, FRACTION_W'(0)}) - $signed({1'b0, baseline});
+    // The baseline steps at every fourth sample only. At the others the
+    // average takes its own integer part, so that the step logic sees
+    // constant operands.
+    logic [SAMPLE_W-1:0] step_sample;
+
+    assign step_sample = step_due ? current : level_base;
+    assign difference  = $signed({1'b0, step_sample, FRACTION_W'(0)}) - $signed({1'b0, baseline});
     assign shifted    = difference >>> baseline_shift;
 
     evp_clock_gate u_baseline_gate (
