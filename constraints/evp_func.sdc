@@ -31,29 +31,36 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Each clock's reference register is found once, before any port delay is
+# set. Read again after the tree, a search between a port's -max and -min
+# would time the ports while the new -max stands beside the -min of the
+# first reading, and the timer warns that -min lies over -max.
+set core_reference [at_mean_arrival core_clk]
+set fabric_reference [at_mean_arrival fabric_clk]
+
 # sample bus, core_clk
 set sample_inputs [get_ports {adc_data[*] adc_strobe}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 2.5 $sample_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $sample_inputs
+set_input_delay {*}$core_reference -max 2.5 $sample_inputs
+set_input_delay {*}$core_reference -min 0.0 $sample_inputs
 
 # register port, fabric_clk
 set register_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
                                 s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                                  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay {*}[at_mean_arrival fabric_clk] -max 6.8 $register_inputs
-set_input_delay {*}[at_mean_arrival fabric_clk] -min 0.0 $register_inputs
-set_output_delay {*}[at_mean_arrival fabric_clk] -max 6.8 $register_outputs
-set_output_delay {*}[at_mean_arrival fabric_clk] -min 0.0 $register_outputs
+set_input_delay {*}$fabric_reference -max 6.8 $register_inputs
+set_input_delay {*}$fabric_reference -min 0.0 $register_inputs
+set_output_delay {*}$fabric_reference -max 6.8 $register_outputs
+set_output_delay {*}$fabric_reference -min 0.0 $register_outputs
 
 # event stream, fabric_clk
 # The Statement of Work gives no budget for m_axis_tready. We assume the
 # sink drives it as late as the stream outputs are due, 3.1 ns.
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid}]
-set_output_delay {*}[at_mean_arrival fabric_clk] -max 3.1 $stream_outputs
-set_output_delay {*}[at_mean_arrival fabric_clk] -min 0.0 $stream_outputs
-set_input_delay {*}[at_mean_arrival fabric_clk] -max 3.1 [get_ports m_axis_tready]
-set_input_delay {*}[at_mean_arrival fabric_clk] -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$fabric_reference -max 3.1 $stream_outputs
+set_output_delay {*}$fabric_reference -min 0.0 $stream_outputs
+set_input_delay {*}$fabric_reference -max 3.1 [get_ports m_axis_tready]
+set_input_delay {*}$fabric_reference -min 0.0 [get_ports m_axis_tready]
 
 # Resets assert asynchronously and are synchronized inside the block, so
 # they are bounded to one cycle of their clock and carry no hold check.
@@ -69,7 +76,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Sign-off also holds scan_en at 0 here. The flow leaves it free so that
 # shift paths get hold repair, and these delays only size its tree.
 set test_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 1.0 $test_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $test_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_reference -max 1.0 $test_inputs
+set_input_delay {*}$core_reference -min 0.0 $test_inputs
+set_output_delay {*}$core_reference -max 1.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]
