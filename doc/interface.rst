@@ -95,7 +95,8 @@ offset  name                  bits  reset     meaning
 0x010   PILEUP_STEP           11:0  400       rise between samples that marks pile-up
 0x014   TUBE_THRESHOLD        16:0  0         subtracted from each tube's integral
 0x018   SETTLE_SAMPLES        15:0  64        samples after a run starts without candidates
-0x01C   BASELINE_SHIFT        3:0   4         shift k of the baseline average
+0x01C   BASELINE_SHIFT        3:0   4         shift k of the baseline average, 0 to 6;
+                                              a larger write stores 6
 0x020   DEAD_TIME             15:0  0         dead time in core cycles
 0x024   STATUS                1:0   --        read-only: bit 0 core in reset,
                                               bit 1 acquisition logic clocked

@@ -54,19 +54,26 @@ frozen or takes one step of the exponential average with the shift
 
 The shift is arithmetic, so a negative difference rounds toward minus
 infinity. The baseline then always stays between 0 and 4095 x 64. The
-average's time constant is therefore about ``4 * 2^k`` samples. Stepping at
-every fourth sample only quarters the power of the baseline's registers and
-adders, which are busy at every load, while drifts of the pedestal are far
-slower than even the longest setting.
+shift is at most 6 (``BASELINE_SHIFT`` stores 6 for a larger write): with
+six fraction bits, a larger shift would round a rise of the pedestal of
+under ``2^k / 64`` counts to no step at all, for good. The average's time
+constant is about ``4 * 2^k`` samples, 64 samples at the reset value
+``k = 4``, four times that of a step at every sample. Stepping at every
+fourth sample only quarters the power of the baseline's registers, which
+are busy at every load, while drifts of the pedestal are slower than the
+longest setting (256 samples, 6.4 us). Recovery after a pedestal step or a
+run start on a pulse is four times slower as well.
 
 The baseline is frozen at sample ``n`` when the channel is in a claimed
 window at ``n`` (see below), or when ``r[n]`` is above ``PULSE_LEVEL`` and
 the run of consecutive samples above ``PULSE_LEVEL`` up to and including
 ``n`` is at most 64 samples long. The run counts every sample, stepping or
-not. A pedestal step therefore freezes the baseline for 64 samples and then
-lets it follow. Time spent in a window
-never ends a freeze, so three pulses close together on one tube cannot pull
-the baseline up.
+not, and in a window or not. A pedestal step therefore freezes the baseline
+for 64 samples and then lets it follow. A window freezes the baseline by
+itself and does not reset the run, so three pulses close together on one
+tube cannot pull the baseline up unless the tube stays above
+``PULSE_LEVEL`` for more than 64 samples in a row, which the baseline then
+follows as it would a pedestal step.
 
 Trigger
 ~~~~~~~
@@ -143,29 +150,30 @@ Pile-up inside a window
 A second pulse inside an owned window is found by the slices. At every sample
 ``m`` from ``n+3`` to ``n+31``, a slice owned by the event whose
 ``x[m] - x[m-1]`` is larger than ``PILEUP_STEP`` marks the event as pile-up.
-Samples before a run start read as ``x[0]``. The baseline takes no step in
-an owned window, so this is the rise of the restored samples as well, except
-across a run start inside the window.
+At the first sample of a run the rise is taken as 0. The baseline takes no
+step in an owned window, so this is the rise of the restored samples as
+well, except across a run start inside the window.
 
 Integration
 ~~~~~~~~~~~
 
 Each owned slice integrates the 32 samples from ``n-2`` to ``n+29``
 against the baseline of its window. The baseline takes no average step from
-``n+1`` to the end of the window, and its integer part at ``n+1``,
-``B = b >> 6``, is subtracted from every sample, even where a run start
-reloads the baseline inside the window::
+``n+1`` to the end of the window, and its integer part after the update at
+``n`` (before any load at ``n+1``), ``B = b >> 6``, is subtracted from every
+sample, even where a run start reloads the baseline inside the window::
 
     sum = x[n-2] + x[n-1] + ... + x[n+29] - 32 * B
 
 The sum is a signed 18-bit number. The two samples before the trigger and
 the trigger sample come from a history of raw samples, since the decision
-arrives after the trigger. Samples before the start of a run read as
-``x[0]``. The three samples up to ``n`` count against ``B`` even where the
-baseline still took a step after them. With ``s[m]`` the step of the
-baseline's integer part at sample ``m``, the sum is therefore
-``s[n-2] + 2 s[n-1] + 3 s[n]`` less than the sum of the restored samples
-``r[n-2]`` to ``r[n+29]``. That is zero where the baseline was frozen at
+arrives after the trigger. Samples before the start of the trigger's own
+run read as that run's ``x[0]``. The three samples up to ``n`` count
+against ``B`` even where the baseline still took a step after them. With
+``s[m]`` the step of the baseline's integer part at sample ``m`` (0 at a
+run start's load, and ``r[m] = 0`` for ``m < 0``), and no run start from
+``n-1`` to ``n+29``, the sum is therefore ``s[n-2] + 2 s[n-1] + 3 s[n]``
+less than the sum of the restored samples ``r[n-2]`` to ``r[n+29]``. That is zero where the baseline was frozen at
 those samples, which a pulse above ``PULSE_LEVEL`` usually makes it, but it
 can reach hundreds of counts on a tube that follows a pedestal step when a
 neighbour triggers. Keeping raw samples lets the history and the tests of the
@@ -317,9 +325,9 @@ Throughput
 An engine is held for 31 samples (124 core cycles) per event and takes a new
 event from sample ``n+32``, while the previous result is still being
 computed. Three engines therefore sustain three events per 128 cycles, when
-no three consecutive events lie less than 32 samples apart. Three windows can
-be active together only with their centres in rows and columns 0 to 2 and
-5 to 7.
+no three consecutive events lie less than 32 samples apart. Windows can be
+active together only where each pair of centres is five or more apart in
+row or in column, so four fit on the array and five never do.
 
 Latency
 -------
@@ -431,7 +439,10 @@ slice's baseline gate hangs below its half's step gate, which opens in cycle
 gate below the half's sum gate, which opens only where the half has a claim,
 an owned tube, or a slice that catches up or subtracts. The
 configuration copies in the core are clocked only around register-port
-activity. In idle only
+activity and during either reset. A fabric reset alone therefore brings the
+reset values of the configuration into the core as a write would: acquisition
+stops, and a window in flight uses the reset levels and ``TUBE_THRESHOLD``
+from then on. In idle only
 the root gates, the synchronizers, the timestamp counter and the gate enable
 registers are clocked. Every clock gate is an integrated gate
 (``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test

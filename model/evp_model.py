@@ -28,6 +28,7 @@ LAST_INTEGRATED = 29
 INTEGRATION_LENGTH = 32
 FREEZE_LIMIT = 64
 BASELINE_STEP_SAMPLES = 4
+BASELINE_SHIFT_MAX = 6
 FLUSH_CYCLES = 16
 FLUSHED = (1 << 24) - 1
 
@@ -497,6 +498,8 @@ class Model:
         if address in CONFIG_MASK:
             old = self.config[address]
             new = merge_strobes(old, data, strobe) & CONFIG_MASK[address]
+            if address == BASELINE_SHIFT:
+                new = min(new, BASELINE_SHIFT_MAX)
             self.config[address] = new
             if address == CTRL and not old & 1 and new & 1:
                 self.run_pending = True

@@ -62,6 +62,10 @@ package evp_pkg;
     localparam logic [3:0]  RESET_BASELINE_SHIFT = 4'd4;
     localparam logic [15:0] RESET_LFSR           = 16'hACE1;
 
+    // The average's fraction has 6 bits, so a larger shift would leave
+    // small rises of the pedestal unfollowed for good.
+    localparam logic [3:0]  BASELINE_SHIFT_MAX = 4'd6;
+
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 

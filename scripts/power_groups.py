@@ -96,6 +96,29 @@ def read_saif(path):
     return toggles, duration / CYCLE_PS
 
 
+# summary rows, first match wins
+SUMMARY = [
+    ("core clock tree up to the root, row and half gates", r"clock buffers below (port core_clk|u_acq_gate)"),
+    ("row, half and slice clock gates", r"clock gate g_(row|half|slice)"),
+    ("clock branches below row, half and slice gates", r"clock buffers below g_(row|half|slice)"),
+    ("other clock gates and branches", r"clock (gate|buffers)"),
+    ("captured sample", r"u_slice\.captured\[\]"),
+    ("restored or current sample", r"u_slice\.(restored|current)\[\]$"),
+    ("previous sample", r"u_slice\.previous\[\]$"),
+    ("history entries", r"u_slice\.entry\[\]$"),
+    ("level tests, crossing, pulse run, rise", r"u_slice\.(armed|crossing_q|pulse_run|step_up|step_baseline)"),
+    ("peak values and the maximum tree", r"u_peak_search"),
+    ("baseline update", r"u_slice\.(baseline|u_baseline_gate)"),
+    ("integrators", r"u_slice\.(integral|phase|showing|start_entry|u_integrate_gate)"),
+    ("window state (claim, owner, countdown)", r"u_slice\.(claimed_q|owner_q|count|rise_q|first_owned|last_owned|loading)"),
+    ("strobe timing copies", r"(row|half)_(stage|history_oldest|flush|reset|loading|step_due)"),
+    ("configuration copies", r"config_"),
+    ("dispatch, arbiter, gather, engines, correction, FIFO, output",
+     r"u_(dispatch|arbiter|gather|correction|event_fifo|axis_out|regs)|g_engine"),
+    ("other slice logic", r"g_slice"),
+]
+
+
 def main(argv):
     if len(argv) not in (4, 5):
         print(__doc__)
@@ -180,12 +203,26 @@ def main(argv):
         entry[3] += total
         entry[4] += sum(toggles.get(net, 0) for pin, net in pins.items() if is_output(pin))
 
+    summary = collections.defaultdict(lambda: [0.0, 0])
+    for group, entry in groups.items():
+        for title, pattern in SUMMARY:
+            if re.search(pattern, group):
+                break
+        else:
+            title = "the rest (repair buffers, top-level logic)"
+        summary[title][0] += entry[3]
+        summary[title][1] += entry[0]
+
     everything = sum(entry[3] for entry in groups.values())
     print("total %.3f mW over %d cycles" % (everything * 1e3, cycles))
     print("%9s %9s %9s %7s %8s  %s" % ("total", "internal", "switching", "cells", "toggles", "group"))
     for group, entry in sorted(groups.items(), key=lambda item: -item[1][3])[:rows]:
         print("%9.3f %9.3f %9.3f %7d %8.4f  %s" % (entry[3] * 1e3, entry[1] * 1e3, entry[2] * 1e3,
                                                  entry[0], entry[4] / entry[0] / cycles, group))
+    print()
+    print("summary")
+    for title in [title for title, _ in SUMMARY] + ["the rest (repair buffers, top-level logic)"]:
+        print("%9.3f %7d  %s" % (summary[title][0] * 1e3, summary[title][1], title))
     return 0
 
 
