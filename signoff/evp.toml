@@ -55,9 +55,9 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# The kit's extra rules take over an hour at this size; they run at a release.
+# The kit's extra rules run in every whole run; they take over an hour here.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [power]
 workload = "test=workload"
