@@ -19,6 +19,7 @@ from model.evp_model import (
     PASSED, UNIFORMITY_REJECTS, LFSR, FIFO_DROPS, FIFO_LEVEL, LINEARITY_BASE,
     UNIFORMITY_BASE, LFSR_RESET, REGISTER_NAMES,
 )
+from model.evp_model import BASELINE_SHIFT, REARM_LEVEL
 
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "bench"
 COMMAND = "python3 -m model.cases"
@@ -991,6 +992,259 @@ def resets():
     return builder, finalize(builder)
 
 
+def pedestal_at(builder, strobe, level):
+    """Moves the pedestal of every tube to `level` from `strobe` on."""
+    current = builder.scenario.pedestal + sum(
+        pulse.amplitude for pulse in builder.scenario.pulses
+        if pulse.kind == STEP_ALL and pulse.start <= strobe)
+    if level != current:
+        builder.step(strobe, level - current)
+
+
+def restart(builder):
+    """With the ADCs parked, so that the new run starts at the next strobe."""
+    builder.write(CTRL, 0)
+    builder.write(CTRL, 1)
+
+
+def reopen(builder):
+    """Takes back the end of a finished case and the table loads that finalize added.
+
+    The case must load no table word of its own. Its final counters are read
+    where it ended, so that they are still checked.
+    """
+    scenario = builder.scenario
+    scenario.actions = [action for action in scenario.actions if action.kind != "end"]
+    scenario.setup = [entry for entry in scenario.setup if entry[0] < LINEARITY_BASE]
+    for address in FINAL_COUNTERS:
+        builder.read(address)
+
+
+class BaselineProbe(Model):
+    """The model, keeping every baseline's integer part and the run's sample number."""
+
+    def __init__(self, scenario):
+        self.baselines = {}
+        self.run_samples = {}
+        super().__init__(scenario)
+
+    def process_strobe(self, samples, strobe, edge):
+        super().process_strobe(samples, strobe, edge)
+        self.baselines[strobe] = [slice_.baseline >> 6 for slice_ in self.slices]
+        self.run_samples[strobe] = self.run_sample
+
+
+def review():
+    """The baseline case, continued with run starts, the baseline's steps and
+    freeze, and a fabric reset in a window.
+
+    The bench has at most twelve runs, so these cases share the baseline's.
+    """
+    builder, _ = baseline()
+    reopen(builder)
+    first_strobe = builder.strobes
+    builder.write(SETTLE_SAMPLES, 0)
+    events = {}
+    steps = []
+    starts = []
+
+    # Strobe 0 of a run gives r[0] = 0 whatever the baseline held. A short
+    # run at pedestal 0 leaves every baseline 100 below the next run's, and a
+    # core reset with acquisition enabled starts that run, in which tube
+    # (3,4) reads 400 at sample 1.
+    restart(builder)
+    start = builder.run(8)
+    pedestal_at(builder, start, 0)
+    builder.wait(QUIET)
+    builder.reset("core_reset", 8)
+    builder.wait(16)
+    start = builder.run(48)
+    pedestal_at(builder, start, 100)
+    builder.spot(start + 1, 3, 4, 296)
+    events[start + 1] = (3, 4)
+    builder.wait(QUIET)
+    builder.read(EVENTS)
+
+    # REARM_LEVEL 0 arms nothing at strobe 0, also where the old baseline
+    # lies above the new pedestal
+    builder.write(REARM_LEVEL, 0)
+    builder.reset("core_reset", 8)
+    builder.wait(16)
+    start = builder.run(40)
+    pedestal_at(builder, start, 50)
+    builder.spot(start + 1, 3, 4, 300)
+    builder.wait(QUIET)
+    builder.read(EVENTS)
+
+    # parked at pedestal 50, restarted at 200
+    builder.write(CTRL, 0)
+    builder.write(REARM_LEVEL, 100)
+    builder.write(CTRL, 1)
+    start = builder.run(48)
+    pedestal_at(builder, start, 200)
+    builder.spot(start + 1, 4, 3, 300)
+    events[start + 1] = (4, 3)
+    builder.wait(QUIET)
+    builder.read(EVENTS)
+
+    # parked at pedestal 200, restarted at 100 with REARM_LEVEL 0
+    builder.write(CTRL, 0)
+    builder.write(REARM_LEVEL, 0)
+    builder.write(CTRL, 1)
+    start = builder.run(40)
+    pedestal_at(builder, start, 100)
+    builder.spot(start + 1, 4, 3, 300)
+    builder.wait(QUIET)
+    builder.read(EVENTS)
+    builder.write(REARM_LEVEL, 100)
+
+    # A step of 120 on tube (3,4) at sample 1 freezes its baseline up to
+    # sample 64, so the first step is taken at 68. Strobe 0 is not above
+    # PULSE_LEVEL, although the baseline left by the reset is far below it.
+    # The event on (3,3) at 83 reads the baseline of (3,4).
+    builder.reset("core_reset", 8)
+    builder.wait(16)
+    start = builder.run(120)
+    pedestal_at(builder, start, 200)
+    builder.spot(start + 1, 3, 4, 120, length=119)
+    steps += [(start + 64, (3, 4), False), (start + 68, (3, 4), True)]
+    builder.spot(start + 83, 3, 3, 600)
+    events[start + 83] = (3, 3)
+    builder.wait(QUIET)
+
+    # A run start inside an owned window reloads the baselines, and the
+    # window still integrates against B from its trigger sample. Two tubes
+    # of the window step by 120 ten samples before the trigger, so that the
+    # frozen B and the reloaded baseline differ. A write may act up to 32
+    # samples after it is accepted, so the baselines that follow are read by
+    # no event before the next parked run start.
+    restart(builder)
+    start = builder.run(80)
+    pedestal_at(builder, start, 200)
+    builder.spot(start + 20, 2, 2, 120, length=60)
+    builder.spot(start + 20, 2, 3, 120, length=60)
+    builder.spot(start + 30, 2, 2, 600)
+    events[start + 30] = (2, 2)
+    edge = builder.edge_of(start + 34)
+    builder.write(CTRL, 0, edge=edge)
+    builder.write(CTRL, 1, edge=edge + 24)
+    starts.append((start + 35, start + 61))
+    builder.wait(QUIET)
+
+    # the same with a fabric reset in the window, then CTRL = 1
+    restart(builder)
+    start = builder.run(80)
+    builder.spot(start + 20, 5, 5, 120, length=60)
+    builder.spot(start + 20, 5, 6, 120, length=60)
+    builder.spot(start + 30, 5, 5, 600)
+    events[start + 30] = (5, 5)
+    edge = builder.edge_of(start + 34) + 2
+    builder.reset("fabric_reset", 8, edge=edge)
+    builder.write(CTRL, 1, edge=edge + 18)
+    starts.append((start + 35, start + 61))
+    builder.wait(QUIET)
+    builder.write(SETTLE_SAMPLES, 0)
+
+    # Past its 64-sample freeze a tube follows a step of 180, and with k = 2
+    # its baseline steps by 45 at sample 68. Three such tubes lie in the
+    # windows of triggers that put that step at n, n-1 and n-2.
+    builder.write(BASELINE_SHIFT, 2)
+    restart(builder)
+    start = builder.run(112)
+    pedestal_at(builder, start, 200)
+    for offset, tube, inside in ((68, (1, 1), (0, 0)), (69, (1, 6), (0, 7)),
+                                 (70, (6, 1), (7, 0))):
+        builder.spot(start + 4, *inside, 180, length=104)
+        builder.spot(start + offset, *tube, 600)
+        events[start + offset] = tube
+        steps.append((start + 68, inside, True))
+    builder.wait(QUIET)
+
+    # Tube (3,3) stays above PULSE_LEVEL from 100 to 175, through its own
+    # window and that of (3,4) from 141 to 171. The run passes 64 samples at
+    # 164, so the baseline steps at 172, which the event on (3,3) at 190
+    # reads.
+    builder.write(BASELINE_SHIFT, 4)
+    restart(builder)
+    start = builder.run(228)
+    pedestal_at(builder, start, 200)
+    builder.spot(start + 100, 3, 3, 400, length=76)
+    builder.spot(start + 140, 3, 4, 600)
+    builder.spot(start + 190, 3, 3, 600)
+    events.update({start + 100: (3, 3), start + 140: (3, 4), start + 190: (3, 3)})
+    steps += [(start + 164, (3, 3), False), (start + 168, (3, 3), False),
+              (start + 172, (3, 3), True)]
+    builder.wait(QUIET)
+
+    # BASELINE_SHIFT stores 6 for 15 and for 7, and a step of 500 on one
+    # tube is followed at k = 6. TRIG_LEVEL is above the step, so that only
+    # the later pulse on that tube triggers.
+    builder.write(TRIG_LEVEL, 700)
+    for shift, tube in ((15, (3, 3)), (7, (4, 4))):
+        builder.write(BASELINE_SHIFT, shift)
+        builder.read(BASELINE_SHIFT, expect=6)
+        restart(builder)
+        start = builder.run(156)
+        pedestal_at(builder, start, 200)
+        builder.spot(start + 4, *tube, 500, length=152)
+        builder.spot(start + 122, *tube, 800)
+        events[start + 122] = tube
+        steps += [(start + 64, tube, False), (start + 68, tube, True)]
+        builder.wait(QUIET)
+    builder.write(TRIG_LEVEL, 200)
+    builder.write(BASELINE_SHIFT, 4)
+
+    # A fabric reset in mid-window brings the reset values into the core:
+    # the three events in flight end with TUBE_THRESHOLD 0, PILEUP_STEP 400
+    # and DEAD_TIME 0, and acquisition stops. Before the reset, (1,6) would
+    # not be pile-up and (6,1) would fall in the dead time of (1,1).
+    builder.write(TUBE_THRESHOLD, 300)
+    builder.write(PILEUP_STEP, 1000)
+    builder.write(DEAD_TIME, 100)
+    builder.reset("core_reset", 8)
+    builder.wait(16)
+    start = builder.run(100)
+    pedestal_at(builder, start, 200)
+    builder.gamma(start + 10, 1, 1, 1000)
+    builder.spot(start + 11, 1, 6, 600)
+    builder.gamma(start + 12, 6, 1, 1000)
+    builder.spot(start + 31, 1, 6, 600)
+    events.update({start + 10: (1, 1), start + 11: (1, 6), start + 12: (6, 1)})
+    edge = builder.edge_of(start + 16) + 2
+    builder.reset("fabric_reset", 8, edge=edge)
+    builder.spot(start + 24, 6, 6, 800)
+    builder.spot(start + 60, 6, 6, 800)
+    builder.wait(2000)
+    builder.read(CTRL)
+    builder.end()
+    result = finalize(builder)
+    expect(result, EVENTS=3, PASSED=2, PILEUP_DROPS=1, DEADTIME_DROPS=0, LOST_TRIGGERS=0)
+
+    # The model must show what each part is about, or the part tests nothing.
+    probe = BaselineProbe(builder.scenario)
+    probe.run()
+    decided = {}
+    for line in probe.log:
+        if ": winner " in line:
+            strobe, text = line.split(": winner ", 1)
+            decided[int(strobe.split()[1])] = text
+    for strobe in sorted(set(s for s in decided if s >= first_strobe) | set(events)):
+        want = "%s engine" % (events[strobe],) if strobe in events else "no decision"
+        if not decided.get(strobe, "no decision").startswith(want):
+            raise ScenarioError("review: strobe %d gives %s, not %s"
+                                % (strobe, decided.get(strobe, "no decision"), want))
+    for strobe, (row, col), stepping in steps:
+        channel = row * 8 + col
+        moved = probe.baselines[strobe][channel] != probe.baselines[strobe - 1][channel]
+        if moved != stepping:
+            raise ScenarioError("review: the baseline of (%d, %d) %s at strobe %d"
+                                % (row, col, "holds" if stepping else "steps", strobe))
+    for low, high in starts:
+        if not any(probe.run_samples[strobe] == 0 for strobe in range(low, high + 1)):
+            raise ScenarioError("review: no run starts from strobe %d to %d" % (low, high))
+    return builder, result
+
+
 def expect(result, words=None, **counters):
     if words is not None and len(result["words"]) != words:
         raise ScenarioError("expected %d words, the model gives %d" % (words, len(result["words"])))
@@ -1001,7 +1255,7 @@ def expect(result, words=None, **counters):
 
 
 CASES = [workload, idle, partial, edges, correction, pileup, lost, deadtime, fifo, tables,
-         baseline, resets]
+         review, resets]
 
 
 # Files
