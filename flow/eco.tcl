@@ -66,8 +66,15 @@ foreach round {1 2} {
     # 1 ns slews 0.07 ns worse than this extraction. Hold keeps 0.05 ns,
     # less than the flow's 0.1 ns, because nearly every wire is extracted
     # here.
+    # Slew and capacitance follow setup, since a net that the placement's
+    # estimate kept under its limit can be over it once extracted (303 fF
+    # against 300 at a repair buffer). Sign-off measures them on its own
+    # extraction, so they keep 5 % in hand. Run ahead of setup, the repair
+    # of slew and capacitance left setup repair with estimated wires, and
+    # it stopped at -0.23 ns.
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     summary $report "repaired"
 
@@ -119,6 +126,7 @@ foreach round {1 2} {
 }
 extract_corners
 summary $report "final"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
 
 # fill and supplies
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
