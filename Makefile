@@ -7,7 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
-        eco check-eco equivalence-eco image-final signoff-power-fails feeds clock-report clock-report-fails views views-fails ci signoff FORCE
+        eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -200,6 +200,8 @@ signoff-power-%: $(BUILD)/evp_power_%.toml eco
 signoff-power-ratios: signoff-power-idle signoff-power-partial
 	python3 scripts/signoff_power_ratios.py $(BUILD)/signoff/report.json $(BUILD)/signoff-power-idle/report.json \
 	    $(BUILD)/signoff-power-partial/report.json signoff/pending
+	python3 scripts/signoff_power_units.py $(SYNTH_DIR)/units.tsv $(BUILD)/signoff $(BUILD)/signoff-power-idle \
+	    $(BUILD)/signoff-power-partial
 
 signoff-power-fails:
 	@mkdir -p $(BUILD)
@@ -306,7 +308,16 @@ ci: installed-tools model-check function check-floor-fails check-route-fails gat
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 
-# the whole sign-off on the finished layout, then the project's own checks
+# share of gated flops on the finished netlist
+gating-final: $(ECO_NETLIST)
+	python3 scripts/gated_share.py $(ECO_NETLIST)
+
+# The whole sign-off on the finished layout, then the project's own checks:
+# routed timing and DRC, gated flops and scan shift on the finished netlist,
+# the four-state reset, band utilization, clock insertion delay and skew,
+# the hand-off views, and power at three loads.
 signoff: eco
 	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory check-eco gating scan power-cts signoff-power-ratios
+	$(MAKE) --no-print-directory check-eco gating-final reset-state bands clock-report views power-cts \
+	    signoff-power-ratios
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(ECO_NETLIST)
