@@ -224,3 +224,89 @@ case that forced them, and the run that shows they hold.
        never asked for two windows at once.
      - bench: every run against the model; the gather's assertion that no
        two integrations end together
+
+Front end for partial-load power
+--------------------------------
+
+The front end was changed to bring partial-load power down (record 011):
+raw samples in the slices with the tests referred to the baseline, the
+integral against the window's baseline, the slices' clocks shared per half
+of the array, and a baseline that steps at every fourth sample. Each change
+of the specification was read by a reviewer who had no part in it and got
+only the requirements and the changed specification. The first reading
+covered the raw samples and the row gates (P1 to P3), the second the
+baseline's step, the half gates and the text as amended (P4 to P8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A run start inside an owned window reloads the baseline, which the
+       text called frozen, so the integral could be read three ways
+       (42,000, clipped to 0, or 2,000 in the worked case), and a step at
+       the restart strobe could mark pile-up or not.
+     - serious
+     - The window's ``B`` is the baseline after the update at ``n`` and is
+       kept through any load. The rise test is stated on raw samples and
+       is 0 at a run's first sample.
+     - bench: review run, run start inside a window
+   * - P2
+     - At strobe 0 the tests run before the baseline is loaded, so raw
+       samples compared with a cleared or stale baseline could leave the
+       channel unarmed and lose a trigger at ``n = 1``.
+     - serious
+     - At strobe 0 the tests take ``r[0] = 0``: no crossing, armed when
+       ``REARM_LEVEL`` is above 0, not above ``PULSE_LEVEL``.
+     - bench: review run, strobe 0 after a core reset and after a parked
+       pedestal change
+   * - P3
+     - The text said the new integral differs from the sum of restored
+       samples by a few counts; it can differ by hundreds where a tube
+       follows a pedestal step.
+     - minor
+     - The exact difference is stated.
+     - bench: review run, step inside ``n-2`` to ``n``
+   * - P4
+     - Time in a window was said never to end a freeze, but the run above
+       ``PULSE_LEVEL`` counts window samples, so two readings give
+       different baselines after 64 samples above the level.
+     - serious
+     - The run counts every sample, in a window or not; the text says
+       when the baseline then follows.
+     - bench: review run, 76 samples above the level across two windows
+   * - P5
+     - With ``BASELINE_SHIFT`` of 7 or more, a rise of the pedestal under
+       ``2^k / 64`` counts rounds to no step for good (511 counts at
+       ``k = 15``).
+     - serious
+     - The register stores at most 6.
+     - bench: table run reads back 6 for writes of 7 and 15; review run,
+       500-count step at ``k = 6``
+   * - P6
+     - Across a run start inside a window the stated difference of the
+       integral and the reading of samples before a run were ambiguous.
+     - minor
+     - Samples before the trigger's own run read as its ``x[0]``; the
+       difference holds without a run start from ``n-1`` to ``n+29``.
+     - bench: review run, run start inside a window
+   * - P7
+     - It was open whether a fabric reset alone reaches the core's
+       configuration copies, whose clocks run only around register
+       traffic.
+     - minor
+     - The copies are clocked during either reset and take the reset
+       values as a write would.
+     - bench: review run, fabric reset in mid-window
+   * - P8
+     - The throughput section said three windows fit only with centres in
+       rows and columns 0 to 2 and 5 to 7; (0,3), (5,0) and (5,5) also fit.
+     - minor
+     - Corrected: centres five or more apart in row or column, four at
+       most.
+     - none needed (text)

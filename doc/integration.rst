@@ -3,63 +3,325 @@ Integration notes
 
 Forecastle-EVP is delivered as one hard macro, ``evp``, placed between the
 photomultiplier ADC array and the acquisition DMA of the detector-head SoC.
-These notes give what the chip needs to place, connect and time it. Ports and
-registers are in the interface specification.
+Ports and registers are in the interface specification, and the behaviour
+behind them in the specification.
 
-Placement and pins
-------------------
+Unless a paragraph says otherwise, the figures come from the layout that
+passed the whole sign-off in run record 009 (the layout after the timing
+ECO, ``evp_eco.def``). Pin positions were read from its DEF with
+``scripts/pin_summary.py``, and the clock figures were measured on it with
+``make clock-report``.
 
-The outline is a 3:2 rectangle. The 769 sample-bus pins are on the long south
-edge in channel order, west to east, so the ADC array should abut that edge.
-The AXI4-Lite pins are on the north edge west of the centre and the
-AXI4-Stream pins east of it. Clocks, resets, scan and ``test_mode`` are on
-the west edge.
+Outline and pins
+----------------
 
-All signal wiring of the block is on Metal1 to Metal5. The block's supply
-grid is Metal5 (horizontal) and TopMetal1 (vertical), and its supply pins are
-the TopMetal1 straps. The block draws nothing on TopMetal2, which is left to
-the chip. The chip's TopMetal2 straps over the block must keep the kit's
-TM2.bR spacing among themselves; the block has no TopMetal2 shape for that
-rule to measure against.
+The block is 2545.92 x 1697.22 um, a 3:2 rectangle, with its origin at the
+lower left corner. All 971 signal pins sit on the south, north and west
+edges, and the east edge has none. Every signal pin is a 0.20 um wide shape
+that reaches 0.72 um into the block from its edge.
+
+=====  =======  ====  ======================  =====================================
+edge   layer    pins  span (um)               contents, in order along the edge
+=====  =======  ====  ======================  =====================================
+south  Metal2   769   x = 11.52 to 2534.40    ``adc_data[0]`` to ``adc_data[767]``
+                                              west to east, ``adc_strobe`` at
+                                              x = 1272.96
+north  Metal2   114   x = 617.76 to 816.48    ``s_axil_*``, west of the centre
+north  Metal2   66    x = 1541.76 to 1739.52  ``m_axis_tdata[0]`` to ``[63]``, then
+                                              ``m_axis_tvalid`` and
+                                              ``m_axis_tready``
+west   Metal3   22    y = 735.42 to 1158.78   scan, test, resets and clocks, 20.16
+                                              um apart
+=====  =======  ====  ======================  =====================================
+
+The sample bus follows the channel slices, twelve bits under each of the 64
+slice columns. Neighbouring bits are 3.29 um apart on average (3.36 or
+2.88 um, on the Metal2 track grid), and ``adc_strobe`` sits between bits
+383 and 384, 1.44 um from each. The ADC array should therefore abut the
+south edge with its outputs in the same order. On the north edge the register port
+pins follow the order of the interface specification's list
+(``awaddr``, ``awvalid``, ``awready``, ``wdata`` and so on to ``rready``),
+each bus with bit 0 at its west end, about 1.76 um apart. The stream pins
+are about 3.04 um apart.
+
+The west pins, from south to north, are ``scan_in[0]``, ``scan_out[0]`` and
+so on to ``scan_out[3]``, then ``scan_en``, ``test_mode``, ``core_rst_n``,
+``core_clk`` (y = 957.18 um), ``fabric_clk`` (y = 977.34 um),
+``fabric_rst_n``, and ``scan_in[4]``, ``scan_out[4]`` and so on to
+``scan_out[7]``.
+
+Keep-outs
+---------
+
+The block's wiring and supply grid take every layer from Metal1 to
+TopMetal1. Signals are routed on Metal2 to Metal5, and the block's own
+wires come within 0.5 um of the outline on the north, south and west edges
+and within 7 um on the east edge. The supply grid is the Metal1 rails,
+Metal5 and TopMetal1. The chip must therefore route nothing of its own on
+Metal1 to TopMetal1 over the block, and its wires outside must keep the
+layers' normal spacing from the outline. TopMetal2 is the chip's alone,
+since the block draws nothing on it.
+
+No cell of the block is placed within 10.08 um of its east and west edges
+or within 11.34 um of its north and south edges, so the chip's own cells
+may be placed up to the outline.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, with no power switch and no
+second domain. Its supply pins are its TopMetal1 straps, which run up the
+whole core (y = 10.7 to 1686.5 um):
+
+====  ======  =========  ===========  =======================================
+net   straps  width      pitch        centres
+====  ======  =========  ===========  =======================================
+VSS   33      3.6 um     75.6 um      x = 47.88 um, then every 75.6 um up
+                                      to 2467.08 um
+VDD   33      3.6 um     75.6 um      x = 54.48 um, then every 75.6 um up
+                                      to 2473.68 um
+====  ======  =========  ===========  =======================================
+
+The chip feeds the block from its TopMetal2 straps, with vias down to the
+block's straps of the same net wherever the two cross. We measured the
+block's static IR drop for a chip grid of horizontal TopMetal2 straps that
+alternate VDD and VSS, each net every 200 um, with VDD at 100 um from the
+die's bottom edge and every 200 um above, and VSS 100 um above each VDD
+line. That gives 264 feed points a rail (``scripts/supply_feeds.py`` writes
+them from the finished layout, ``make feeds``). Sign-off's IR check with
+those feeds (run record 010) found:
+
+====  ===========  ===========  ==========================
+rail  drop         drop (mV)    limit
+====  ===========  ===========  ==========================
+VDD   0.146 %      1.75         3 %
+VSS   0.120 %      1.43         3 %
+====  ===========  ===========  ==========================
+
+The 3 % limit is the block's share of the drop. The chip's own drop from
+its pads to the crossings adds to it. A chip grid with a coarser TopMetal2
+pitch, or one that misses some of the block's straps, needs the drop
+measured again with its own crossings. For sizing the chip's grid, the
+block drew 40.3 mW at the typical corner in the sustained workload (run
+record 009), about 34 mA, without glitch power, which that run did not
+count.
+
+The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR
+among themselves: two TopMetal2 lines must be at least 5 um apart where one
+of them is wider than 5 um and they run side by side for more than 50 um.
+The block has no TopMetal2 shape for the rule to measure against, so only
+the chip's own straps and rings can break it. The grid assumed above keeps
+its lines 100 um apart.
 
 Clocks
 ------
 
-``fabric_clk`` must be ``core_clk`` divided by two with rising edges aligned,
-as the block times every path between the two clocks as a single-cycle path
-and has no synchronizer between them. Port timing is budgeted from the mean
-clock arrival at the block's registers:
+``core_clk`` runs at 6.25 ns (160 MHz). ``fabric_clk`` must be ``core_clk``
+divided by two in the chip, with its rising edges aligned to those of
+``core_clk`` at the block's pins. The block times every path between the two
+clocks as a single-cycle path and has no synchronizer between them. It was
+timed with this clock uncertainty, so the jitter that the chip delivers at
+each clock pin must fit inside it:
 
-==================  ==========  ==============  ==========================
-ports               clock       outside delay   note
-==================  ==========  ==============  ==========================
-``adc_*``           core_clk    2.5 ns          abutting neighbour
-``s_axil_*``        fabric_clk  6.8 ns          each way
-``m_axis_tdata``,   fabric_clk  3.1 ns
-``m_axis_tvalid``
-``m_axis_tready``   fabric_clk  3.1 ns          assumed; the Statement of
-                                                Work gives no budget
-==================  ==========  ==============  ==========================
+===========================  ========  ========
+clocks                       setup     hold
+===========================  ========  ========
+``core_clk``                 0.19 ns   0.05 ns
+``fabric_clk``               0.375 ns  0.05 ns
+between the two clocks       0.375 ns  0.05 ns
+===========================  ========  ========
+
+On top of that every delay is derated by 5 % early and late.
+
+The insertion delay is the clock's arrival at a sink after its edge at the
+block's pin. Each arrival below is taken midway between the early and late
+arrival, which removes the derate, and it is the arrival that the port
+budgets count from. Skew is the spread of the registers' arrivals.
+
+==========  ======  =========  ===========================  =======  ===========================  ==========
+clock       corner  registers  registers' arrival (ns)      skew     memories' arrival (ns)       worst slew
+                               min, mean, max               (ns)     min, mean, max               (ns)
+==========  ======  =========  ===========================  =======  ===========================  ==========
+core_clk    slow    13,458     2.003, 2.068, 2.332          0.329    1.732, 1.793, 1.926 (10)     0.273
+core_clk    fast    13,458     0.798, 0.844, 0.909          0.112    0.693, 0.720, 0.787 (10)     0.102
+fabric_clk  slow    347        1.511, 1.562, 1.590          0.078    1.278 (2)                    0.175
+fabric_clk  fast    347        0.635, 0.648, 0.659          0.024    0.515 (2)                    0.065
+==========  ======  =========  ===========================  =======  ===========================  ==========
+
+The memories' clock pins on ``core_clk`` are those of the eight table banks
+and the FIFO's two write ports, and on ``fabric_clk`` the FIFO's two read
+ports. They are clocked 0.15 to 0.35 ns ahead of the registers on purpose,
+because the memories' clock-to-output time takes most of the core cycle.
+The worst slew is over every pin of the tree, buffers and gates included,
+and both clocks find it at the input of one of the tree's buffers. These
+figures come from the flow's extraction. Sign-off's own report, with its
+own definitions and extraction, gives 2.17 ns of latency and 0.343 ns of
+skew for ``core_clk`` at the slow corner (run record 009).
+
+The chip's clock tree should treat each clock pin of the block as a sink
+with the mean insertion delay above, so that the block's registers and
+the registers of its neighbours see the same edge. The two pins need not
+have equal delays from the chip's clock source, only aligned edges at the
+block. On the flow's extraction of this layout the paths between the two
+clocks have this slack:
+
+======================  =====================  ====================
+paths                   setup, slow corner     hold, fast corner
+======================  =====================  ====================
+core_clk to fabric_clk  1.001 ns               0.249 ns
+fabric_clk to core_clk  0.835 ns               0.172 ns
+======================  =====================  ====================
+
+An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
+from the hold of the first row and the setup of the second, and an early
+one from the other two. So ``fabric_clk`` must reach its pin no more than
+0.17 ns before and no more than 0.24 ns after ``core_clk`` reaches its pin.
+Sign-off timed the block with no offset at all, and it read the hold slack
+of some paths up to 0.06 ns lower than the flow's check (run record 008),
+so the chip should keep the two edges well inside that window.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the clock edge at
+the block's register whose arrival is nearest the clock's mean (the table
+above). Each input is taken as driven by ``sg13g2_buf_4``, and each pin as
+loaded with 10 fF. Sign-off closed the block to these budgets in both modes,
+with a port skew of 0.062 ns in its report (run record 009).
+
+========================================  ==========  =======  =======  =====================================
+ports                                     clock       max      min      note
+========================================  ==========  =======  =======  =====================================
+``adc_data``, ``adc_strobe`` (in)         core_clk    2.5 ns   0.0 ns   abutting neighbour
+``s_axil_*`` inputs                       fabric_clk  6.8 ns   0.0 ns
+``s_axil_*`` outputs                      fabric_clk  6.8 ns   0.0 ns
+``m_axis_tdata``, ``m_axis_tvalid``       fabric_clk  3.1 ns   0.0 ns
+``m_axis_tready`` (in)                    fabric_clk  3.1 ns   0.0 ns   assumed, as the Statement of Work
+                                                                        gives no budget for it
+``scan_en``, ``scan_in``, ``scan_out``    core_clk    1.0 ns   0.0 ns   static in functional operation
+``core_rst_n``                            none        6.25 ns           pin to synchronizer, no hold check
+``fabric_rst_n``                          none        12.5 ns           pin to synchronizer, no hold check
+``test_mode``                                                           held at 0
+========================================  ==========  =======  =======  =====================================
+
+For an input the maximum is the latest time after that edge at which the
+data may reach the pin, and for an output it is the time that the path
+outside needs before the next edge. For example, the DMA's register that
+takes ``m_axis_tdata`` has 3.1 ns for its wire and setup time, if it is
+clocked at the same time as the block's registers. A minimum of 0.0 ns
+means that the block's hold was closed with every input changing no
+earlier than that edge, and with the register outside needing no hold time
+beyond its own wire delay. In mode ``shift`` every port has 10 ns in and
+out of the 50 ns test cycle.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Each must be held
-low for at least 8 core cycles with both clocks running. The block
-synchronizes assertion and release, so a reset takes effect two cycles after
-the pin falls.
+``core_rst_n`` and ``fabric_rst_n`` are active low and may assert and
+release at any time against the clocks. Each has its own two-flop
+synchronizer inside the block, and the internal reset both asserts and
+releases on the clock, so the clock of its domain must run while a reset is
+held. The internal core reset rises just after the second rising edge of
+``core_clk`` at which the pin is seen low and falls just after the second
+edge at which it is seen high. Each reset must be held low for at least 8
+core cycles (4 fabric cycles, 50 ns), alone or with the other one.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The static IR-drop limit of 3% per rail is the block's share. The chip's own
-drop from its pads to the block's TopMetal1 pins adds to it.
+   * - ports
+     - ``core_rst_n`` alone
+     - ``fabric_rst_n`` alone
+     - both
+   * - ``adc_data``, ``adc_strobe``
+     - samples and strobes are ignored
+     - samples are ignored, and acquisition is disabled until ``ACQ_ENABLE``
+       is written again
+     - samples are ignored
+   * - ``s_axil_*``
+     - the port works, and an access to a core register or table ends in
+       SLVERR with no effect
+     - every ready and valid output is low and no transfer is accepted
+     - every ready and valid output is low
+   * - ``m_axis_*``
+     - the FIFO is emptied, and a word already presented stays until it is
+       taken
+     - the stream output is cleared and no transfer completes; words that
+       reach the FIFO are dropped and counted in ``FIFO_DROPS``
+     - the stream output is cleared
 
-The block's supply pins are its 33 TopMetal1 straps per rail, 3.6 um wide and
-75.6 um apart for each net. We measure the block's drop with the chip's
-TopMetal2 straps taken as horizontal lines that alternate VDD and VSS, each
-net every 200 um (VDD at 100 um from the die's bottom edge and every 200 um
-above, VSS 100 um above each VDD line), and feed the block only where those
-lines cross its straps of the same net (``scripts/supply_feeds.py`` writes
-the points from the finished layout). A chip grid with a coarser TopMetal2
-pitch needs the drop measured again with its own crossings.
+A core reset clears the slices, the event pipeline, the counters, the LFSR
+and the timestamp, and keeps the configuration and the tables. Acquisition
+then starts again on its own if ``ACQ_ENABLE`` is set, after the baseline
+settles. A fabric reset clears the configuration, the register port, the
+FIFO and the stream output, and keeps the tables. An access may come in the
+first cycle after either reset ends. A core access that arrives while the
+core is still in reset waits in the register port until it is out.
+Software can read whether the core is in reset in ``STATUS`` bit 0.
+
+Test
+----
+
+Every one of the 13,805 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
+one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+stitched by placement, core flops first and fabric flops last, so that a
+chain changes clock at most once.
+
+=======  ======  =====================================
+chains   flops   lockup latch
+=======  ======  =====================================
+0 to 4   1,726   none
+5, 6     1,725   none
+7        1,725   one (``scan_lockup_7_0``), where the chain passes
+                 from ``core_clk`` to ``fabric_clk`` flops
+=======  ======  =====================================
+
+The lengths come from ``make scan`` on the routed netlist of the signed-off
+layout (``SCAN_NETLIST`` set to the timing ECO's netlist). It shifts a
+walking one and a pattern through every chain, and it ended in
+``SCAN PASS``. To shift, both clock ports carry the same
+20 MHz test clock in phase, ``scan_en`` and ``test_mode`` are 1, and both
+resets are held high. ``test_mode`` bypasses the reset synchronizers, so in
+test the reset pins drive the internal resets directly. Every clock gate
+takes ``scan_en`` as its test enable and is open while shifting. The last
+flop of each chain drives its ``scan_out`` in every mode, so the pins toggle
+in functional operation and should be left unused there. ``scan_en`` and
+``test_mode`` must be 0 in functional operation.
+
+The memories are not in the chains. Their BIST pins (``*_BIST_EN``,
+``*_BIST_CLK`` and the BIST address, data and mask) are tied to 0 inside the
+wrappers and do not reach a port, so the chip cannot run the memories'
+built-in self-test. The eight table banks can be written and read through
+the register port, and the FIFO halves only by passing events through them.
+``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Corners
+-------
+
+The block was timed at a slow and a fast corner, with power at the typical
+one. The kit has no memory view at -40 C, so the fast corner pairs the
+standard cells at 1.32 V and -40 C with the memories' 1.32 V, -55 C view.
+The chip should time the block with the same pairing.
+
+=======  ====================  ====================  ==========================
+corner   standard cells        memories              use
+=======  ====================  ====================  ==========================
+slow     1.08 V, 125 C         1.08 V, 125 C         setup
+typical  1.20 V, 25 C          1.20 V, 25 C          power, and timed by sign-off
+fast     1.32 V, -40 C         1.32 V, -55 C         hold
+=======  ====================  ====================  ==========================
+
+What was not checked
+--------------------
+
+The inside of the memories is a black box in DRC and LVS, which check only
+their outlines and pins.
+
+.. note:: The kit's extra DRC rules have not been run on this layout.
+   Sign-off ran the main rules alone (``[decks] extra_rules = false``).
+
+The antenna check covered the block's own nets, not the chip's wires to its
+pins. No run recorded the current density in the grid's narrow via stacks.
+The offset between the two clock pins and the chip's real supply grid were
+not part of sign-off (see Clocks and Supplies), and capture cycles with
+``test_mode`` at 1 were neither timed as a mode of their own nor simulated.
