@@ -316,8 +316,9 @@ gating-final: $(ECO_NETLIST)
 # routed timing and DRC, gated flops and scan shift on the finished netlist,
 # the four-state reset, band utilization, clock insertion delay and skew,
 # the hand-off views, and power at three loads.
+SIGNOFF_FLAGS ?=
 signoff: eco
-	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-eco gating-final reset-state bands clock-report views power-cts \
 	    signoff-power-ratios
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(ECO_NETLIST)

@@ -255,7 +255,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - The window's ``B`` is the baseline after the update at ``n`` and is
        kept through any load. The rise test is stated on raw samples and
        is 0 at a run's first sample.
-     - bench: review run, run start inside a window
+     - bench: baseline run, run start inside a window
    * - P2
      - At strobe 0 the tests run before the baseline is loaded, so raw
        samples compared with a cleared or stale baseline could leave the
@@ -263,7 +263,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - serious
      - At strobe 0 the tests take ``r[0] = 0``: no crossing, armed when
        ``REARM_LEVEL`` is above 0, not above ``PULSE_LEVEL``.
-     - bench: review run, strobe 0 after a core reset and after a parked
+     - bench: baseline run, strobe 0 after a core reset and after a parked
        pedestal change
    * - P3
      - The text said the new integral differs from the sum of restored
@@ -271,7 +271,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
        follows a pedestal step.
      - minor
      - The exact difference is stated.
-     - bench: review run, step inside ``n-2`` to ``n``
+     - bench: baseline run, step inside ``n-2`` to ``n``
    * - P4
      - Time in a window was said never to end a freeze, but the run above
        ``PULSE_LEVEL`` counts window samples, so two readings give
@@ -279,7 +279,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - serious
      - The run counts every sample, in a window or not; the text says
        when the baseline then follows.
-     - bench: review run, 76 samples above the level across two windows
+     - bench: baseline run, 76 samples above the level across two windows
    * - P5
      - With ``BASELINE_SHIFT`` of 7 or more, a rise of the pedestal under
        ``2^k / 64`` counts rounds to no step for good (511 counts at
@@ -294,7 +294,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - minor
      - Samples before the trigger's own run read as its ``x[0]``; the
        difference holds without a run start from ``n-1`` to ``n+29``.
-     - bench: review run, run start inside a window
+     - bench: baseline run, run start inside a window
    * - P7
      - It was open whether a fabric reset alone reaches the core's
        configuration copies, whose clocks run only around register
@@ -302,7 +302,7 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - minor
      - The copies are clocked during either reset and take the reset
        values as a write would.
-     - bench: review run, fabric reset in mid-window
+     - bench: baseline run, fabric reset in mid-window
    * - P8
      - The throughput section said three windows fit only with centres in
        rows and columns 0 to 2 and 5 to 7; (0,3), (5,0) and (5,5) also fit.
