@@ -305,6 +305,7 @@ views-fails:
 
 # what CI runs on every landing
 ci: installed-tools model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+    views-fails clock-report-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 
