@@ -23,6 +23,9 @@
                      "tests/cases/bench/fifo.hex",
                      "tests/cases/bench/tables.hex",
                      "tests/cases/bench/baseline.hex",
+                     "tests/cases/bench/reach.hex",
+                     "tests/cases/bench/freeze.hex",
+                     "tests/cases/bench/flush.hex",
                      "tests/cases/bench/resets.hex"],
             "plusargs": ["+test=workload",
                          "+test=idle",

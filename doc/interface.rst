@@ -153,6 +153,9 @@ same cycle                                the write loads the written bytes; byt
 configuration write and a strobe          the new value applies from the first sample whose
                                           processing starts after the write's response
 core reset and a register access          SLVERR, and the addressed word is written or unchanged
+fabric reset and a register access        no response; a table or LFSR write takes effect unless
+                                          the internal fabric reset meets its deciding edge (see
+                                          the specification)
 core reset and a FIFO write               the FIFO is emptied; the word is lost
 fabric reset and a stream transfer        the stream output is cleared; no transfer completes
 either reset and a sample                 the sample is ignored

@@ -405,6 +405,20 @@ therefore done normally. A table word being written at that
 moment is then either written or unchanged. No port accepts a transfer while
 the logic behind it is in reset.
 
+The internal fabric reset rises just after the second rising edge of
+``fabric_clk`` at which ``fabric_rst_n`` is sampled low (edge ``G+2``, in
+core edges, when ``G`` is the first) and falls in the same way after the
+release. While it is high the register port accepts no access and gives no
+response, and it forgets an access that it has accepted but not yet
+answered. A core access that the port has already decided goes on in the
+core, which is not in reset, and completes there. Its response is given only
+if it comes before the internal fabric reset rises. A table or ``LFSR`` write
+accepted at ``F`` therefore takes effect unless the internal fabric reset is
+high in the fabric cycle that ends at its deciding edge ``F+2``. That happens
+only for ``F = G+2``, and the write then has no effect. A write to a
+configuration register is lost in either case, because the fabric reset
+clears the configuration.
+
 Each reset must be held low for at least 8 core cycles (4 fabric cycles).
 The synchronizer takes two cycles, the clock gates one more to open, and the
 cross-domain flags of the FIFO and the register bus need two fabric edges;

@@ -1245,6 +1245,159 @@ def review():
     return builder, result
 
 
+def reach():
+    """Played in the lost run after its own case.
+
+    A loser marks each event whose owned window overlaps its own, and the
+    dispatch keeps one reach test per engine. So for every engine and every
+    tube, a loser sits four and five rows or columns from an owned centre,
+    on each side where the array has room. Lower engines are held by events
+    elsewhere, and the winner beside the loser neither overlaps the owned
+    window nor covers the loser.
+    """
+    builder = Builder("reach", pedestal=200, noise_mask=1, seed=22)
+    enable(builder, SETTLE_SAMPLES=4)
+    builder.tready(1)
+    tubes = [divmod(channel, 8) for channel in range(64)]
+
+    def apart(first, second):
+        return abs(first[0] - second[0]) > 4 or abs(first[1] - second[1]) > 4
+
+    def outside(tube, centre):
+        return abs(tube[0] - centre[0]) > 2 or abs(tube[1] - centre[1]) > 2
+
+    def place(engine, loser, owned):
+        """A winner and the holders of the lower engines, or None."""
+        winners = [w for w in tubes if apart(w, owned) and outside(loser, w)]
+        builder.random.shuffle(winners)
+        for winner in winners:
+            holders = []
+            choices = [h for h in tubes if apart(h, owned) and outside(loser, h)
+                       and outside(winner, h)]
+            builder.random.shuffle(choices)
+            for holder in choices:
+                if len(holders) < engine and all(apart(holder, h) for h in holders):
+                    holders.append(holder)
+            if len(holders) == engine:
+                return winner, holders
+        return None
+
+    groups = []
+    for engine in range(3):
+        for loser in tubes:
+            for axis in (0, 1):
+                for distance in (-5, -4, 4, 5):
+                    if not 0 <= loser[axis] + distance <= 7:
+                        continue
+                    across = [d for d in range(-4, 5) if 0 <= loser[1 - axis] + d <= 7]
+                    builder.random.shuffle(across)
+                    for offset in across:
+                        owned = [0, 0]
+                        owned[axis] = loser[axis] + distance
+                        owned[1 - axis] = loser[1 - axis] + offset
+                        placed = place(engine, loser, tuple(owned))
+                        if placed:
+                            groups.append((engine, loser, tuple(owned), abs(distance) == 4) + placed)
+                            break
+                    else:
+                        raise ScenarioError("reach: no placement for a loser at %s" % (loser,))
+
+    # Holders at base, base + 1, the owned event after them and the loser with
+    # its winner on the next strobe. Every claim and engine of a group is free
+    # again 34 samples after its base.
+    period = 36
+    start = builder.run(64 + period * len(groups) + 40)
+    owned_strobes = {}
+    for index, (engine, loser, owned, marks, winner, holders) in enumerate(groups):
+        base = start + 64 + period * index
+        for offset, holder in enumerate(holders):
+            builder.spot(base + offset, *holder, 600)
+        builder.spot(base + engine, *owned, 600)
+        builder.spot(base + engine + 1, *winner, 900)
+        builder.spot(base + engine + 1, *loser, 400)
+        owned_strobes[base + engine] = (owned, marks)
+    builder.wait(QUIET)
+    builder.end()
+    result = finalize(builder)
+
+    # each owned event is marked exactly when the loser is four tubes away
+    model = Model(builder.scenario)
+    model.run()
+    verdicts = {}
+    for line in model.log:
+        words = line.split()
+        if "event at" in line:
+            verdicts[int(words[1].rstrip(":"))] = words[-1] == "marked"
+    for strobe, (owned, marks) in owned_strobes.items():
+        if verdicts.get(strobe) != marks:
+            raise ScenarioError("reach: the event at %s on strobe %d is %s"
+                                % (owned, strobe, verdicts.get(strobe)))
+    return builder, result
+
+
+def freeze():
+    """Played in the baseline run after its own case.
+
+    A pedestal step above PULSE_LEVEL freezes every baseline for exactly 64
+    samples, and the baseline steps only at every fourth sample. With the step
+    at a multiple of four, the first step after the freeze is at its 65th
+    sample, and events at that sample and the next read it. With the step one
+    later, the 64th sample would be a step, and events there and at the next
+    sample read that it was not taken. Over four steps each quarter of the
+    array is read both ways, so every tube shows where its freeze ended.
+    """
+    builder = Builder("freeze", pedestal=200, noise_mask=1, seed=23)
+    enable(builder)
+    builder.tready(1)
+    period = 640
+    first = 100
+    steps = ((first, 64, (1, 1), (6, 6)),
+             (first + period, 64, (1, 6), (6, 1)),
+             (first + 2 * period + 1, 63, (6, 6), (1, 1)),
+             (first + 3 * period + 1, 63, (6, 1), (1, 6)))
+    start = builder.run(first + 4 * period + 40)
+    for step, read, early, late in steps:
+        builder.step(start + step, 120)
+        builder.spot(start + step + read, *early, 300)
+        builder.spot(start + step + read + 1, *late, 300)
+        builder.step(start + step + period // 2, -120)
+    builder.wait(QUIET)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=2 * len(steps), PILEUP_DROPS=0, LOST_TRIGGERS=0)
+    return builder, result
+
+
+def flush():
+    """Played in the baseline run after its own case.
+
+    The ADCs park while two events integrate, with windows that together
+    cover every tube row. A run start clears no window, so only the
+    end-of-acquisition flush keeps them from staying claimed for 20 more
+    samples, and the same two centres take engines again early in the next
+    run.
+    """
+    builder = Builder("flush", pedestal=200, noise_mask=1, seed=24)
+    enable(builder, SETTLE_SAMPLES=4)
+    builder.tready(1)
+    start = builder.run(64 + 12)
+    builder.gamma(start + 64, 1, 1, 1000)
+    builder.gamma(start + 65, 6, 6, 1000)
+    builder.write(CTRL, 0)
+    builder.wait(400)
+    builder.read(STATUS, expect=0, mask=2)
+    builder.write(CTRL, 1)
+    builder.wait(QUIET)
+    start = builder.run(64)
+    builder.gamma(start + 5, 1, 1, 1000)
+    builder.gamma(start + 6, 6, 6, 1000)
+    builder.wait(400)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=2, EVENTS=4, PILEUP_TRIGGERS=0, PILEUP_DROPS=0)
+    return builder, result
+
+
 def expect(result, words=None, **counters):
     if words is not None and len(result["words"]) != words:
         raise ScenarioError("expected %d words, the model gives %d" % (words, len(result["words"])))
@@ -1255,7 +1408,7 @@ def expect(result, words=None, **counters):
 
 
 CASES = [workload, idle, partial, edges, correction, pileup, lost, deadtime, fifo, tables,
-         review, resets]
+         review, resets, reach, freeze, flush]
 
 
 # Files

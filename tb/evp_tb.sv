@@ -195,6 +195,7 @@ module evp_tb;
     // Misses
     int misses = 0;
     string test_name = "";
+    string case_name = "";
 
     task automatic finish_test();
         if (misses == 0) begin
@@ -207,7 +208,7 @@ module evp_tb;
 
     function automatic void miss(string what);
         misses++;
-        $display("MISS [%s] edge %0d: %s", test_name, core_edge, what);
+        $display("MISS [%s] edge %0d: %s", case_name, core_edge, what);
     endfunction
 
     always @(negedge core_clk)
@@ -244,17 +245,14 @@ module evp_tb;
     logic [15:0] uniformity_value;
     logic linearity_fill = 1'b0;
 
-    task automatic load_case();
+    task automatic load_case(input string name);
         string file_name;
         logic [127:0] entry;
         action_t action;
         pulse_t pulse;
         word_t word;
-        if (!$value$plusargs("test=%s", test_name)) begin
-            miss("no +test= given");
-            finish_test();
-        end
-        file_name = {"tests/cases/bench/", test_name, ".hex"};
+        case_name = name;
+        file_name = {"tests/cases/bench/", name, ".hex"};
         for (int i = 0; i < RECORDS; i++)
             records[i] = {8'hEE, 120'h0};
         $readmemh(file_name, records);
@@ -462,9 +460,8 @@ module evp_tb;
         core_origin = core_edge + 1;
     endtask
 
-    initial begin : reset_driver
+    task automatic drive_resets();
         action_t action;
-        wait (schedule_started);
         foreach (actions[i]) begin
             action = actions[i];
             if (action.code != ACTION_CORE_RESET && action.code != ACTION_FABRIC_RESET
@@ -487,7 +484,7 @@ module evp_tb;
                 acq_settle(0, core_edge + 9);
             end
         end
-    end
+    endtask
 
     // Live time
     // LIVE_CYCLES is checked between bounds: cycles in which acquisition was
@@ -830,9 +827,8 @@ module evp_tb;
         end
     end
 
-    initial begin : tready_driver
+    task automatic drive_tready();
         action_t action;
-        wait (schedule_started);
         foreach (actions[i]) begin
             action = actions[i];
             if (action.code != ACTION_TREADY)
@@ -841,7 +837,7 @@ module evp_tb;
             tready_mode = int'(action.address);
             tready_pattern = action.mask[7:0];
         end
-    end
+    endtask
 
     // Setup
     function automatic logic [47:0] linearity_formula(int ix, int iy);
@@ -894,6 +890,10 @@ module evp_tb;
         end
         deadline = schedule_origin + schedule_length;
         schedule_started = 1'b1;
+        fork
+            drive_resets();
+            drive_tready();
+        join_none
     endtask
 
     task automatic run_schedule();
@@ -1324,6 +1324,56 @@ module evp_tb;
         write_check(DEAD_TIME, 0);
     endtask
 
+    // A write offered from edge `start` on and held until it is accepted,
+    // whatever the resets do. Its response is waited for until the internal
+    // fabric reset has risen, which takes it away.
+    task automatic held_write(input longint start, input logic [15:0] address, input logic [31:0] data,
+                              output longint accepted, output logic answered, output logic [1:0] response);
+        int waited;
+        accepted = -1;
+        answered = 1'b0;
+        response = 2'bxx;
+        wait_edge(start, "held write");
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        waited = 0;
+        forever begin
+            next_point();
+            if (s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+                accepted = core_edge + 1;
+                break;
+            end
+            if (++waited > BUS_LIMIT)
+                break;
+            next_point();
+        end
+        next_point();
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        if (accepted < 0)
+            return;
+        s_axil_bready = 1'b1;
+        waited = 0;
+        forever begin
+            next_point();
+            if (s_axil_bvalid === 1'b1) begin
+                answered = 1'b1;
+                response = s_axil_bresp;
+                break;
+            end
+            if (fabric_low_edges >= 2)
+                break;
+            if (++waited > BUS_LIMIT)
+                break;
+            next_point();
+        end
+        next_point();
+        s_axil_bready = 1'b0;
+    endtask
+
     // Core reset against one register access
     // The reset is sampled low first at edge A and high first at A + 8, so
     // the internal reset is high in the core cycles from A + 1 to A + 9. With
@@ -1357,7 +1407,6 @@ module evp_tb;
         logic done;
         longint start;
         longint nominal;
-        longint span;
         longint assert_edge;
         longint d;
         int rule;
@@ -1366,6 +1415,9 @@ module evp_tb;
         logic [31:0] want_lfsr;
         string outcome [longint];
         string line;
+        logic [15:0] fabric_targets [2];
+        longint accepted;
+        logic answered;
         targets[0] = LINEARITY_BASE + 16'(16 * (5 * 32 + 6));
         neighbours[0] = '{targets[0] + 4, targets[0] + 8, LINEARITY_BASE + 16'(16 * (5 * 32 + 7)),
                           LINEARITY_BASE + 16'(16 * (4 * 32 + 6)), LINEARITY_BASE + 16'(16 * (5 * 32 + 8))};
@@ -1376,6 +1428,7 @@ module evp_tb;
         neighbours[2] = '{DEAD_TIME, TRIG_LEVEL, LINEARITY_BASE, UNIFORMITY_BASE, SETTLE_SAMPLES};
         targets[3] = EVENTS;
         neighbours[3] = '{DEAD_TIME, TRIG_LEVEL, LINEARITY_BASE, UNIFORMITY_BASE, SETTLE_SAMPLES};
+        fabric_targets = '{targets[0], LFSR};
         align_drive_point();
         deadline = core_edge + 600000;
         write_check(CTRL, 0);
@@ -1490,45 +1543,117 @@ module evp_tb;
                      t, nominal, SWEEP_FIRST, line);
         end
 
-        // fabric reset in each cycle of a table write
-        align_drive_point();
-        start = core_edge + 2;
-        bus_write(targets[0], 32'h0000_0AA0, 4'hF, response, done);
-        span = last_response_edge - start;
-        old_value = 32'h0000_0AA0;
-        for (longint offset = 0; offset <= span + 2; offset += 2) begin
-            new_value = 32'(16'h6000 + offset);
+        // Fabric reset in each cycle of a table write and of an LFSR write
+        // The write is held from before the reset until it is taken, so that
+        // it also meets the first cycle that the port allows after the reset.
+        // With the reset first sampled low at G and the write accepted at F,
+        // the write takes effect unless F = G + 2, and only for F <= G + 2
+        // may it lose its response.
+        foreach (fabric_targets[k]) begin
             align_drive_point();
-            start = core_edge + 2;
-            assert_edge = start + offset;
-            fork
-                bus_write(targets[0], new_value, 4'hF, response, done);
-                begin
-                    wait_edge(assert_edge - 1, "sweep fabric reset");
-                    fabric_rst_n = 1'b0;
-                    acq_unknown();
-                    repeat (8) @(negedge core_clk);
-                    fabric_rst_n = 1'b1;
-                    acq_settle(0, core_edge + 9);
+            write_check(fabric_targets[k], 32'h0000_0AA0);
+            align_drive_point();
+            bus_write(fabric_targets[k], 32'h0000_0AA0, 4'hF, response, done);
+            nominal = last_response_edge - last_accept_edge;
+            old_value = 32'h0000_0AA0;
+            line = "";
+            outcome.delete();
+            for (longint offset = -6; offset <= nominal + 4; offset += 2) begin
+                new_value = 32'(16'h6000 + 16'h0100 * k + 16'(offset + 6));
+                align_drive_point();
+                start = core_edge + 8;
+                assert_edge = start + 6 + offset;
+                fork
+                    held_write(start, fabric_targets[k], new_value, accepted, answered, response);
+                    begin
+                        wait_edge(assert_edge - 1, "sweep fabric reset");
+                        fabric_rst_n = 1'b0;
+                        acq_unknown();
+                        repeat (8) @(negedge core_clk);
+                        fabric_rst_n = 1'b1;
+                        acq_settle(0, core_edge + 9);
+                    end
+                join
+
+                // the first access after the reset reads the word back
+                align_drive_point();
+                read_return(fabric_targets[k], data);
+                if (accepted < 0) begin
+                    miss($sformatf("fabric sweep of %h, reset at %0d: the write was never accepted",
+                                   fabric_targets[k], offset));
+                    continue;
                 end
-            join
-            repeat (8) @(negedge core_clk);
-            align_drive_point();
-            read_return(targets[0], data);
-            if (done && response === OKAY && data !== new_value)
-                miss($sformatf("fabric sweep offset %0d: OKAY but the word is %h", offset, data));
-            if (data !== new_value && data !== old_value)
-                miss($sformatf("fabric sweep offset %0d: word is %h, neither old %h nor new %h",
-                               offset, data, old_value, new_value));
-            old_value = data;
-            for (int n = 0; n < 5; n++)
-                read_check(neighbours[0][n], 32'(16'h3000 + 16'h0111 * n));
+                d = assert_edge - accepted;
+                outcome[d] = data === new_value ? "W" : data === old_value ? "-" : "?";
+                line = {line, $sformatf(" %0d:%s", d, outcome[d])};
+                if (answered && response !== OKAY)
+                    miss($sformatf("fabric sweep of %h: reset at %0d edges from acceptance: response %b",
+                                   fabric_targets[k], d, response));
+                if (!answered && d < -2)
+                    miss($sformatf("fabric sweep of %h: reset at %0d edges from acceptance: no response",
+                                   fabric_targets[k], d));
+                if (d == -2 && data !== old_value)
+                    miss($sformatf("fabric sweep of %h: reset at %0d edges from acceptance: word %h, expected the old %h",
+                                   fabric_targets[k], d, data, old_value));
+                if (d != -2 && data !== new_value)
+                    miss($sformatf("fabric sweep of %h: reset at %0d edges from acceptance: word %h, expected %h",
+                                   fabric_targets[k], d, data, new_value));
+                old_value = data;
+                for (int n = 0; n < 5; n++)
+                    read_check(neighbours[0][n], 32'(16'h3000 + 16'h0111 * n));
+            end
+            for (longint j = -2; j <= nominal + 2; j += 2)
+                if (!outcome.exists(j))
+                    miss($sformatf("fabric sweep of %h: no write met the reset at %0d edges from acceptance",
+                                   fabric_targets[k], j));
+            $display("fabric sweep of %h: answered %0d edges after acceptance; words for resets at:%s",
+                     fabric_targets[k], nominal, line);
         end
+    endtask
+
+    // Further cases of a run
+    // Each starts from a reset of both domains and loads the table words
+    // that it reads, so it does not depend on the case before it.
+    task automatic next_case(input string name);
+        schedule_started = 1'b0;
+        actions.delete();
+        pulses.delete();
+        steps.delete();
+        expected.delete();
+        setup_address.delete();
+        setup_data.delete();
+        setup_strobe.delete();
+        counter_address.delete();
+        counter_value.delete();
+        uniformity_fill = 1'b0;
+        linearity_fill = 1'b0;
+        segment_edge.delete();
+        segment_count.delete();
+        strobe_count = 0;
+        first_pulse = 0;
+        next_strobe = 0;
+        segment_index = 0;
+        next_strobe_edge = -1;
+        segment_left = 0;
+        next_word = 0;
+        delivered = 0;
+        last_not_ready_edge = 0;
+        last_transfer_edge = 0;
+        load_case(name);
+        align_drive_point();
+        acq_unknown();
+        initial_reset();
+        acq_settle(0, core_edge + 9);
     endtask
 
     // Test sequence
     initial begin : main
-        load_case();
+        string later [$];
+        if (!$value$plusargs("test=%s", test_name)) begin
+            miss("no +test= given");
+            finish_test();
+        end
+        load_case(test_name);
         initial_reset();
         checks_on = 1'b1;
 
@@ -1544,6 +1669,23 @@ module evp_tb;
         drain();
         final_reads();
         report_figures();
+
+        // further cases of the run
+        case (test_name)
+            "lost":     later = '{"reach"};
+            "baseline": later = '{"freeze", "flush"};
+            default:    later = '{};
+        endcase
+        foreach (later[i]) begin
+            next_case(later[i]);
+            align_drive_point();
+            setup();
+            start_schedule();
+            run_schedule();
+            drain();
+            final_reads();
+        end
+
         if (test_name == "resets")
             reset_sweep();
         finish_test();
