@@ -24,7 +24,7 @@ export CORNERS              = slow fast
 # The design instantiates the scan clock gate, which the platform bars.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# floorplan: outline from the netlist, then pins, macros, bands and grid
+# floorplan: the outline frozen with the RTL, then pins, macros, bands and grid
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -36,8 +36,11 @@ export MACRO_PLACE_HALO    = 0 0
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/bands.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
-export UTILIZATION         = 0.62
-export ASPECT_RATIO        = 1.5
+# The outline was sized at RTL freeze as a 3:2 die at 62 % starting
+# utilization, and it holds since: the front end's change for partial-load
+# power starts at 64 % in it.
+export DIE_WIDTH           = 2545.92
+export DIE_HEIGHT          = 1697.22
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export REMOVE_ABC_BUFFERS  = 1
