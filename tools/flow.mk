@@ -155,11 +155,11 @@ ECO_GDS        := $(BUILD)/evp_eco.gds
 ECO_DEF        := $(BUILD)/evp_eco.def
 ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/$(mode)_$(corner).txt))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl constraints/evp_func.sdc \
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl tools/eco_settings.tcl constraints/evp_func.sdc \
                               $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
 	@mkdir -p $(ECO_DIR)
 	rm -f $@
-	ECO_DB=$(FINAL_DB) ECO_REPORT=$(abspath $(ECO_DIR))/eco.txt \
+	ECO_DB=$(FINAL_DB) ECO_REPORT=$(abspath $(ECO_DIR))/eco.txt ECO_TOOL_TCL=$(CURDIR)/tools/eco_settings.tcl \
 	ECO_RULES_SLOW=$(abspath $(ROUTE_REPORTS))/rc_slow.rules ECO_RULES_FAST=$(abspath $(ROUTE_REPORTS))/rc_fast.rules \
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
