@@ -44,8 +44,11 @@ proc summary {report label} {
 remove_fillers
 
 # The repair of one round moves wires that it cannot see until they are
-# extracted, so a second round mends what the first one left.
-foreach round {1 2} {
+# extracted, so later rounds mend what the first one left.
+# settings of the place-and-route tool's own for the repair
+if {[info exists ::env(ECO_TOOL_TCL)]} { source $::env(ECO_TOOL_TCL) }
+
+foreach round {1 2 3} {
     puts $report "round $round"
     extract_corners
     summary $report "extracted"
@@ -62,19 +65,22 @@ foreach round {1 2} {
     }
 
     # Setup at the slow corner and hold at the fast one, each the worst of
-    # the two. Setup keeps 0.1 ns in hand, since sign-off read a path with
-    # 1 ns slews 0.07 ns worse than this extraction. Hold keeps 0.05 ns,
+    # the two. Setup keeps 0.15 ns in hand, since sign-off read a path with
+    # 1 ns slews 0.07 ns worse than this extraction, and the gather's sums
+    # 0.08 ns worse. Hold keeps 0.05 ns,
     # less than the flow's 0.1 ns, because nearly every wire is extracted
     # here.
     # Slew and capacitance follow setup, since a net that the placement's
     # estimate kept under its limit can be over it once extracted (303 fF
     # against 300 at a repair buffer). Sign-off measures them on its own
-    # extraction, so they keep 5 % in hand. Run ahead of setup, the repair
-    # of slew and capacitance left setup repair with estimated wires, and
-    # it stopped at -0.23 ns.
+    # extraction, which read a 1.2 mm wire from a small buffer at 2.7 ns of
+    # slew against its limit of 2.5 ns, so slew keeps 30 % in hand and
+    # capacitance 20 %. Run ahead of setup, this repair left setup repair
+    # with estimated wires, and it stopped at -0.23 ns; limiting wires to
+    # 600 um as well buffered so many nets that setup ended at -0.16 ns.
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-    repair_design -slew_margin 5 -cap_margin 5 -verbose
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+    repair_design -slew_margin 30 -cap_margin 20 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     summary $report "repaired"
 

@@ -65,6 +65,29 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 if {$total < $chain_count} { error "scan_stitch: only $total scan flops" }
 
+# A synchronizer's first stage must feed its second stage alone, so it
+# joins its chain right ahead of that stage rather than by its place. Else
+# a chain may pass from it through a lockup latch to the other clock.
+set ahead_of {}
+dict for {first unused} $raw_reset {
+    set second ""
+    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"
+            && [regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
+            set second $inst
+        }
+    }
+    if {$second eq ""} { error "scan_stitch: [$first getName] drives no second stage" }
+    dict set ahead_of $second $first
+}
+set kept {}
+foreach entry $flops {
+    if {![dict exists $raw_reset [lindex $entry 0]]} { lappend kept $entry }
+}
+set flops $kept
+set placed_total [llength $flops]
+
 # Each chain takes a stripe of equal count by height and runs it in four
 # lanes, east and back twice, so that it ends on the west edge where its
 # pins are. Core flops come first and fabric flops last, so that a chain
@@ -74,11 +97,20 @@ set tiehi [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set buffer_master [$db findMaster sg13g2_buf_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set start 0
+set position 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+    # a second stage counts for two, as its first stage joins it
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-    set stripe [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
+    set stripe {}
+    set count 0
+    while {$position < $placed_total} {
+        set entry [lindex $flops $position]
+        set weight [expr {[dict exists $ahead_of [lindex $entry 0]] ? 2 : 1}]
+        if {$chain < $chain_count - 1 && $count + $weight > $length} break
+        lappend stripe $entry
+        incr count $weight
+        incr position
+    }
 
     set order {}
     foreach clock {core_clk fabric_clk} {
@@ -93,6 +125,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
+    set order [concat {*}[lmap entry $order {
+        set inst [lindex $entry 0]
+        if {[dict exists $ahead_of $inst]} {
+            set first [dict get $ahead_of $inst]
+            list [list $first [lindex $entry 1] {*}[$first getLocation]] $entry
+        } else {
+            list $entry
+        }
+    }]]
+
     # no chain ends on a synchronizer stage
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
         if {![dict exists $raw_reset [lindex $order end 0]]} break
