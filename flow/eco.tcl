@@ -73,14 +73,14 @@ foreach round {1 2 3} {
     # Slew and capacitance follow setup, since a net that the placement's
     # estimate kept under its limit can be over it once extracted (303 fF
     # against 300 at a repair buffer). Sign-off measures them on its own
-    # extraction, which read a 1.2 mm wire from a small buffer at 2.7 ns of
-    # slew against its limit of 2.5 ns, so slew keeps 30 % in hand and
-    # capacitance 20 %. Run ahead of setup, this repair left setup repair
+    # extraction, which read long wires from small buffers at up to 1.8
+    # times the slew seen here (2.7 ns against 1.5 ns, limit 2.5 ns), so
+    # slew keeps 50 % in hand and capacitance 20 %. Run ahead of setup, this repair left setup repair
     # with estimated wires, and it stopped at -0.23 ns; limiting wires to
     # 600 um as well buffered so many nets that setup ended at -0.16 ns.
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
-    repair_design -slew_margin 30 -cap_margin 20 -verbose
+    repair_design -slew_margin 50 -cap_margin 20 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     summary $report "repaired"
 

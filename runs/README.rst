@@ -90,3 +90,27 @@ not reached or the figure not taken.
      - --
      - --
      - --
+   * - 011 partial-load power, five changes of the front end
+     - placement and clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 137,449 cells before the ECO (commit 6b2e44d)
+   * - 012 repeatability and port constraints
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 013 closure in the frozen outline
+     - ECO on the finished layout, sign-off
+     - +0.109 (flow)
+     - 0
+     - +0.104
+     - 0
+     - 0 router
+     - 139,865 cells
