@@ -6,9 +6,10 @@ photomultiplier ADC array and the acquisition DMA of the detector-head SoC.
 Ports and registers are in the interface specification, and the behaviour
 behind them in the specification.
 
-Unless a paragraph says otherwise, the figures come from the layout that
-passed the whole sign-off in run record 009 (the layout after the timing
-ECO, ``evp_eco.def``). Pin positions were read from its DEF with
+Unless a paragraph says otherwise, the figures come from the layout of
+release 1.0, which ``make signoff`` built from a clean checkout of commit
+c9627af and which passed the whole sign-off there (run record 014; the
+layout after the timing ECO, ``evp_eco.def``). Pin positions were read from its DEF with
 ``scripts/pin_summary.py``, and the clock figures were measured on it with
 ``make clock-report``.
 
@@ -30,7 +31,7 @@ north  Metal2   114   x = 617.76 to 816.48    ``s_axil_*``, west of the centre
 north  Metal2   66    x = 1541.76 to 1739.52  ``m_axis_tdata[0]`` to ``[63]``, then
                                               ``m_axis_tvalid`` and
                                               ``m_axis_tready``
-west   Metal3   22    y = 735.42 to 1158.78   scan, test, resets and clocks, 20.16
+west   Metal3   22    y = 737.10 to 1160.46   scan, test, resets and clocks, 20.16
                                               um apart
 =====  =======  ====  ======================  =====================================
 
@@ -46,7 +47,7 @@ are about 3.04 um apart.
 
 The west pins, from south to north, are ``scan_in[0]``, ``scan_out[0]`` and
 so on to ``scan_out[3]``, then ``scan_en``, ``test_mode``, ``core_rst_n``,
-``core_clk`` (y = 957.18 um), ``fabric_clk`` (y = 977.34 um),
+``core_clk`` (y = 958.86 um), ``fabric_clk`` (y = 979.02 um),
 ``fabric_rst_n``, and ``scan_in[4]``, ``scan_out[4]`` and so on to
 ``scan_out[7]``.
 
@@ -89,21 +90,21 @@ alternate VDD and VSS, each net every 200 um, with VDD at 100 um from the
 die's bottom edge and every 200 um above, and VSS 100 um above each VDD
 line. That gives 264 feed points a rail (``scripts/supply_feeds.py`` writes
 them from the finished layout, ``make feeds``). Sign-off's IR check with
-those feeds (run record 010) found:
+those feeds (run record 014) found:
 
 ====  ===========  ===========  ==========================
 rail  drop         drop (mV)    limit
 ====  ===========  ===========  ==========================
-VDD   0.146 %      1.75         3 %
-VSS   0.120 %      1.43         3 %
+VDD   0.133 %      1.60         3 %
+VSS   0.125 %      1.50         3 %
 ====  ===========  ===========  ==========================
 
 The 3 % limit is the block's share of the drop. The chip's own drop from
 its pads to the crossings adds to it. A chip grid with a coarser TopMetal2
 pitch, or one that misses some of the block's straps, needs the drop
 measured again with its own crossings. For sizing the chip's grid, the
-block drew 40.3 mW at the typical corner in the sustained workload (run
-record 009), about 34 mA, without glitch power, which that run did not
+block drew 34.2 mW at the typical corner in the sustained workload (run
+record 014), about 28 mA, without glitch power, which that run did not
 count.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR
@@ -142,10 +143,10 @@ budgets count from. Skew is the spread of the registers' arrivals.
 clock       corner  registers  registers' arrival (ns)      skew     memories' arrival (ns)       worst slew
                                min, mean, max               (ns)     min, mean, max               (ns)
 ==========  ======  =========  ===========================  =======  ===========================  ==========
-core_clk    slow    13,458     2.003, 2.068, 2.332          0.329    1.732, 1.793, 1.926 (10)     0.273
-core_clk    fast    13,458     0.798, 0.844, 0.909          0.112    0.693, 0.720, 0.787 (10)     0.102
-fabric_clk  slow    347        1.511, 1.562, 1.590          0.078    1.278 (2)                    0.175
-fabric_clk  fast    347        0.635, 0.648, 0.659          0.024    0.515 (2)                    0.065
+core_clk    slow    12,905     2.259, 2.337, 2.569          0.309    1.980, 2.039, 2.188 (10)     0.234
+core_clk    fast    12,905     0.899, 0.928, 1.006          0.107    0.789, 0.813, 0.878 (10)     0.088
+fabric_clk  slow    347        1.475, 1.502, 1.532          0.056    1.218 (2)                    0.150
+fabric_clk  fast    347        0.605, 0.622, 0.635          0.030    0.497 (2)                    0.063
 ==========  ======  =========  ===========================  =======  ===========================  ==========
 
 The memories' clock pins on ``core_clk`` are those of the eight table banks
@@ -155,8 +156,8 @@ because the memories' clock-to-output time takes most of the core cycle.
 The worst slew is over every pin of the tree, buffers and gates included,
 and both clocks find it at the input of one of the tree's buffers. These
 figures come from the flow's extraction. Sign-off's own report, with its
-own definitions and extraction, gives 2.17 ns of latency and 0.343 ns of
-skew for ``core_clk`` at the slow corner (run record 009).
+own definitions and extraction, gives 2.43 ns of latency and 0.360 ns of
+skew for ``core_clk`` at the slow corner (run record 014).
 
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
@@ -168,14 +169,14 @@ clocks have this slack:
 ======================  =====================  ====================
 paths                   setup, slow corner     hold, fast corner
 ======================  =====================  ====================
-core_clk to fabric_clk  1.001 ns               0.249 ns
-fabric_clk to core_clk  0.835 ns               0.172 ns
+core_clk to fabric_clk  0.672 ns               0.397 ns
+fabric_clk to core_clk  0.712 ns               0.204 ns
 ======================  =====================  ====================
 
 An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
 from the hold of the first row and the setup of the second, and an early
 one from the other two. So ``fabric_clk`` must reach its pin no more than
-0.17 ns before and no more than 0.24 ns after ``core_clk`` reaches its pin.
+0.20 ns before and no more than 0.39 ns after ``core_clk`` reaches its pin.
 Sign-off timed the block with no offset at all, and it read the hold slack
 of some paths up to 0.06 ns lower than the flow's check (run record 008),
 so the chip should keep the two edges well inside that window.
@@ -187,7 +188,7 @@ Every budget is the delay outside the block, counted from the clock edge at
 the block's register whose arrival is nearest the clock's mean (the table
 above). Each input is taken as driven by ``sg13g2_buf_4``, and each pin as
 loaded with 10 fF. Sign-off closed the block to these budgets in both modes,
-with a port skew of 0.062 ns in its report (run record 009).
+with a port skew of 0.062 ns in its report (run record 014).
 
 ========================================  ==========  =======  =======  =====================================
 ports                                     clock       max      min      note
@@ -262,17 +263,18 @@ Software can read whether the core is in reset in ``STATUS`` bit 0.
 Test
 ----
 
-Every one of the 13,805 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
+Every one of the 13,252 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
 one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by placement, core flops first and fabric flops last, so that a
-chain changes clock at most once.
+chain changes clock at most once. Each reset synchronizer's first stage
+sits right ahead of its second stage in its chain.
 
 =======  ======  =====================================
 chains   flops   lockup latch
 =======  ======  =====================================
-0 to 4   1,726   none
-5, 6     1,725   none
-7        1,725   one (``scan_lockup_7_0``), where the chain passes
+0 to 3   1,657   none
+4 to 6   1,656   none
+7        1,656   one (``scan_lockup_7_0``), where the chain passes
                  from ``core_clk`` to ``fabric_clk`` flops
 =======  ======  =====================================
 
@@ -317,8 +319,8 @@ What was not checked
 The inside of the memories is a black box in DRC and LVS, which check only
 their outlines and pins.
 
-.. note:: The kit's extra DRC rules have not been run on this layout.
-   Sign-off ran the main rules alone (``[decks] extra_rules = false``).
+The whole sign-off of run record 014 ran the kit's main and extra DRC
+rules and found nothing; metal density was not checked by it.
 
 The antenna check covered the block's own nets, not the chip's wires to its
 pins. No run recorded the current density in the grid's narrow via stacks.

@@ -334,15 +334,15 @@ Latency
 
 Cycles are counted from the cycle in which the strobe is high (cycle 0).
 
-=============================================  ======  ==========
+==============================================  ======  ==========
 step                                            cycle   limit
-=============================================  ======  ==========
+==============================================  ======  ==========
 sample captured                                 1
-sample copied, tests and crossing              2 to 3
+sample copied, tests and crossing               2 to 3
 candidates masked by the claims, first maximum  4 to 5
 maximum of the whole array                      6
 decision registered, claims written             7       8
-=============================================  ======  ==========
+==============================================  ======  ==========
 
 The decision for strobe ``n`` must be visible to the masking of strobe
 ``n+1``, which happens in cycle 4 of that strobe, so cycle 8 of strobe ``n``
@@ -382,7 +382,7 @@ reset                  clears                                        leaves
 ``core_rst_n``         slices, peak search, dispatch, engines,       configuration, tables,
                        arbiter, correction pipeline, counters,       the AXI4-Lite slave
                        LFSR (to 0xACE1), timestamp, FIFO
-``fabric_rst_n``       configuration (acquisition disabled),        tables, core units' state
+``fabric_rst_n``       configuration (acquisition disabled),         tables, core units' state
                        AXI4-Lite slave, FIFO, stream output
 =====================  ============================================  ============================
 
@@ -506,13 +506,13 @@ ready.
 Memories
 --------
 
-============================  =====  ================  =================================
-macro                         count  size (um)         use
-============================  =====  ================  =================================
-RM_IHPSG13_1P_256x48_c2_bm_bist  4   596.5 x 118.8     offsets and gain, by node parity
-RM_IHPSG13_1P_256x64_c2_bm_bist  4   784.5 x 118.8     uniformity thresholds
-RM_IHPSG13_2P_256x32_c2_bm_bist  2   702.8 x 137.0     event FIFO
-============================  =====  ================  =================================
+===============================  =====  ================  =================================
+macro                            count  size (um)         use
+===============================  =====  ================  =================================
+RM_IHPSG13_1P_256x48_c2_bm_bist  4      596.5 x 118.8     offsets and gain, by node parity
+RM_IHPSG13_1P_256x64_c2_bm_bist  4      784.5 x 118.8     uniformity thresholds
+RM_IHPSG13_2P_256x32_c2_bm_bist  2      702.8 x 137.0     event FIFO
+===============================  =====  ================  =================================
 
 The LEFs give 0.849 mm2 in total, against about 0.66 mm2 in the Statement of
 Work, and the outline is sized from the LEF. Clock to DOUT is 5.26 to
@@ -528,37 +528,44 @@ values.
 Size and outline
 ----------------
 
-The RTL was frozen once the whole sign-off had run on a routed layout of it
-(the README names the commit). Later RTL changes need a reason from a
-report, a review or a failing test. The figures below come from that
-synthesis and the layout built from it.
+The RTL was first frozen once the whole sign-off had run on a routed layout
+of it, and frozen again after the front end was changed for partial-load
+power (the README names the commit). Later RTL changes need a reason from a
+report, a review or a failing test. The figures below come from the
+synthesis of the final RTL and the layout built from it.
 
 =====================  ========  ============  =======  ============
 unit                   places    logic cells   flops    area (um2)
 =====================  ========  ============  =======  ============
-``evp_slice``          64        61,184        8,448    942,264
-``evp_correction``     1         10,422        1,545    173,636
-``evp_gather``         1         10,399        657      134,939
-``evp_engine``         3         4,595         663      74,825
-``evp_peak_search``    1         4,386         408      61,385
-``evp_dispatch``       1         2,411         518      45,664
-``evp_arbiter``        1         1,385         351      29,295
-``evp_regs``           1         905           264      19,881
-``evp_event_fifo``     1         520           159      12,324
-``evp_axis_out``       1         199           65       4,726
-top level              1         926           727      47,759
-total                            97,332        13,805   1,546,698
+``evp_slice``          64        72,768        7,936    1,029,411
+``evp_correction``     1         10,553        1,545    174,297
+``evp_gather``         1         10,416        657      134,743
+``evp_peak_search``    1         5,040         408      65,062
+``evp_engine``         3         4,511         663      74,426
+``evp_dispatch``       1         2,405         521      45,886
+``evp_arbiter``        1         1,387         351      29,257
+``evp_regs``           1         907           264      19,922
+``evp_event_fifo``     1         517           159      12,345
+``evp_axis_out``       1         200           65       4,757
+top level              1         902           683      50,175
+total                            109,606       13,252   1,640,282
 =====================  ========  ============  =======  ============
 
 Logic cells leave out buffers and tie cells. The Statement of Work
 estimates about 106,000 cells. ``N_ENGINES`` stays at 3, the fewest
-engines that sustain the required throughput. A fourth engine would bring
-the total about 1,600 cells nearer the estimate, but with four engines no
-trigger could ever be lost for want of an engine (see Units), so that path
-of dispatch would be left without an input that reaches it.
+engines that sustain the required throughput. With four engines no trigger
+could ever be lost for want of an engine (see Units), so that path of
+dispatch would be left without an input that reaches it. The slices grew by
+11,600 cells with the front end's change: the level sums, the restored
+value of a crossing channel and the start of the integral against the
+window's baseline.
 
-After the flops are swapped for scan flops the cells take 1,772,596 um2,
-and with the memories' 848,655 um2 at 62% utilization the outline is
-2545.92 x 1697.22 um (core 2525.76 x 1674.54 um), a 3:2 rectangle. The
-clock tree, timing repair and the ECO bring the routed layout to
-1,951,977 um2 of cells, 66.2% of the core.
+The outline was sized at the first freeze: after the flops were swapped for
+scan flops the cells took 1,772,596 um2, and with the memories' 848,655 um2
+at 62 % utilization the outline is 2545.92 x 1697.22 um (core 2525.76 x
+1674.54 um), a 3:2 rectangle. The outline holds since. The final netlist
+takes 1,857,120 um2 after the scan swap, so it starts at 64 % of the same
+core, which is a finding against the frozen outline that the flow absorbs:
+it routes without violation and meets timing after the ECO. The clock tree, timing repair and the
+ECO bring the routed layout to 2,103,202 um2 of cells, 69.8 % of the core
+(run record 014).

@@ -110,8 +110,8 @@ none (28e0ce8)                                    26.42     91.8 %     31.93    
    difference still flips at the pedestal, so the logic took 1.96 mW.
 
 Every change passed all twelve bench runs against the model before it was
-measured. Changes 3 and 5 went through the design review (doc, design
-review, second table).
+measured. Changes 2 to 5 went through the design review (the design review's
+section on the front end for partial-load power, P1 to P8).
 
 Result and cause of the remaining miss
 --------------------------------------
@@ -126,7 +126,7 @@ baseline's logic. Per-event work grew a little at full load, since the
 integrators now add raw samples, whose upper bits move (3.92 mW).
 
 The routed figure, which is what the Statement of Work judges, comes from
-sign-off's power check on the final layout (record 012).
+sign-off's power check on the final layout: 79.7 % (record 014).
 
 Not run
 -------

@@ -114,3 +114,11 @@ not reached or the figure not taken.
      - 0
      - 0 router
      - 139,865 cells
+   * - 014 make signoff from a clean checkout, release run
+     - sign-off, both modes, extra DRC rules
+     - +0.097 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,103,202 (69.8 %)

@@ -1,0 +1,87 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the Forecastle-EVP hard macro as closure left it, for chip
+integration. Its figures come from ``make signoff`` run from a clean
+checkout of commit c9627af (run record 014). The README gives the targets
+against those figures, and the power report gives power at the three loads.
+
+What is signed off, and what is not
+-----------------------------------
+
+The whole ``signoff run`` in modes ``func`` and ``shift``, with the kit's
+extra DRC rules, ended in SIGNOFF PASS on the layout of the final RTL. The
+project's own checks passed: routed timing and router DRC, the gated-flop
+share on the finished netlist, scan shift through all eight chains, the
+four-state reset simulation, band utilization, clock insertion delay and
+skew, and the check of the hand-off views.
+
+The block as a whole is not signed off, because partial-load power misses
+its limit: 79.7 % of full load on the routed layout against at most 70 %
+(power report). It stands in ``signoff/pending`` with its figure and cause.
+Sign-off's ``--release`` run on the same layout judges only its own checks
+and does not read that row; run record 014 gives its verdict.
+
+Contents
+--------
+
+``make views`` builds every view from a clean checkout, through the flow
+and the timing ECO where they are not built yet, into ``build/flow/views``.
+None of the views is committed.
+
+==========================  =====================================================
+file                        content
+==========================  =====================================================
+``evp.gds``                 the merged layout, with the memories' and the cells'
+                            layouts and metal fill
+``evp.lef``                 abstract: size, every pin with its layer and shape,
+                            obstructions on Metal1 to Metal5 with the pins left
+                            open, the supply pins on TopMetal1, nothing on
+                            TopMetal2
+``evp_slow.lib``,           timing models at 1.08 V 125 C, 1.20 V 25 C and
+``evp_typ.lib``,            1.32 V -40 C (memories at -55 C), each written in a
+``evp_fast.lib``            session with one corner, from the functional
+                            constraints without the ports' driving cell
+``evp.v``                   the netlist of the finished layout, without fill and
+                            decoupling cells
+``evp_slow.spef``,          parasitics extracted from the finished layout at each
+``evp_typ.spef``,           corner
+``evp_fast.spef``
+``evp_func.sdc``,           the constraints of each mode, as timed, with every
+``evp_shift.sdc``           helper call resolved
+==========================  =====================================================
+
+The views check (``scripts/check_views.py``) holds the LEF's pins, the
+netlist's ports and each Liberty file's pins to one set, with their
+directions, and the LEF's size to the die. The integration notes give pins,
+keep-outs, clocks, resets, port budgets, supplies, test and corners.
+
+Changes since the first signed-off layout
+-----------------------------------------
+
+- The front end was changed for partial-load power (run record 011): raw
+  samples in the slices with the tests referred to the baseline, the
+  integral against the window's baseline, strobe clocks shared per half of
+  the array, and a baseline that steps at every fourth sample. The
+  arithmetic changed in the specification and the reference model first,
+  and each change went through the design review.
+- ``BASELINE_SHIFT`` stores at most 6.
+- The specification settles what a fabric reset alone does to the register
+  port and to the core's configuration.
+- The timing ECO repairs slew and capacitance on the extracted layout.
+- The functional constraints take each clock's port reference once.
+
+Open items and known limits
+---------------------------
+
+- Partial-load power, as above.
+- Five mutants of sign-off's draw survive (the bench's README lists them).
+  Two change only clock-gate enables, one inverts a history pointer at
+  both its write and its read, one needs 131,072 dead-time drops, and one
+  needs a run to start at the very sample where a tube first crosses.
+- The memories' BIST pins are tied inside the block, so the chip cannot run
+  their self-test.
+- Power is at the typical corner only and leaves out glitches.
