@@ -22,8 +22,9 @@ skew, and the check of the hand-off views.
 The block as a whole is not signed off, because partial-load power misses
 its limit: 79.7 % of full load on the routed layout against at most 70 %
 (power report). It stands in ``signoff/pending`` with its figure and cause.
-Sign-off's ``--release`` run on the same layout judges only its own checks
-and does not read that row; run record 014 gives its verdict.
+Sign-off's ``--release`` run on the same layout ended in SIGNOFF PASS; it
+judges only its own checks and does not read that row, and it runs its DRC
+without the extra rules at this size (run record 014).
 
 Contents
 --------
