@@ -126,7 +126,7 @@ $(ROUTE_REPORTS)/rc_%.rules: scripts/scale_rc.py
 
 # $(1) report folder, $(2) finished layout
 define layout_checks
-$(1)/%.txt: $(2) scripts/layout_timing.tcl $$(SDC_func) $$(SDC_shift) \
+$(1)/%.txt: $(2) scripts/layout_timing.tcl $$(SDC_func) $$(SDC_shift) $$(SIGNOFF_SDC) \
             $$(ROUTE_REPORTS)/rc_slow.rules $$(ROUTE_REPORTS)/rc_fast.rules
 	@mkdir -p $(1)
 	LIBS="$$(LIBS_$$(lastword $$(subst _, ,$$*)))" SDC="$$(SDC_$$(firstword $$(subst _, ,$$*)))" \
@@ -155,7 +155,7 @@ ECO_GDS        := $(BUILD)/evp_eco.gds
 ECO_DEF        := $(BUILD)/evp_eco.def
 ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/$(mode)_$(corner).txt))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl tools/eco_settings.tcl constraints/evp_func.sdc \
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl tools/eco_settings.tcl constraints/evp_func.sdc $(SIGNOFF_SDC) \
                               $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
 	@mkdir -p $(ECO_DIR)
 	rm -f $@
