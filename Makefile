@@ -15,6 +15,8 @@ include tools/flow.mk
 include tools/checks.mk
 
 # Each stage restarts when the content of its inputs changes, not their dates.
+# The constraints source sign-off's port-budget helper, so its content is
+# an input of every stage that reads them.
 FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
                   flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
@@ -23,13 +25,14 @@ CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/memory_
 ROUTE_FILES     = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
 
 $(call stamp,synth): FORCE
-	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc \
+	    $(SIGNOFF_SDC)
 $(call stamp,floorplan): FORCE
-	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(FLOORPLAN_FILES)
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(FLOORPLAN_FILES) $(SIGNOFF_SDC)
 $(call stamp,place): FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(PLACE_FILES)
 $(call stamp,cts): FORCE
-	@scripts/stamp.sh $@ '$(LAYOUT_VERSION) $(THREADS) $(CTS_ARGS)' $(CTS_FILES)
+	@scripts/stamp.sh $@ '$(LAYOUT_VERSION) $(THREADS) $(CTS_ARGS)' $(CTS_FILES) $(SIGNOFF_SDC)
 $(call stamp,route): FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(ROUTE_FILES)
 
