@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Standard-cell power of one load by net group, with toggle rates.
 
-Usage: power_groups.py NETLIST CELLS SAIF [ROWS]
+Usage: power_groups.py NETLIST CELLS ACTIVITY [ROWS]
 
 NETLIST is the flat netlist that power analysis read, CELLS its
-per-instance report (report_power -instances), SAIF the activity. A
+per-instance report (report_power -instances, or sign-off's instances.tsv)
+and ACTIVITY the SAIF, or sign-off's activity script (.tcl) of the routed
+layout. A
 register counts under its own name, with bit and slice indices folded. A
 gate that is not a register counts under the registers or clock gates that
 its output reaches first, through other logic, so that the logic of a
@@ -73,6 +75,18 @@ def read_netlist(path):
 
 def read_cells(path):
     power = {}
+    if path.endswith(".tsv"):
+        lines = open(path).read().splitlines()
+        if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
+            fail("%s: no header of instance power" % path)
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != 6:
+                fail("%s: unparsed line %s" % (path, line[:80]))
+            power[plain(fields[0])] = tuple(float(f) for f in fields[2:])
+        if not power:
+            fail("%s: no instance power" % path)
+        return power
     for line in open(path):
         fields = line.split()
         if len(fields) == 5 and re.match(r"^[-\d.e+]+$", fields[0]):
@@ -80,6 +94,23 @@ def read_cells(path):
     if not power:
         fail("%s: no instance power" % path)
     return power
+
+
+activity_line = re.compile(r'^set "::so::activity\((\S+)\)" \{(\S+) (\S+)\}$')
+
+
+def read_activity(path):
+    """Toggles per cycle by output pin (instance.PIN) from sign-off's script."""
+    toggles = {}
+    for line in open(path):
+        match = activity_line.match(line)
+        if match:
+            toggles[plain(match.group(1))] = float(match.group(2)) * CYCLE_PS * 1e-12
+        elif line.startswith('set "::so::activity'):
+            fail("%s: unparsed line %s" % (path, line[:80]))
+    if not toggles:
+        fail("%s: no pin activity" % path)
+    return toggles
 
 
 def read_saif(path):
@@ -119,13 +150,45 @@ SUMMARY = [
 ]
 
 
+# Cells that the flow added carry its prefixes; the rest come from synthesis.
+KINDS = ["clock buffers", "clock gates", "registers", "repair buffers", "hold buffers",
+         "logic of the units", "logic resized or remapped by repair"]
+
+
+def top_kind(name, cell):
+    base = name.split(".")[-1] if "." in name and name.split(".")[-1].startswith(("clkbuf", "hold")) else name
+    if base.startswith("clkbuf") or base.startswith("clkload"):
+        return "clock buffers"
+    if is_clock_gate(cell):
+        return "clock gates"
+    if is_register(cell):
+        return "registers"
+    if base.startswith("hold"):
+        return "hold buffers"
+    if re.match(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|input|output)\d", base):
+        return "repair buffers"
+    if base.startswith("remap") or base.startswith("gate_cloned"):
+        return "logic resized or remapped by repair"
+    return "logic of the units"
+
+
 def main(argv):
     if len(argv) not in (4, 5):
         print(__doc__)
         return 2
     instances = read_netlist(argv[1])
     power = read_cells(argv[2])
-    toggles, cycles = read_saif(argv[3])
+    if argv[3].endswith(".tcl"):
+        pin_toggles = read_activity(argv[3])
+        cycles = 1.0
+
+        def output_toggles(name, pins):
+            return sum(pin_toggles.get(name + "." + pin, 0.0) for pin in pins if is_output(pin))
+    else:
+        toggles, cycles = read_saif(argv[3])
+
+        def output_toggles(name, pins):
+            return sum(toggles.get(net, 0) for pin, net in pins.items() if is_output(pin))
     rows = int(argv[4]) if len(argv) == 5 else 40
 
     loads = collections.defaultdict(list)
@@ -176,6 +239,7 @@ def main(argv):
 
     sys.setrecursionlimit(200000)
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0])
+    kinds = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, (cell, pins) in instances.items():
         if any(kind in cell for kind in ("fill", "tap", "decap", "antenna")):
             continue
@@ -201,7 +265,11 @@ def main(argv):
         entry[1] += internal
         entry[2] += switching
         entry[3] += total
-        entry[4] += sum(toggles.get(net, 0) for pin, net in pins.items() if is_output(pin))
+        entry[4] += output_toggles(name, pins)
+        kind = top_kind(name, cell)
+        kinds[kind][0] += 1
+        kinds[kind][1] += internal + leakage
+        kinds[kind][2] += switching
 
     summary = collections.defaultdict(lambda: [0.0, 0])
     for group, entry in groups.items():
@@ -223,6 +291,11 @@ def main(argv):
     print("summary")
     for title in [title for title, _ in SUMMARY] + ["the rest (repair buffers, top-level logic)"]:
         print("%9.3f %7d  %s" % (summary[title][0] * 1e3, summary[title][1], title))
+    print()
+    print("by kind of cell: cells, internal and leakage, switching (the output nets)")
+    for kind in KINDS:
+        entry = kinds[kind]
+        print("%7d %9.3f %9.3f  %s" % (entry[0], entry[1] * 1e3, entry[2] * 1e3, kind))
     return 0
 
 
