@@ -902,7 +902,7 @@ def evaluate(scenario):
 # Self-test
 
 def self_test():
-    """Hand-computed cases of the design review's findings R11 to R14 and S5."""
+    """Cases worked by hand, among them the design review's findings R11 to R14 and S5."""
     outcomes = []
 
     def check(name, got, want):
@@ -922,6 +922,38 @@ def self_test():
     check("clip at zero", clip(100, 100), 0)
     energy, x, y, zero, edge = engine_position({channel_of(3, 3): clip(1000, 100)}, channel_of(3, 3))
     check("energy of one tube", (energy, x, y, zero, edge), (900, 448, 448, False, False))
+
+    # integral against the window's baseline
+    # Tube (3,3) crosses at n = 7 with TUBE_THRESHOLD = 100. Its baseline is
+    # loaded as 1000 << 6 = 64000 and steps at sample 4 by
+    # ((1010 << 6) - 64000) >> 4 = 40 to 64040, so B = 64040 >> 6 = 1000 and
+    # not the rounded 1001. Tube (3,4) sits at 990, so its own B is 990.
+    peak, side, low, dip = channel_of(3, 3), channel_of(3, 4), channel_of(2, 3), channel_of(4, 3)
+    traces = {
+        peak: [1000] * 4 + [1010, 1000, 1100, 1400, 1600, 1300, 1100] + [1000] * 26,
+        side: [990] * 7 + [1090, 1190, 1090] + [990] * 27,
+        low: [1000] * 8 + [1050] + [1000] * 28,
+        dip: [1000] * 12 + [980] * 5 + [1000] * 20,
+    }
+    model = Model(Scenario(name="integral", setup=[(SETTLE_SAMPLES, 0, 0xF),
+                                                   (TUBE_THRESHOLD, 100, 0xF), (CTRL, 1, 0xF)]))
+    for strobe in range(37):
+        samples = [1000] * CHANNELS
+        for channel, trace in traces.items():
+            samples[channel] = trace[strobe]
+        model.process_strobe(samples, strobe, STROBE_PERIOD * strobe)
+    event = model.events[0]
+    check("one event on (3,3)", (len(model.events), event.centre, event.sample), (1, peak, 7))
+    # x[5] to x[36]: 1000 + 1100 + 1400 + 1600 + 1300 + 1100 + 26 * 1000 = 33500
+    check("raw sum and B of (3,3)", (event.sums[peak], event.bases[peak]), (33500, 1000))
+    # 33500 - 32 * 1000 = 1500, less the threshold
+    check("result of (3,3)", event.results[peak], 1500 - 100)
+    # 32 * 990 + 100 + 200 + 100 - 32 * 990 = 400
+    check("result of (3,4)", event.results[side], 400 - 100)
+    # a sum of 50 is below the threshold, and one of 5 * -20 = -100 is negative
+    check("results of (2,3) and (4,3)", (event.results[low], event.results[dip]), (0, 0))
+    # the other 21 tubes of the window sum to 32 * 1000 - 32 * 1000 = 0
+    check("results of the window", (len(event.results), sum(event.results.values())), (25, 1400 + 300))
 
     # R13: seed 0 is loaded as 1, and threshold 0 then accepts nothing
     model = Model(Scenario(name="self-test"))
