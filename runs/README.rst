@@ -122,3 +122,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,103,202 (69.8 %)
+   * - 015 routed power by group
+     - no new run: record 014's reports read again
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
