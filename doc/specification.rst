@@ -176,8 +176,8 @@ run start's load, and ``r[m] = 0`` for ``m < 0``), and no run start from
 less than the sum of the restored samples ``r[n-2]`` to ``r[n+29]``. That is zero where the baseline was frozen at
 those samples, which a pulse above ``PULSE_LEVEL`` usually makes it, but it
 can reach hundreds of counts on a tube that follows a pedestal step when a
-neighbour triggers. Keeping raw samples lets the history and the tests of the
-front end change only in their low bits at the pedestal, which is where
+neighbour triggers. Keeping raw samples lets the sample ring and the tests of
+the front end change only in their low bits at the pedestal, which is where
 most of the block's power went.
 
 When the last sample is added, the slice stores the result, clipped at zero
@@ -444,14 +444,16 @@ is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
 FIFO or a presented word. The root gates' enables are registered next to the
 gates. Below them, local gates clock the capture registers of each half of
 the array (four tube rows) on ``adc_strobe`` taken straight from the pin, the
-rest of the half's slices on the strobe timing that each half keeps, the peak search's
+rest of the half's slices on the strobe timing that each half keeps (see
+Channel slice), the peak search's
 compares once per strobe and its later stages on a valid candidate, the
 gather on an integration that ends, engines and correction stages on their
 valids. In the slices only these half gates take the acquisition clock. Each
 slice's baseline gate hangs below its half's step gate, which opens in cycle
 4 of a run start and in cycle 5 of every fourth sample, and its integrator
 gate below the half's sum gate, which opens only where the half has a claim,
-an owned tube, or a slice that catches up or subtracts. The
+an owned tube, or a slice that catches up or subtracts. Each slice's window
+gate hangs below the half's apply gate. The
 configuration copies in the core are clocked only around register-port
 activity and during either reset. A fabric reset alone therefore brings the
 reset values of the configuration into the core as a write would: acquisition
@@ -462,13 +464,153 @@ registers are clocked. Every clock gate is an integrated gate
 (``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test
 enable on ``scan_en``.
 
+Channel slice
+-------------
+
+A slice handles each strobe in cycles 0 to 5, counted from the strobe as in
+the section on latency. Strobes come exactly four cycles apart while the
+ADCs run (interface specification); a park leaves a longer gap, never a
+shorter one. The 32 slices of a half share the half's strobe timing (a
+shift register of ``adc_strobe``) and its clocks, which are the only gates
+in the slices that take the acquisition clock:
+
+==========  ==========================================  ==============================================
+half clock  opens in                                    registers of each slice
+==========  ==========================================  ==============================================
+capture     cycle 0, on ``adc_strobe`` from the pin     ``captured`` (12)
+load        cycle 1                                     ``loading`` (1), the run start
+ring 0-3    cycle 2, the gate of the entry written      one ring entry (12 each)
+pointer     cycle 2, and every cycle of a core reset    ``ring_next`` (2), the slice's copy of the
+                                                        half's ring pointer
+test        cycle 3                                     ``crossing_q``, ``above_pulse``, ``step_up``
+apply       cycle 4, and every cycle of a flush or a    the slice's window gate, and below it
+            core reset                                  ``claimed_q``, ``owner_q``, ``count``,
+                                                        ``first_owned``, ``last_owned``, ``rise_q``,
+                                                        ``armed``, ``pulse_run``, ``baseline_frozen``
+step        cycle 4 of a run start, cycle 5 of every    the slice's baseline gate, and below it
+            fourth sample                               ``baseline`` (18)
+sum         a claim or an owned tube in the half, or    the slice's integrator gate, and below it
+            a slice that catches up or subtracts        ``integral``, ``phase``, ``start_entry``,
+                                                        ``start_second``, ``showing``
+==========  ==========================================  ==============================================
+
+A slice has 129 flops at ``N_ENGINES`` = 3. The ring and the gates change
+no arithmetic. Every value that the tests, the peak search, the baseline
+and the integrator use is the one given under Data flow. The one change
+seen at the ports is the cycle in which a new ``PULSE_LEVEL`` is first
+used (see Window gate), and it stays within the interface's rule for a
+configuration write and a strobe.
+
+Sample ring
+~~~~~~~~~~~
+
+The slice keeps its raw samples in a ring of four 12-bit entries and holds
+no other copy of them. The half keeps the ring pointer ``ring_next``
+(2 bits, cleared by the core reset), which names the entry written at the
+next strobe, so that entry holds the oldest sample. In cycle 2 the half opens
+the ring gate of that entry, the entry takes ``captured``, and the pointer
+advances by one at the same edge. Each slice keeps its own copy of the
+pointer, clocked by the half's pointer gate at the same edge and cleared by
+the same reset, so that the selects of its rise-test and baseline
+multiplexers stay inside the slice. With ``p = ring_next`` after the write
+of strobe ``m``, the entries hold:
+
+=========  ==========================================================
+entry      sample
+=========  ==========================================================
+``p - 1``  ``x[m]``
+``p - 2``  ``x[m-1]``
+``p - 3``  ``x[m-2]``
+``p``      ``x[m-3]``, overwritten at the next strobe
+=========  ==========================================================
+
+Each entry holds what the last write left in it, also a sample of an earlier
+run. Entries are not cleared, because no read takes a sample from before
+the trigger's own run (below).
+
+``captured`` holds ``x[m]`` from cycle 1 to cycle 4, and ``x[m+1]`` from
+cycle 5, so the level tests, the peak value, the start of the integral and
+each owned sample read it up to cycle 4. The peak search takes its inputs by
+the end of cycle 4. The rise test in cycle 3 reads ``x[m-1]`` from entry
+``p - 2`` and the baseline step in cycle 5 reads ``x[m]`` from entry
+``p - 1``. A slice has three read multiplexers: the rise test's, the
+baseline's and the integrator's, which may be busy in the same cycle.
+
+The integrator reads the three samples up to the trigger by an entry
+number of its own. When the claim for trigger ``n`` arrives (cycle 4 of
+strobe ``n+1``), it stores ``p`` as ``start_entry``. It then adds
+``x[n-2]`` from entry ``start_entry`` in cycle 5, ``x[n]`` from
+``start_entry + 2`` in cycle 6 and ``x[n-1]`` from ``start_entry + 1`` in
+cycle 7. Entry ``start_entry`` is next written at the end of cycle 6 (strobe
+``n+2``) and ``start_entry + 1`` at the end of cycle 10 (strobe ``n+3``), so
+each read comes before its entry is overwritten, also when the strobe stops.
+The claim arrives in cycle 4 of the strobe after the trigger however long
+the gap between the two, because the half's claim clock follows its own
+strobe timing.
+
+Samples before a run start read as the run's ``x[0]`` (Data flow). The
+ring writes only the sample of each strobe, so two reads stand in for that
+rule. The rise test at the run start is held at 0, as ``r`` of that sample
+is. The half counts the samples since the run start up to 3; when the claim
+of a trigger at ``x[1]`` arrives, the slice notes it in ``start_second`` and
+adds the entry of ``x[0]`` twice, in place of the sample before it. A
+trigger at ``x[0]`` cannot occur, and from ``x[2]`` on every sample read is
+of the run. A run start never writes an entry that a window of the previous
+run still has to read: with a trigger at ``n`` and the next run starting at
+``n+1``, the window's integral still takes ``x[n-2]``, ``x[n-1]`` and
+``x[n]`` of its own run.
+
+Window gate
+~~~~~~~~~~~
+
+The registers of the window state and the pulse run change only around
+pulses and claims, so each slice clocks them through a gate of its own
+below the half's apply clock. Its enable, formed in cycle 4, is the OR of:
+
+* a claim for the slice (owned or blocked), or ``claimed_q``;
+* ``above_pulse``, or a non-zero ``pulse_run``;
+* ``armed`` clear, ``crossing_q``, or ``loading``;
+* the slice's reset or flush.
+
+Where none holds, every register below the gate would load the value it
+already holds, so the gate changes no value. The claims reach the slice
+from dispatch registers at the start of cycle 4, as they reach the
+integrator gate, and the reset and the flush come from the half's copies of
+them, which are registered next to the half gates; the other terms are
+registers of the slice. These enables, and those of the half gates, are
+timed as paths into the gates' enable pins, each within one cycle.
+
+The pulse level test is registered in cycle 3 (``above_pulse``) and not
+formed in cycle 4 from the sample, so that the enable is ready early.
+``PULSE_LEVEL`` is therefore read in cycle 3 of a sample where release 1.0
+read it in cycle 4. A write whose new value reaches the slices at the edge
+between cycles 3 and 4 of a sample is first used at the next sample, where
+it was used at that one before. Both meet the interface's rule, since that
+sample's processing started before the write's response.
+
+``baseline_frozen`` notes that the sample froze the baseline (a claimed
+window, or a counted run above ``PULSE_LEVEL``). The slice's baseline gate
+opens in cycle 4 of a run start, for the load of ``x[0] << 6``, and in
+cycle 5 of a step sample when ``baseline_frozen`` is clear and the sample
+is not a run start. The half's step gate above it opens in the same
+cycles.
+
+``crossing_q`` and ``above_pulse`` must be taken at every sample. ``step_up``
+stays on the test clock too, because a gate for one flop costs about as much
+clock power as it saves.
+
+At rest (no claim, the sample below ``PULSE_LEVEL`` and the channel armed)
+a slice clocks 30 flops each strobe: ``captured``, ``loading``, one ring
+entry, the pointer copy, ``crossing_q``, ``above_pulse`` and ``step_up``.
+The baseline adds 18 at every fourth strobe.
+
 Units
 -----
 
 ============================  ===========  ======================================================
 unit                          instances    function
 ============================  ===========  ======================================================
-``evp_slice``                 64           capture, baseline, level tests, crossing, raw history,
+``evp_slice``                 64           capture, baseline, level tests, crossing, sample ring,
                                            integrator, clipped result, window state, rise test
 ``evp_peak_search``           1            candidate mask, 64-to-1 maximum, lowest channel on a tie
 ``evp_dispatch``              1            decisions, claims, engine holds, marks, counters,

@@ -254,8 +254,8 @@ module evp
 
     logic [HALVES-1:0]       half_capture_clk;
     logic [HALVES-1:0]       half_load_clk;
-    logic [HALVES-1:0]       half_restore_clk;
-    logic [HALVES-1:0][1:0]  half_history_clk;
+    logic [HALVES-1:0][3:0]  half_ring_clk;
+    logic [HALVES-1:0]       half_pointer_clk;
     logic [HALVES-1:0]       half_test_clk;
     logic [HALVES-1:0]       half_apply_clk;
     logic [HALVES-1:0]       half_step_clk;
@@ -263,7 +263,8 @@ module evp
     logic [HALVES-1:0]       half_reset;
     logic [HALVES-1:0]       half_flush;
     logic [HALVES-1:0][5:1]  half_stage;
-    logic [HALVES-1:0]       half_history_oldest;
+    logic [HALVES-1:0][1:0]  half_ring_next;
+    logic [HALVES-1:0][1:0]  half_run_age;
     logic [HALVES-1:0]       half_loading;
     logic [HALVES-1:0]       half_step_due;
     logic [N_CHANNELS-1:0]   slice_summing;
@@ -278,17 +279,24 @@ module evp
             half_reset[h] <= core_rst;
         end
 
-        // the oldest of the two history entries is the next one written
+        // The ring entry written next, which holds the oldest sample, and the
+        // samples since the run start, counted to 3. Both step in cycle 2.
         always_ff @(posedge acq_clk) begin
             if (core_rst) begin
-                half_stage[h]          <= '0;
-                half_flush[h]          <= 1'b0;
-                half_history_oldest[h] <= 1'b0;
+                half_stage[h]     <= '0;
+                half_flush[h]     <= 1'b0;
+                half_ring_next[h] <= '0;
+                half_run_age[h]   <= 2'd3;
             end else begin
                 half_stage[h] <= {half_stage[h][4:1], adc_strobe};
                 half_flush[h] <= flush;
                 if (half_stage[h][2]) begin
-                    half_history_oldest[h] <= ~half_history_oldest[h];
+                    half_ring_next[h] <= half_ring_next[h] + 1'b1;
+                    if (half_loading[h]) begin
+                        half_run_age[h] <= '0;
+                    end else if (half_run_age[h] != 2'd3) begin
+                        half_run_age[h] <= half_run_age[h] + 1'b1;
+                    end
                 end
             end
         end
@@ -314,21 +322,23 @@ module evp
             .gated_clk   (half_load_clk[h])
         );
 
-        evp_clock_gate u_restore_gate (
-            .clk         (acq_clk),
-            .enable      (half_stage[h][2]),
-            .test_enable (scan_en),
-            .gated_clk   (half_restore_clk[h])
-        );
-
-        for (genvar i = 0; i < 2; i++) begin : g_history
-            evp_clock_gate u_history_gate (
+        // one ring entry written in cycle 2 of each strobe
+        for (genvar i = 0; i < 4; i++) begin : g_ring
+            evp_clock_gate u_ring_gate (
                 .clk         (acq_clk),
-                .enable      (half_stage[h][2] & (half_history_oldest[h] == 1'(i))),
+                .enable      (half_stage[h][2] & (half_ring_next[h] == 2'(i))),
                 .test_enable (scan_en),
-                .gated_clk   (half_history_clk[h][i])
+                .gated_clk   (half_ring_clk[h][i])
             );
         end
+
+        // the slices' copies of the ring pointer
+        evp_clock_gate u_pointer_gate (
+            .clk         (acq_clk),
+            .enable      (half_stage[h][2] | half_reset[h]),
+            .test_enable (scan_en),
+            .gated_clk   (half_pointer_clk[h])
+        );
 
         evp_clock_gate u_test_gate (
             .clk         (acq_clk),
@@ -375,8 +385,8 @@ module evp
             .sum_clk            (half_sum_clk[c / 32]),
             .capture_clk        (half_capture_clk[c / 32]),
             .load_clk           (half_load_clk[c / 32]),
-            .restore_clk        (half_restore_clk[c / 32]),
-            .history_clk        (half_history_clk[c / 32]),
+            .ring_clk           (half_ring_clk[c / 32]),
+            .pointer_clk        (half_pointer_clk[c / 32]),
             .test_clk           (half_test_clk[c / 32]),
             .apply_clk          (half_apply_clk[c / 32]),
             .rst                (half_reset[c / 32]),
@@ -393,7 +403,7 @@ module evp
             .flush              (half_flush[c / 32]),
             .claim_valid        (half_stage[c / 32][4]),
             .after_claim        (half_stage[c / 32][5]),
-            .history_oldest     (half_history_oldest[c / 32]),
+            .run_second         (half_run_age[c / 32] == 2'd2),
             .claim_own          (claim_own[c]),
             .claim_block        (claim_block[c]),
             .claim_engine       (claim_engine[c / 8]),

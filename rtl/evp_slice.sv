@@ -3,10 +3,9 @@
 // to an exponential baseline and registers an armed crossing for the peak
 // search. It keeps the claim on its tube, and while the tube is owned it
 // integrates 32 samples against the baseline frozen for the window, three of
-// them from its history, then subtracts the threshold in place and shows the
-// result, clipped at zero, until the tube is owned again. The eight slices of
-// a tube row share their strobe timing and their capture, run start, restore,
-// history, test, claim, step and sum clocks.
+// them from its sample ring, then subtracts the threshold in place and shows
+// the result, clipped at zero, until the tube is owned again. The 32 slices of
+// a half of the array share its strobe timing and clocks.
 module evp_slice
     import evp_pkg::*;
 #(
@@ -16,8 +15,8 @@ module evp_slice
     input  logic                  sum_clk,
     input  logic                  capture_clk,
     input  logic                  load_clk,
-    input  logic                  restore_clk,
-    input  logic [1:0]            history_clk,
+    input  logic [3:0]            ring_clk,
+    input  logic                  pointer_clk,
     input  logic                  test_clk,
     input  logic                  apply_clk,
     input  logic                  rst,
@@ -34,7 +33,7 @@ module evp_slice
     input  logic                  flush,
     input  logic                  claim_valid,
     input  logic                  after_claim,
-    input  logic                  history_oldest,
+    input  logic                  run_second,
     input  logic                  claim_own,
     input  logic                  claim_block,
     input  logic [N_ENGINES-1:0]  claim_engine,
@@ -80,33 +79,50 @@ module evp_slice
         loading <= load_baseline;
     end
 
-    // sample and history, cycle 2
+    // sample ring, written in cycle 2
     // The slice keeps raw samples, which change only in their low bits at the
-    // pedestal, and refers every test to the baseline instead. The previous
-    // sample has a register of its own and the two before it share two
-    // entries, written in turn. Samples before the run start read as x[0].
+    // pedestal, and refers every test to the baseline instead. Each strobe
+    // writes the captured sample into one of four entries, and ring_next
+    // names the entry written at the next strobe, which holds the oldest
+    // sample. Samples before a run start read as x[0]: the rise test at the
+    // run start is held low, and the integrator of a trigger at x[1] reads
+    // x[0] in place of the sample before it.
     logic [BASELINE_W-1:0] baseline;
     logic [SAMPLE_W-1:0]   level_base;
+    logic [SAMPLE_W-1:0]   ring [4];
+    logic [1:0]            ring_next;
     logic [SAMPLE_W-1:0]   current;
+    logic [SAMPLE_W-1:0]   newest;
     logic [SAMPLE_W-1:0]   previous;
-    logic [SAMPLE_W-1:0]   history [2];
 
     assign level_base = baseline[BASELINE_W-1:FRACTION_W];
 
-    always_ff @(posedge restore_clk) begin
-        current  <= captured;
-        previous <= loading ? captured : current;
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : g_history
+    for (genvar i = 0; i < 4; i++) begin : g_ring
         logic [SAMPLE_W-1:0] entry;
 
-        always_ff @(posedge history_clk[i]) begin
-            entry <= previous;
+        always_ff @(posedge ring_clk[i]) begin
+            entry <= captured;
         end
 
-        assign history[i] = entry;
+        assign ring[i] = entry;
     end
+
+    // The slice keeps its own copy of the half's pointer, which advances in
+    // the same cycle 2, so that the ring's read selects stay local.
+    always_ff @(posedge pointer_clk) begin
+        if (rst) begin
+            ring_next <= '0;
+        end else begin
+            ring_next <= ring_next + 1'b1;
+        end
+    end
+
+    // The captured register holds the sample until cycle 4, so the tests and
+    // the integrator read it there directly. Only the baseline step, in cycle
+    // 5, reads the sample out of the ring.
+    assign current  = captured;
+    assign newest   = ring[2'(ring_next - 2'd1)];
+    assign previous = ring[2'(ring_next - 2'd2)];
 
     // levels referred to the baseline
     // x > (b >> 6) + level is the same test as r > level. The sums change only
@@ -119,12 +135,15 @@ module evp_slice
     assign rearm_point = {1'b0, level_base} + {1'b0, rearm_level};
     assign pulse_point = {1'b0, level_base} + {1'b0, pulse_level};
 
-    // crossing and rise step, cycle 3
+    // crossing, pulse level and rise step, cycle 3
     // At the run start the baseline is loaded only in cycle 4, and the sample
-    // counts as r[0] = 0, so the tests take that value directly.
+    // counts as r[0] = 0, so the tests take that value directly. The pulse
+    // level test is registered here, a cycle before its use, because it
+    // opens the window gate.
     logic                 armed;
     logic                 crossing_now;
     logic                 crossing_q;
+    logic                 above_pulse;
     logic                 step_up;
     logic                 owned;
     logic [SAMPLE_W-1:0]  rise_sample;
@@ -140,8 +159,10 @@ module evp_slice
     assign rise_previous = owned ? previous : '0;
 
     always_ff @(posedge test_clk) begin
-        crossing_q <= crossing_now;
-        step_up    <= $signed({1'b0, rise_sample}) - $signed({1'b0, rise_previous}) > $signed({1'b0, pileup_step});
+        crossing_q  <= crossing_now;
+        above_pulse <= ~loading & ({1'b0, current} > pulse_point);
+        step_up     <= ~loading
+                       & ($signed({1'b0, rise_sample}) - $signed({1'b0, rise_previous}) > $signed({1'b0, pileup_step}));
     end
 
     // Only a crossing channel shows its restored value to the peak search, so
@@ -152,12 +173,10 @@ module evp_slice
     assign crossing    = crossing_q;
     assign peak_value  = peak_sample - level_base;
 
-    // sample tests
+    // rearm test, cycle 4
     logic below_rearm;
-    logic above_pulse;
 
     assign below_rearm = loading ? (rearm_level != '0) : ({1'b0, current} < rearm_point);
-    assign above_pulse = ~loading & ({1'b0, current} > pulse_point);
 
     // window state
     logic                 claimed_q;
@@ -214,12 +233,29 @@ module evp_slice
     // per-sample update, cycle 4, when the claims of the previous decision arrive
     // The integrator's first and last samples are noted here, so that its
     // operand selects do not wait for the countdown.
+    logic window_due;
+    logic window_clk;
     logic rise_q;
-    logic step_baseline;
+    logic baseline_frozen;
     logic first_owned;
     logic last_owned;
 
-    always_ff @(posedge apply_clk) begin
+    // The window gate stays closed only where every register below would load
+    // the value that it already holds: no claim, an unclaimed tube, no pulse
+    // and no run, armed, no crossing and no run start. Its terms are local
+    // registers but for the claims, which reach the slice at the start of
+    // cycle 4 as they reach the integrator's gate.
+    assign window_due = rst | flush | claim_own | claim_block | claimed_q | above_pulse | (pulse_run != '0)
+                        | ~armed | crossing_q | loading;
+
+    evp_clock_gate u_window_gate (
+        .clk         (apply_clk),
+        .enable      (window_due),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         if (rst || flush) begin
             claimed_q   <= 1'b0;
             owner_q     <= '0;
@@ -238,8 +274,8 @@ module evp_slice
         if (next_claimed) begin
             count <= next_count;
         end
-        pulse_run     <= next_pulse_run;
-        step_baseline <= ~loading & ~next_claimed & ~pulse_freeze;
+        pulse_run       <= next_pulse_run;
+        baseline_frozen <= next_claimed | pulse_freeze;
     end
 
     assign claimed = continues;
@@ -249,7 +285,7 @@ module evp_slice
     // baseline, loaded in cycle 4 of the run start and stepped in cycle 5 of
     // every fourth sample
     // The step takes the cycle after the claims, so that its clock enable is a
-    // local register, and ends before the restore of the next strobe.
+    // local register, and ends before the ring write of the next strobe.
     logic                           baseline_clk;
     logic signed [DIFFERENCE_W-1:0] difference;
     logic signed [DIFFERENCE_W-1:0] shifted;
@@ -259,13 +295,13 @@ module evp_slice
     // constant operands.
     logic [SAMPLE_W-1:0] step_sample;
 
-    assign step_sample = step_due ? current : level_base;
+    assign step_sample = step_due ? newest : level_base;
     assign difference  = $signed({1'b0, step_sample, FRACTION_W'(0)}) - $signed({1'b0, baseline});
     assign shifted    = difference >>> baseline_shift;
 
     evp_clock_gate u_baseline_gate (
         .clk         (step_clk),
-        .enable      ((claim_valid & loading) | (after_claim & step_baseline)),
+        .enable      ((claim_valid & loading) | (after_claim & ~loading & ~baseline_frozen)),
         .test_enable (scan_en),
         .gated_clk   (baseline_clk)
     );
@@ -282,7 +318,7 @@ module evp_slice
     // The claim of a trigger at sample n arrives with sample n+1, which starts
     // the sum at that sample less 32 times the baseline's integer part, which
     // stays frozen for the whole window. The three cycles after it add samples
-    // n-2, n and n-1 out of the history, and every later claim cycle adds its
+    // n-2, n and n-1 out of the ring, and every later claim cycle adds its
     // own sample up to n+29. The cycle after that subtracts the threshold
     // unless the sum is negative. A two-bit phase counts these cycles in the
     // slice itself, so that the adder's operands are selected by local
@@ -291,7 +327,9 @@ module evp_slice
     logic                         start;
     logic                         integrating;
     logic [1:0]                   phase;
-    logic                         start_entry;
+    logic [1:0]                   start_entry;
+    logic                         start_second;
+    logic [1:0]                   catch_entry;
     logic                         showing;
     logic                         catching_up;
     logic                         subtracting;
@@ -310,14 +348,22 @@ module evp_slice
     assign summing     = first_owned | last_owned;
     assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
 
+    // Samples n-2, n and n-1 sit in the entries at the start pointer plus 0,
+    // 2 and 1. The first is overwritten by the ring write at the end of the
+    // same cycle 6 in which n is added, and the last by the write of cycle 10.
+    // For a trigger at x[1] of a run, n-2 lies before the run start and reads
+    // as x[0], the entry of n-1.
+    assign catch_entry = start_entry + {phase == 2'd2, (phase == 2'd3) | ((phase == 2'd1) & start_second)};
+
     // The adder's operands are held at 0 while the tube is not owned, so
     // that the sum logic does not follow the sample at rest.
     always_comb begin
-        addend = (catching_up || !owned) ? '0 : current;
-        if (catching_up && phase == 2'd2) begin
-            addend = previous;
-        end else if (catching_up) begin
-            addend = history[start_entry ^ phase[1]];
+        if (catching_up) begin
+            addend = ring[catch_entry];
+        end else if (owned) begin
+            addend = current;
+        end else begin
+            addend = '0;
         end
         operand = subtracting ? $signed({1'b1, inverted_threshold}) : $signed(SUM_W'(addend));
     end
@@ -340,7 +386,8 @@ module evp_slice
         end
         if (start) begin
             phase       <= 2'd1;
-            start_entry <= history_oldest;
+            start_entry  <= ring_next;
+            start_second <= run_second;
             showing     <= 1'b0;
         end else if (integrating) begin
             phase <= (count == LAST_SAMPLE_COUNT + 1'b1) ? 2'd2 : 2'd0;
