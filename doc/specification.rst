@@ -445,8 +445,8 @@ FIFO or a presented word. The root gates' enables are registered next to the
 gates. Below them, local gates clock the capture registers of each half of
 the array (four tube rows) on ``adc_strobe`` taken straight from the pin, the
 rest of the half's slices on the strobe timing that each half keeps (see
-Channel slice), the peak search's
-compares once per strobe and its later stages on a valid candidate, the
+Channel slice), the peak search's rows on a shown value or a crossing, its
+later stages on a valid candidate, the
 gather on an integration that ends, engines and correction stages on their
 valids. In the slices only these half gates take the acquisition clock. Each
 slice's baseline gate hangs below its half's step gate, which opens in cycle
@@ -459,10 +459,52 @@ activity and during either reset. A fabric reset alone therefore brings the
 reset values of the configuration into the core as a write would: acquisition
 stops, and a window in flight uses the reset levels and ``TUBE_THRESHOLD``
 from then on. In idle only
-the root gates, the synchronizers, the timestamp counter and the gate enable
-registers are clocked. Every clock gate is an integrated gate
+the root gates, the synchronizers, the low bits of the timestamp counter and
+the gate enable registers take every clock. Every clock gate is an integrated gate
 (``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test
 enable on ``scan_en``.
+
+The peak search takes its strobe timing from the dispatch, which keeps the
+one strobe pipeline of both. Its row gates hang below two strobe gates, one
+for the comparisons in cycle 3 and one for the candidates in cycle 4, so the
+clock crosses the band once a strobe. A channel that does not cross shows 0
+to the peak search, and all-zero samples compare as all zero, so a row takes
+the comparison clock only while one of its channels shows a value and once
+after. A row's candidates and maxima take the clock only where a channel of
+the row crossed and once after, which clears the candidates. The maxima of a
+row are read only while the row is valid.
+
+In the dispatch and the arbiter, registers that hold still through a quiet
+stretch of a run take the clock only where they can change. The claim
+registers load at a decision with a winner or a loser and at the next one,
+which writes them back to 0. The claims in force are read only at a decision
+with candidates, so they are taken only at a strobe where a channel crossed.
+The row, column and timestamp of an assigned event load only at an
+assignment. The engine holds step only while an engine is claimed or held,
+and a free engine's countdown holds still. A slice is owned only while its
+engine is held, so the row rise terms are taken only then and once after.
+The pulses to the engines and counters and the end-of-acquisition count run
+only around a decision, a held engine, a pulse in flight or a disabled
+acquisition. The arbiter's offers, its pass flag and its output valid run
+only while an engine offers or an event waits at the output, and the
+dead-time deadline loads after a pass and otherwise only in a cycle where
+``DEAD_TIME`` has changed its value. A register that does not take the clock
+either holds the value it would have loaded or is not read before it loads
+again, so what the ports and registers show does not change. The candidates
+are cleared by the core reset for the same reason, since they are not read
+before the first strobe after it.
+
+The timestamp counter counts every cycle, ``LIVE_CYCLES`` every cycle in
+which the core sees ``ACQ_ENABLE`` set, and the arbiter's elapsed count
+every cycle while it remembers a passed event. Each is kept in parts. The
+low two bits take every counting clock, the next four only in a counting
+cycle where the low two are all 1, and the rest only where the low six are
+all 1 (the elapsed count has two parts, split after bit 1). A bit of a
+binary counter changes only at an edge where every bit below it is 1, so the
+parts read as a plain counter in every cycle. A register read or an event's
+timestamp taken in any cycle is therefore exactly that of a counter clocked
+in every cycle. For example, the timestamp goes from 0x00003F to 0x000040 at
+the one edge where all three parts take the clock.
 
 Channel slice
 -------------

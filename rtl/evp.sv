@@ -239,7 +239,7 @@ module evp
     logic                                  load_baseline;
     logic                                  baseline_step;
     logic                                  flush;
-    logic                                  claim_valid;
+    logic [6:3]                            strobe_stage;
     logic [N_CHANNELS-1:0]                 claim_own;
     logic [N_CHANNELS-1:0]                 claim_block;
     logic [N_ROWS-1:0][N_ENGINES-1:0]      claim_engine;
@@ -421,24 +421,25 @@ module evp
     logic [5:0]                    winner_channel;
     logic [N_CHANNELS-1:0]         winner_window;
     logic [N_CHANNELS-1:0]         candidates;
+    logic                          any_crossing;
     logic                          candidate_enable;
 
     evp_peak_search u_peak_search (
         .clk              (acq_clk),
         .rst              (core_rst),
         .scan_en          (scan_en),
-        .adc_strobe       (adc_strobe),
+        .strobe_stage     (strobe_stage),
         .candidate_enable (candidate_enable),
         .crossing         (slice_crossing),
         .peak_value       (slice_peak_value),
         .claimed          (slice_claimed),
-        .claim_valid      (claim_valid),
         .claim_own        (claim_own),
         .claim_block      (claim_block),
         .winner_valid     (winner_valid),
         .winner_channel   (winner_channel),
         .winner_window    (winner_window),
-        .candidates       (candidates)
+        .candidates       (candidates),
+        .any_crossing     (any_crossing)
     );
 
     // dispatch and engines
@@ -464,6 +465,7 @@ module evp
         .winner_channel   (winner_channel),
         .winner_window    (winner_window),
         .candidates       (candidates),
+        .any_crossing     (any_crossing),
         .slice_claimed    (slice_claimed),
         .slice_owner      (slice_owner),
         .slice_rise       (slice_rise),
@@ -471,7 +473,7 @@ module evp
         .load_baseline    (load_baseline),
         .baseline_step    (baseline_step),
         .flush            (flush),
-        .claim_valid      (claim_valid),
+        .strobe_stage     (strobe_stage),
         .claim_own        (claim_own),
         .claim_block      (claim_block),
         .claim_engine     (claim_engine),

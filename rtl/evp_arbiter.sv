@@ -41,7 +41,20 @@ module evp_arbiter
     logic [N_ENGINES-1:0][DISTANCE_W-1:0] offer_timestamp;
     logic [N_ENGINES-1:0]                 offer_pileup;
 
-    always_ff @(posedge clk) begin
+    // The offers, the pass flag and the output valid hold still while no
+    // engine offers and nothing waits at the output, so they take the clock
+    // only then.
+    logic passed_before;
+    logic handover_clk;
+
+    evp_clock_gate u_handover_gate (
+        .clk         (clk),
+        .enable      (rst | (|engine_valid) | (|offer_valid) | passed_before | passed_valid),
+        .test_enable (scan_en),
+        .gated_clk   (handover_clk)
+    );
+
+    always_ff @(posedge handover_clk) begin
         if (rst) begin
             offer_valid <= '0;
         end else begin
@@ -108,23 +121,27 @@ module evp_arbiter
     // dead-time test for every offer
     // An offer is too soon when it starts before the deadline, the last passed
     // start plus DEAD_TIME. The deadline is registered, so the cycle after a
-    // pass takes nothing.
+    // pass takes nothing. It takes the clock after a pass and otherwise only
+    // where DEAD_TIME has changed, which gives the same value as loading it
+    // in every cycle.
     logic                   last_valid;
     logic [DISTANCE_W-1:0]  last_timestamp;
-    logic                   passed_before;
     logic                   deadline_clk;
+    logic [DISTANCE_W-1:0]  next_deadline;
     logic [DISTANCE_W-1:0]  deadline;
     logic [N_ENGINES-1:0]   too_soon;
 
+    assign next_deadline = last_timestamp + DISTANCE_W'(dead_time);
+
     evp_clock_gate u_deadline_gate (
         .clk         (clk),
-        .enable      (last_valid | passed_before),
+        .enable      (passed_before | (last_valid & (next_deadline != deadline))),
         .test_enable (scan_en),
         .gated_clk   (deadline_clk)
     );
 
     always_ff @(posedge deadline_clk) begin
-        deadline <= last_timestamp + DISTANCE_W'(dead_time);
+        deadline <= next_deadline;
     end
 
     for (genvar e = 0; e < N_ENGINES; e++) begin : g_dead_time
@@ -167,7 +184,7 @@ module evp_arbiter
     assign drop_dead_time = take & ~offered_pileup & offered_too_soon;
     assign pass           = take & ~offered_pileup & ~offered_too_soon;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge handover_clk) begin
         if (rst) begin
             passed_before <= 1'b0;
         end else begin
@@ -196,7 +213,7 @@ module evp_arbiter
     // pileup is the last field of the record and is always 0 here
     assign passed_event = {passed_fields, 1'b0};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge handover_clk) begin
         if (rst) begin
             passed_valid <= 1'b0;
         end else if (pass) begin
@@ -214,8 +231,13 @@ module evp_arbiter
     // We count cycles from the one after a pass and forget the passed event
     // after 2^17 of them. DEAD_TIME is at most 65535 and an event reaches the
     // arbiter within a few hundred cycles of its start, so the decisions equal
-    // those of an elapsed time that saturates at 2^24 - 1.
+    // those of an elapsed time that saturates at 2^24 - 1. The upper bits
+    // change only at a pass or a carry out of the low two, so they take the
+    // clock only then.
     logic                 elapsed_clk;
+    logic                 elapsed_high_clk;
+    logic [1:0]           elapsed_low;
+    logic [ELAPSED_W-1:2] elapsed_high;
     logic [ELAPSED_W-1:0] elapsed;
 
     evp_clock_gate u_elapsed_gate (
@@ -225,17 +247,32 @@ module evp_arbiter
         .gated_clk   (elapsed_clk)
     );
 
+    evp_clock_gate u_elapsed_high_gate (
+        .clk         (elapsed_clk),
+        .enable      (passed_before | (elapsed_low == '1)),
+        .test_enable (scan_en),
+        .gated_clk   (elapsed_high_clk)
+    );
+
+    assign elapsed = {elapsed_high, elapsed_low};
+
     always_ff @(posedge elapsed_clk) begin
         if (rst) begin
             last_valid <= 1'b0;
         end else if (passed_before) begin
-            last_valid <= 1'b1;
-            elapsed    <= '0;
+            last_valid  <= 1'b1;
+            elapsed_low <= '0;
         end else if (elapsed == '1) begin
             last_valid <= 1'b0;
         end else begin
-            elapsed <= elapsed + 1'b1;
+            elapsed_low <= elapsed_low + 1'b1;
         end
+    end
+
+    // The count is not read between a reset and the next pass, which clears
+    // it, so the upper bits need not hold through a reset.
+    always_ff @(posedge elapsed_high_clk) begin
+        elapsed_high <= passed_before ? '0 : elapsed_high + (ELAPSED_W - 2)'(elapsed != '1);
     end
 
     // counters
@@ -269,11 +306,36 @@ module evp_arbiter
         .gated_clk   (passed_clk)
     );
 
+    // LIVE_CYCLES counts in three parts. A bit of a binary counter changes
+    // only at an edge where every bit below it is 1, so the middle bits take
+    // the clock only after a carry out of the low two and the high bits only
+    // after one out of the low six. The count is the same as that of a plain
+    // counter in every cycle.
+    logic        live_middle_clk;
+    logic        live_high_clk;
+    logic [1:0]  live_low;
+    logic [5:2]  live_middle;
+    logic [31:6] live_high;
+
     evp_clock_gate u_live_gate (
         .clk         (free_clk),
         .enable      (rst | acq_enable),
         .test_enable (scan_en),
         .gated_clk   (live_clk)
+    );
+
+    evp_clock_gate u_live_middle_gate (
+        .clk         (live_clk),
+        .enable      (rst | (live_low == '1)),
+        .test_enable (scan_en),
+        .gated_clk   (live_middle_clk)
+    );
+
+    evp_clock_gate u_live_high_gate (
+        .clk         (live_middle_clk),
+        .enable      (rst | (live_middle == '1)),
+        .test_enable (scan_en),
+        .gated_clk   (live_high_clk)
     );
 
     always_ff @(posedge pileup_clk) begin
@@ -289,8 +351,18 @@ module evp_arbiter
     end
 
     always_ff @(posedge live_clk) begin
-        live_cycles <= rst ? '0 : live_cycles + 1'b1;
+        live_low <= rst ? '0 : live_low + 1'b1;
     end
+
+    always_ff @(posedge live_middle_clk) begin
+        live_middle <= rst ? '0 : live_middle + 1'b1;
+    end
+
+    always_ff @(posedge live_high_clk) begin
+        live_high <= rst ? '0 : live_high + 1'b1;
+    end
+
+    assign live_cycles = {live_high, live_middle, live_low};
 
     // register bus
     logic        request_hit;

@@ -21,6 +21,7 @@ module evp_dispatch
     input  logic [5:0]                           winner_channel,
     input  logic [N_CHANNELS-1:0]                winner_window,
     input  logic [N_CHANNELS-1:0]                candidates,
+    input  logic                                 any_crossing,
     input  logic [N_CHANNELS-1:0]                slice_claimed,
     input  logic [N_CHANNELS-1:0][N_ENGINES-1:0] slice_owner,
     input  logic [N_CHANNELS-1:0]                slice_rise,
@@ -28,7 +29,7 @@ module evp_dispatch
     output logic                                 load_baseline,
     output logic                                 baseline_step,
     output logic                                 flush,
-    output logic                                 claim_valid,
+    output logic [6:3]                           strobe_stage,
     output logic [N_CHANNELS-1:0]                claim_own,
     output logic [N_CHANNELS-1:0]                claim_block,
     output logic [N_ROWS-1:0][N_ENGINES-1:0]     claim_engine,
@@ -104,13 +105,21 @@ module evp_dispatch
         end
     end
 
-    assign claim_valid = stage[4];
+    // The peak search takes its strobe timing from here as well.
+    logic claim_valid;
+
+    assign claim_valid  = stage[4];
+    assign strobe_stage = stage[6:3];
 
     // run start and settling, taken at the strobe
+    logic        control_clk;
     logic        run_active;
     logic        run_start;
     logic        strobe_clk;
     logic [15:0] sample_index;
+    logic [1:0]  index_low;
+    logic [15:2] index_high;
+    logic        index_clk;
     logic [15:0] next_index;
     logic [1:0]  step_phase;
     logic [1:0]  next_phase;
@@ -119,7 +128,7 @@ module evp_dispatch
     assign next_index = run_start ? '0 : (sample_index == '1 ? sample_index : sample_index + 1'b1);
     assign next_phase = run_start ? '0 : step_phase + 1'b1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst || !acq_enable) begin
             run_active <= 1'b0;
         end else if (adc_strobe) begin
@@ -144,11 +153,28 @@ module evp_dispatch
             baseline_step    <= next_phase == '0;
             candidate_enable <= acq_enable & (next_index >= settle_samples);
         end
-        sample_index <= next_index;
-        step_phase   <= next_phase;
+        index_low  <= next_index[1:0];
+        step_phase <= next_phase;
     end
 
+    // The upper bits of the index move only at a run start or a carry out of
+    // the low two bits, so they take the strobe clock only then.
+    evp_clock_gate u_index_gate (
+        .clk         (strobe_clk),
+        .enable      (run_start | (index_low == 2'b11)),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        index_high <= next_index[15:2];
+    end
+
+    assign sample_index = {index_high, index_low};
+
     // engine holds, stepped with the slices' countdowns
+    // The holds take the claim clock only while an engine is claimed or held
+    // and once after, and a countdown holds still while its engine is free.
     logic                                engine_clk;
     logic [N_ENGINES-1:0]                engine_held;
     logic [N_ENGINES-1:0][COUNT_W-1:0]   engine_count;
@@ -158,7 +184,8 @@ module evp_dispatch
 
     evp_clock_gate u_engine_gate (
         .clk         (clk),
-        .enable      (claim_valid | flush | rst),
+        .enable      ((claim_valid & ((|engine_claim) | (|engine_held) | (|done_due) | (|release_due)))
+                      | flush | rst),
         .test_enable (scan_en),
         .gated_clk   (engine_clk)
     );
@@ -178,17 +205,23 @@ module evp_dispatch
                 done_due[e]    <= engine_held[e] & (engine_count[e] == LAST_SAMPLE_COUNT + 1'b1);
                 release_due[e] <= engine_held[e] & (engine_count[e] == COUNT_W'(1));
             end
-            engine_count[e] <= engine_claim[e] ? HELD_COUNT : engine_count[e] - 1'b1;
+            if (engine_claim[e]) begin
+                engine_count[e] <= HELD_COUNT;
+            end else if (engine_held[e]) begin
+                engine_count[e] <= engine_count[e] - 1'b1;
+            end
         end
     end
 
     // claims in force at this sample, taken before the slices apply the new ones
+    // They are read only at a decision with candidates, so they are taken only
+    // at a strobe where some channel crossed.
     logic                  claims_clk;
     logic [N_CHANNELS-1:0] claimed_now;
 
     evp_clock_gate u_claims_gate (
         .clk         (clk),
-        .enable      (claim_valid),
+        .enable      (claim_valid & any_crossing),
         .test_enable (scan_en),
         .gated_clk   (claims_clk)
     );
@@ -248,12 +281,19 @@ module evp_dispatch
         .gated_clk   (centre_clk)
     );
 
+    // The counter runs on the free clock, so the strobe's timestamp is the
+    // present count less the decision delay.
+    logic [TIMESTAMP_W-1:0] timestamp;
+
     always_ff @(posedge centre_clk) begin
         for (int e = 0; e < N_ENGINES; e++) begin
             if (lowest_free[e]) begin
                 engine_centre[e] <= winner_channel;
             end
         end
+        assign_row       <= winner_row;
+        assign_column    <= winner_column;
+        assign_timestamp <= timestamp - TIMESTAMP_W'(DECISION_CYCLE);
     end
 
     always_comb begin
@@ -273,36 +313,35 @@ module evp_dispatch
     assign winner_reach      = reach_of(winner_channel);
     assign loser_near_winner = |(losers & winner_reach);
 
+    // A decision without a winner or a loser writes no claim, so the claim
+    // registers take their clock only at a decision that may claim and at the
+    // next one, which clears them.
     logic decision_clk;
+    logic claims_written;
 
     evp_clock_gate u_decision_gate (
         .clk         (clk),
-        .enable      (stage[DECISION_CYCLE] | flush | rst),
+        .enable      ((stage[DECISION_CYCLE] & (winner_valid | any_loser | claims_written)) | flush | rst),
         .test_enable (scan_en),
         .gated_clk   (decision_clk)
     );
-
-    // The counter runs on the free clock, so the strobe's timestamp is the
-    // present count less the decision delay.
-    logic [TIMESTAMP_W-1:0] timestamp;
 
     // Each tube row gets a copy of the engine of a claim, as the slices of all
     // rows take it in the same cycle.
     always_ff @(posedge decision_clk) begin
         if (rst || flush) begin
-            claim_own    <= '0;
-            claim_block  <= '0;
-            claim_engine <= '0;
-            engine_claim <= '0;
+            claim_own      <= '0;
+            claim_block    <= '0;
+            claim_engine   <= '0;
+            engine_claim   <= '0;
+            claims_written <= 1'b0;
         end else begin
-            claim_own    <= next_own;
-            claim_block  <= next_block;
-            claim_engine <= {N_ROWS{next_engine}};
-            engine_claim <= next_engine;
+            claim_own      <= next_own;
+            claim_block    <= next_block;
+            claim_engine   <= {N_ROWS{next_engine}};
+            engine_claim   <= next_engine;
+            claims_written <= winner_valid | any_loser;
         end
-        assign_row       <= winner_row;
-        assign_column    <= winner_column;
-        assign_timestamp <= timestamp - TIMESTAMP_W'(DECISION_CYCLE);
     end
 
     // rise marks, gathered by tube row in cycle 5 and marked in cycle 6
@@ -320,9 +359,11 @@ module evp_dispatch
         end
     end
 
+    // Only an owned slice shows a rise, and a slice is owned only while its
+    // engine is held, so the row terms are taken only then and once after.
     evp_clock_gate u_rise_gate (
         .clk         (clk),
-        .enable      (stage[5]),
+        .enable      (stage[5] & ((|engine_held) | (|rise_rows))),
         .test_enable (scan_en),
         .gated_clk   (rise_clk)
     );
@@ -338,12 +379,33 @@ module evp_dispatch
         end
     end
 
-    // pulses
+    // pulses and end of acquisition
+    // These registers stay 0, or at their running values, through a run
+    // without a candidate, a held engine or a pulse in flight, so they take
+    // the clock only around decisions, held engines and the end of a run.
     logic                 count_event;
     logic                 count_pileup;
     logic [1:0]           count_lost;
+    logic                 pulses_set;
+    logic                 flush_pending;
+    logic                 quiet;
+    logic [3:0]           quiet_cycles;
+    logic                 control_due;
 
-    always_ff @(posedge clk) begin
+    assign pulses_set  = count_event | count_pileup | (|count_lost) | (|assign_valid) | (|event_mark)
+                         | (|integration_done) | (|event_release);
+    assign control_due = rst | pulses_set | winner_valid | any_loser | (|engine_held) | (|done_due)
+                         | (|release_due) | (|rise_rows) | ~acq_enable | ~run_active | (quiet_cycles != '0)
+                         | ~flush_pending | flush;
+
+    evp_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_due),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             count_event      <= 1'b0;
             count_pileup     <= 1'b0;
@@ -371,13 +433,9 @@ module evp_dispatch
         $past(adc_strobe & ~rst, 8) |-> $past(stage[DECISION_CYCLE]));
 
     // end of acquisition
-    logic       flush_pending;
-    logic       quiet;
-    logic [3:0] quiet_cycles;
-
     assign quiet = ~acq_enable & ~adc_strobe;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
         if (rst) begin
             flush_pending <= 1'b0;
             flush         <= 1'b0;
@@ -398,13 +456,43 @@ module evp_dispatch
     assign busy = flush_pending | adc_strobe;
 
     // timestamp
+    // A bit of a binary counter changes only at an edge where every bit below
+    // it is 1, so the middle bits take the clock only after a carry out of the
+    // low two and the high bits only after one out of the low six. The count
+    // is the same as that of a plain counter in every cycle.
+    logic [1:0]             timestamp_low;
+    logic [5:2]             timestamp_middle;
+    logic [TIMESTAMP_W-1:6] timestamp_high;
+    logic                   timestamp_middle_clk;
+    logic                   timestamp_high_clk;
+
+    evp_clock_gate u_timestamp_middle_gate (
+        .clk         (free_clk),
+        .enable      (rst | (timestamp_low == '1)),
+        .test_enable (scan_en),
+        .gated_clk   (timestamp_middle_clk)
+    );
+
+    evp_clock_gate u_timestamp_high_gate (
+        .clk         (timestamp_middle_clk),
+        .enable      (rst | (timestamp_middle == '1)),
+        .test_enable (scan_en),
+        .gated_clk   (timestamp_high_clk)
+    );
+
     always_ff @(posedge free_clk) begin
-        if (rst) begin
-            timestamp <= '0;
-        end else begin
-            timestamp <= timestamp + 1'b1;
-        end
+        timestamp_low <= rst ? '0 : timestamp_low + 1'b1;
     end
+
+    always_ff @(posedge timestamp_middle_clk) begin
+        timestamp_middle <= rst ? '0 : timestamp_middle + 1'b1;
+    end
+
+    always_ff @(posedge timestamp_high_clk) begin
+        timestamp_high <= rst ? '0 : timestamp_high + 1'b1;
+    end
+
+    assign timestamp = {timestamp_high, timestamp_middle, timestamp_low};
 
     // counters
     logic [31:0] events;

@@ -10,18 +10,18 @@ module evp_peak_search
     input  logic                                 clk,
     input  logic                                 rst,
     input  logic                                 scan_en,
-    input  logic                                 adc_strobe,
+    input  logic [6:3]                           strobe_stage,
     input  logic                                 candidate_enable,
     input  logic [N_CHANNELS-1:0]                crossing,
     input  logic [N_CHANNELS-1:0][SAMPLE_W-1:0]  peak_value,
     input  logic [N_CHANNELS-1:0]                claimed,
-    input  logic                                 claim_valid,
     input  logic [N_CHANNELS-1:0]                claim_own,
     input  logic [N_CHANNELS-1:0]                claim_block,
     output logic                                 winner_valid,
     output logic [5:0]                           winner_channel,
     output logic [N_CHANNELS-1:0]                winner_window,
-    output logic [N_CHANNELS-1:0]                candidates
+    output logic [N_CHANNELS-1:0]                candidates,
+    output logic                                 any_crossing
 );
 
     localparam int HALVES = 2;
@@ -95,59 +95,58 @@ module evp_peak_search
         return best;
     endfunction
 
-    // stage timing
-    logic [3:1] strobe_stage;
-    logic       half_due;
-    logic       final_due;
+    // stage timing, from the dispatch
+    logic compare_due;
+    logic claim_valid;
+    logic half_due;
+    logic final_due;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            strobe_stage <= '0;
-            half_due     <= 1'b0;
-            final_due    <= 1'b0;
-        end else begin
-            strobe_stage <= {strobe_stage[2:1], adc_strobe};
-            half_due     <= claim_valid;
-            final_due    <= half_due;
-        end
-    end
+    assign compare_due = strobe_stage[3];
+    assign claim_valid = strobe_stage[4];
+    assign half_due    = strobe_stage[5];
+    assign final_due   = strobe_stage[6];
 
-    // row maxima, cycle 4
-    logic [N_CHANNELS-1:0]           masked;
-    logic [N_ROWS-1:0]               row_found;
-    logic [N_ROWS-1:0]               row_valid;
-    logic [N_ROWS-1:0][2:0]          row_column;
-    logic [N_ROWS-1:0][SAMPLE_W-1:0] row_value;
-    logic                            row_valid_clk;
+    // strobe clocks of the rows
+    // Each row's own gates hang below these two, so that the clock of the
+    // whole band runs only once a strobe.
+    logic compare_clk;
+    logic claim_clk;
 
-    evp_clock_gate u_row_valid_gate (
+    evp_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (compare_due),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    evp_clock_gate u_claim_gate (
         .clk         (clk),
         .enable      (claim_valid | rst),
         .test_enable (scan_en),
-        .gated_clk   (row_valid_clk)
+        .gated_clk   (claim_clk)
     );
 
-    // The candidates load at every strobe, so that they are all 0 when there
-    // is no winner and the dispatch need not qualify them.
-    always_ff @(posedge row_valid_clk) begin
-        if (rst) begin
-            row_valid <= '0;
-        end else begin
-            row_valid <= row_found;
-        end
-        candidates <= masked;
-    end
+    // row maxima, cycle 4
+    logic [N_ROWS-1:0]               row_found;
+    logic [N_ROWS-1:0]               row_crossing;
+    logic [N_ROWS-1:0]               row_valid;
+    logic [N_ROWS-1:0][2:0]          row_column;
+    logic [N_ROWS-1:0][SAMPLE_W-1:0] row_value;
+
+    assign any_crossing = |row_crossing;
 
     for (genvar r = 0; r < N_ROWS; r++) begin : g_row
         logic [N_COLUMNS-1:0]               row_masked;
         logic [N_COLUMNS-1:0][SAMPLE_W-1:0] row_samples;
-        logic                               compare_clk;
+        logic                               later_clk;
         logic                               row_enable;
         logic [1:0][PAIRS-1:0]              later;
         best_t                              lower;
         best_t                              upper;
         best_t                              row_best;
-        logic                               row_data_clk;
+        logic                               row_clk;
+        logic                               valid;
+        logic [N_COLUMNS-1:0]               row_candidates;
         logic [2:0]                         column;
         logic [SAMPLE_W-1:0]                value;
 
@@ -156,15 +155,17 @@ module evp_peak_search
         // The samples hold from cycle 3 to the next restore, so the comparisons
         // are taken a cycle before the claims and the crossings arrive. Each
         // row keeps its own copy of the candidate enable, which the dispatch
-        // holds from strobe to strobe.
-        evp_clock_gate u_compare_gate (
-            .clk         (clk),
-            .enable      (strobe_stage[3]),
+        // holds from strobe to strobe. A channel that does not cross shows 0,
+        // and all-zero samples give all-zero comparisons, so a row takes the
+        // clock only while one of its channels shows a value and once after.
+        evp_clock_gate u_later_gate (
+            .clk         (compare_clk),
+            .enable      ((|row_samples) | (|later) | (row_enable ^ candidate_enable)),
             .test_enable (scan_en),
-            .gated_clk   (compare_clk)
+            .gated_clk   (later_clk)
         );
 
-        always_ff @(posedge compare_clk) begin
+        always_ff @(posedge later_clk) begin
             later[0]   <= compare_four(row_samples[3:0]);
             later[1]   <= compare_four(row_samples[7:4]);
             row_enable <= candidate_enable;
@@ -173,7 +174,6 @@ module evp_peak_search
         assign row_masked = crossing[N_COLUMNS*r +: N_COLUMNS] & ~claimed[N_COLUMNS*r +: N_COLUMNS]
                             & ~claim_own[N_COLUMNS*r +: N_COLUMNS] & ~claim_block[N_COLUMNS*r +: N_COLUMNS]
                             & {N_COLUMNS{row_enable}};
-        assign masked[N_COLUMNS*r +: N_COLUMNS] = row_masked;
 
         // the upper half wins only when strictly larger
         assign lower = best_of_four_stored(row_masked[3:0], row_samples[3:0], later[0]);
@@ -188,20 +188,35 @@ module evp_peak_search
             end
         end
 
-        assign row_found[r] = row_best.valid;
+        assign row_found[r]    = row_best.valid;
+        assign row_crossing[r] = |crossing[N_COLUMNS*r +: N_COLUMNS];
 
-        // the maxima load only when some channel of the row crossed
-        evp_clock_gate u_row_data_gate (
-            .clk         (clk),
-            .enable      (claim_valid & (|crossing[N_COLUMNS*r +: N_COLUMNS])),
+        // A row without a crossing has no candidate, so its candidates and
+        // maxima load only when a channel of the row crossed, and once after
+        // to clear the candidates. The candidates are all 0 when there is no
+        // winner, so the dispatch need not qualify them. The maxima of a row
+        // are read only while it is valid.
+        evp_clock_gate u_row_gate (
+            .clk         (claim_clk),
+            .enable      (row_crossing[r] | row_valid[r] | rst),
             .test_enable (scan_en),
-            .gated_clk   (row_data_clk)
+            .gated_clk   (row_clk)
         );
 
-        always_ff @(posedge row_data_clk) begin
+        always_ff @(posedge row_clk) begin
+            if (rst) begin
+                valid          <= 1'b0;
+                row_candidates <= '0;
+            end else begin
+                valid          <= row_found[r];
+                row_candidates <= row_masked;
+            end
             column <= row_best.index;
             value  <= row_best.value;
         end
+
+        assign row_valid[r]                         = valid;
+        assign candidates[N_COLUMNS*r +: N_COLUMNS] = row_candidates;
 
         assign row_column[r] = column;
         assign row_value[r]  = value;
