@@ -1398,6 +1398,182 @@ def flush():
     return builder, result
 
 
+def resume(builder, edge, count):
+    """Strobes from `edge` on, after the ADCs were parked for a while."""
+    builder.scenario.actions.append(Action(edge, "strobes", count=count))
+    first = builder.strobes
+    builder.segments.append((first, edge, count))
+    builder.strobes += count
+    builder.edge = edge + 4 * count
+    return first
+
+
+def quick_restart(builder, strobe, gap, count):
+    """ACQ_ENABLE written 0 and then 1 after `strobe`, and the next strobe
+    `gap` cycles after it, which starts a run.
+
+    The register port accepts a write two or four edges after its slot, with
+    its clock stopped, and answers two edges later. The bench takes the
+    response two edges after that, so the second write goes ten edges after
+    the first, and its response comes at most eight edges after its slot.
+    Acquisition is disabled for about ten cycles, too short for a flush.
+    """
+    edge = builder.edge_of(strobe)
+    builder.write(CTRL, 0, edge=edge + 2)
+    builder.write(CTRL, 1, edge=edge + 12)
+    return resume(builder, edge + gap, count)
+
+
+def ring():
+    """Run starts next to a trigger, and the peak search at the full strobe rate.
+
+    A run start must leave the three samples up to a trigger in the integral,
+    and samples before the run read as its x[0]. The earlier run of each such
+    part ends on another pedestal, so that an old sample in their place shows
+    in every tube of the window.
+    """
+    builder = Builder("ring", pedestal=200, noise_mask=1, seed=25)
+    enable(builder, SETTLE_SAMPLES=0)
+    builder.tready(1)
+    decisions = {}
+    samples = {}
+
+    # Peak search on consecutive strobes: tube A reads 4000 at sample m and 0
+    # at m+1, tube B 3000 and then 4095. Both cross at m, so A wins, with B
+    # inside its window or outside it as a loser, in either half. A sample of
+    # 0 lies below the baseline and would wrap to a large peak value if taken
+    # at m+1, so A also falls only to 100 above its pedestal.
+    pairs = (((2, 2), (2, 3), False), ((5, 5), (5, 4), False),
+             ((1, 1), (1, 6), True), ((6, 1), (1, 6), True))
+    start = builder.run(8 + 2 * len(pairs) * 40 + 40)
+    for index, ((tube_a, tube_b, loser), fall) in enumerate(
+            [(pair, -4095) for pair in pairs]
+            + [(pair, 100) for pair in (((2, 3), (2, 4), False), ((5, 6), (5, 5), False),
+                                        ((1, 1), (1, 6), True), ((6, 6), (1, 1), True))]):
+        m = start + 8 + 40 * index
+        builder.spot(m, *tube_a, 3800, length=1)
+        builder.spot(m + 1, *tube_a, fall, length=1)
+        builder.spot(m, *tube_b, 2800, length=1)
+        builder.spot(m + 1, *tube_b, 4095, length=6)
+        decisions[m] = "%s engine 0, losers %s" % (tube_a, [tube_b] if loser else [])
+    builder.wait(QUIET)
+
+    # Triggers at x[1] and x[2] of a run, with the ring still holding the
+    # samples of a run on another pedestal. One pulse is already rising at
+    # x[0], and the last part has both triggers in one run.
+    parts = (
+        (1000, [("spot", 1, (3, 3), 900)]),
+        (0, [("shaped", 0, (4, 4), 1600)]),
+        (1000, [("spot", 2, (2, 5), 700)]),
+        (1000, [("shaped", 1, (5, 2), 700)]),
+        (0, [("spot", 1, (1, 1), 800), ("spot", 2, (6, 6), 800)]),
+    )
+    for old_pedestal, pulses in parts:
+        restart(builder)
+        first = builder.run(8)
+        pedestal_at(builder, first, old_pedestal)
+        builder.wait(QUIET)
+        restart(builder)
+        start = builder.run(44)
+        pedestal_at(builder, start, 200)
+        for engine, (kind, offset, tube, amplitude) in enumerate(pulses):
+            if kind == "spot":
+                builder.spot(start + offset, *tube, amplitude, length=6)
+                trigger = start + offset
+            else:
+                builder.gamma(start + offset, *tube, amplitude)
+                trigger = start + offset + 1
+            decisions[trigger] = "%s engine %d, losers []" % (tube, engine)
+            samples[trigger] = trigger - start
+        builder.wait(QUIET)
+
+    # A run start at the strobe after a trigger, with the shortest gap that
+    # the register port allows. The centre and one neighbour rise by 600
+    # from x[n] to x[n+1], so x[n+1] in place of x[n] shows in the energy
+    # and the position.
+    restart(builder)
+    start = builder.run(12)
+    trigger = start + 11
+    builder.spot(trigger, 4, 3, 400, length=1)
+    builder.spot(trigger + 1, 4, 3, 1000, length=3)
+    builder.spot(trigger + 1, 4, 4, 600, length=3)
+    decisions[trigger] = "(4, 3) engine 0, losers []"
+    samples[trigger + 1] = 0
+    quick_restart(builder, trigger, 21, 44)
+    builder.wait(QUIET)
+
+    # The same with a run start at n+2.
+    restart(builder)
+    start = builder.run(12)
+    trigger = start + 10
+    builder.spot(trigger, 3, 4, 400, length=1)
+    builder.spot(trigger + 1, 3, 4, 1000, length=3)
+    builder.spot(trigger + 1, 2, 4, 600, length=3)
+    decisions[trigger] = "(3, 4) engine 0, losers []"
+    samples[trigger + 2] = 0
+    quick_restart(builder, trigger + 1, 21, 44)
+    builder.wait(QUIET)
+
+    # Parked for longer than a write may take to act, so that the run surely
+    # starts at n+1. With SETTLE_SAMPLES 4 the crossing of a far tube at n+3
+    # is then used up.
+    builder.write(SETTLE_SAMPLES, 4)
+    restart(builder)
+    start = builder.run(12)
+    trigger = start + 11
+    builder.spot(trigger, 6, 2, 400, length=1)
+    builder.spot(trigger + 1, 6, 2, 1000, length=3)
+    builder.spot(trigger + 1, 6, 3, 600, length=3)
+    builder.spot(trigger + 3, 1, 7, 800)
+    decisions[trigger] = "(6, 2) engine 0, losers []"
+    samples[trigger + 1] = 0
+    quick_restart(builder, trigger, 148, 44)
+    builder.wait(QUIET)
+
+    # A run start at n+3 takes the rise there as 0, though the tube rises by
+    # more than PILEUP_STEP, and the event is not pile-up.
+    restart(builder)
+    start = builder.run(12)
+    trigger = start + 9
+    builder.spot(trigger, 2, 2, 600, length=2)
+    builder.spot(trigger + 2, 2, 2, 300, length=1)
+    builder.spot(trigger + 3, 2, 2, 1200, length=6)
+    decisions[trigger] = "(2, 2) engine 0, losers []"
+    samples[trigger + 3] = 0
+    quick_restart(builder, trigger + 2, 148, 44)
+    builder.wait(QUIET)
+    builder.write(SETTLE_SAMPLES, 0)
+
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=len(decisions), EVENTS=len(decisions), PILEUP_TRIGGERS=0,
+           LOST_TRIGGERS=4, PILEUP_DROPS=0)
+
+    # A saturated energy would hide a wrong sample in the integral.
+    if any(value >> 2 & 1 for value, _, _ in result["words"]):
+        raise ScenarioError("ring: an energy saturates")
+
+    # every decision and run start is the one that the part is about
+    model = BaselineProbe(builder.scenario)
+    model.run()
+    for strobe, sample in samples.items():
+        if model.run_samples[strobe] != sample:
+            raise ScenarioError("ring: strobe %d is sample %d of its run, not %d"
+                                % (strobe, model.run_samples[strobe], sample))
+    decided = {}
+    for line in model.log:
+        if ": winner " in line:
+            strobe, text = line.split(": winner ", 1)
+            decided[int(strobe.split()[1])] = text
+    if sorted(decided) != sorted(decisions):
+        raise ScenarioError("ring: decisions at strobes %s, expected %s"
+                            % (sorted(decided), sorted(decisions)))
+    for strobe, want in decisions.items():
+        if decided[strobe] != want:
+            raise ScenarioError("ring: strobe %d gives %s, not %s" % (strobe, decided[strobe], want))
+    return builder, result
+
+
 def expect(result, words=None, **counters):
     if words is not None and len(result["words"]) != words:
         raise ScenarioError("expected %d words, the model gives %d" % (words, len(result["words"])))
@@ -1408,7 +1584,7 @@ def expect(result, words=None, **counters):
 
 
 CASES = [workload, idle, partial, edges, correction, pileup, lost, deadtime, fifo, tables,
-         review, resets, reach, freeze, flush]
+         review, resets, reach, freeze, flush, ring]
 
 
 # Files

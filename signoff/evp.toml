@@ -75,3 +75,11 @@ reason = "lockup latches that the scan stitching puts where a chain passes from 
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[3]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "accesses are word-aligned, and no register or table field reaches above bit 16, so these bits are ignored as the interface specification states"
+
+# Directed cases of the sample ring's design review, as a bench of their
+# own: the bench holds at most twelve runs, and the twelve of design.json
+# are locked.
+[[extra_bench]]
+top = "evp_tb"
+files = ["tb/evp_tb.sv"]
+plusargs = ["+test=ring"]
