@@ -310,3 +310,81 @@ baseline's step, the half gates and the text as amended (P4 to P8).
      - Corrected: centres five or more apart in row or column, four at
        most.
      - none needed (text)
+
+Sample ring and window gate
+---------------------------
+
+The slices' four copies of each sample were replaced by a ring of four
+entries, and their window state and pulse run were put behind a gate of
+their own (run records 015 and 017). The changed specification was read by
+a reviewer who had no part in the change and got only the requirements and
+the specification, and who worked each case cycle by cycle. Seven findings
+came back. Q1 was a fault of release 1.0 as well, which the ring as first
+written kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Q1
+     - A run start one strobe after a trigger wrote ``x[0]`` of the new
+       run over the trigger's own ``x[n]`` before the integrator read it,
+       so the window's sum took ``x[n+1]`` in place of ``x[n]``.
+     - serious
+     - The ring writes only each strobe's own sample. The rise test at a
+       run start is held at 0, and a trigger at ``x[1]`` adds the entry of
+       ``x[0]`` twice, which is how samples before a run read as ``x[0]``.
+     - bench: ring case, words 14 and 16 (run start at ``n+1`` after a
+       21-cycle gap and after a park); release 1.0 fails both; words 8, 9
+       and 12 (triggers at ``x[1]``)
+   * - Q2
+     - A strobe gap right after a trigger: the text said that claims reach
+       the slice in cycle 4, which holds only at the fastest strobe rate.
+     - serious if built otherwise
+     - The text states that the claim arrives in cycle 4 of the strobe
+       after the trigger however long the gap, since the half's claim
+       clock follows its strobe timing and the dispatch holds its claims
+       until the next decision.
+     - bench: ring case, words 14 to 16 (gaps of 21 and 148 cycles after
+       the trigger)
+   * - Q3
+     - ``PULSE_LEVEL`` is read in cycle 3, a cycle earlier than in
+       release 1.0, which the text said changed nothing at the ports.
+     - minor
+     - The text names the change and shows it within the interface's rule
+       for a configuration write and a strobe.
+     - none: the interface leaves that sample free
+   * - Q4
+     - The half's ring pointer drove the selects of about 770 multiplexer
+       inputs across the half, in series with the baseline's step and the
+       rise test.
+     - serious (timing)
+     - Each slice keeps a copy of the pointer under a gate of the half.
+     - layout runs of record 017: the baseline's logic fell from 36,825 to
+       29,869 cells after repair, 3.15 to 2.63 mW at partial load; setup
+       met after the ECO
+   * - Q5
+     - The text gave the slice's baseline gate no term for the run start's
+       load in cycle 4.
+     - minor
+     - Text completed (load in cycle 4 of a run start, step in cycle 5).
+     - bench: baseline run (loads at run starts)
+   * - Q6
+     - The text said every term of the window gate's enable but the claims
+       is a register of the slice; the reset and the flush come from the
+       half.
+     - minor
+     - Text corrected; the enables are timed as paths into the gates.
+     - routed timing of record 017: no failing path into a gate enable
+   * - Q7
+     - Stale entries after a run start, the cycle by which the peak search
+       takes its inputs, the flop count, the number of read multiplexers
+       and the strobe spacing were left unstated.
+     - minor
+     - Stated in the section on the channel slice.
+     - bench: ring case, words 0 to 7 (peak search at the fastest rate)
