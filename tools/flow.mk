@@ -108,16 +108,16 @@ $(BUILD)/placed_timing.txt: $(PLACED_DB) scripts/placed_timing.tcl constraints/e
 	cat $@
 
 # Setup and hold of the finished layout by mode and corner, and the router's
-# rule check, for check-route. Each corner is extracted with the nominal
-# rules scaled to sign-off's maximum (slow) or minimum (fast) RC.
+# rule check, for check-route. Each corner is extracted with the kit's
+# rules, capacitance scaled by RC_slow or RC_fast as sign-off scales it.
 ROUTE_REPORTS  := $(BUILD)/route_check
 LIBS_slow      := $(STDCELL_SLOW) $(SRAM_SLOW)
 LIBS_fast      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 SDC_func       := constraints/evp_func.sdc constraints/evp_func_case.sdc
 SDC_shift      := constraints/evp_shift.sdc
-RC_slow        := 1.11
-RC_fast        := 0.89
+RC_slow        := 1.12
+RC_fast        := 0.88
 ROUTE_TIMING   := $(foreach mode,func shift,$(foreach corner,slow fast,$(ROUTE_REPORTS)/$(mode)_$(corner).txt))
 
 $(ROUTE_REPORTS)/rc_%.rules: scripts/scale_rc.py
@@ -126,7 +126,7 @@ $(ROUTE_REPORTS)/rc_%.rules: scripts/scale_rc.py
 
 # $(1) report folder, $(2) finished layout
 define layout_checks
-$(1)/%.txt: $(2) scripts/layout_timing.tcl $$(SDC_func) $$(SDC_shift) $$(SIGNOFF_SDC) \
+$(1)/%.txt: $(2) scripts/layout_timing.tcl flow/wire_rc.tcl $$(SDC_func) $$(SDC_shift) $$(SIGNOFF_SDC) \
             $$(ROUTE_REPORTS)/rc_slow.rules $$(ROUTE_REPORTS)/rc_fast.rules
 	@mkdir -p $(1)
 	LIBS="$$(LIBS_$$(lastword $$(subst _, ,$$*)))" SDC="$$(SDC_$$(firstword $$(subst _, ,$$*)))" \
@@ -155,7 +155,7 @@ ECO_GDS        := $(BUILD)/evp_eco.gds
 ECO_DEF        := $(BUILD)/evp_eco.def
 ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/$(mode)_$(corner).txt))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl tools/eco_settings.tcl constraints/evp_func.sdc $(SIGNOFF_SDC) \
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl flow/wire_rc.tcl tools/eco_settings.tcl constraints/evp_func.sdc $(SIGNOFF_SDC) \
                               $(ROUTE_REPORTS)/rc_slow.rules $(ROUTE_REPORTS)/rc_fast.rules
 	@mkdir -p $(ECO_DIR)
 	rm -f $@
