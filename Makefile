@@ -17,7 +17,7 @@ include tools/checks.mk
 # Each stage restarts when the content of its inputs changes, not their dates.
 # The constraints source sign-off's port-budget helper, so its content is
 # an input of every stage that reads them.
-FLOORPLAN_FILES = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
+FLOORPLAN_FILES = flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
                   flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
 PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl

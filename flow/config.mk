@@ -45,6 +45,10 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export REMOVE_ABC_BUFFERS  = 1
 
+# Wire values of the estimates, which also put the kit's cut resistances
+# into the database for the router's extraction
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
+
 # Repair keeps a fifth of each capacitance limit in hand: on estimated
 # wires one register output was left at 309 fF against 300 after routing.
 export CAP_MARGIN          = 20

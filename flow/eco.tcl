@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Port budgets follow the built tree, as after the clock tree stage.
 set ::clock_tree_built 1
@@ -65,22 +65,18 @@ foreach round {1 2 3} {
     }
 
     # Setup at the slow corner and hold at the fast one, each the worst of
-    # the two. Setup keeps 0.15 ns in hand, since sign-off read a path with
-    # 1 ns slews 0.07 ns worse than this extraction, and the gather's sums
-    # 0.08 ns worse. Hold keeps 0.05 ns,
-    # less than the flow's 0.1 ns, because nearly every wire is extracted
-    # here.
+    # the two. This extraction agrees with sign-off's within 5 % in slew and
+    # 3.4 % in capacitance, and reads setup 0.04 ns worse, so
+    # setup keeps 0.05 ns in hand, slew 15 % and capacitance 10 %. Hold
+    # keeps 0.05 ns, less than the flow's 0.1 ns, because nearly every wire
+    # is extracted here.
     # Slew and capacitance follow setup, since a net that the placement's
-    # estimate kept under its limit can be over it once extracted (303 fF
-    # against 300 at a repair buffer). Sign-off measures them on its own
-    # extraction, which read long wires from small buffers at up to 1.8
-    # times the slew seen here (2.7 ns against 1.5 ns, limit 2.5 ns), so
-    # slew keeps 50 % in hand and capacitance 20 %. Run ahead of setup, this repair left setup repair
-    # with estimated wires, and it stopped at -0.23 ns; limiting wires to
-    # 600 um as well buffered so many nets that setup ended at -0.16 ns.
+    # estimate kept under its limit can be over it once extracted. Run ahead
+    # of setup, this repair left setup repair with estimated wires, and it
+    # stopped at -0.23 ns.
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
-    repair_design -slew_margin 50 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     summary $report "repaired"
 

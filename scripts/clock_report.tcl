@@ -3,6 +3,8 @@
 
 foreach library $::env(LIBS) { read_liberty $library }
 read_db $::env(DB)
+# The kit's cut resistances, whatever the database was given
+source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) { read_sdc $sdc }

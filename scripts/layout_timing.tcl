@@ -4,6 +4,8 @@
 
 foreach library $::env(LIBS) { read_liberty $library }
 read_db $::env(DB)
+# The kit's cut resistances, whatever the database was given
+source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 
 # The port budgets count from the built tree.
 set ::clock_tree_built 1

@@ -4,7 +4,7 @@
 foreach library $::env(SLOW_LIBS) { read_liberty $library }
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 estimate_parasitics -placement
 
 # unit of a pin, by the longest unit path that starts its name
