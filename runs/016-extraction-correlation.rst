@@ -155,22 +155,57 @@ the last round re-routes after it has repaired them on estimates. The
 setup margin of 0.15 ns rested on the same disagreement and can be looked
 at again with the next full run.
 
+Layouts built with the fix
+--------------------------
+
+Two pairs of layouts, each pair the same RTL, were built through routing
+and the ECO at 4 threads and judged by sign-off's power check at the three
+loads (record 017). The first pair is the ring without the quiet units,
+the second the final RTL. "Old" is the platform's wire values with the
+ECO's 50 % slew margin, "new" this fix with the margins below.
+
+==============================  ========  ========  ========  ========
+figure                          ring,     ring,     final,    final,
+                                old       new       old       new
+==============================  ========  ========  ========  ========
+clock buffers                   3,420     3,700     3,231     3,551
+repair buffers                  18,621    20,931    21,530    22,298
+hold buffers                    3,068     3,031     2,650     3,729
+cells remapped by repair        13,592    16,977    11,878    19,520
+clock buffers, partial (mW)     6.73      7.76      5.50      6.66
+repair buffers, partial (mW)    1.44      1.62      2.04      2.18
+hold buffers, partial (mW)      0.11      0.09      0.09      0.12
+full load (mW)                  32.395    33.604    30.322    31.937
+partial load (mW)               22.843    23.937    20.278    21.753
+partial / full                  70.5 %    71.2 %    66.9 %    68.1 %
+setup after routing (ns)        -0.601    +0.156    -0.900    +0.225
+setup after the ECO (ns)        +0.045    +0.156    +0.030    +0.225
+==============================  ========  ========  ========  ========
+
+Setup is the flow's own routed timing at the slow corner, each with its own
+extraction (the old one read long nets optimistic). With the fix the
+routed layout came out of detailed routing with setup met (+0.156 and
++0.225 ns), where with the old values it read -0.6 and -0.9 ns and the ECO
+had to recover it. The clock tree grew
+by about 320 buffers and 1.2 mW at partial load: with the kit's cut
+resistances the tree builder buffers its long nets more. The tree of
+release 1.0 had been built on a quarter of the real resistance and still
+met sign-off's clock slew (70 ps against 150 ps at the typical corner), so
+the old values were not unsafe there, only wrong. A looser slew aim for the
+tree (``-max_slew 0.16``) did not win the power back: it made the tree
+deeper and its cells' internal power larger (record 017).
+
 Not checked
 -----------
 
-- The flow was not run again with the fix. Every stage now reads the new
-  wire values, so placement, the tree and the ECO will change. The new
-  margins were not tried, and sign-off was not run on a layout built with
-  them.
+- Sign-off's whole run on a layout built with the fix is record 018.
 - The fast and typical corners were not compared net by net, and only
   mode ``func`` was timed. The estimate uses the slow corner's values at
   the fast corner too, 27 % high in capacitance there, which makes hold
   look better before routing than after.
-- The gap in partial-load power (19.3 mW after the tree against 27.2 mW in
-  sign-off) was not measured again. On the same placement, the old estimate
-  was within 1.5 % of the typical extraction in total wire capacitance, so
-  the estimate explains little of it. Power was not run with the new
-  values.
+- On the same placement, the old estimate was within 1.5 % of the typical
+  extraction in total wire capacitance, so the estimate explains little of
+  the gap between power after the tree and routed power (record 015).
 - Nets whose names hold brackets are escaped in the SPEF and were left out
   of the whole-design sums, which cover 38,568 of 148,252 nets. The sample
   above includes them.
