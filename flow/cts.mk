@@ -11,7 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(PROJECT_DIR)/flow/cts_post.tcl
 export CONSTRAINTS         = $(SDC_FILE)
 export HOLD_SLACK_MARGIN   = 0.1
-# Setup keeps 0.2 ns in hand after the tree. In the frozen outline the
-# gather's five-way sums came out of the ECO at -0.03 ns with 0.42 ns of
-# skew against them, and the ECO on routed wires could not make it up.
-export SETUP_SLACK_MARGIN  = 0.2
+# Setup keeps 0.05 ns in hand after the tree. With the estimates fitted to
+# the extraction, routing takes no setup slack back from the gather's sums,
+# which the platform's estimates had closed only with 0.2 ns in hand.
+export SETUP_SLACK_MARGIN  = 0.05

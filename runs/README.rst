@@ -130,3 +130,19 @@ not reached or the figure not taken.
      - --
      - --
      - --
+   * - 016 extraction of the flow against sign-off
+     - routed layouts of four attempts, ECO
+     - +0.225 (flow, after routing)
+     - 0
+     - +0.075
+     - --
+     - 0 router
+     - --
+   * - 017 partial-load power on the routed layout
+     - routing, ECO, sign-off's power at three loads
+     - +0.214 (flow)
+     - 0
+     - +0.080
+     - --
+     - 0 router
+     - --
