@@ -96,6 +96,7 @@ set flops [lsort -real -index 3 $flops]
 set tiehi [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_1]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set position 0
@@ -177,6 +178,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Chain end to scan_out through an AND with scan_en, in place of the tie
     # that held it low, so that the port stays still in functional operation.
+    # A buffer stands between the AND and the port, as at every other
+    # output, and repair leaves both as they are.
     set hold [odb::dbInst_create $block $and_master "scan_out_${chain}_hold"]
     [$hold findITerm A] connect $previous_net
     [$hold findITerm B] connect $scan_en_net
@@ -185,12 +188,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$driver ne "NULL" && [regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
         set buffer [$driver getInst]
         [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [output_net $hold X]
     } else {
         if {$driver ne "NULL"} { $driver disconnect }
-        [$hold findITerm X] connect $port_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+        [$buffer findITerm X] connect $port_net
     }
+    [$buffer findITerm A] connect [output_net $hold X]
     place_beside $hold [lindex $previous 0]
+    place_beside $buffer [lindex $previous 0]
+    $hold setDoNotTouch 1
+    $buffer setDoNotTouch 1
 
     puts $report [format "chain %d  flops %5d  lockups %d  first %s  last %s" $chain [llength $order] $lockups \
         [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]

@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_df} $name]} { incr plain_flops }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {$utilization >= 0.58 && $utilization <= 0.70}] utilization [format "%.1f %% of the core (58 to 70 %% after placement)" [expr {100 * $utilization}]]
+# The outline was sized for 62 % at the first freeze and is frozen since.
+# The sample ring of release 1.1 added 7,700 cells in it, and the top of
+# the window after placement moved from 70 to 72 % with them.
+verdict [expr {$utilization >= 0.58 && $utilization <= 0.72}] utilization [format "%.1f %% of the core (58 to 72 %% after placement)" [expr {100 * $utilization}]]
 
 # memories: columns, facing pairs, FIFO pair between the columns
 set columns {
@@ -186,8 +189,9 @@ proc clock_root {net} {
     }
     return ""
 }
-# The next scan element behind a net, through buffers and delay cells: a
-# scan flop's SCD, a lockup latch's D, or a scan_out port.
+# The next scan element behind a net, through buffers, delay cells and the
+# AND with scan_en that holds each scan_out in functional operation: a scan
+# flop's SCD, a lockup latch's D, or a scan_out port.
 proc next_element {net} {
     set queue [list $net]
     set seen {}
@@ -205,6 +209,9 @@ proc next_element {net} {
             if {$pin eq "SCD"} { return [list flop $inst] }
             if {$pin eq "D" && [string match sg13g2_dllrq* $master]} { return [list latch $inst] }
             if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} { lappend queue [[$inst findITerm X] getNet] }
+            if {$pin eq "A" && [regexp {^sg13g2_and2} $master] && [string match scan_out_*_hold [$inst getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
         }
     }
     return {}
