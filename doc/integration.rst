@@ -7,8 +7,8 @@ Ports and registers are in the interface specification, and the behaviour
 behind them in the specification.
 
 Unless a paragraph says otherwise, the figures come from the layout of
-release 1.0, which ``make signoff`` built from a clean checkout of commit
-c9627af and which passed the whole sign-off there (run record 014; the
+release 1.1, which ``make signoff`` built from a clean checkout of commit
+2181c12 and which passed the whole sign-off there (run record 018; the
 layout after the timing ECO, ``evp_eco.def``). Pin positions were read from its DEF with
 ``scripts/pin_summary.py``, and the clock figures were measured on it with
 ``make clock-report``.
@@ -90,21 +90,21 @@ alternate VDD and VSS, each net every 200 um, with VDD at 100 um from the
 die's bottom edge and every 200 um above, and VSS 100 um above each VDD
 line. That gives 264 feed points a rail (``scripts/supply_feeds.py`` writes
 them from the finished layout, ``make feeds``). Sign-off's IR check with
-those feeds (run record 014) found:
+those feeds (run record 018) found:
 
 ====  ===========  ===========  ==========================
 rail  drop         drop (mV)    limit
 ====  ===========  ===========  ==========================
-VDD   0.133 %      1.60         3 %
-VSS   0.125 %      1.50         3 %
+VDD   0.123 %      1.48         3 %
+VSS   0.101 %      1.21         3 %
 ====  ===========  ===========  ==========================
 
 The 3 % limit is the block's share of the drop. The chip's own drop from
 its pads to the crossings adds to it. A chip grid with a coarser TopMetal2
 pitch, or one that misses some of the block's straps, needs the drop
 measured again with its own crossings. For sizing the chip's grid, the
-block drew 34.2 mW at the typical corner in the sustained workload (run
-record 014), about 28 mA, without glitch power, which that run did not
+block drew 31.6 mW at the typical corner in the sustained workload (run
+record 018), about 26 mA, without glitch power, which that run did not
 count.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR
@@ -143,10 +143,10 @@ budgets count from. Skew is the spread of the registers' arrivals.
 clock       corner  registers  registers' arrival (ns)      skew     memories' arrival (ns)       worst slew
                                min, mean, max               (ns)     min, mean, max               (ns)
 ==========  ======  =========  ===========================  =======  ===========================  ==========
-core_clk    slow    12,905     2.259, 2.337, 2.569          0.309    1.980, 2.039, 2.188 (10)     0.234
-core_clk    fast    12,905     0.899, 0.928, 1.006          0.107    0.789, 0.813, 0.878 (10)     0.088
-fabric_clk  slow    347        1.475, 1.502, 1.532          0.056    1.218 (2)                    0.150
-fabric_clk  fast    347        0.605, 0.622, 0.635          0.030    0.497 (2)                    0.063
+core_clk    slow    13,227     2.439, 2.563, 2.758          0.319    2.183, 2.230, 2.361 (10)     0.212
+core_clk    fast    13,227     1.051, 1.130, 1.221          0.170    0.944, 0.970, 1.035 (10)     0.143
+fabric_clk  slow    347        1.760, 1.806, 1.830          0.069    1.496 (2)                    0.159
+fabric_clk  fast    347        0.766, 0.804, 0.819          0.054    0.670 (2)                    0.085
 ==========  ======  =========  ===========================  =======  ===========================  ==========
 
 The memories' clock pins on ``core_clk`` are those of the eight table banks
@@ -156,8 +156,8 @@ because the memories' clock-to-output time takes most of the core cycle.
 The worst slew is over every pin of the tree, buffers and gates included,
 and both clocks find it at the input of one of the tree's buffers. These
 figures come from the flow's extraction. Sign-off's own report, with its
-own definitions and extraction, gives 2.43 ns of latency and 0.360 ns of
-skew for ``core_clk`` at the slow corner (run record 014).
+own definitions and extraction, gives 2.55 ns of latency and 0.318 ns of
+skew for ``core_clk`` at the slow corner (run record 018).
 
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
@@ -169,14 +169,14 @@ clocks have this slack:
 ======================  =====================  ====================
 paths                   setup, slow corner     hold, fast corner
 ======================  =====================  ====================
-core_clk to fabric_clk  0.672 ns               0.397 ns
-fabric_clk to core_clk  0.712 ns               0.204 ns
+core_clk to fabric_clk  0.972 ns               0.358 ns
+fabric_clk to core_clk  1.214 ns               0.186 ns
 ======================  =====================  ====================
 
 An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
 from the hold of the first row and the setup of the second, and an early
 one from the other two. So ``fabric_clk`` must reach its pin no more than
-0.20 ns before and no more than 0.39 ns after ``core_clk`` reaches its pin.
+0.18 ns before and no more than 0.35 ns after ``core_clk`` reaches its pin.
 Sign-off timed the block with no offset at all, and it read the hold slack
 of some paths up to 0.06 ns lower than the flow's check (run record 008),
 so the chip should keep the two edges well inside that window.
@@ -188,7 +188,7 @@ Every budget is the delay outside the block, counted from the clock edge at
 the block's register whose arrival is nearest the clock's mean (the table
 above). Each input is taken as driven by ``sg13g2_buf_4``, and each pin as
 loaded with 10 fF. Sign-off closed the block to these budgets in both modes,
-with a port skew of 0.062 ns in its report (run record 014).
+with a port skew of 0.087 ns in its report (run record 018).
 
 ========================================  ==========  =======  =======  =====================================
 ports                                     clock       max      min      note
@@ -263,7 +263,7 @@ Software can read whether the core is in reset in ``STATUS`` bit 0.
 Test
 ----
 
-Every one of the 13,252 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
+Every one of the 13,574 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
 one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by placement, core flops first and fabric flops last, so that a
 chain changes clock at most once. Each reset synchronizer's first stage
@@ -272,9 +272,9 @@ sits right ahead of its second stage in its chain.
 =======  ======  =====================================
 chains   flops   lockup latch
 =======  ======  =====================================
-0 to 3   1,657   none
-4 to 6   1,656   none
-7        1,656   one (``scan_lockup_7_0``), where the chain passes
+0 to 5   1,697   none
+6        1,696   none
+7        1,696   one (``scan_lockup_7_0``), where the chain passes
                  from ``core_clk`` to ``fabric_clk`` flops
 =======  ======  =====================================
 
@@ -286,8 +286,8 @@ walking one and a pattern through every chain, and it ended in
 resets are held high. ``test_mode`` bypasses the reset synchronizers, so in
 test the reset pins drive the internal resets directly. Every clock gate
 takes ``scan_en`` as its test enable and is open while shifting. The last
-flop of each chain drives its ``scan_out`` in every mode, so the pins toggle
-in functional operation and should be left unused there. ``scan_en`` and
+flop of each chain reaches its ``scan_out`` through an AND with ``scan_en``
+and a buffer, so the pins stay low in functional operation. ``scan_en`` and
 ``test_mode`` must be 0 in functional operation.
 
 The memories are not in the chains. Their BIST pins (``*_BIST_EN``,
@@ -319,7 +319,7 @@ What was not checked
 The inside of the memories is a black box in DRC and LVS, which check only
 their outlines and pins.
 
-The whole sign-off of run record 014 ran the kit's main and extra DRC
+The whole sign-off of run record 018 ran the kit's main and extra DRC
 rules and found nothing; metal density was not checked by it.
 
 The antenna check covered the block's own nets, not the chip's wires to its

@@ -55,19 +55,19 @@ By kind of cell
 Internal (with leakage) and switching power, the latter being the power of
 the cell's output net, in mW at partial load:
 
-======================================  ======  =====  =========  ======  =========
-kind                                    cells   after tree        routed
---------------------------------------  ------  -----------------  -----------------
-..                                      routed  cell   net        cell    net
-======================================  ======  =====  =========  ======  =========
-clock buffers (the tree)                3,040   2.54   2.73       2.59    5.47
-clock gates                             264     0.49   0.05       0.63    0.06
-registers                               13,263  8.26   0.58       13.09   0.58
-repair buffers                          19,520  0.31   1.07       0.28    1.05
-hold buffers                            2,667   0.08   0.02       0.09    0.02
-logic of the units                      93,010  1.07   2.04       1.04    1.98
-logic remapped or resized by the ECO    8,281   0.03   0.04       0.12    0.19
-======================================  ======  =====  =========  ======  =========
+======================================  ======  ======  =======  ======  =======
+kind                                    cells   after tree       routed
+--------------------------------------  ------  ---------------  ---------------
+..                                      routed  cell    net      cell    net
+======================================  ======  ======  =======  ======  =======
+clock buffers (the tree)                3,040   2.54    2.73     2.59    5.47
+clock gates                             264     0.49    0.05     0.63    0.06
+registers                               13,263  8.26    0.58     13.09   0.58
+repair buffers                          19,520  0.31    1.07     0.28    1.05
+hold buffers                            2,667   0.08    0.02     0.09    0.02
+logic of the units                      93,010  1.07    2.04     1.04    1.98
+logic remapped or resized by the ECO    8,281   0.03    0.04     0.12    0.19
+======================================  ======  ======  =======  ======  =======
 
 The clock-net wire is the "net" column of the clock buffers. After the tree
 there were 1,782 hold buffers and 2,008 remapped cells; the ECO brought
