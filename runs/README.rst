@@ -146,3 +146,11 @@ not reached or the figure not taken.
      - --
      - 0 router
      - --
+   * - 018 make signoff for release 1.1, release run
+     - sign-off, both modes, extra DRC rules
+     - +0.111 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,281,561 (74.0 %)
