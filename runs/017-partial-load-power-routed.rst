@@ -95,11 +95,12 @@ the tree (record 013), because routing took more from them than the old
 estimates foresaw. With the fitted wire values the layout comes out of
 routing with setup met and the ECO repairs no setup path; attempt 9 lowers
 the margin to 0.05 ns, and its routed layout meets setup by 0.214 ns at
-memory read paths, with 2,200 cells fewer than attempt 8. The sums are still launched behind the gather's
-select gate and taken behind its sum gate, whose branches the builder
-balances only to within its bound on skew: no useful skew is given on
-purpose while latencies stand on the memories' clock pins (the builder's
-CTS-0922), so they are met without margin, not by the tree.
+memory read paths, with 2,200 cells fewer than attempt 8. The sums are
+still launched behind the gather's select gate and taken behind its sum
+gate, whose branches the builder balances only to within its bound on skew:
+no useful skew is given on purpose while latencies stand on the memories'
+clock pins, as the tree step's log says, so they are met without margin,
+not by the tree.
 
 Not run
 -------
