@@ -7,7 +7,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
-        eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails ci signoff FORCE
+        eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
+        area-breakdown area-breakdown-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -219,6 +220,20 @@ signoff-power-fails:
 feeds: $(ECO_DEF)
 	python3 scripts/supply_feeds.py $(ECO_DEF) signoff/evp_feeds.toml
 
+# Standard-cell area by unit, kind of cell and origin, of the synthesized
+# netlist and of the finished layout, with the nets that repair buffered
+AREA_ARGS = $(SYNTH_DIR)/units.tsv --lef $(STDCELL_LEF) $(SRAM_LEFS) --liberty $(STDCELL_SLOW)
+area-breakdown: $(NETLIST) $(ECO_DEF)
+	python3 scripts/area_breakdown.py $(NETLIST) $(AREA_ARGS) > $(BUILD)/area_synth.txt
+	python3 scripts/area_breakdown.py $(ECO_DEF) $(AREA_ARGS) --synthesized $(NETLIST) > $(BUILD)/area_eco.txt
+	@head -4 $(BUILD)/area_synth.txt; head -5 $(BUILD)/area_eco.txt
+
+area-breakdown-fails:
+	python3 scripts/area_breakdown.py tests/cases/area_breakdown/unknown_master.def tests/cases/area_breakdown/units.tsv \
+	    --lef $(STDCELL_LEF) > $(BUILD)/area_fails.log 2>&1; test $$? -eq 1
+	grep -q "without a size in the LEF: sg13g2_buf_32; instances with unclassified names: 1" $(BUILD)/area_fails.log
+	@echo "area_breakdown failed on the unknown master and the unclassified name, as expected"
+
 # Clock insertion delay, skew and worst clock slew of the finished layout,
 # in mode func at both corners, for the integration notes
 CLOCK_DB      ?= $(ECO_DB)
@@ -307,7 +322,7 @@ views-fails:
 	@echo "check_views failed on the bad views, as expected"
 
 # what CI runs on every landing
-ci: installed-tools model-check function check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco

@@ -154,3 +154,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,281,561 (74.0 %)
+   * - 019 area breakdown of release 1.1
+     - no new run: record 018's netlist, layouts and logs read again
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,281,561 (1,737,259 synthesized)
