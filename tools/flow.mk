@@ -36,11 +36,16 @@ PLACED_NETLIST := $(BUILD)/evp_placed.v
 # Units kept apart in synthesis, for per-unit counts and placement bands
 SYNTH_UNITS    := evp_slice evp_peak_search evp_dispatch evp_gather evp_engine evp_arbiter \
                   evp_correction evp_event_fifo evp_axis_out evp_regs
-# Registers are mapped to the plain flop and swapped for its scan twin after
-# synthesis, which has no scan mapping.
-SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
+# Registers are mapped to the plain flops and swapped for their scan twins
+# after synthesis, which has no scan mapping. The flop without Q_N is
+# allowed: its scan twin is 5.4 um2 smaller.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl*
 
-SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) STDCELL_SLOW_LIB=$(STDCELL_SLOW) \
+# Area first: the clock is out of reach by synthesis's estimate in any case,
+# and the layout's repair closes it.
+SYNTH_OPTIONS  ?= -goal area -effort high
+
+SYNTH_ENV = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) STDCELL_SLOW_LIB=$(STDCELL_SLOW) \
             MACRO_SLOW_LIBS="$(SRAM_SLOW)" TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
             MACRO_LEFS="$(SRAM_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" \
             RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/evp_func.sdc

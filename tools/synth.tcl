@@ -39,7 +39,7 @@ foreach cell [get_cells -hierarchical *] {
 }
 close $units
 
-synthesize -stages $out/stages
+synthesize {*}$::env(SYNTH_OPTIONS) -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
