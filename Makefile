@@ -18,7 +18,7 @@ include tools/checks.mk
 # Each stage restarts when the content of its inputs changes, not their dates.
 # The constraints source sign-off's port-budget helper, so its content is
 # an input of every stage that reads them.
-FLOORPLAN_FILES = flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/outline.tcl flow/geometry.tcl \
+FLOORPLAN_FILES = flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/ties.tcl flow/outline.tcl flow/start_area.tcl flow/geometry.tcl \
                   flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
 PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
@@ -26,7 +26,7 @@ CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/memory_
 ROUTE_FILES     = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
 
 $(call stamp,synth): FORCE
-	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc \
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_UNITS) $(SYNTH_DONT_USE) $(SYNTH_OPTIONS)" $(RTL_FILES) tools/synth.tcl constraints/evp_func.sdc \
 	    $(SIGNOFF_SDC)
 $(call stamp,floorplan): FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION) $(THREADS)" $(FLOORPLAN_FILES) $(SIGNOFF_SDC)
@@ -75,7 +75,7 @@ check-eco: $(ECO_TIMING) $(ECO_REPORTS)/drc.txt
 equivalence-eco: $(EQ_ECO_DIR)/result.txt
 
 check-floor: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(CHECK_FLOOR)
+	DEF=$(PLACED_DEF) START=$(ORFS_REPORTS)/start.txt $(CHECK_FLOOR)
 
 check-design: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) SDC=constraints/evp_func.sdc $(CHECK_DESIGN)
@@ -83,9 +83,10 @@ check-design: $(PLACED_DEF)
 
 # Each check must fail on its bad input, and for the planted fault.
 check-floor-fails:
-	DEF=tests/cases/floorplan_misplaced.def $(CHECK_FLOOR) > $(BUILD)/check_floor_fails.log 2>&1; test $$? -eq 1
+	DEF=tests/cases/floorplan_misplaced.def START=tests/cases/floorplan_start.txt $(CHECK_FLOOR) > $(BUILD)/check_floor_fails.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL macro orientation .*R0 R0 R0 MX" $(BUILD)/check_floor_fails.log
 	grep -q "^FAIL pin sides .*adc_data.767. on north" $(BUILD)/check_floor_fails.log
+	grep -q "^FAIL start utilization .*63.00 %" $(BUILD)/check_floor_fails.log
 	@echo "check-floor failed on the bad floorplan, as expected"
 
 check-design-fails: $(PLACED_DEF)

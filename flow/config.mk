@@ -27,6 +27,7 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # floorplan: the outline frozen with the RTL, then pins, macros, bands and grid
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/start_area.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/fastroute.tcl
@@ -44,6 +45,8 @@ export DIE_HEIGHT          = 1697.22
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export REMOVE_ABC_BUFFERS  = 1
+# tie cells are shared in flow/ties.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 # Wire values of the estimates, which also put the kit's cut resistances
 # into the database for the router's extraction

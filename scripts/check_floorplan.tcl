@@ -43,10 +43,38 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_df} $name]} { incr plain_flops }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-# The outline was sized for 62 % at the first freeze and is frozen since.
-# The sample ring of release 1.1 added 7,700 cells in it, and the top of
-# the window after placement moved from 70 to 72 % with them.
-verdict [expr {$utilization >= 0.58 && $utilization <= 0.72}] utilization [format "%.1f %% of the core (58 to 72 %% after placement)" [expr {100 * $utilization}]]
+verdict [expr {$utilization >= 0.58 && $utilization <= 0.70}] utilization [format "%.1f %% of the core (58 to 70 %% after placement)" [expr {100 * $utilization}]]
+
+# The outline was sized for 62 % at the start, after the scan swap, and is
+# frozen. A start above it passes only as a row of the pending list.
+if {![info exists ::env(START)] || ![file exists $::env(START)]} {
+    verdict 0 "start utilization" "no starting report"
+} else {
+    set start {}
+    foreach line [split [read [open $::env(START)]] "\n"] {
+        if {[llength $line] == 2} { dict set start {*}$line }
+    }
+    if {![dict exists $start utilization] || ![dict exists $start cell_area_um2]} {
+        verdict 0 "start utilization" "$::env(START) gives no utilization"
+    } else {
+        set share [expr {100 * [dict get $start utilization]}]
+        set detail [format "%.2f %% of the core, %.0f um2 of cells (at most 62 %%)" $share [dict get $start cell_area_um2]]
+        set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+        set reason ""
+        if {[file exists $pending_file]} {
+            foreach line [split [read [open $pending_file]] "\n"] {
+                if {[regexp {^start_utilization\s+(.+)$} $line -> reason]} break
+            }
+        }
+        if {[dict get $start utilization] <= 0.62} {
+            verdict 1 "start utilization" $detail
+        } elseif {$reason ne ""} {
+            puts [format "%-4s %-22s %s" OPEN "start utilization" "$detail (pending: $reason)"]
+        } else {
+            verdict 0 "start utilization" $detail
+        }
+    }
+}
 
 # memories: columns, facing pairs, FIFO pair between the columns
 set columns {

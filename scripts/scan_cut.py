@@ -12,7 +12,7 @@ import sys
 source, copy = sys.argv[1:3]
 text = open(source).read()
 
-flop = re.compile(r"^\s*sg13g2_sdfrbp_\d+\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+flop = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 pin = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)", re.S)
 
 flops = []
