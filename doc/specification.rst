@@ -523,8 +523,8 @@ half clock  opens in                                    registers of each slice
 capture     cycle 0, on ``adc_strobe`` from the pin     ``captured`` (12)
 load        cycle 1                                     ``loading`` (1), the run start
 ring 0-3    cycle 2, the gate of the entry written      one ring entry (12 each)
-pointer     cycle 2, and every cycle of a core reset    ``ring_next`` (2), the slice's copy of the
-                                                        half's ring pointer
+pointer     cycle 2, and every cycle of a core reset    ``ring_newest`` (2), the slice's copy of the
+                                                        half's ring pointer, less one
 test        cycle 3                                     ``crossing_q``, ``above_pulse``, ``step_up``
 apply       cycle 4, and every cycle of a flush or a    the slice's window gate, and below it
             core reset                                  ``claimed_q``, ``owner_q``, ``count``,
@@ -537,7 +537,9 @@ sum         a claim or an owned tube in the half, or    the slice's integrator g
                                                         ``start_second``, ``showing``
 ==========  ==========================================  ==============================================
 
-A slice has 129 flops at ``N_ENGINES`` = 3. The ring and the gates change
+A slice has 129 flops at ``N_ENGINES`` = 3. ``BASELINE_SHIFT`` stores at
+most 6, so the configuration copies and the slices carry it in 3 bits, and
+the baseline's arithmetic shift has three stages. The ring and the gates change
 no arithmetic. Every value that the tests, the peak search, the baseline
 and the integrator use is the one given under Data flow. The one change
 seen at the ports is the cycle in which a new ``PULSE_LEVEL`` is first
@@ -553,9 +555,10 @@ no other copy of them. The half keeps the ring pointer ``ring_next``
 next strobe, so that entry holds the oldest sample. In cycle 2 the half opens
 the ring gate of that entry, the entry takes ``captured``, and the pointer
 advances by one at the same edge. Each slice keeps its own copy of the
-pointer, clocked by the half's pointer gate at the same edge and cleared by
-the same reset, so that the selects of its rise-test and baseline
-multiplexers stay inside the slice. With ``p = ring_next`` after the write
+pointer less one, ``ring_newest``, which names the entry written last. It is
+clocked by the half's pointer gate at the same edge and set to 3 by the same
+reset, so that the selects of the slice's read multiplexers stay inside the
+slice and the newest entry is read without a decrement. With ``p = ring_next`` after the write
 of strobe ``m``, the entries hold:
 
 =========  ==========================================================
@@ -576,8 +579,13 @@ cycle 5, so the level tests, the peak value, the start of the integral and
 each owned sample read it up to cycle 4. The peak search takes its inputs by
 the end of cycle 4. The rise test in cycle 3 reads ``x[m-1]`` from entry
 ``p - 2`` and the baseline step in cycle 5 reads ``x[m]`` from entry
-``p - 1``. A slice has three read multiplexers: the rise test's, the
-baseline's and the integrator's, which may be busy in the same cycle.
+``p - 1``. A slice has two read multiplexers. The rise test has one of
+its own, because its read in cycle 3 can meet the integrator's last
+catch-up read in cycle 7 of the strobe before. The baseline step shares the
+other with the integrator's catch-up (below). The two never read in the same
+cycle: the catch-up runs in cycles 5 to 7 after a claim, and the claim has
+frozen the baseline at that sample, so the slice's baseline gate stays
+closed.
 
 The integrator reads the three samples up to the trigger by an entry
 number of its own. When the claim for trigger ``n`` arrives (cycle 4 of
@@ -590,6 +598,14 @@ each read comes before its entry is overwritten, also when the strobe stops.
 The claim arrives in cycle 4 of the strobe after the trigger however long
 the gap between the two, because the half's claim clock follows its own
 strobe timing.
+
+The claim cycle starts the integral at ``x[n+1] - 32 B`` through the
+integral's own adder. In that cycle the adder's first operand is the
+complement of ``{B, 5'b0}`` in place of the integral, its second operand is
+the captured sample and its carry-in is 1. A tube is claimed again only
+after its window has ended, so no catch-up or subtraction meets a claim.
+While the tube is neither owned nor being claimed, the adder's operands rest
+at the integral and 0.
 
 Samples before a run start read as the run's ``x[0]`` (Data flow). The
 ring writes only the sample of each strobe, so two reads stand in for that
@@ -717,23 +733,24 @@ The RTL was first frozen once the whole sign-off had run on a routed layout
 of it, and frozen again after the front end was changed for partial-load
 power (the README names the commit). Later RTL changes need a reason from a
 report, a review or a failing test. The figures below come from the
-synthesis of the final RTL and the layout built from it.
+synthesis of the RTL after the slice's area changes (below), which no
+layout has been built from yet.
 
 =====================  ========  ============  =======  ============
 unit                   places    logic cells   flops    area (um2)
 =====================  ========  ============  =======  ============
-``evp_slice``          64        80,512        8,256    1,119,514
-``evp_correction``     1         10,449        1,545    172,460
-``evp_gather``         1         10,480        657      135,007
-``evp_peak_search``    1         5,380         403      68,607
-``evp_engine``         3         4,618         663      75,171
-``evp_dispatch``       1         2,452         522      46,436
-``evp_arbiter``        1         1,392         351      29,549
-``evp_regs``           1         913           264      19,995
-``evp_event_fifo``     1         520           159      12,361
-``evp_axis_out``       1         200           65       4,779
-top level              1         961           689      52,821
-total                            117,877       13,574   1,736,699
+``evp_slice``          64        68,608        8,256    1,009,259
+``evp_correction``     1         10,430        1,545    172,410
+``evp_gather``         1         10,438        657      134,981
+``evp_peak_search``    1         5,343         403      67,944
+``evp_engine``         3         4,542         663      74,830
+``evp_dispatch``       1         2,424         522      46,474
+``evp_arbiter``        1         1,401         351      29,658
+``evp_regs``           1         920           263      19,943
+``evp_event_fifo``     1         520           159      12,352
+``evp_axis_out``       1         199           65       4,768
+top level              1         954           680      53,098
+total                            105,779       13,564   1,625,716
 =====================  ========  ============  =======  ============
 
 Logic cells leave out buffers and tie cells. The Statement of Work
@@ -746,6 +763,29 @@ value of a crossing channel and the start of the integral against the
 window's baseline. They grew by 7,700 more with the sample ring, whose
 read multiplexers replace the fixed copies of the samples, and the peak
 search by 340 with the gates of its rows.
+
+The slices were then made smaller by 1,723 um2 each (110,255 um2 in all,
+9.8 % of the slices) to win back area inside the frozen outline. The three
+changes leave every value at the ports as it was, cycle by cycle. Each
+figure below is the slice row of the block's synthesis before and after the
+change, with the changes made in this order:
+
+====================================================  ===============  ===============
+change                                                per slice (um2)  64 slices (um2)
+====================================================  ===============  ===============
+``BASELINE_SHIFT`` in 3 bits, one shifter stage less  -249             -15,909
+start of the integral through the integral's adder    -1,337           -85,557
+one ring read for the baseline step and the catch-up  -137             -8,789
+====================================================  ===============  ===============
+
+The 3-bit shift field also takes 10 flops out of the register block and the
+configuration copies. The separate start adder followed the captured sample
+at every strobe in every slice, so its removal also quiets the slices at
+rest. Two other changes were tried and left out. One restored value
+``x - B`` in place of the three level sums made the slice 58 um2 larger, and
+it would change at every sample and cross zero at the pedestal, where the
+sums change only with ``B``. An engine number in place of the one-hot
+``owner_q`` saved a flop but made the slice 49 um2 larger with its decoding.
 
 The outline was sized at the first freeze: after the flops were swapped for
 scan flops the cells took 1,772,596 um2, and with the memories' 848,655 um2

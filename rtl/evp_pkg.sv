@@ -59,12 +59,14 @@ package evp_pkg;
     localparam logic [11:0] RESET_PULSE_LEVEL    = 12'd50;
     localparam logic [11:0] RESET_PILEUP_STEP    = 12'd400;
     localparam logic [15:0] RESET_SETTLE_SAMPLES = 16'd64;
-    localparam logic [3:0]  RESET_BASELINE_SHIFT = 4'd4;
+    localparam logic [2:0]  RESET_BASELINE_SHIFT = 3'd4;
     localparam logic [15:0] RESET_LFSR           = 16'hACE1;
 
     // The average's fraction has 6 bits, so a larger shift would leave
-    // small rises of the pedestal unfollowed for good.
-    localparam logic [3:0]  BASELINE_SHIFT_MAX = 4'd6;
+    // small rises of the pedestal unfollowed for good. The stored shift
+    // therefore fits in 3 bits.
+    localparam int          SHIFT_W            = 3;
+    localparam logic [2:0]  BASELINE_SHIFT_MAX = 3'd6;
 
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -78,7 +80,7 @@ package evp_pkg;
         logic [SAMPLE_W-1:0]   pileup_step;
         logic [RESULT_W-1:0]   tube_threshold;
         logic [15:0]           settle_samples;
-        logic [3:0]            baseline_shift;
+        logic [SHIFT_W-1:0]    baseline_shift;
         logic [15:0]           dead_time;
     } evp_config_t;
 

@@ -231,7 +231,7 @@ module evp_regs
                 ADDR_PILEUP_STEP[5:2]:    config_q.pileup_step    <= merged[SAMPLE_W-1:0];
                 ADDR_TUBE_THRESHOLD[5:2]: config_q.tube_threshold <= merged[RESULT_W-1:0];
                 ADDR_SETTLE_SAMPLES[5:2]: config_q.settle_samples <= merged[15:0];
-                ADDR_BASELINE_SHIFT[5:2]: config_q.baseline_shift <= (merged[3:0] > BASELINE_SHIFT_MAX) ? BASELINE_SHIFT_MAX : merged[3:0];
+                ADDR_BASELINE_SHIFT[5:2]: config_q.baseline_shift <= (merged[3:0] > 4'(BASELINE_SHIFT_MAX)) ? BASELINE_SHIFT_MAX : merged[SHIFT_W-1:0];
                 ADDR_DEAD_TIME[5:2]:      config_q.dead_time      <= merged[15:0];
                 default: ;
             endcase

@@ -27,7 +27,7 @@ module evp_slice
     input  logic [SAMPLE_W-1:0]   pulse_level,
     input  logic [SAMPLE_W-1:0]   pileup_step,
     input  logic [RESULT_W-1:0]   inverted_threshold,
-    input  logic [3:0]            baseline_shift,
+    input  logic [SHIFT_W-1:0]    baseline_shift,
     input  logic                  load_baseline,
     input  logic                  step_due,
     input  logic                  flush,
@@ -82,15 +82,14 @@ module evp_slice
     // sample ring, written in cycle 2
     // The slice keeps raw samples, which change only in their low bits at the
     // pedestal, and refers every test to the baseline instead. Each strobe
-    // writes the captured sample into one of four entries, and ring_next
-    // names the entry written at the next strobe, which holds the oldest
-    // sample. Samples before a run start read as x[0]: the rise test at the
+    // writes the captured sample into one of four entries, and ring_newest
+    // names the entry written last. Samples before a run start read as x[0]: the rise test at the
     // run start is held low, and the integrator of a trigger at x[1] reads
     // x[0] in place of the sample before it.
     logic [BASELINE_W-1:0] baseline;
     logic [SAMPLE_W-1:0]   level_base;
     logic [SAMPLE_W-1:0]   ring [4];
-    logic [1:0]            ring_next;
+    logic [1:0]            ring_newest;
     logic [SAMPLE_W-1:0]   current;
     logic [SAMPLE_W-1:0]   newest;
     logic [SAMPLE_W-1:0]   previous;
@@ -107,22 +106,23 @@ module evp_slice
         assign ring[i] = entry;
     end
 
-    // The slice keeps its own copy of the half's pointer, which advances in
-    // the same cycle 2, so that the ring's read selects stay local.
+    // The slice keeps its own copy of the half's pointer, less one, which
+    // advances in the same cycle 2, so that the ring's read selects stay
+    // local and the newest sample needs no decrement.
     always_ff @(posedge pointer_clk) begin
         if (rst) begin
-            ring_next <= '0;
+            ring_newest <= 2'd3;
         end else begin
-            ring_next <= ring_next + 1'b1;
+            ring_newest <= ring_newest + 1'b1;
         end
     end
 
     // The captured register holds the sample until cycle 4, so the tests and
     // the integrator read it there directly. Only the baseline step, in cycle
-    // 5, reads the sample out of the ring.
+    // 5, reads the sample out of the ring, through the read that it shares
+    // with the integrator's catch-up.
     assign current  = captured;
-    assign newest   = ring[2'(ring_next - 2'd1)];
-    assign previous = ring[2'(ring_next - 2'd2)];
+    assign previous = ring[2'(ring_newest - 2'd1)];
 
     // levels referred to the baseline
     // x > (b >> 6) + level is the same test as r > level. The sums change only
@@ -330,17 +330,15 @@ module evp_slice
     logic [1:0]                   start_entry;
     logic                         start_second;
     logic [1:0]                   catch_entry;
+    logic [1:0]                   newest_entry;
     logic                         showing;
     logic                         catching_up;
     logic                         subtracting;
     logic [SAMPLE_W-1:0]          addend;
     logic signed [SUM_W-1:0]      operand;
+    logic signed [SUM_W-1:0]      accumulated;
+    logic                         carry;
     logic signed [SUM_W-1:0]      integral;
-    logic signed [SUM_W-1:0]      window_base;
-    logic signed [SUM_W-1:0]      first_sum;
-
-    assign window_base = -$signed(SUM_W'({level_base, 5'b0}));
-    assign first_sum   = window_base + $signed(SUM_W'(current));
 
     assign start       = claim_valid & claim_own;
     assign integrating = claim_valid & owned & (count > LAST_SAMPLE_COUNT);
@@ -355,18 +353,31 @@ module evp_slice
     // as x[0], the entry of n-1.
     assign catch_entry = start_entry + {phase == 2'd2, (phase == 2'd3) | ((phase == 2'd1) & start_second)};
 
-    // The adder's operands are held at 0 while the tube is not owned, so
-    // that the sum logic does not follow the sample at rest.
+    // The catch-up shares the baseline's read. It runs in cycles 5 to 7
+    // after a claim, and the claim has frozen the baseline for those cycles.
+    assign newest_entry = catching_up ? catch_entry : ring_newest;
+    assign newest       = ring[newest_entry];
+
+    // The adder's operands are held at 0 while the tube is neither owned
+    // nor being claimed, so that the sum logic does not follow the sample
+    // at rest.
     always_comb begin
         if (catching_up) begin
-            addend = ring[catch_entry];
-        end else if (owned) begin
+            addend = newest;
+        end else if (owned || start) begin
             addend = current;
         end else begin
             addend = '0;
         end
         operand = subtracting ? $signed({1'b1, inverted_threshold}) : $signed(SUM_W'(addend));
     end
+
+    // The start adds the sample to -32 B through the integral's own adder,
+    // since -32 B is the complement of {B, 5'b0} plus the carry-in. No
+    // catch-up or subtraction can meet a start, because a tube is claimed
+    // again only after its window has ended.
+    assign accumulated = start ? $signed(~SUM_W'({level_base, 5'b0})) : integral;
+    assign carry       = start | subtracting;
 
     evp_clock_gate u_integrate_gate (
         .clk         (sum_clk),
@@ -379,14 +390,10 @@ module evp_slice
     // rest at 2 or 3 once a result is kept, because every use also checks the
     // flags of the first and the last owned sample.
     always_ff @(posedge integrate_clk) begin
-        if (start) begin
-            integral <= first_sum;
-        end else begin
-            integral <= integral + operand + SUM_W'(subtracting);
-        end
+        integral <= accumulated + operand + SUM_W'(carry);
         if (start) begin
             phase       <= 2'd1;
-            start_entry  <= ring_next;
+            start_entry  <= ring_newest + 1'b1;
             start_second <= run_second;
             showing     <= 1'b0;
         end else if (integrating) begin
