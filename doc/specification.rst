@@ -583,13 +583,17 @@ the end of cycle 4. The rise test in cycle 3 reads ``x[m-1]`` from entry
 its own, because its read in cycle 3 can meet the integrator's last
 catch-up read in cycle 7 of the strobe before. The baseline step shares the
 other with the integrator's catch-up (below). The two never read in the same
-cycle: the catch-up runs in cycles 5 to 7 after a claim, and the claim has
+cycle. The catch-up runs in cycles 5 to 7 after a claim, and the claim has
 frozen the baseline at that sample, so the slice's baseline gate stays
-closed.
+closed in cycle 5. The next step or run-start load of the slice comes at
+the next strobe, no earlier than cycle 8, because strobes are at least four
+cycles apart. An assertion in the slice checks that the baseline gate is
+never enabled during a catch-up.
 
 The integrator reads the three samples up to the trigger by an entry
 number of its own. When the claim for trigger ``n`` arrives (cycle 4 of
-strobe ``n+1``), it stores ``p`` as ``start_entry``. It then adds
+strobe ``n+1``), it stores ``p`` as ``start_entry``, computed in the slice
+as ``ring_newest + 1``. It then adds
 ``x[n-2]`` from entry ``start_entry`` in cycle 5, ``x[n]`` from
 ``start_entry + 2`` in cycle 6 and ``x[n-1]`` from ``start_entry + 1`` in
 cycle 7. Entry ``start_entry`` is next written at the end of cycle 6 (strobe
@@ -600,12 +604,19 @@ the gap between the two, because the half's claim clock follows its own
 strobe timing.
 
 The claim cycle starts the integral at ``x[n+1] - 32 B`` through the
-integral's own adder. In that cycle the adder's first operand is the
-complement of ``{B, 5'b0}`` in place of the integral, its second operand is
-the captured sample and its carry-in is 1. A tube is claimed again only
-after its window has ended, so no catch-up or subtraction meets a claim.
-While the tube is neither owned nor being claimed, the adder's operands rest
-at the integral and 0.
+integral's own adder, which is 18 bits wide with the sign. In that cycle the
+adder's first operand is ``{1'b1, ~B, 5'b11111}``, the complement of the
+zero-extended ``{B, 5'b0}`` (``-32 B - 1``) in place of the integral, its
+second operand is the captured sample extended with zeros, and its carry-in
+is 1. The carry-in is 1 otherwise only in the subtraction cycle, where the
+second operand is the inverted threshold. Only an owned claim starts the
+integral; a blocked claim reaches the window state and not the integrator.
+An owned claim comes only after the tube's last window has ended, so no
+catch-up or subtraction meets it. While the tube is neither owned nor
+taking an owned claim, the adder's second operand is 0. After the last
+integrated sample and the subtraction the adder follows the captured sample
+while the tube stays owned, and the integrator's gate is closed, so the
+integral holds its result.
 
 Samples before a run start read as the run's ``x[0]`` (Data flow). The
 ring writes only the sample of each strobe, so two reads stand in for that
@@ -766,7 +777,10 @@ search by 340 with the gates of its rows.
 
 The slices were then made smaller by 1,723 um2 each (110,255 um2 in all,
 9.8 % of the slices) to win back area inside the frozen outline. The three
-changes leave every value at the ports as it was, cycle by cycle. Each
+changes are meant to leave every value at the ports as it was. The bench's
+locked cases give the same words and counters at the ports as before; no
+proof of sequential equivalence between the two RTLs was run, since the
+pointer copy and the shift field changed their encoding. Each
 figure below is the slice row of the block's synthesis before and after the
 change, with the changes made in this order:
 

@@ -299,9 +299,13 @@ module evp_slice
     assign difference  = $signed({1'b0, step_sample, FRACTION_W'(0)}) - $signed({1'b0, baseline});
     assign shifted    = difference >>> baseline_shift;
 
+    logic baseline_due;
+
+    assign baseline_due = (claim_valid & loading) | (after_claim & ~loading & ~baseline_frozen);
+
     evp_clock_gate u_baseline_gate (
         .clk         (step_clk),
-        .enable      ((claim_valid & loading) | (after_claim & ~loading & ~baseline_frozen)),
+        .enable      (baseline_due),
         .test_enable (scan_en),
         .gated_clk   (baseline_clk)
     );
@@ -357,6 +361,8 @@ module evp_slice
     // after a claim, and the claim has frozen the baseline for those cycles.
     assign newest_entry = catching_up ? catch_entry : ring_newest;
     assign newest       = ring[newest_entry];
+
+    shared_read: assert property (@(posedge step_clk) disable iff (rst) !(catching_up && baseline_due));
 
     // The adder's operands are held at 0 while the tube is neither owned
     // nor being claimed, so that the sum logic does not follow the sample
