@@ -6,7 +6,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: all synth floorplan place timing cts route finish gds def check-floor check-design check-route \
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
-        image model-check function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
+        image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
         area-breakdown area-breakdown-fails ci signoff FORCE
 all: place timing check-floor check-design
@@ -185,6 +185,33 @@ model-check:
 	python3 -m model.evp_model --self-test
 	python3 -m model.cases --check
 
+# The arbiter's counters against its decisions, proved by induction from any
+# start state in which the counts equal the counters, so that the high bits,
+# which no bench run reaches in its time, are checked at their carries too.
+PROOF_DIR := $(BUILD)/proofs
+
+counter-proof:
+	@mkdir -p $(PROOF_DIR)
+	sby -f -d $(PROOF_DIR)/arbiter_counters tests/proofs/arbiter_counters.sby > $(PROOF_DIR)/arbiter_counters.log 2>&1 \
+	    || { tail -20 $(PROOF_DIR)/arbiter_counters.log; exit 1; }
+	grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/arbiter_counters.log
+	@echo "the arbiter's counters hold their counts"
+
+# bit 17 of DEADTIME_DROPS stuck at 0, for every reader of the counter
+counter-proof-fails:
+	@mkdir -p $(PROOF_DIR)/counter_bad
+	sed -e "s/^\( *\)dead_time_drops <= rst ? '0 : dead_time_drops + 1'b1;/\1dead_time_stored <= rst ? '0 : dead_time_drops + 1'b1;/" \
+	    -e "s/^\( *\)logic \[31:0\] dead_time_drops;/&\n\1logic [31:0] dead_time_stored;\n\1assign dead_time_drops = dead_time_stored \& ~32'h0002_0000;/" \
+	    rtl/evp_arbiter.sv > $(PROOF_DIR)/counter_bad/evp_arbiter.sv
+	test $$(diff rtl/evp_arbiter.sv $(PROOF_DIR)/counter_bad/evp_arbiter.sv | grep -c '^>') -eq 3
+	sed -e 's#^rtl/evp_arbiter.sv$$#evp_arbiter.sv $(PROOF_DIR)/counter_bad/evp_arbiter.sv#' \
+	    tests/proofs/arbiter_counters.sby > $(PROOF_DIR)/counter_bad/arbiter_counters.sby
+	grep -q "^evp_arbiter.sv $(PROOF_DIR)/counter_bad/evp_arbiter.sv$$" $(PROOF_DIR)/counter_bad/arbiter_counters.sby
+	sby -f -d $(PROOF_DIR)/counter_bad/run $(PROOF_DIR)/counter_bad/arbiter_counters.sby \
+	    > $(PROOF_DIR)/counter_bad/run.log 2>&1; test $$? -eq 2
+	grep -q "DONE (FAIL, rc=2)" $(PROOF_DIR)/counter_bad/run.log
+	@echo "the counter proof failed on DEADTIME_DROPS with bit 17 stuck at 0, as expected"
+
 # sign-off's checks of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
 SIGNOFF_JOBS ?= $(THREADS)
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -323,7 +350,7 @@ views-fails:
 	@echo "check_views failed on the bad views, as expected"
 
 # what CI runs on every landing
-ci: installed-tools model-check function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco

@@ -83,3 +83,11 @@ reason = "accesses are word-aligned, and no register or table field reaches abov
 top = "evp_tb"
 files = ["tb/evp_tb.sv"]
 plusargs = ["+test=ring"]
+
+# Clock gate rules of the peak search rows and the half sum gates, counted
+# at the gate cells, and the sample at which a run starts, as a bench of
+# its own with its own top
+[[extra_bench]]
+top = "evp_gates_tb"
+files = ["tb/evp_gate_tap.sv", "tb/evp_gates_tb.sv"]
+plusargs = ["+test=gates", "+test=run_start"]
