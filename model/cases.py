@@ -11,10 +11,11 @@ import random
 import sys
 
 from model.evp_model import (
-    Action, Model, Pulse, Scenario, ScenarioError, evaluate, formula_fill,
+    Action, Model, Pulse, Scenario, ScenarioError, bus_samples, evaluate, formula_fill,
     linearity_address, uniformity_address,
     SHAPED_SPREAD, FAST_SPREAD, FAST_SINGLE, SHAPED_SINGLE, STEP_ALL, FLAT_ALL,
     CTRL, TRIG_LEVEL, PULSE_LEVEL, PILEUP_STEP, TUBE_THRESHOLD, SETTLE_SAMPLES, DEAD_TIME,
+    INTEGRATION_LENGTH,
     STATUS, EVENTS, PILEUP_TRIGGERS, LOST_TRIGGERS, PILEUP_DROPS, DEADTIME_DROPS,
     PASSED, UNIFORMITY_REJECTS, LFSR, FIFO_DROPS, FIFO_LEVEL, LINEARITY_BASE,
     UNIFORMITY_BASE, LFSR_RESET, REGISTER_NAMES,
@@ -1574,6 +1575,213 @@ def ring():
     return builder, result
 
 
+def integrals(scenario):
+    """The model's events with the integral of each tube, sum - 32 B."""
+    model = BaselineProbe(scenario)
+    model.run()
+    found = []
+    for event in model.events:
+        found.append((event, {channel: total - INTEGRATION_LENGTH * event.bases[channel]
+                              for channel, total in event.sums.items()}))
+    return model, found
+
+
+def extremes():
+    """The start of the integral with B and x[n+1] at 2048 or above, and
+    integrals at both ends of their 18-bit range.
+
+    The start adds x[n+1] to the complement of {B, 5'b0}, so a pedestal of
+    3000 sets the top bit of both. A tube that drops to 0 on a pedestal near
+    4095 gives the most negative integral, and a tube held at 4095 on a
+    pedestal near 0 the most positive one, which a high TUBE_THRESHOLD
+    brings back below saturation.
+    """
+    builder = Builder("extremes", pedestal=3000, noise_mask=1, seed=26)
+    enable(builder, SETTLE_SAMPLES=4)
+    builder.tready(1)
+
+    # pedestal 3000, spread and single pulses in both halves, one of them
+    # back at the pedestal at n+1
+    start = builder.run(8 + 4 * 40 + 40)
+    builder.spot(start + 8, 1, 1, 900, length=4)
+    builder.gamma(start + 48, 2, 5, 1000, 1, -1)
+    builder.spot(start + 88, 5, 2, 800, length=1)
+    builder.gamma(start + 128, 6, 6, 1000, -2, 1, shaped=False)
+    builder.wait(QUIET)
+
+    # pedestal 200 with x[n+1] of 2600 and of 4095
+    restart(builder)
+    start = builder.run(8 + 2 * 40 + 40)
+    pedestal_at(builder, start, 200)
+    builder.spot(start + 8, 3, 3, 400, length=1)
+    builder.spot(start + 9, 3, 3, 2600, length=3)
+    builder.spot(start + 9, 3, 4, 2300, length=3)
+    builder.spot(start + 48, 6, 5, 300, length=1)
+    builder.spot(start + 49, 6, 5, 3900, length=2)
+    builder.wait(QUIET)
+
+    # Pedestal 4040 and a pulse of 40 on (3,3). Tube (2,5) sits at 4055 and
+    # drops to 0 from n-2 to past the window, with no baseline step from n-2
+    # to n, so its integral is -32 B.
+    builder.write(TRIG_LEVEL, 20)
+    builder.write(REARM_LEVEL, 10)
+    restart(builder)
+    start = builder.run(11 + 40)
+    pedestal_at(builder, start, 4040)
+    builder.spot(start + 11, 3, 3, 40, length=4)
+    builder.spot(start + 9, 2, 5, -4095, length=34)
+    builder.wait(QUIET)
+
+    # Pedestal 0 and tube (2,0) at 4095 from sample 2, where its crossing is
+    # used up by the settling, through the window of (3,1) at 11. Its
+    # integral is 131040 less 32 times its x[0].
+    builder.write(TRIG_LEVEL, 200)
+    builder.write(REARM_LEVEL, 100)
+    builder.write(SETTLE_SAMPLES, 8)
+    builder.write(TUBE_THRESHOLD, 130000)
+    restart(builder)
+    start = builder.run(11 + 40)
+    pedestal_at(builder, start, 0)
+    builder.spot(start + 2, 2, 0, 4095, length=50)
+    builder.spot(start + 11, 3, 1, 600, length=4)
+    builder.wait(QUIET)
+    builder.write(TUBE_THRESHOLD, 0)
+
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=8, EVENTS=8, PILEUP_TRIGGERS=0, LOST_TRIGGERS=0, PILEUP_DROPS=0)
+    if any(value >> 2 & 1 for value, _, _ in result["words"]):
+        raise ScenarioError("extremes: an energy saturates")
+
+    # the parts reach what they are about
+    scenario = builder.scenario
+    _, found = integrals(scenario)
+    high_start = 0
+    low_start = 0
+    for event, sums in found:
+        after = bus_samples(scenario.pulses, event.strobe + 1, scenario.pedestal,
+                            scenario.noise_mask)
+        for channel in sums:
+            if event.bases[channel] >= 2048 and after[channel] >= 2048:
+                high_start += 1
+            elif event.bases[channel] < 2048 and after[channel] >= 2048:
+                low_start += 1
+    every = [value for _, sums in found for value in sums.values()]
+    if high_start < 4 * 9 or low_start < 2:
+        raise ScenarioError("extremes: %d starts with B and x[n+1] at 2048 or above, %d with"
+                            " x[n+1] alone" % (high_start, low_start))
+    if min(every) > -129000 or max(every) < 131000:
+        raise ScenarioError("extremes: integrals reach only %d to %d" % (min(every), max(every)))
+    return builder, result
+
+
+def shift():
+    """BASELINE_SHIFT read back after every write, and events at k = 0 and 6.
+
+    A write above 6 stores 6, whatever its bit 3. Each shift then meets a
+    pedestal step of 40 below PULSE_LEVEL and a fall of 60, so that the
+    baselines of the windows lie apart for every k.
+    """
+    builder = Builder("shift", pedestal=200, noise_mask=1, seed=27)
+    enable(builder, SETTLE_SAMPLES=4)
+    builder.tready(1)
+
+    # every value of the field, and bits above it
+    for value in (8, 9, 13, 14, 0, 6, 7, 15, 1, 2, 3, 4, 5, 10, 11, 12, 0x10, 0x1B):
+        builder.write(BASELINE_SHIFT, value)
+        builder.read(BASELINE_SHIFT, expect=min(value & 0xF, 6))
+
+    # k = 0, k = 6, and 6 stored for a write of 8
+    for value in (0, 6, 8):
+        builder.write(BASELINE_SHIFT, value)
+        restart(builder)
+        start = builder.run(110)
+        pedestal_at(builder, start, 200)
+        builder.step(start + 10, 40)
+        builder.spot(start + 30, 1, 1, 600, length=4)
+        builder.gamma(start + 34, 2, 6, 900, -1, 1)
+        builder.step(start + 50, -60)
+        builder.gamma(start + 70, 6, 6, 1000, 1, 1)
+        builder.spot(start + 74, 5, 1, 600, length=4)
+        builder.wait(QUIET)
+    builder.write(BASELINE_SHIFT, 4)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=12, EVENTS=12, PILEUP_TRIGGERS=0, LOST_TRIGGERS=0, PILEUP_DROPS=0)
+    if any(value >> 2 & 1 for value, _, _ in result["words"]):
+        raise ScenarioError("shift: an energy saturates")
+
+    # each part's events read other baselines than those of the next part
+    _, found = integrals(builder.scenario)
+    parts = [found[index:index + 4] for index in range(0, 12, 4)]
+    for first, second in zip(parts, parts[1:]):
+        if all(a.bases == b.bases for (a, _), (b, _) in zip(first, second)):
+            raise ScenarioError("shift: two shifts give the same baselines")
+    return builder, result
+
+
+def catchup():
+    """Claims at baseline step samples, in each of the four ring phases.
+
+    The baseline step in cycle 5 shares a ring read with the integrator's
+    catch-up, and the claim freezes the baseline there. With k = 0 a step
+    taken in that cycle would load x[n-2] of each owned tube, so every tube
+    is raised by 100 at n-2, and the tube's next event, 32 samples later,
+    reads its baseline. Each run is 105 strobes long, so the four runs
+    start in four ring phases. The first run also has a trigger at x[1].
+    """
+    builder = Builder("catchup", pedestal=200, noise_mask=1, seed=28)
+    enable(builder, BASELINE_SHIFT=0, SETTLE_SAMPLES=0)
+    builder.tready(1)
+    length = 105
+    centres = (((1, 1), (6, 6)), ((2, 2), (7, 5)), ((1, 3), (6, 4)), ((2, 5), (7, 2)))
+    triggers = {}
+    for part, (top, bottom) in enumerate(centres):
+        if part:
+            restart(builder)
+        start = builder.run(length)
+        if part == 0:
+            builder.spot(start + 1, 1, 6, 600, length=4)
+            builder.spot(start + 33, 1, 6, 600, length=4)
+            triggers[start + 1] = (1, 6)
+            triggers[start + 33] = (1, 6)
+        for offset in (3, 35, 67):
+            for tube, delay in ((top, 0), (bottom, 4)):
+                trigger = start + offset + delay
+                builder.flat(trigger - 2, 100, 1)
+                builder.spot(trigger, *tube, 700, length=4)
+                triggers[trigger] = tube
+        builder.wait(QUIET)
+    builder.end()
+    result = finalize(builder)
+    expect(result, words=len(triggers), EVENTS=len(triggers), PILEUP_TRIGGERS=0,
+           LOST_TRIGGERS=0, PILEUP_DROPS=0)
+
+    # every claim but those of x[1] falls on a step sample, and the runs
+    # start in four ring phases
+    model = BaselineProbe(builder.scenario)
+    model.run()
+    decided = {}
+    for line in model.log:
+        if ": winner " in line:
+            strobe, text = line.split(": winner ", 1)
+            decided[int(strobe.split()[1])] = text
+    if sorted(decided) != sorted(triggers):
+        raise ScenarioError("catchup: decisions at strobes %s, expected %s"
+                            % (sorted(decided), sorted(triggers)))
+    for strobe, tube in triggers.items():
+        if not decided[strobe].startswith("%s engine" % (tube,)):
+            raise ScenarioError("catchup: strobe %d gives %s" % (strobe, decided[strobe]))
+        sample = model.run_samples[strobe]
+        if sample != 1 and sample != 33 and (sample + 1) % 4:
+            raise ScenarioError("catchup: the claim of strobe %d is not at a step sample" % strobe)
+    phases = {first % 4 for first in range(0, len(centres) * length, length)}
+    if phases != {0, 1, 2, 3} or any(model.run_samples[part * length] != 0
+                                     for part in range(len(centres))):
+        raise ScenarioError("catchup: the runs do not start in four ring phases")
+    return builder, result
+
+
 def expect(result, words=None, **counters):
     if words is not None and len(result["words"]) != words:
         raise ScenarioError("expected %d words, the model gives %d" % (words, len(result["words"])))
@@ -1584,7 +1792,7 @@ def expect(result, words=None, **counters):
 
 
 CASES = [workload, idle, partial, edges, correction, pileup, lost, deadtime, fifo, tables,
-         review, resets, reach, freeze, flush, ring]
+         review, resets, reach, freeze, flush, ring, extremes, shift, catchup]
 
 
 # Files

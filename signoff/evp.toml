@@ -76,13 +76,16 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[3]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "accesses are word-aligned, and no register or table field reaches above bit 16, so these bits are ignored as the interface specification states"
 
-# Directed cases of the sample ring's design review, as a bench of their
-# own: the bench holds at most twelve runs, and the twelve of design.json
-# are locked.
+# Directed cases of the design reviews of the sample ring and of the
+# slices' area changes, as a bench of their own: the bench holds at most
+# twelve runs, and the twelve of design.json are locked.
 [[extra_bench]]
 top = "evp_tb"
 files = ["tb/evp_tb.sv"]
-plusargs = ["+test=ring"]
+plusargs = ["+test=ring",
+            "+test=extremes",
+            "+test=shift",
+            "+test=catchup"]
 
 # Clock gate rules of the peak search rows and the half sum gates, counted
 # at the gate cells, and the sample at which a run starts, as a bench of
