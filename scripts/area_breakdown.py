@@ -415,6 +415,64 @@ def main():
     print()
 
     repair_report(cells, ports, nets, masters, arguments.top)
+    hold_report(cells, nets, masters)
+
+
+def hold_report(cells, nets, masters):
+    """Hold buffers by the endpoints that they delay: unit and pin of each sink."""
+    loads = collections.defaultdict(list)
+    output_net = {}
+    for net, connections in nets:
+        for instance, pin in connections:
+            if instance == "PIN":
+                loads[net].append(("PIN", pin))
+                continue
+            direction = masters[cells[instance]["master"]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                output_net[instance] = net
+            elif direction == "INPUT":
+                loads[net].append((instance, pin))
+
+    holds = [name for name, cell in cells.items() if cell["origin"] == "hold"]
+    if not holds:
+        print("no hold buffers")
+        return
+    groups = collections.Counter()
+    group_area = collections.Counter()
+    for name in holds:
+        if name not in output_net:
+            fail("hold buffer %s drives no net" % name)
+        sinks = []
+        pending = [output_net[name]]
+        while pending:
+            for instance, pin in loads[pending.pop()]:
+                if instance != "PIN" and cells[instance]["origin"] == "hold":
+                    pending.append(output_net[instance])
+                else:
+                    sinks.append((instance, pin))
+        if not sinks:
+            fail("hold buffer %s reaches no sink" % name)
+        classes = set()
+        for instance, pin in sinks:
+            if instance == "PIN":
+                classes.add("output port")
+                continue
+            cell = cells[instance]
+            kind = cell["kind"]
+            if kind == "macro":
+                classes.add("memory pins")
+            elif kind.startswith("flip-flop"):
+                classes.add("%s, flip-flop %s" % (cell["unit"], "scan input SCD" if pin == "SCD" else pin))
+            else:
+                classes.add("%s, %s %s" % (cell["unit"], kind, pin))
+        key = " / ".join(sorted(classes))
+        groups[key] += 1
+        group_area[key] += cells[name]["area"]
+    print("hold buffers %d, area %.0f um2, by the endpoints they reach" % (len(holds), sum(group_area.values())))
+    print("%-64s %7s %9s" % ("endpoints", "cells", "area_um2"))
+    for key, number in groups.most_common():
+        print("%-64s %7d %9.0f" % (key[:64], number, group_area[key]))
+    print()
 
 
 def repair_report(cells, ports, nets, masters, top):
