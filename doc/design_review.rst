@@ -388,3 +388,128 @@ written kept.
      - minor
      - Stated in the section on the channel slice.
      - bench: ring case, words 0 to 7 (peak search at the fastest rate)
+
+Area of the slices
+------------------
+
+Three changes made the slices smaller for release 1.2 (run records 019 and
+020): the baseline shift carried in 3 bits, the start of the integral made
+through the integral's own adder, and one ring read shared by the baseline
+step and the catch-up, with each slice's pointer copy holding the pointer
+less one. A reviewer who had no part in the change got only the
+requirements, the changed specification and its differences, and worked
+the change cycle by cycle at limits, under errors and mode changes and
+against the budgets. Thirteen findings came back. None found a fault of the
+function; the serious one asked whether the claim path still meets the
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A1
+     - The claim now selects the integral adder's first operand and its
+       carry-in, so the whole 18-bit carry chain lies behind the claim that
+       crosses the array.
+     - serious if it fails
+     - None needed.
+     - routed timing of record 020, attempt 3: worst setup +0.138 ns in
+       mode ``func`` at the slow corner, every claim path included; the
+       whole sign-off of record 021
+   * - A2
+     - The text said "the complement of ``{B, 5'b0}``" without its width:
+       sign-extended, it would be wrong for ``B`` of 2048 and more.
+     - minor
+     - The text gives the operand bit by bit (``{1'b1, ~B, 5'b11111}``),
+       the sample extended with zeros, and the carry-in in every cycle.
+     - extra bench, case ``extremes`` (pedestal 3000, both extremes of the
+       integral); it fails with the operand sign-extended, as does the
+       locked baseline run
+   * - A3
+     - A clamp that cut ``BASELINE_SHIFT`` to 3 bits before comparing would
+       store 0 to 5 for writes of 8 to 13.
+     - minor
+     - The register block compares the whole written field and then
+       stores 3 bits.
+     - extra bench, case ``shift`` (read back after every write of 0 to
+       15, 0x10 and 0x1B, events after a write of 8); it fails with the
+       field cut before the clamp, where every locked run passes
+   * - A4
+     - The argument that the baseline step and the catch-up never share a
+       read left out the strobe spacing of four cycles.
+     - none
+     - Text completed. The assertion ``shared_read`` in the slice checks at
+       every step clock that the baseline gate is not enabled during a
+       catch-up.
+     - the locked bench with the assertion; with ``~baseline_frozen``
+       dropped from the gate's enable it fires in eight of the twelve runs.
+       Extra bench, case ``catchup`` (claims at step samples in all four
+       ring phases, ``k`` = 0)
+   * - A5
+     - The text still said the integrator stores ``p`` as ``start_entry``,
+       though the slice now holds ``p - 1``.
+     - minor
+     - Text: ``start_entry`` is ``ring_newest + 1``.
+     - extra bench, case ``catchup`` (four ring phases, a trigger at
+       ``x[1]``), case ``ring``
+   * - A6
+     - Whether a blocked claim can start an owned tube's integral was left
+       open by the text.
+     - minor
+     - Text: only an owned claim starts the integral, as the RTL does. A
+       blocked claim reaches the window state alone.
+     - locked bench, pileup and lost runs, which make blocked windows;
+       whether one of them lands on an owned tube in mid-integration was
+       not checked, and no per-tube check of the integral was run
+   * - A7
+     - The adder's operands after the last add and the carry-in outside
+       the claim were not stated.
+     - minor
+     - Text: the adder follows the captured sample while the tube stays
+       owned, with the integrator's gate closed, and the carry-in is 1
+       only at a claim and at the subtraction.
+     - locked bench: every word reads the result held until it is taken
+   * - A8
+     - The text claimed every value at the ports unchanged cycle by cycle,
+       which no proof showed.
+     - minor
+     - Text: the locked cases give the same words and counters; no proof
+       of sequential equivalence between the two RTLs was run.
+     - locked bench, all twelve runs
+   * - A9
+     - The start adder's saving (1,337 um2 a slice) looked large for one
+       subtractor, and untouched units moved.
+     - minor
+     - None: synthesis's figures, which move by some 2 % with the order
+       of gates.
+     - record 020: the layout starts at 61.83 % of the core
+   * - A10
+     - The removed adder followed the sample at every strobe, so the
+       ratio of partial to full load could move either way.
+     - minor
+     - None needed.
+     - sign-off's power at three loads, record 020: 68.1 % partial, 2.8 %
+       idle; record 021
+   * - A11
+     - Decision latency and the end of integration to the FIFO write.
+     - none
+     - The change moves neither: decision in cycle 7, 24 of 30 cycles.
+     - locked bench, latency bound on each word
+   * - A12
+     - Reset, flush, scan, a run stopped and restarted, configuration
+       writes during a run.
+     - none
+     - A core reset opens every gate and resets both pointers together;
+       a flush needs 16 cycles without a strobe, longer than a catch-up.
+     - locked bench, resets and baseline runs; gate bench, ``run_start``
+   * - A13
+     - Outside the change: a trigger at ``x[1]`` with a run start at the
+       next strobe, and a flush while a claim is still pending.
+     - minor
+     - Not analysed for this release; left open.
+     - none

@@ -67,6 +67,24 @@ No cell of the block is placed within 10.08 um of its east and west edges
 or within 11.34 um of its north and south edges, so the chip's own cells
 may be placed up to the outline.
 
+Fill and density
+----------------
+
+The block is delivered without fill. Its GDS holds no shape on the kit's
+fill datatypes (the release 1.1 GDS was read for them), and the kit's
+density rules, which are windows over the whole chip, were run on no
+layout of the block. The chip's fill and its density check therefore cover
+the block's area as part of the chip.
+
+The LEF abstract closes Metal1 to Metal5 over the whole outline, but for
+the pins and their spacing, and has no obstruction on TopMetal1 and
+TopMetal2. A fill step that follows the abstract puts no metal fill into
+the block on Metal1 to Metal5, and may fill TopMetal1 between the supply
+straps, keeping the layer's spacing to them, and TopMetal2 anywhere. The
+abstract says nothing of Activ and GatPoly, so a fill of those layers must
+run on the merged GDS, where the block's own shapes keep it out of the
+cells, or leave the block's outline empty.
+
 Supplies
 --------
 
