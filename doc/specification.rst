@@ -744,24 +744,24 @@ The RTL was first frozen once the whole sign-off had run on a routed layout
 of it, and frozen again after the front end was changed for partial-load
 power (the README names the commit). Later RTL changes need a reason from a
 report, a review or a failing test. The figures below come from the
-synthesis of the RTL after the slice's area changes (below), which no
-layout has been built from yet.
+synthesis of release 1.2 (run record 021), which maps every register to the
+flop without ``Q_N`` and is set for area (run record 020).
 
 =====================  ========  ============  =======  ============
 unit                   places    logic cells   flops    area (um2)
 =====================  ========  ============  =======  ============
-``evp_slice``          64        68,608        8,256    1,009,259
-``evp_correction``     1         10,430        1,545    172,410
-``evp_gather``         1         10,438        657      134,981
-``evp_peak_search``    1         5,343         403      67,944
-``evp_engine``         3         4,542         663      74,830
-``evp_dispatch``       1         2,424         522      46,474
-``evp_arbiter``        1         1,401         351      29,658
-``evp_regs``           1         920           263      19,943
-``evp_event_fifo``     1         520           159      12,352
-``evp_axis_out``       1         199           65       4,768
-top level              1         954           680      53,098
-total                            105,779       13,564   1,625,716
+``evp_slice``          64        70,272        8,256    991,270
+``evp_correction``     1         10,281        1,545    166,034
+``evp_gather``         1         10,517        657      134,761
+``evp_peak_search``    1         6,269         403      73,394
+``evp_engine``         3         4,610         663      73,443
+``evp_dispatch``       1         2,423         522      44,490
+``evp_arbiter``        1         1,463         351      28,712
+``evp_regs``           1         916           263      18,995
+``evp_event_fifo``     1         508           159      11,937
+``evp_axis_out``       1         203           65       4,607
+top level              1         978           680      50,625
+total                            108,440       13,564   1,598,269
 =====================  ========  ============  =======  ============
 
 Logic cells leave out buffers and tie cells. The Statement of Work
@@ -776,7 +776,8 @@ read multiplexers replace the fixed copies of the samples, and the peak
 search by 340 with the gates of its rows.
 
 The slices were then made smaller by 1,723 um2 each (110,255 um2 in all,
-9.8 % of the slices) to win back area inside the frozen outline. The three
+9.8 % of the slices, measured in one synthesis with the default settings)
+to win back area inside the frozen outline. The three
 changes are meant to leave every value at the ports as it was. The bench's
 locked cases give the same words and counters at the ports as before; no
 proof of sequential equivalence between the two RTLs was run, since the
@@ -806,10 +807,14 @@ scan flops the cells took 1,772,596 um2, and with the memories' 848,655 um2
 at 62 % utilization the outline is 2545.92 x 1697.22 um (core 2525.76 x
 1674.54 um), a 3:2 rectangle. The outline holds since. The netlist of
 release 1.0 took 1,857,120 um2 after the scan swap and started at 64 % of
-the same core. The netlist of release 1.1 takes 2,013,650 um2 after the
-scan swap, so it starts at 68 %, and places at 70.3 %. That is a finding
-against the frozen outline, which the flow absorbs: the layout routes
-without violation and meets timing, and the project's floorplan check
-allows up to 72 % after placement where it allowed 70 %. The clock tree,
-timing repair and the ECO bring the routed layout to 2,281,561 um2 of
-cells, 74.0 % of the core (run record 018).
+the same core. The netlist of release 1.1 took 2,013,650 um2 after the scan swap, started
+at 68 % and placed at 70.3 %, over the project's window of 70 % after
+placement. Release 1.2 brings it back into the outline as planned (run
+records 019 and 020): the scan swap takes the twin without ``Q_N``
+(63.50 um2 against 68.95), the tied reset pins share a tie cell by eight in
+place of one each, synthesis is set for area, and the slices are smaller.
+After the scan swap its cells take 1,766,502 um2, so it starts at 61.83 %
+of the core, and it places at 66.4 %. The clock tree, timing repair and the
+ECO bring the routed layout to 2,119,568 um2 of cells, 70.1 % of the core.
+The project's floorplan check fails a start above 62 % and a placement
+above 70 %.
