@@ -162,3 +162,11 @@ not reached or the figure not taken.
      - --
      - --
      - 2,281,561 (1,737,259 synthesized)
+   * - 020 area recovery into the frozen outline
+     - routing, ECO; sign-off's power at three loads for the kept attempt
+     - +0.138 (flow, after the ECO)
+     - 0
+     - +0.106
+     - --
+     - 0 router
+     - 1,766,502 at the start (61.83 %), 2,119,568 routed (70.1 %)
