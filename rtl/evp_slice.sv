@@ -362,7 +362,9 @@ module evp_slice
     assign newest_entry = catching_up ? catch_entry : ring_newest;
     assign newest       = ring[newest_entry];
 
-    shared_read: assert property (@(posedge step_clk) disable iff (rst) !(catching_up && baseline_due));
+    // The slice's reset comes a cycle after the core's, so a four-state run
+    // starts with it unknown; the check waits until it is low.
+    shared_read: assert property (@(posedge step_clk) disable iff (rst !== 1'b0) !(catching_up && baseline_due));
 
     // The adder's operands are held at 0 while the tube is neither owned
     // nor being claimed, so that the sum logic does not follow the sample
