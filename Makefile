@@ -366,6 +366,6 @@ gating-final: $(ECO_NETLIST)
 SIGNOFF_FLAGS ?=
 signoff: eco
 	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
-	$(MAKE) --no-print-directory check-eco gating-final reset-state bands clock-report views power-cts \
+	$(MAKE) --no-print-directory check-eco check-floor gating-final reset-state bands clock-report views power-cts \
 	    signoff-power-ratios
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(ECO_NETLIST)

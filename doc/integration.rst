@@ -7,8 +7,8 @@ Ports and registers are in the interface specification, and the behaviour
 behind them in the specification.
 
 Unless a paragraph says otherwise, the figures come from the layout of
-release 1.1, which ``make signoff`` built from a clean checkout of commit
-2181c12 and which passed the whole sign-off there (run record 018; the
+release 1.2, which ``make signoff`` built from a clean checkout of commit
+16d1fca and which passed the whole sign-off there (run record 021; the
 layout after the timing ECO, ``evp_eco.def``). Pin positions were read from its DEF with
 ``scripts/pin_summary.py``, and the clock figures were measured on it with
 ``make clock-report``.
@@ -71,7 +71,7 @@ Fill and density
 ----------------
 
 The block is delivered without fill. Its GDS holds no shape on the kit's
-fill datatypes (the release 1.1 GDS was read for them), and the kit's
+fill datatypes (the release 1.2 GDS was read for them), and the kit's
 density rules, which are windows over the whole chip, were run on no
 layout of the block. The chip's fill and its density check therefore cover
 the block's area as part of the chip.
@@ -108,21 +108,21 @@ alternate VDD and VSS, each net every 200 um, with VDD at 100 um from the
 die's bottom edge and every 200 um above, and VSS 100 um above each VDD
 line. That gives 264 feed points a rail (``scripts/supply_feeds.py`` writes
 them from the finished layout, ``make feeds``). Sign-off's IR check with
-those feeds (run record 018) found:
+those feeds (run record 021) found:
 
 ====  ===========  ===========  ==========================
 rail  drop         drop (mV)    limit
 ====  ===========  ===========  ==========================
-VDD   0.123 %      1.48         3 %
-VSS   0.101 %      1.21         3 %
+VDD   0.111 %      1.33         3 %
+VSS   0.094 %      1.13         3 %
 ====  ===========  ===========  ==========================
 
 The 3 % limit is the block's share of the drop. The chip's own drop from
 its pads to the crossings adds to it. A chip grid with a coarser TopMetal2
 pitch, or one that misses some of the block's straps, needs the drop
 measured again with its own crossings. For sizing the chip's grid, the
-block drew 31.6 mW at the typical corner in the sustained workload (run
-record 018), about 26 mA, without glitch power, which that run did not
+block drew 29.1 mW at the typical corner in the sustained workload (run
+record 021), about 24 mA, without glitch power, which that run did not
 count.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR
@@ -161,10 +161,10 @@ budgets count from. Skew is the spread of the registers' arrivals.
 clock       corner  registers  registers' arrival (ns)      skew     memories' arrival (ns)       worst slew
                                min, mean, max               (ns)     min, mean, max               (ns)
 ==========  ======  =========  ===========================  =======  ===========================  ==========
-core_clk    slow    13,227     2.439, 2.563, 2.758          0.319    2.183, 2.230, 2.361 (10)     0.212
-core_clk    fast    13,227     1.051, 1.130, 1.221          0.170    0.944, 0.970, 1.035 (10)     0.143
-fabric_clk  slow    347        1.760, 1.806, 1.830          0.069    1.496 (2)                    0.159
-fabric_clk  fast    347        0.766, 0.804, 0.819          0.054    0.670 (2)                    0.085
+core_clk    slow    13,218     2.107, 2.209, 2.388          0.281    1.871, 1.909, 1.974 (10)     0.191
+core_clk    fast    13,218     0.881, 0.954, 1.039          0.158    0.784, 0.803, 0.841 (10)     0.118
+fabric_clk  slow    346        1.620, 1.692, 1.740          0.120    1.370 (2)                    0.159
+fabric_clk  fast    346        0.719, 0.754, 0.779          0.060    0.609 (2)                    0.079
 ==========  ======  =========  ===========================  =======  ===========================  ==========
 
 The memories' clock pins on ``core_clk`` are those of the eight table banks
@@ -174,8 +174,8 @@ because the memories' clock-to-output time takes most of the core cycle.
 The worst slew is over every pin of the tree, buffers and gates included,
 and both clocks find it at the input of one of the tree's buffers. These
 figures come from the flow's extraction. Sign-off's own report, with its
-own definitions and extraction, gives 2.55 ns of latency and 0.318 ns of
-skew for ``core_clk`` at the slow corner (run record 018).
+own definitions and extraction, gives 2.21 ns of latency and 0.338 ns of
+skew for ``core_clk`` at the slow corner (run record 021).
 
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
@@ -187,14 +187,14 @@ clocks have this slack:
 ======================  =====================  ====================
 paths                   setup, slow corner     hold, fast corner
 ======================  =====================  ====================
-core_clk to fabric_clk  0.972 ns               0.358 ns
-fabric_clk to core_clk  1.214 ns               0.186 ns
+core_clk to fabric_clk  1.256 ns               0.312 ns
+fabric_clk to core_clk  0.526 ns               0.307 ns
 ======================  =====================  ====================
 
 An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
 from the hold of the first row and the setup of the second, and an early
 one from the other two. So ``fabric_clk`` must reach its pin no more than
-0.18 ns before and no more than 0.35 ns after ``core_clk`` reaches its pin.
+0.30 ns before and no more than 0.31 ns after ``core_clk`` reaches its pin.
 Sign-off timed the block with no offset at all, and it read the hold slack
 of some paths up to 0.06 ns lower than the flow's check (run record 008),
 so the chip should keep the two edges well inside that window.
@@ -206,7 +206,7 @@ Every budget is the delay outside the block, counted from the clock edge at
 the block's register whose arrival is nearest the clock's mean (the table
 above). Each input is taken as driven by ``sg13g2_buf_4``, and each pin as
 loaded with 10 fF. Sign-off closed the block to these budgets in both modes,
-with a port skew of 0.087 ns in its report (run record 018).
+with a port skew of 0.102 ns in its report (run record 021).
 
 ========================================  ==========  =======  =======  =====================================
 ports                                     clock       max      min      note
@@ -281,7 +281,8 @@ Software can read whether the core is in reset in ``STATUS`` bit 0.
 Test
 ----
 
-Every one of the 13,574 flip-flops is a scan flop (``sg13g2_sdfrbp_1``) in
+Every one of the 13,564 flip-flops is a scan flop (``sg13g2_sdfrbpq_1``, or
+``sg13g2_sdfrbpq_2`` where timing repair sized it up) in
 one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by placement, core flops first and fabric flops last, so that a
 chain changes clock at most once. Each reset synchronizer's first stage
@@ -290,9 +291,9 @@ sits right ahead of its second stage in its chain.
 =======  ======  =====================================
 chains   flops   lockup latch
 =======  ======  =====================================
-0 to 5   1,697   none
-6        1,696   none
-7        1,696   one (``scan_lockup_7_0``), where the chain passes
+0 to 3   1,696   none
+4 to 6   1,695   none
+7        1,695   one (``scan_lockup_7_0``), where the chain passes
                  from ``core_clk`` to ``fabric_clk`` flops
 =======  ======  =====================================
 
@@ -314,6 +315,27 @@ wrappers and do not reach a port, so the chip cannot run the memories'
 built-in self-test. The eight table banks can be written and read through
 the register port, and the FIFO halves only by passing events through them.
 ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Area and views
+--------------
+
+The finished layout holds 145,539 standard cells of 2,119,568 um2, fill and
+decoupling cells left out, beside the memories' 848,655 um2, so cells and
+memories take 70.2 % of the core (run record 021). The netlist started at
+61.83 % after the scan swap (run record 020).
+
+``make views`` writes the hand-off views from the layout after the timing
+ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics
+of each corner, the constraints of both modes, and a Liberty timing model at
+each corner (``evp_slow.lib``, ``evp_typ.lib``, ``evp_fast.lib``). Each
+model is written in a session with only its own corner loaded, because with
+several loaded the fast model took the slow corner's figures, and from the
+functional constraints without the clock ports' driving cell, which the
+chip's own driver replaces. The models time the ports against the clock
+pins with the block's tree inside, so the insertion delays above are part
+of their arcs. ``scripts/check_views.py`` holds the 971 signal pins of the
+LEF, the netlist and each model to one set with their directions, and the
+LEF's size to the die.
 
 Corners
 -------
@@ -337,8 +359,9 @@ What was not checked
 The inside of the memories is a black box in DRC and LVS, which check only
 their outlines and pins.
 
-The whole sign-off of run record 018 ran the kit's main and extra DRC
-rules and found nothing; metal density was not checked by it.
+The whole sign-off of run record 021 ran the kit's main and extra DRC
+rules and found nothing; metal density was not checked by it (see Fill
+and density).
 
 The antenna check covered the block's own nets, not the chip's wires to its
 pins. No run recorded the current density in the grid's narrow via stacks.

@@ -2,12 +2,12 @@ Power report
 ============
 
 This report gives the block's power at the three loads of the Statement of
-Work, from the finished layout of release 1.1. Sign-off's power check
+Work, from the finished layout of release 1.2. Sign-off's power check
 computed each figure with the parasitics extracted from the routed layout,
 at the typical corner (1.20 V, 25 C), at the signed-off clock periods, with
 the activity of one run of the testbench on the finished netlist over that
 run's measurement window. The runs are part of ``make signoff`` on commit
-2181c12 (run record 018): the whole sign-off run for full load, and
+16d1fca (run record 021): the whole sign-off run for full load, and
 ``make signoff-power-ratios`` for the other two.
 
 .. list-table::
@@ -43,32 +43,34 @@ standard-cell power at idle and at partial load against full load.
      - limit
      - result
    * - full
-     - 31.588
+     - 29.081
      - 0.045
-     - 31.633
+     - 29.126
      - 
      - 
      - 
    * - partial
-     - 21.405
+     - 19.810
      - 0.004
-     - 21.409
-     - 67.8 %
+     - 19.814
+     - 68.1 %
      - 70 %
      - met
    * - idle
-     - 1.128
+     - 0.827
      - 0.002
-     - 1.129
-     - 3.6 %
+     - 0.828
+     - 2.8 %
      - 12 %
      - met
 
-Both limits are met. Release 1.0 drew 34.113 mW at full load, 27.175 mW
-(79.7 %) at partial load and 1.492 mW (4.4 %) at idle (run record 014).
-The slices' sample ring and window gate and the quiet dispatch, arbiter and
-peak search took partial load below the limit (run record 017); full load
-fell with them, because the same registers are clocked at both loads.
+Both limits are met. Release 1.1 drew 31.588 mW at full load, 21.405 mW
+(67.8 %) at partial load and 1.128 mW (3.6 %) at idle (run record 018), and
+release 1.0 34.113, 27.175 (79.7 %) and 1.492 mW (run record 014). The
+slices draw most of the difference: 13.352 mW at full load against 16.112
+in release 1.1, and 8.319 against 10.177 at partial load. Among their
+changes for area (run record 020), the start adder that they lost had
+followed the captured sample at every strobe.
 
 By unit
 -------
@@ -87,57 +89,57 @@ slices.
      - partial
      - idle
    * - ``evp_slice`` (64)
-     - 74,037
-     - 16.112
-     - 10.177
-     - 0.014
+     - 60,425
+     - 13.352
+     - 8.319
+     - 0.012
    * - top level: clock tree, repair and hold buffers, fill and taps
-     - 161,641
-     - 12.306
-     - 10.042
-     - 0.993
+     - 178,575
+     - 12.986
+     - 10.418
+     - 0.716
    * - ``evp_dispatch``
-     - 2,487
-     - 0.822
-     - 0.430
-     - 0.099
+     - 2,364
+     - 0.726
+     - 0.373
+     - 0.078
    * - ``evp_correction``
-     - 10,610
-     - 0.693
-     - 0.070
+     - 10,769
+     - 0.552
+     - 0.049
      - 0.002
    * - ``evp_engine`` (3)
-     - 4,428
-     - 0.560
-     - 0.247
+     - 4,233
+     - 0.497
+     - 0.248
      - 0.001
    * - ``evp_gather``
-     - 9,991
-     - 0.483
-     - 0.136
+     - 10,256
+     - 0.427
+     - 0.130
      - 0.002
    * - ``evp_arbiter``
-     - 1,304
-     - 0.285
-     - 0.222
+     - 1,276
+     - 0.241
+     - 0.186
      - 0.008
    * - ``evp_peak_search``
-     - 4,012
-     - 0.196
-     - 0.065
+     - 4,674
+     - 0.180
+     - 0.070
      - 0.001
    * - ``evp_event_fifo``
-     - 1,046
-     - 0.066
-     - 0.006
+     - 1,010
+     - 0.060
+     - 0.005
      - 0.000
    * - ``evp_axis_out``
-     - 209
-     - 0.055
+     - 202
+     - 0.054
      - 0.005
      - 0.000
    * - ``evp_regs``
-     - 927
+     - 884
      - 0.008
      - 0.007
      - 0.007
@@ -147,10 +149,10 @@ slices.
      - 0.004
      - 0.002
    * - total
-     - 270,702
-     - 31.633
-     - 21.409
-     - 1.129
+     - 274,678
+     - 29.126
+     - 19.814
+     - 0.828
 
 At partial load the clock tree and the registers clocked at every strobe
 still make up most of the power, as run record 015 found for release 1.0:
@@ -159,7 +161,7 @@ at rest a slice now clocks 30 flip-flops a strobe where it clocked 72.
 Clock gating
 ------------
 
-99.9 % (13,564 of 13,574) flip-flops of the finished netlist are behind
+99.9 % (13,554 of 13,564) flip-flops of the finished netlist are behind
 integrated clock gates (``scripts/gated_share.py``, ``make gating-final``),
 against the required 90 %. In idle only the root gates, the reset synchronizers,
 the low bits of the timestamp counter and the gates' enable registers are

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 brings the block's cell area back into its frozen outline at
+the planned starting utilization, with the same function at the ports. Its
+figures come from ``make signoff`` run from a clean checkout of commit
+16d1fca (run record 021). Commits c9627af and 2181c12 still build releases
+1.0 and 1.1: each was taken again from a clean checkout through the flow
+and the timing ECO (at 4 threads, without sign-off), and its routed timing
+check gave the worst setup and hold slack of run records 014 and 018
+(+0.149 and +0.103 ns for release 1.0, +0.113 and +0.101 ns for release
+1.1).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run`` in modes ``func`` and ``shift``, with the kit's
+extra DRC rules, ended in SIGNOFF PASS on the layout of the final RTL, and
+every project check passed: the floorplan check with the start at 61.83 %
+of the core (at most 62 %) and 66.4 % after placement (at most 70 %),
+routed timing and router DRC, the gated-flop share, scan shift through all
+eight chains, the four-state reset, band utilization, clock insertion delay
+and skew, the hand-off views, and power at three loads. Partial load draws
+68.1 % of full-load standard-cell power on the routed layout (19.810 of
+29.081 mW), and idle 2.8 %. ``signoff/pending`` is empty. Sign-off's
+``--release`` run on the same layout ended in SIGNOFF PASS, with the record
+check 18 of 18 (run record 021). ``make views`` builds the same hand-off
+views as for release 1.0 (Contents, below), from this layout.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan flops are ``sg13g2_sdfrbpq_1``, the twin without ``Q_N``
+  (63.50 um2 against 68.95); synthesis maps every register to the plain
+  flop without ``Q_N``.
+- The flops' tied reset pins and the memories' tied pins share a tie cell
+  by eight in place of one each (run record 019: 98,856 um2 of tie cells
+  at the floorplan of release 1.1).
+- Synthesis is set for area, with four tries of which the smallest is kept.
+- The slices carry the baseline shift in 3 bits, start the integral through
+  the integral's own adder and share one ring read between the baseline
+  step and the catch-up (specification, Channel slice; design review A1 to
+  A13, with the assertion ``shared_read`` and the directed cases
+  ``extremes``, ``shift`` and ``catchup``).
+- After the scan swap the cells take 1,766,502 um2 (61.83 % of the core),
+  against 2,013,650 um2 (67.7 %); placed 66.4 % against 70.3 %; routed
+  2,119,568 um2 against 2,281,561 (run record 020). The project's
+  floorplan check again fails a placement above 70 %, and now also a start
+  above 62 %.
+- Full-load power fell from 31.588 to 29.081 mW and partial load from
+  21.405 to 19.810 mW; partial load is 68.1 % of full load against 67.8 %.
+- The four mutants that survived release 1.1 are caught: a gate bench
+  counts the clock gates' edges against the specification's rules and
+  starts a run at the sample where armed tubes cross, and a proof of the
+  arbiter's counters covers bit 17 of ``DEADTIME_DROPS`` (bench README).
+  The draw of this release has no survivor in the whole run; the release
+  run, which plays the locked bench alone, leaves three that the extra
+  benches catch (run record 021).
+- The integration notes say how the chip's fill meets the block.
+
+Every locked bench case gives the same words and counters at the ports as
+in release 1.1.
+
+Open items and known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The memories' BIST pins are tied inside the block, so the chip cannot run
+  their self-test.
+- Power is at the typical corner only and leaves out glitches.
+- Sign-off's power check reads about twice the library's clock-pin energy
+  of the scan flip-flop (run record 015); the figures above are sign-off's.
+- The release run leaves out the kit's extra DRC rules at this size; the
+  whole run of record 021 ran them. Metal density was checked by no run,
+  and the block carries no fill.
+- Two cases that the slices' design review found outside the change were
+  not analysed (A13).
+- ``evp.gds`` holds filler cells and no metal fill. The contents table of
+  release 1.0 below calls them metal fill.
+
 Release 1.1
 -----------
 

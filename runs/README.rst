@@ -170,3 +170,11 @@ not reached or the figure not taken.
      - --
      - 0 router
      - 1,766,502 at the start (61.83 %), 2,119,568 routed (70.1 %)
+   * - 021 make signoff for release 1.2, release run
+     - sign-off, both modes, extra DRC rules
+     - +0.140 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,119,568 (70.2 %)
