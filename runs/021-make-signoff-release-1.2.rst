@@ -34,7 +34,6 @@ Whole sign-off
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  placement    3 of 3 items passed, 91 s
     PASS  bench        16 of 16 items passed, 152 s
     PASS  coverage     3 of 3 items passed, 220 s
@@ -53,8 +52,9 @@ Setup slack is +0.140 ns (func, slow corner) and +11.22 ns in shift; hold
 found nothing; density was not checked. IR drop is 0.111 % on VDD and
 0.094 % on VSS. Coverage is 98.8 % of lines and 97.5 % of branches, and
 every drawn mutant was caught, 30 of 30 and 20 of 20 in control logic, four
-replaced as equivalent. The lock check is not applicable in a clone outside
-the project's folder; ``signoff lock`` in the project compares it.
+replaced as equivalent. The lock check has nothing to compare in a clone
+outside the project's folder, so it is not applicable there; ``signoff
+lock`` in the project compares the locked files.
 
 Project checks
 --------------
