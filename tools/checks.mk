@@ -33,7 +33,7 @@ $(CELL_MODELS): $(STDCELL_SLOW)
 # scan shift through the chains, as: $(SCAN_SHIFT) NETLIST +flops=N
 SCAN_NETLIST   ?= $(PLACED_NETLIST)
 SCAN_SHIFT     = $(SIM) --top scan_shift_tb tests/scan_shift_tb.sv
-SCAN_FLOPS     = grep -c '^ *sg13g2_sdf'
+SCAN_FLOPS     = awk '/^ *sg13g2_sdf/ && $$2 !~ /^spare_/ { n++ } END { print n + 0 }'
 
 # outputs after reset, as: $(RESET_STATE) RTL_FILES
 RESET_STATE    = $(SIM) --top reset_state_tb tests/reset_state_tb.sv
