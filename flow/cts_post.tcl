@@ -49,3 +49,9 @@ check_placement -verbose
 # memory clocks against the registers on their data
 source [file join [file dirname [info script]] .. scripts memory_clocks.tcl]
 memory_clock_report $::env(REPORTS_DIR)/4_memory_clocks.txt
+
+# Spare flops are held from here on: the tree builder stops on a
+# dont_touch flop, so they stayed free until it had run.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch] == 0} { $inst setDoNotTouch 1 }
+}

@@ -43,10 +43,11 @@ ORIGINS = [
     ("port buffer", r"(input|output)\d+$"),
     ("antenna", r"ANTENNA_\d+$"),
     ("scan", r"scan_"),
+    ("spare", r"spare_"),
     ("synthesized", r".*[.$]|_\d+_$"),
 ]
 # origins whose names carry no unit
-FLOW_ORIGINS = ("clock tree", "repair", "restructured", "hold", "port buffer", "antenna")
+FLOW_ORIGINS = ("clock tree", "repair", "restructured", "hold", "port buffer", "antenna", "spare")
 
 
 def fail(message):
@@ -203,6 +204,8 @@ def kind_of(master, masters):
 def origin_of(name, kind):
     if kind in LEFT_OUT:
         return "fill and decap"
+    if name.startswith("spare_"):
+        return "spare"
     if kind == "tie cell":
         return "tie cell"
     if kind == "macro":

@@ -26,24 +26,52 @@ verdict [expr {abs($ratio - 1.5) <= 0.01}] outline [format "%.2f x %.2f um, rati
 # utilization of cells and macros over the core, 62% at the start
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_tie_area 0.0
 set macros {}
 set flops {}
 set plain_flops 0
+set spare_kinds {}
+set spare_ties 0
+set clusters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set name [$master getName]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } elseif {[$master isCore]} {
         set cell_area [expr {$cell_area + $area}]
     }
-    set name [$master getName]
+    if {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[string match sg13g2_tie* $name]} {
+            set spare_tie_area [expr {$spare_tie_area + $area}]
+            incr spare_ties
+        } else {
+            set spare_area [expr {$spare_area + $area}]
+            dict incr spare_kinds $name
+        }
+        continue
+    }
     if {[regexp {^sg13g2_sdf} $name]} { lappend flops $inst }
     if {[regexp {^sg13g2_df} $name]} { incr plain_flops }
 }
-set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {$utilization >= 0.58 && $utilization <= 0.70}] utilization [format "%.1f %% of the core (58 to 70 %% after placement)" [expr {100 * $utilization}]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+verdict [expr {$utilization >= 0.58 && $utilization <= 0.70}] utilization [format "%.1f %% of the core with the spares (58 to 70 %% after placement)" [expr {100 * $utilization}]]
+puts [format "%-4s %-22s %.1f %% of the core" INFO "netlist utilization" \
+    [expr {100 * ($cell_area - $spare_area - $spare_tie_area + $macro_area) / $core_area}]]
+
+# Spares: about 1 % of the cells' area, in clusters that reach every point
+# of the standard-cell area outside the memory columns within 100 um
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+verdict [expr {[dict size $clusters] > 0 && $spare_area >= 0.005 * $cell_area && $spare_area <= 0.02 * $cell_area}] spares \
+    [format "%d cells, %.0f um2 (%.2f %% of the cells' area) in %d clusters, with %d tie cells of %.0f um2" \
+        $spare_count $spare_area [expr {100 * $spare_area / $cell_area}] [dict size $clusters] $spare_ties $spare_tie_area]
+dict for {kind count} $spare_kinds { puts [format "%-4s %-22s %s %d" INFO "spare kind" $kind $count] }
 
 # The outline was sized for 62 % at the start, after the scan swap, and is
 # frozen. A start above it passes only as a row of the pending list.
@@ -128,6 +156,70 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {$intruders == 0}] keep-out "$intruders cells within 10 um of a memory's sides without pins"
+
+# reach of the spare clusters, sampled every 10 um along every third row
+# outside the memory columns, whose channels hold no spares
+set bucket [expr {100.0 * $dbu}]
+set buckets {}
+dict for {cluster points} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / ([llength $points] / 2)}]
+    set y [expr {$sum_y / ([llength $points] / 2)}]
+    dict lappend buckets "[expr {int($x / $bucket)}] [expr {int($y / $bucket)}]" [list $x $y]
+}
+set columns {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set key [[$macro getMaster] getName]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $columns $key]} {
+        lassign [dict get $columns $key] x0 y0 x1 y1
+        set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set columns $key $edges
+}
+set samples 0
+set beyond 0
+set worst 0.0
+set step [expr {round(10.0 * $dbu)}]
+set row_index 0
+foreach row [$block getRows] {
+    if {[incr row_index] % 3} continue
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+        set inside 0
+        dict for {key edges} $columns {
+            lassign $edges x0 y0 x1 y1
+            if {$x >= $x0 - $halo && $x <= $x1 + $halo && $y >= $y0 - $halo && $y <= $y1 + $halo} { set inside 1; break }
+        }
+        if {$inside} continue
+        incr samples
+        set nearest 1e12
+        set bx [expr {int($x / $bucket)}]
+        set by [expr {int($y / $bucket)}]
+        for {set i [expr {$bx - 2}]} {$i <= $bx + 2} {incr i} {
+            for {set j [expr {$by - 2}]} {$j <= $by + 2} {incr j} {
+                if {![dict exists $buckets "$i $j"]} continue
+                foreach centre [dict get $buckets "$i $j"] {
+                    lassign $centre cx cy
+                    set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+                }
+            }
+        }
+        set worst [expr {max($worst, $nearest)}]
+        if {$nearest > 100.0 * $dbu} { incr beyond }
+    }
+}
+verdict [expr {$samples > 0 && $beyond == 0}] "spare reach" \
+    [format "%d of %d points of the standard-cell area beyond 100 um of a cluster, farthest %.0f um" \
+        $beyond $samples [expr {min($worst, 1e9) / $dbu}]]
 
 # pins by edge
 proc pin_box {bterm} {

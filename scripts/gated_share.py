@@ -4,8 +4,9 @@
 usage: gated_share.py NETLIST [LEAST_PERCENT]
 
 A flip-flop counts as gated when its clock, followed back through buffers
-and inverters, comes from the output of an integrated clock gate. Exits 1
-when the share is under the target (90 % unless given).
+and inverters, comes from the output of an integrated clock gate. Spare
+flops (instance names spare_*), whose clocks are tied off, are counted
+apart. Exits 1 when the share is under the target (90 % unless given).
 """
 import re
 import sys
@@ -20,11 +21,15 @@ connection = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 drivers = {}
 flops = []
+spares = 0
 for cell, name, body in instance.findall(text):
     if cell in ("module", "input", "output", "wire", "assign"):
         continue
     pins = {pin: net.strip() for pin, net in connection.findall(body)}
     if re.match(r"sg13g2_(s?df)", cell):
+        if name.startswith("spare_"):
+            spares += 1
+            continue
         flops.append((name, pins.get("CLK", "")))
     if re.match(r"sg13g2_slgcp|sg13g2_lgcp", cell):
         drivers[pins.get("GCLK", "")] = ("gate", None)
@@ -46,7 +51,8 @@ if not flops:
     sys.exit("gated_share: no flip-flops in " + netlist)
 behind = sum(1 for _, clock in flops if gated(clock))
 share = 100.0 * behind / len(flops)
-print("flip-flops %d, behind clock gates %d, share %.1f %% (target at least %.0f %%)" % (len(flops), behind, share, least))
+print("flip-flops %d, behind clock gates %d, share %.1f %% (target at least %.0f %%); spare flops %d, not counted"
+      % (len(flops), behind, share, least, spares))
 if share < least:
     print("gated_share: FAIL")
     sys.exit(1)

@@ -7,7 +7,7 @@ Each DIR is the out folder of a sign-off run with the power check, whose
 power/instances.tsv lists every instance's power. UNIT_MAP is the synthesis
 list of unit instances. Memories count apart from the standard cells, and
 cells outside every unit (clock tree, repair buffers) count for the top
-level.
+level. Spare cells count apart, with their leakage at each load.
 """
 import collections
 import os
@@ -44,6 +44,7 @@ def main(argv):
 
     folders = dict(zip(("workload", "idle", "partial"), argv[2:5]))
     power = {load: collections.defaultdict(float) for load in LOADS}
+    spare_leakage = collections.defaultdict(float)
     cells = collections.Counter()
     for load in LOADS:
         path = os.path.join(folders[load], "power", "instances.tsv")
@@ -59,7 +60,13 @@ def main(argv):
             if len(fields) != 6:
                 fail("%s: unparsed line: %s" % (path, line))
             name, cell, total = fields[0], fields[1], float(fields[5])
-            unit = "memories" if cell.startswith("RM_") else unit_of(name, units)
+            if cell.startswith("RM_"):
+                unit = "memories"
+            elif name.startswith("spare_"):
+                unit = "spares"
+                spare_leakage[load] += float(fields[4])
+            else:
+                unit = unit_of(name, units)
             power[load][unit] += total
             if load == "workload":
                 cells[unit] += 1
@@ -78,6 +85,9 @@ def main(argv):
                                            totals["partial"] * 1e3, totals["idle"] * 1e3))
     print("%-40s %7s %9.3f %9.3f %9.3f" % ("standard cells", "", cells_only["workload"] * 1e3,
                                            cells_only["partial"] * 1e3, cells_only["idle"] * 1e3))
+    if cells["spares"]:
+        print("%-40s %7d %9.4f %9.4f %9.4f" % ("spares, leakage alone", cells["spares"], spare_leakage["workload"] * 1e3,
+                                               spare_leakage["partial"] * 1e3, spare_leakage["idle"] * 1e3))
     return 0
 
 
