@@ -115,12 +115,12 @@ equivalence-final: $(EQ_FINAL_DIR)/result.txt
 
 image: $(PLACED_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads $(THREADS) -no_init scripts/layout_image.tcl
 
 # picture of the finished layout for the README (runs/evp_layout.png)
 image-final: $(ECO_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(ECO_DEF) IMAGE=$(BUILD)/evp_layout.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads $(THREADS) -no_init scripts/layout_image.tcl
 
 # scan shift through every chain of the placed netlist
 scan: $(SCAN_NETLIST)
