@@ -38,6 +38,11 @@ SCAN_FLOPS     = awk '/^ *sg13g2_sdf/ && $$2 !~ /^spare_/ { n++ } END { print n 
 # outputs after reset, as: $(RESET_STATE) RTL_FILES
 RESET_STATE    = $(SIM) --top reset_state_tb tests/reset_state_tb.sv
 
+# top-level bench with the claim checks bound into every slice, as:
+# $(CLAIMS_BENCH) RTL_FILES +test=NAME (absolute paths, so that it can run
+# in a folder of its own cases)
+CLAIMS_BENCH   = $(SIM) --top evp_tb $(CURDIR)/tb/evp_tb.sv $(CURDIR)/tb/evp_slice_claims.sv
+
 # Power at three loads. Each bench run on the netlist must pass, and gives
 # its measurement window. A second run of the same load records activity
 # from the window's start and stops at its end.
