@@ -8,7 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
-        area-breakdown area-breakdown-fails ci signoff FORCE
+        area-breakdown area-breakdown-fails review-bench review-bench-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -184,6 +184,61 @@ power-fails:
 model-check:
 	python3 -m model.evp_model --self-test
 	python3 -m model.cases --check
+	python3 -m model.review_cases --check
+
+# The design review's cases A6 and A13, with the claims and the integral
+# checked at every tube. A failing case passes only as a row review_NAME of
+# signoff/pending, and such a row must cover a failing case.
+REVIEW_CASES := rerun pending blocked
+REVIEW_DIR   := $(BUILD)/review
+
+review-bench:
+	@mkdir -p $(REVIEW_DIR)
+	@failed=0; for case in $(REVIEW_CASES); do \
+	    $(CLAIMS_BENCH) $(RTL_FILES) +test=$$case > $(REVIEW_DIR)/$$case.log 2>&1; status=$$?; \
+	    listed=$$(grep -s "^review_$$case " signoff/pending); \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(REVIEW_DIR)/$$case.log; then \
+	        if [ -n "$$listed" ]; then echo "FAIL $$case passes, but signoff/pending lists it"; failed=1; \
+	        else echo "PASS $$case"; fi; \
+	    else \
+	        text="$$(grep -c '^MISS' $(REVIEW_DIR)/$$case.log) misses, $$(grep -c 'assertion failed' $(REVIEW_DIR)/$$case.log) failed assertions"; \
+	        if [ -n "$$listed" ]; then echo "OPEN $$case: $$text (pending)"; \
+	        else echo "FAIL $$case: $$text"; failed=1; fi; \
+	    fi; \
+	done; exit $$failed
+
+# A copy of the slice in which a blocked claim starts the integral must trip
+# the claim check, while the words stay right. A copy of the dispatch that
+# blocks claimed tubes must fail the case blocked and the claim check. A
+# case file with one expected word changed (the lowest energy bit) must fail
+# the bench at that word.
+review-bench-fails:
+	@mkdir -p $(REVIEW_DIR)/bad/tests/cases/bench
+	sed -e 's/^\( *assign start *= claim_valid &\) claim_own;/\1 (claim_own | claim_block);/' \
+	    rtl/evp_slice.sv > $(REVIEW_DIR)/bad/evp_slice.sv
+	test $$(diff rtl/evp_slice.sv $(REVIEW_DIR)/bad/evp_slice.sv | grep -c '^>') -eq 1
+	$(CLAIMS_BENCH) $(subst rtl/evp_slice.sv,$(REVIEW_DIR)/bad/evp_slice.sv,$(RTL_FILES)) +test=blocked \
+	    > $(REVIEW_DIR)/bad/start.log 2>&1; test $$? -eq 1
+	grep -q "u_claims.block_keeps_integral" $(REVIEW_DIR)/bad/start.log
+	! grep -q "^MISS" $(REVIEW_DIR)/bad/start.log
+	sed -e 's/^\( *assign next_block *= marking & ~next_own\) & ~claimed_now;/\1;/' \
+	    rtl/evp_dispatch.sv > $(REVIEW_DIR)/bad/evp_dispatch.sv
+	test $$(diff rtl/evp_dispatch.sv $(REVIEW_DIR)/bad/evp_dispatch.sv | grep -c '^>') -eq 1
+	$(CLAIMS_BENCH) $(subst rtl/evp_dispatch.sv,$(REVIEW_DIR)/bad/evp_dispatch.sv,$(RTL_FILES)) +test=blocked \
+	    > $(REVIEW_DIR)/bad/dispatch.log 2>&1; test $$? -eq 1
+	grep -q "u_claims.claim_on_free_tube" $(REVIEW_DIR)/bad/dispatch.log
+	grep -q "^MISS \[blocked\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/dispatch.log
+	for case in pending blocked; do \
+	    awk '!changed && /^10/ { digit = substr($$0, 25, 1); \
+	        $$0 = substr($$0, 1, 24) substr("1032547698badcfe", index("0123456789abcdef", digit), 1) substr($$0, 26); \
+	        changed = 1 } 1' tests/cases/bench/$$case.hex > $(REVIEW_DIR)/bad/tests/cases/bench/$$case.hex || exit 1; \
+	    test $$(diff tests/cases/bench/$$case.hex $(REVIEW_DIR)/bad/tests/cases/bench/$$case.hex | grep -c '^>') -eq 1 \
+	        || exit 1; \
+	    (cd $(REVIEW_DIR)/bad && $(CLAIMS_BENCH) $(addprefix $(CURDIR)/,$(RTL_FILES)) +test=$$case) \
+	        > $(REVIEW_DIR)/bad/$$case.log 2>&1; test $$? -eq 1 || exit 1; \
+	    grep -q "^MISS \[$$case\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/$$case.log || exit 1; \
+	done
+	@echo "the claim check failed on the slice and the dispatch with their faults, and the bench on the changed words, as expected"
 
 # The arbiter's counters against its decisions, proved by induction from any
 # start state in which the counts equal the counters, so that the high bits,
@@ -350,7 +405,7 @@ views-fails:
 	@echo "check_views failed on the bad views, as expected"
 
 # what CI runs on every landing
-ci: installed-tools model-check counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check review-bench review-bench-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco

@@ -401,7 +401,9 @@ requirements, the changed specification and its differences, and worked
 the change cycle by cycle at limits, under errors and mode changes and
 against the budgets. Thirteen findings came back. None found a fault of the
 function; the serious one asked whether the claim path still meets the
-clock.
+clock. A6 and A13 were left open at first and were later worked through
+cycle by cycle against the specification, each with a directed case. A13
+found a fault of release 1.2, which the change did not cause.
 
 .. list-table::
    :header-rows: 1
@@ -462,10 +464,17 @@ clock.
        open by the text.
      - minor
      - Text: only an owned claim starts the integral, as the RTL does. A
-       blocked claim reaches the window state alone.
-     - locked bench, pileup and lost runs, which make blocked windows;
-       whether one of them lands on an owned tube in mid-integration was
-       not checked, and no per-tube check of the integral was run
+       blocked claim reaches the window state alone. Worked through
+       against the text, a block never takes a tube that is claimed at the
+       decision, so the owned tubes under a blocked window keep their
+       engine and integrate to ``n+29``. The event is dropped as pile-up,
+       and the owned centre takes an engine again at ``n+32``.
+     - extra bench, case ``blocked`` (blocks decided at ``n`` to ``n+30``),
+       which passes, with checks of the claims and the integral bound into
+       every slice. In ``make review-bench-fails`` the checks fail with a
+       blocked claim that starts the integral, which no word shows, and
+       ``blocked`` fails with a dispatch that blocks claimed tubes, which
+       the locked pileup run passes.
    * - A7
      - The adder's operands after the last add and the carry-in outside
        the claim were not stated.
@@ -510,6 +519,16 @@ clock.
    * - A13
      - Outside the change: a trigger at ``x[1]`` with a run start at the
        next strobe, and a flush while a claim is still pending.
-     - minor
-     - Not analysed for this release; left open.
-     - none
+     - serious
+     - Worked through. The claim of a trigger at ``x[1]`` arrives at the
+       new run's strobe 0, where the half's count of samples since the run
+       start is 0, so the slice adds the ring entry written before the
+       trigger's own ``x[0]`` in place of ``x[0]``. The RTL is left as it
+       is and the fix goes to an ECO. A flush clears the waiting claims with
+       the engines, and the waiting event is discarded uncounted, as the
+       text states.
+     - extra bench, case ``pending``, which passes. Case ``rerun`` in
+       ``make review-bench``, on the pending list, fails at the four
+       triggers at ``x[1]`` with the next run at ``n+1`` (energy 25,258 in
+       place of 5,555 in the first) and passes the triggers at ``x[2]``,
+       and at ``x[1]`` with the next run at ``n+2``.

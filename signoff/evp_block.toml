@@ -68,14 +68,17 @@ reason = "accesses are word-aligned, and no register or table field reaches abov
 
 # Directed cases of the design reviews of the sample ring and of the
 # slices' area changes, as a bench of their own: the bench holds at most
-# twelve runs, and the twelve of design.json are locked.
+# twelve runs, and the twelve of design.json are locked. The claim checks
+# are bound into every slice here, and find no slice in a flattened netlist.
 [[extra_bench]]
 top = "evp_tb"
-files = ["tb/evp_tb.sv"]
+files = ["tb/evp_tb.sv", "tb/evp_slice_claims.sv"]
 plusargs = ["+test=ring",
             "+test=extremes",
             "+test=shift",
-            "+test=catchup"]
+            "+test=catchup",
+            "+test=pending",
+            "+test=blocked"]
 
 # Clock gate rules of the peak search rows and the half sum gates, counted
 # at the gate cells, and the sample at which a run starts, as a bench of
