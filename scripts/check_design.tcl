@@ -29,7 +29,7 @@ verdict [expr {![llength $empty_queries]}] "constraint objects" "[llength $empty
 # Unconstrained endpoints, unclocked registers, loops, clock faults. The
 # asynchronous reset inputs alone may go without an input delay, and the
 # synchronizer stages that only they reach without a clocked path, since
-# set_max_delay bounds them.
+# set_max_delay bounds them. Spare flops have their clocks tied off.
 set asynchronous_inputs {core_rst_n fabric_rst_n}
 set report_file [file join [file dirname $::env(DEF)] check_setup.txt]
 check_setup -verbose > $report_file
@@ -55,6 +55,10 @@ dict for {warning names} $warnings {
             set starts [lmap start [get_fanin -to [real_get_pins $name] -startpoints_only] {get_full_name $start}]
             expr {[llength $starts] && [llength [lmap start $starts {expr {$start in $asynchronous_inputs ? [continue] : $start}}]] == 0 ? [continue] : $name}
         }]
+        if {![llength $names]} continue
+    }
+    if {[string match "*unclocked register/latch pins*" $warning]} {
+        set names [lmap name $names {expr {[string match spare_*/CLK $name] ? [continue] : $name}}]
         if {![llength $names]} continue
     }
     lappend faults "$warning [lrange $names 0 2]"
