@@ -279,3 +279,48 @@ $(VIEWS_DIR)/evp_%.lib: $(VIEWS_DIR)/evp_%.spef $(VIEWS_WORK)/evp_model.sdc scri
 	LIBS="$(LIBS_$*)" DB=$(ECO_DB) SPEF=$(VIEWS_DIR)/evp_$*.spef SDC=$(VIEWS_WORK)/evp_model.sdc \
 	MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc CORNER=$* LIBERTY=$@ \
 	$(LAYOUT_RUN) scripts/write_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+
+# Metal-only ECO on the finished layout: the changed nets of a patched DEF
+# routed around the held wiring of all others, spliced back and checked,
+# then the flow's final report and GDS merge as the flow variant metal.
+METAL_DIR      := $(BUILD)/metal
+METAL_PATCHED  := $(METAL_DIR)/patched.def
+METAL_NETS     := $(METAL_DIR)/changed_nets.txt
+METAL_SPLICED  := $(METAL_DIR)/spliced.def
+METAL_RESULTS  := $(ORFS_WORK)/results/ihp-sg13g2/evp/metal
+METAL_DB       := $(METAL_RESULTS)/6_final.odb
+METAL_NETLIST  := $(METAL_RESULTS)/6_final.v
+METAL_GDS      := $(METAL_DIR)/evp_metal.gds
+METAL_DEF      := $(METAL_DIR)/evp_metal.def
+METAL_REPORTS  := $(METAL_DIR)/route_check
+METAL_LEFS      = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+
+# The router cures antennas by metal alone, so that no cell is added.
+$(METAL_SPLICED): $(METAL_PATCHED) $(METAL_NETS) flow/metal_route.tcl flow/fastroute.tcl flow/global_route_pre.tcl \
+                  scripts/def_splice.py scripts/def_held_check.py
+	LEFS="$(METAL_LEFS)" DEF=$(METAL_PATCHED) CHANGED_NETS=$(METAL_NETS) FLOW_DIR=flow ROUTE_ARGS=-bridge_antennas \
+	SCRATCH_DEF=$(METAL_DIR)/scratch.def MARKERS=$(METAL_DIR)/route_markers.rpt REPORT=$(METAL_DIR)/metal_route.txt \
+	$(LAYOUT_RUN) flow/metal_route.tcl > $(METAL_DIR)/metal_route.log 2>&1 || { tail -20 $(METAL_DIR)/metal_route.log; exit 1; }
+	cat $(METAL_DIR)/metal_route.txt
+	python3 scripts/def_splice.py $(METAL_PATCHED) $(METAL_DIR)/scratch.def $(METAL_NETS) $@.new
+	python3 scripts/def_held_check.py $(METAL_PATCHED) $@.new $(METAL_NETS) || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_SPLICED) flow/metal_db.tcl
+	@mkdir -p $(METAL_RESULTS)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	LEFS="$(METAL_LEFS)" DEF=$(METAL_SPLICED) DB=$@ \
+	$(LAYOUT_RUN) flow/metal_db.tcl > $(METAL_DIR)/metal_db.log 2>&1 || { tail $(METAL_DIR)/metal_db.log; exit 1; }
+
+$(METAL_DB): $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=metal do-6_report
+
+$(METAL_GDS): $(METAL_DB)
+	$(ORFS) FLOW_VARIANT=metal do-gds
+	cp $(METAL_RESULTS)/6_final.gds $@
+
+$(METAL_DEF): $(METAL_DB)
+	echo 'read_db $(METAL_DB); write_def $(METAL_DEF)' > $(METAL_DIR)/export.tcl
+	$(LAYOUT_RUN) $(METAL_DIR)/export.tcl > $(METAL_DIR)/export.log 2>&1 || { tail $(METAL_DIR)/export.log; exit 1; }
+
+$(eval $(call layout_checks,$(METAL_REPORTS),$(METAL_DB)))
