@@ -8,7 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
-        area-breakdown area-breakdown-fails review-bench review-bench-fails ci signoff FORCE
+        area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -404,8 +404,20 @@ views-fails:
 	grep -q "^PASS liberty_pins .*evp_good.lib: 10 signal pins" $(BUILD)/views_fails.log
 	@echo "check_views failed on the bad views, as expected"
 
+# The held-wire check of the metal-only ECO must fail on a held net that
+# moved, a changed net left without wire and a cell that moved.
+metal-check-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/def_held_check.py tests/cases/def_held/before.def tests/cases/def_held/routed.def tests/cases/def_held/changed.txt
+	python3 scripts/def_held_check.py tests/cases/def_held/before.def tests/cases/def_held/moved.def tests/cases/def_held/changed.txt \
+	    > $(BUILD)/def_held_fails.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL def_held_check: 1 held nets differ: held_a" $(BUILD)/def_held_fails.log
+	grep -q "^FAIL def_held_check: 1 changed nets have no wiring: changed_c" $(BUILD)/def_held_fails.log
+	grep -q "^FAIL def_held_check: the DEF differs outside its NETS section" $(BUILD)/def_held_fails.log
+	@echo "def_held_check failed on the moved wire, the unrouted net and the moved cell, as expected"
+
 # what CI runs on every landing
-ci: installed-tools model-check review-bench review-bench-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check review-bench review-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
