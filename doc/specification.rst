@@ -775,23 +775,29 @@ window's baseline. They grew by 7,700 more with the sample ring, whose
 read multiplexers replace the fixed copies of the samples, and the peak
 search by 340 with the gates of its rows.
 
-The slices were then made smaller by 1,723 um2 each (110,255 um2 in all,
-9.8 % of the slices, measured in one synthesis with the default settings)
-to win back area inside the frozen outline. The three
+The slices were then made smaller by 1,593 um2 each (101,943 um2 in all,
+9.3 % of the slices, in the release's synthesis) to win back area inside
+the frozen outline. The three
 changes are meant to leave every value at the ports as it was. The bench's
 locked cases give the same words and counters at the ports as before; no
 proof of sequential equivalence between the two RTLs was run, since the
 pointer copy and the shift field changed their encoding. Each
-figure below is the slice row of the block's synthesis before and after the
-change, with the changes made in this order:
+figure below is the slice row of the release's synthesis (set for area,
+four tries) before and after the change, with the changes made in this
+order (run record 022):
 
 ====================================================  ===============  ===============
 change                                                per slice (um2)  64 slices (um2)
 ====================================================  ===============  ===============
-``BASELINE_SHIFT`` in 3 bits, one shifter stage less  -249             -15,909
-start of the integral through the integral's adder    -1,337           -85,557
-one ring read for the baseline step and the catch-up  -137             -8,789
+``BASELINE_SHIFT`` in 3 bits, one shifter stage less  -463             -29,623
+start of the integral through the integral's adder    -1,232           -78,876
+one ring read for the baseline step and the catch-up  +102             +6,556
 ====================================================  ===============  ===============
+
+The shared ring read saves nothing that synthesis can resolve. Its figure
+lies within the spread between the tries of one RTL (0.2 to 1.6 % of a
+slice by synthesis's own rating), and made alone on the slices before the
+changes it gives -45 um2.
 
 The 3-bit shift field also takes 10 flops out of the register block and the
 configuration copies. The separate start adder followed the captured sample

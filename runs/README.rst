@@ -178,3 +178,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,119,568 (70.2 %)
+   * - 022 the slices' area changes at the release's synthesis settings
+     - synthesis of four RTL states
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,699,040 to 1,598,269 synthesized
