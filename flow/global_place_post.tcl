@@ -7,6 +7,3 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
-
-# Spares go in after the chains, so that no chain takes them.
-source [file join [file dirname [info script]] spares.tcl]

@@ -178,6 +178,17 @@ foreach site $sites {
 }
 global_connect
 
+# Only the spares move to legal sites; every placed cell stays where it is.
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
 puts [format "spares: %d clusters (median tile density %.3f), %d cells, %.0f um2, %d tie cells" \
     $cluster $median $spare_count $spare_area $tie_count]
 dict for {master count} $kinds { puts "spares: $master $count" }
