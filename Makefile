@@ -21,8 +21,8 @@ include tools/checks.mk
 FLOORPLAN_FILES = flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/ties.tcl flow/outline.tcl flow/start_area.tcl flow/geometry.tcl \
                   flow/pins.tcl flow/macros.tcl flow/bands.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl \
                   constraints/evp_func.sdc
-PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/detail_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl
-CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl scripts/memory_clocks.tcl constraints/evp_func.sdc
+PLACE_FILES     = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl
+CTS_FILES       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/spares.tcl scripts/memory_clocks.tcl constraints/evp_func.sdc
 ROUTE_FILES     = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
 
 $(call stamp,synth): FORCE

@@ -62,7 +62,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN   = 1
 export TNS_END_PERCENT     = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 
 # stock stage reports off, to save time
 export SKIP_REPORT_METRICS = 1

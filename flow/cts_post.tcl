@@ -50,8 +50,5 @@ check_placement -verbose
 source [file join [file dirname [info script]] .. scripts memory_clocks.tcl]
 memory_clock_report $::env(REPORTS_DIR)/4_memory_clocks.txt
 
-# Spare flops are held from here on: the tree builder stops on a
-# dont_touch flop, so they stayed free until it had run.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch] == 0} { $inst setDoNotTouch 1 }
-}
+# Spare cells into free sites, once the tree and its repair are done
+source [file join [file dirname [info script]] spares.tcl]

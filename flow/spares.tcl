@@ -148,7 +148,7 @@ foreach site $sites {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} { lappend inputs $iterm }
             }
-            if {![string match *sdfrbpq* $master_name]} { lappend held $inst }
+            lappend held $inst
             incr spare_count
             set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
             dict incr kinds $master_name
@@ -171,8 +171,7 @@ foreach site $sites {
         incr tie_count
     }
 
-    # Repair and resizing leave the gates and ties alone. The flops are
-    # held only after the clock tree, whose builder stops on them.
+    # Repair and resizing leave the spares and their ties alone.
     foreach inst $held { $inst setDoNotTouch 1 }
     incr cluster
 }
