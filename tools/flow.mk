@@ -185,6 +185,11 @@ $(ECO_DEF): $(ECO_DB)
 
 $(eval $(call layout_checks,$(ECO_REPORTS),$(ECO_DB)))
 
+# Mapping of a metal-only ECO's patch onto the spare kinds. The patch script
+# runs it with the patch module, the Liberty file and the kinds in its
+# environment (tools/eco_map.tcl).
+ECO_MAP        = $(SYNTHESIS) $(CURDIR)/tools/eco_map.tcl
+
 # floorplan and scan targets on the placed design
 CHECK_FLOOR = FLOW_DIR=flow LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" $(LAYOUT_RUN) scripts/check_floorplan.tcl
 CHECK_DESIGN = LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" \
@@ -294,6 +299,25 @@ METAL_GDS      := $(METAL_DIR)/evp_metal.gds
 METAL_DEF      := $(METAL_DIR)/evp_metal.def
 METAL_REPORTS  := $(METAL_DIR)/route_check
 METAL_LEFS      = $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)
+
+# the patched database as DEF, and the nets whose pins the patch changed
+$(METAL_PATCHED): $(METAL_DIR)/patch/patched.odb
+	echo 'read_db $(METAL_DIR)/patch/patched.odb; write_def $@' > $(METAL_DIR)/export_patched.tcl
+	$(LAYOUT_RUN) $(METAL_DIR)/export_patched.tcl > $(METAL_DIR)/export_patched.log 2>&1 || { tail $(METAL_DIR)/export_patched.log; exit 1; }
+
+$(METAL_NETS): $(METAL_DIR)/patch/patched.odb
+	cp $(METAL_DIR)/patch/nets.txt $@
+
+# Spares whose pins the released wiring shuts in, one name a line, for the
+# patch to leave aside
+$(METAL_DIR)/shut_spares.txt: $(ECO_DEF) flow/spare_access.tcl flow/metal_route.tcl flow/fastroute.tcl flow/global_route_pre.tcl
+	@mkdir -p $(METAL_DIR)/access
+	LEFS="$(METAL_LEFS)" DEF=$(ECO_DEF) CHANGED_NETS=$(METAL_DIR)/access/tie_nets.txt FLOW_DIR=flow \
+	SCRATCH_DEF=$(METAL_DIR)/access/scratch.def MARKERS=$(METAL_DIR)/access/markers.rpt REPORT=$@.part \
+	$(LAYOUT_RUN) flow/spare_access.tcl > $(METAL_DIR)/access/spare_access.log 2>&1 \
+	    || { rm -f $@.part; tail -20 $(METAL_DIR)/access/spare_access.log; exit 1; }
+	grep "^spare_access: .* spares have a pin" $(METAL_DIR)/access/spare_access.log
+	mv $@.part $@
 
 # The router cures antennas by metal alone, so that no cell is added.
 $(METAL_SPLICED): $(METAL_PATCHED) $(METAL_NETS) flow/metal_route.tcl flow/fastroute.tcl flow/global_route_pre.tcl \
