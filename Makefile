@@ -8,7 +8,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
-        area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails ci signoff FORCE
+        area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
+        check-metal metal-signoff metal-power-ratios ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -73,6 +74,112 @@ check-eco: $(ECO_TIMING) $(ECO_REPORTS)/drc.txt
 	python3 scripts/check_route.py $(ECO_REPORTS) signoff/pending
 
 equivalence-eco: $(EQ_ECO_DIR)/result.txt
+
+# Metal-only ECO on the released layout: the changed RTL is a patch
+# (METAL_PATCH, for patch -p1 at the repository's root) applied to a copy of
+# the sources, synthesized with the release's settings, compared with the
+# layout endpoint by endpoint, and mapped onto free spare cells. The
+# released database is this checkout's own build at THREADS=8, held to the
+# checksum of its DEF in eco/release.sha256.
+METAL_PATCH      ?= eco/a13_rerun_start.patch
+METAL_SRC        := $(METAL_DIR)/src
+METAL_DESIGN     := $(METAL_DIR)/design.json
+METAL_RTL         = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_SYNTH      := $(METAL_DIR)/synth/evp.v
+
+$(METAL_DIR)/released.txt: $(ECO_DEF) eco/release.sha256
+	@mkdir -p $(METAL_DIR)
+	sed -e 's|  |  $(BUILD)/|' eco/release.sha256 | sha256sum --check --strict > $@.part 2>&1 \
+	    || { cat $@.part; echo "the finished layout is not the release's: build the release's commit with THREADS=8"; \
+	         rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+$(METAL_DESIGN): $(METAL_PATCH) design.json scripts/metal_design.py $(RTL_FILES)
+	@test -n "$(METAL_PATCH)" || { echo "METAL_PATCH names no patch"; exit 1; }
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb tests $(METAL_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $(METAL_PATCH)
+	python3 scripts/metal_design.py design.json $(METAL_SRC) $@
+
+$(METAL_SYNTH): $(METAL_DESIGN)
+	$(MAKE) --no-print-directory BUILD=$(METAL_DIR) RTL_FILES="$(METAL_RTL)" $@
+
+# Functional patch: the endpoints of the released layout that differ from
+# the changed RTL's netlist, rebuilt from the layout's own nets on its free
+# spare cells. Functional mode holds scan_en as sign-off does and
+# test_mode as the constraints do.
+ECO_PATCH_DIR    ?= $(METAL_DIR)/patch
+ECO_PATCH_LAYOUT ?= $(ECO_NETLIST)
+ECO_PATCH_DEF    ?= $(ECO_DEF)
+ECO_PATCH_DB     ?= $(ECO_DB)
+ECO_NEW_NETLIST  ?= $(METAL_SYNTH)
+ECO_HOLDS        := scan_en=0 test_mode=0
+TCLLIBPATH       ?= $(shell echo 'puts $$auto_path' | tclsh)
+
+$(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_LAYOUT) $(ECO_NEW_NETLIST) $(ECO_PATCH_DEF) \
+                                                        $(METAL_DIR)/released.txt $(METAL_DIR)/shut_spares.txt \
+                                                        scripts/eco_patch.py tools/eco_map.tcl
+	@mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_patch.py --layout $(ECO_PATCH_LAYOUT) --new $(ECO_NEW_NETLIST) --def $(ECO_PATCH_DEF) \
+	    --exclude-spares $(METAL_DIR)/shut_spares.txt \
+	    $(foreach lib,$(STDCELL_SLOW) $(SRAM_SLOW),--liberty $(lib)) $(foreach lef,$(STDCELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
+	    $(foreach hold,$(ECO_HOLDS),--hold $(hold)) --ignore-output 'scan_out*' --map-command "$(ECO_MAP)" \
+	    --out-dir $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 || { tail -5 $(ECO_PATCH_DIR)/eco_patch.log; exit 1; }
+	head -22 $(ECO_PATCH_DIR)/report.txt
+
+# the patch on a copy of the routed database, with the wires of the nets
+# whose pins changed removed, for the router
+$(ECO_PATCH_DIR)/patched.odb: $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DB) flow/eco_metal_apply.tcl
+	ECO_DB=$(ECO_PATCH_DB) ECO_PATCH=$(ECO_PATCH_DIR)/patch.json ECO_NETS=$(ECO_PATCH_DIR)/nets.txt ECO_PATCHED_DB=$@ \
+	TCLLIBPATH="$(TCLLIBPATH)" $(LAYOUT_RUN) flow/eco_metal_apply.tcl > $(ECO_PATCH_DIR)/apply.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO_PATCH_DIR)/apply.log; exit 1; }
+	grep "^eco_metal_apply:" $(ECO_PATCH_DIR)/apply.log
+
+eco-patch: $(ECO_PATCH_DIR)/patched.odb
+
+# the patched netlist against the changed RTL
+EQ_PATCH_DIR := $(BUILD)/equivalence_patch
+$(eval $(call equivalence,$(EQ_PATCH_DIR),$(ECO_PATCH_DIR)/patched.v))
+equivalence-patch: RTL_FILES = $(METAL_RTL)
+equivalence-patch: $(EQ_PATCH_DIR)/result.txt
+
+# The stage: patch, routing of the changed nets alone, final report, GDS
+# and DEF, then the router's check and the slack of both modes at both
+# corners on the result. Sign-off's configuration of the change is
+# signoff/evp_metal.toml.
+METAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(METAL_REPORTS)/$(mode)_$(corner).txt))
+
+metal-eco: $(METAL_DEF) $(METAL_GDS)
+
+check-metal: $(METAL_TIMING) $(METAL_REPORTS)/drc.txt
+	python3 scripts/check_route.py $(METAL_REPORTS) signoff/pending
+
+# The whole sign-off of the change, then the project's own checks on it:
+# routed timing and router DRC, the floorplan, the gated share and scan
+# shift on its netlist, the four-state reset of the changed RTL, power at
+# three loads and the hand-off views.
+metal-signoff: metal-eco
+	signoff run signoff/evp_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-metal
+	$(MAKE) --no-print-directory check-metal check-floor metal-power-ratios
+	python3 scripts/gated_share.py $(METAL_NETLIST)
+	$(MAKE) --no-print-directory reset-state RTL_FILES="$(METAL_RTL)"
+	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(METAL_NETLIST)
+	$(MAKE) --no-print-directory views ECO_DB=$(METAL_DB) ECO_DEF=$(METAL_DEF) ECO_GDS=$(METAL_GDS) \
+	    VIEWS_DIR=$(METAL_DIR)/views VIEWS_WORK=$(METAL_DIR)/views_work
+
+$(BUILD)/evp_metal_power_%.toml: signoff/evp_metal.toml
+	@mkdir -p $(BUILD)
+	sed -e 's/^workload = "test=workload"/workload = "test=$*"/' signoff/evp_metal.toml > $@
+	grep -q '^workload = "test=$*"' $@
+
+metal-power-%: $(BUILD)/evp_metal_power_%.toml metal-eco
+	signoff run $(BUILD)/evp_metal_power_$*.toml --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-metal-power-$*
+
+metal-power-ratios: metal-power-idle metal-power-partial
+	python3 scripts/signoff_power_ratios.py $(BUILD)/signoff-metal/report.json $(BUILD)/signoff-metal-power-idle/report.json \
+	    $(BUILD)/signoff-metal-power-partial/report.json signoff/pending
+	python3 scripts/signoff_power_units.py $(METAL_DIR)/synth/units.tsv $(BUILD)/signoff-metal \
+	    $(BUILD)/signoff-metal-power-idle $(BUILD)/signoff-metal-power-partial
 
 check-floor: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) START=$(ORFS_REPORTS)/start.txt $(CHECK_FLOOR)

@@ -4,8 +4,11 @@
 # ROUTE_ARGS (further options of the detailed router), SCRATCH_DEF,
 # MARKERS (the router's report), REPORT
 
-foreach lef $::env(LEFS) { read_lef $lef }
-read_def $::env(DEF)
+# A design already loaded (by flow/spare_access.tcl) is routed as it is.
+if {[ord::get_db_block] eq "NULL"} {
+    foreach lef $::env(LEFS) { read_lef $lef }
+    read_def $::env(DEF)
+}
 set block [ord::get_db_block]
 
 # Tracks come with the DEF. Layers and capacities as in the flow's route.
@@ -113,6 +116,33 @@ puts "metal_route: [dict size $changed] changed nets ($cleared had wire), $held 
 
 # route
 set route_args [expr {[info exists ::env(ROUTE_ARGS)] ? $::env(ROUTE_ARGS) : ""}]
+
+# For flow/spare_access.tcl: the router stops at the first pins it cannot
+# reach and names at most 20, so each round takes the named spares off
+# their nets and routes again, until nothing stops it.
+if {[info exists ::spare_access_check]} {
+    set ::spare_access_shut {}
+    for {set round 1} {$round <= 40} {incr round} {
+        global_route -verbose
+        utl::teeStringBegin
+        set failed [catch {detailed_route -or_seed 1 -verbose 0 {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set named {}
+        foreach {match name} [regexp -all -inline {No access point for (spare_[^/ ]+)/} $text] { dict set named $name 1 }
+        if {[dict size $named] == 0} { error "metal_route: the router stopped with no spare named: $message" }
+        foreach name [dict keys $named] {
+            dict set ::spare_access_shut $name 1
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+            }
+        }
+        puts "spare_access: round $round, [dict size $named] spares named, [dict size $::spare_access_shut] in all"
+    }
+    if {$failed} { error "metal_route: the router still stops after $round rounds" }
+    return
+}
+
 global_route -congestion_report_file [file rootname $::env(MARKERS)]_congestion.rpt -verbose
 detailed_route -output_drc $::env(MARKERS) -or_seed 1 -verbose 1 {*}$route_args
 
