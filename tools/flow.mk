@@ -175,6 +175,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FINAL_DB) flow/eco.tcl flow/wire_rc.tcl tools/eco
 $(ECO_DB): $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 
+$(ECO_NETLIST): $(ECO_DB)
+	@test -f $@
+
 $(ECO_GDS): $(ECO_DB)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
@@ -288,11 +291,12 @@ $(VIEWS_DIR)/evp_%.lib: $(VIEWS_DIR)/evp_%.spef $(VIEWS_WORK)/evp_model.sdc scri
 # Metal-only ECO on the finished layout: the changed nets of a patched DEF
 # routed around the held wiring of all others, spliced back and checked,
 # then the flow's final report and GDS merge as the flow variant metal.
-METAL_DIR      := $(BUILD)/metal
+METAL_DIR      ?= $(BUILD)/metal
+METAL_VARIANT  ?= metal
 METAL_PATCHED  := $(METAL_DIR)/patched.def
 METAL_NETS     := $(METAL_DIR)/changed_nets.txt
 METAL_SPLICED  := $(METAL_DIR)/spliced.def
-METAL_RESULTS  := $(ORFS_WORK)/results/ihp-sg13g2/evp/metal
+METAL_RESULTS  := $(ORFS_WORK)/results/ihp-sg13g2/evp/$(METAL_VARIANT)
 METAL_DB       := $(METAL_RESULTS)/6_final.odb
 METAL_NETLIST  := $(METAL_RESULTS)/6_final.v
 METAL_GDS      := $(METAL_DIR)/evp_metal.gds
@@ -337,10 +341,13 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_SPLICED) flow/metal_db.tcl
 	$(LAYOUT_RUN) flow/metal_db.tcl > $(METAL_DIR)/metal_db.log 2>&1 || { tail $(METAL_DIR)/metal_db.log; exit 1; }
 
 $(METAL_DB): $(METAL_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=metal do-6_report
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report
+
+$(METAL_NETLIST): $(METAL_DB)
+	@test -f $@
 
 $(METAL_GDS): $(METAL_DB)
-	$(ORFS) FLOW_VARIANT=metal do-gds
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-gds
 	cp $(METAL_RESULTS)/6_final.gds $@
 
 $(METAL_DEF): $(METAL_DB)
