@@ -131,6 +131,7 @@ $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_LAYOUT) $(
 # whose pins changed removed, for the router
 $(ECO_PATCH_DIR)/patched.odb: $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DB) flow/eco_metal_apply.tcl
 	ECO_DB=$(ECO_PATCH_DB) ECO_PATCH=$(ECO_PATCH_DIR)/patch.json ECO_NETS=$(ECO_PATCH_DIR)/nets.txt ECO_PATCHED_DB=$@ \
+	ECO_ALLOW_NEW_CELLS=$(ECO_ALLOW_NEW_CELLS) \
 	TCLLIBPATH="$(TCLLIBPATH)" $(LAYOUT_RUN) flow/eco_metal_apply.tcl > $(ECO_PATCH_DIR)/apply.log 2>&1 \
 	    || { rm -f $@; tail -5 $(ECO_PATCH_DIR)/apply.log; exit 1; }
 	grep "^eco_metal_apply:" $(ECO_PATCH_DIR)/apply.log
@@ -153,6 +154,23 @@ metal-eco: $(METAL_DEF) $(METAL_GDS)
 
 check-metal: $(METAL_TIMING) $(METAL_REPORTS)/drc.txt
 	python3 scripts/check_route.py $(METAL_REPORTS) signoff/pending
+
+# The stage on two bad inputs made from the good patch: a new buffer that
+# is no spare (the apply refuses it unless ECO_ALLOW_NEW_CELLS=1, which
+# this target sets so that the layout can be judged), and a spare wired
+# wrongly. Each gets a folder and a flow variant of its own, and a copy of
+# the sign-off configuration that names its DEF and GDS.
+ECO_ALLOW_NEW_CELLS ?=
+
+metal-bad-%: $(ECO_PATCH_DIR)/patch.json scripts/metal_bad_patch.py
+	rm -rf $(BUILD)/metal_$* && mkdir -p $(BUILD)/metal_$*/patch
+	python3 scripts/metal_bad_patch.py $* $(ECO_PATCH_DIR)/patch.json $(BUILD)/metal_$*/patch/patch.json
+	cp $(METAL_DIR)/shut_spares.txt $(METAL_DIR)/released.txt $(BUILD)/metal_$*/
+	$(MAKE) --no-print-directory METAL_DIR=$(BUILD)/metal_$* METAL_VARIANT=metal_$* ECO_PATCH_DIR=$(BUILD)/metal_$*/patch \
+	    ECO_ALLOW_NEW_CELLS=$(if $(filter new_cell,$*),1) -o $(BUILD)/metal_$*/patch/patch.json \
+	    $(BUILD)/metal_$*/evp_metal.def $(BUILD)/metal_$*/evp_metal.gds
+	sed -e 's#build/flow/metal/evp_metal#$(BUILD)/metal_$*/evp_metal#' signoff/evp_metal.toml > $(BUILD)/evp_metal_$*.toml
+	grep -q '"$(BUILD)/metal_$*/evp_metal.def"' $(BUILD)/evp_metal_$*.toml
 
 # The whole sign-off of the change, then the project's own checks on it:
 # routed timing and router DRC, the floorplan, the gated share and scan

@@ -51,6 +51,28 @@ if {[llength $new_cells] > 0} {
         $inst setPlacementStatus PLACED
         puts "eco_metal_apply: added [dict get $cell instance] ([dict get $cell master]), as ECO_ALLOW_NEW_CELLS allows"
     }
+
+    # the new cells to free sites, every other cell held
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $names || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    set fill_masters [lsort -unique [lmap inst $held {
+        expr {[string match sg13g2_fill_* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
+    }]]
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    remove_fillers
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $names || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    filler_placement $fill_masters
 }
 
 # new nets
