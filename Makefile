@@ -199,8 +199,8 @@ metal-power-ratios: metal-power-idle metal-power-partial
 	python3 scripts/signoff_power_units.py $(METAL_DIR)/synth/units.tsv $(BUILD)/signoff-metal \
 	    $(BUILD)/signoff-metal-power-idle $(BUILD)/signoff-metal-power-partial
 
-check-floor: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) START=$(ORFS_REPORTS)/start.txt $(CHECK_FLOOR)
+check-floor: $(PLACED_DEF) $(CTS_DEF)
+	DEF=$(PLACED_DEF) SPARES_DEF=$(CTS_DEF) START=$(ORFS_REPORTS)/start.txt $(CHECK_FLOOR)
 
 check-design: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) SDC=constraints/evp_func.sdc $(CHECK_DESIGN)
@@ -212,6 +212,8 @@ check-floor-fails:
 	grep -q "^FAIL macro orientation .*R0 R0 R0 MX" $(BUILD)/check_floor_fails.log
 	grep -q "^FAIL pin sides .*adc_data.767. on north" $(BUILD)/check_floor_fails.log
 	grep -q "^FAIL start utilization .*63.00 %" $(BUILD)/check_floor_fails.log
+	grep -q "^FAIL spares .* 0 cells, 0 um2" $(BUILD)/check_floor_fails.log
+	grep -q "^FAIL spare reach" $(BUILD)/check_floor_fails.log
 	@echo "check-floor failed on the bad floorplan, as expected"
 
 check-design-fails: $(PLACED_DEF)

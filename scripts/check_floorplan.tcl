@@ -1,5 +1,6 @@
 # Floorplan and scan targets on a placed layout; exits 1 on any miss
-# Environment: LEFS (technology first), DEF, and optionally FLOW_DIR (flow settings)
+# Environment: LEFS (technology first), DEF, and optionally FLOW_DIR (flow
+# settings) and SPARES_DEF (a later layout that holds the spare cells)
 
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
@@ -59,6 +60,29 @@ foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_sdf} $name]} { lappend flops $inst }
     if {[regexp {^sg13g2_df} $name]} { incr plain_flops }
 }
+# Spares go in after the clock tree, so a placed layout takes them from
+# the layout of SPARES_DEF, read as text: its COMPONENTS lines that name a
+# spare, with the masters' sizes from the LEFs.
+if {[info exists ::env(SPARES_DEF)]} {
+    if {[dict size $clusters] > 0} { error "check_floorplan: $::env(DEF) holds spares already" }
+    set spare_file [open $::env(SPARES_DEF)]
+    while {[gets $spare_file line] >= 0} {
+        if {![regexp {^\s*- (spare_(c\d+)_\S*) (\S+) .*\( (-?\d+) (-?\d+) \)} $line -> name cluster name_master x y]} continue
+        set master [[ord::get_db] findMaster $name_master]
+        if {$master eq "NULL"} { error "check_floorplan: $name of $::env(SPARES_DEF) has no LEF master $name_master" }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        dict lappend clusters $cluster [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+        if {[string match sg13g2_tie* $name_master]} {
+            set spare_tie_area [expr {$spare_tie_area + $area}]
+            incr spare_ties
+        } else {
+            set spare_area [expr {$spare_area + $area}]
+            dict incr spare_kinds $name_master
+        }
+    }
+    close $spare_file
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 verdict [expr {$utilization >= 0.58 && $utilization <= 0.70}] utilization [format "%.1f %% of the core with the spares (58 to 70 %% after placement)" [expr {100 * $utilization}]]
@@ -70,7 +94,8 @@ puts [format "%-4s %-22s %.1f %% of the core" INFO "netlist utilization" \
 set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
 verdict [expr {[dict size $clusters] > 0 && $spare_area >= 0.005 * $cell_area && $spare_area <= 0.02 * $cell_area}] spares \
     [format "%d cells, %.0f um2 (%.2f %% of the cells' area) in %d clusters, with %d tie cells of %.0f um2" \
-        $spare_count $spare_area [expr {100 * $spare_area / $cell_area}] [dict size $clusters] $spare_ties $spare_tie_area]
+        $spare_count $spare_area [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0.0}] [dict size $clusters] \
+        $spare_ties $spare_tie_area]
 dict for {kind count} $spare_kinds { puts [format "%-4s %-22s %s %d" INFO "spare kind" $kind $count] }
 
 # The outline was sized for 62 % at the start, after the scan swap, and is
