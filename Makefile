@@ -84,7 +84,8 @@ equivalence-eco: $(EQ_ECO_DIR)/result.txt
 METAL_PATCH      ?= eco/a13_rerun_start.patch
 METAL_SRC        := $(METAL_DIR)/src
 METAL_DESIGN     := $(METAL_DIR)/design.json
-METAL_RTL         = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+DESIGN_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+METAL_RTL        := $(addprefix $(METAL_SRC)/,$(DESIGN_RTL))
 METAL_SYNTH      := $(METAL_DIR)/synth/evp.v
 
 $(METAL_DIR)/released.txt: $(ECO_DEF) eco/release.sha256
@@ -141,8 +142,10 @@ eco-patch: $(ECO_PATCH_DIR)/patched.odb
 # the patched netlist against the changed RTL
 EQ_PATCH_DIR := $(BUILD)/equivalence_patch
 $(eval $(call equivalence,$(EQ_PATCH_DIR),$(ECO_PATCH_DIR)/patched.v))
-equivalence-patch: RTL_FILES = $(METAL_RTL)
-equivalence-patch: $(EQ_PATCH_DIR)/result.txt
+# The changed RTL goes to this run alone: given to the whole target, it
+# would reach the release's own synthesis through the prerequisites.
+equivalence-patch: $(ECO_PATCH_DIR)/patched.v
+	$(MAKE) --no-print-directory -o $(ECO_PATCH_DIR)/patched.v RTL_FILES="$(METAL_RTL)" $(EQ_PATCH_DIR)/result.txt
 
 # The stage: patch, routing of the changed nets alone, final report, GDS
 # and DEF, then the router's check and the slack of both modes at both
