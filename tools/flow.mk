@@ -233,6 +233,9 @@ installed-tools:
 # Hand-off views of the finished layout, all rebuilt by each call: GDS,
 # netlist, LEF abstract, the SDC of each mode, and SPEF and Liberty at each
 # corner, from the layout after the timing ECO.
+VIEWS_DB       ?= $(ECO_DB)
+VIEWS_DEF      ?= $(ECO_DEF)
+VIEWS_GDS      ?= $(ECO_GDS)
 VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_WORK     ?= $(BUILD)/views_work
 VIEW_CORNERS   := slow typ fast
@@ -246,14 +249,14 @@ VIEW_LIBERTY    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/evp_$(corner).li
 VIEW_FILES      = $(VIEWS_DIR)/evp.gds $(VIEWS_DIR)/evp.v $(VIEWS_DIR)/evp.lef $(VIEW_SPEFS) $(VIEW_LIBERTY) \
                   $(VIEWS_DIR)/evp_func.sdc $(VIEWS_DIR)/evp_shift.sdc
 
-views: $(ECO_DB) $(ECO_DEF) $(ECO_GDS)
+views: $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(VIEW_FILES)
-	python3 scripts/check_views.py $(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(ECO_DEF) $(VIEW_LIBERTY)
+	python3 scripts/check_views.py $(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(VIEWS_DEF) $(VIEW_LIBERTY)
 
 $(VIEWS_DIR)/evp.gds:
 	@mkdir -p $(VIEWS_DIR)
-	cp $(ECO_GDS) $@
+	cp $(VIEWS_GDS) $@
 
 $(VIEWS_WORK)/rc_%.rules: scripts/scale_rc.py
 	@mkdir -p $(VIEWS_WORK)
@@ -262,7 +265,7 @@ $(VIEWS_WORK)/rc_%.rules: scripts/scale_rc.py
 # abstract, netlist, and the wires extracted at each corner
 $(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(VIEW_SPEFS) &: scripts/write_views.tcl $(RULES_slow) $(RULES_fast)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	DB=$(ECO_DB) LEF=$(VIEWS_DIR)/evp.lef RAW_LEF=$(VIEWS_WORK)/evp_raw.lef NETLIST=$(VIEWS_DIR)/evp.v SPEF_DIR=$(VIEWS_DIR) \
+	DB=$(VIEWS_DB) LEF=$(VIEWS_DIR)/evp.lef RAW_LEF=$(VIEWS_WORK)/evp_raw.lef NETLIST=$(VIEWS_DIR)/evp.v SPEF_DIR=$(VIEWS_DIR) \
 	RC_RULES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(RULES_$(corner)))" \
 	$(LAYOUT_RUN) scripts/write_views.tcl > $(VIEWS_WORK)/write_views.log 2>&1 || { tail -20 $(VIEWS_WORK)/write_views.log; exit 1; }
 
@@ -271,7 +274,7 @@ $(VIEWS_DIR)/evp.lef $(VIEWS_DIR)/evp.v $(VIEW_SPEFS) &: scripts/write_views.tcl
 # scan ports keep their arcs.
 SDC_model      := constraints/evp_func.sdc
 
-VIEW_SDC = LIBS="$(LIBS_slow)" DB=$(ECO_DB) SPEF=$(VIEWS_DIR)/evp_slow.spef SDC="$(SDC_$*)" SDC_OUT=$@ \
+VIEW_SDC = LIBS="$(LIBS_slow)" DB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/evp_slow.spef SDC="$(SDC_$*)" SDC_OUT=$@ \
            $(LAYOUT_RUN) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
 $(VIEWS_DIR)/evp_%.sdc: $(VIEWS_DIR)/evp_slow.spef scripts/views_sdc.tcl
@@ -284,7 +287,7 @@ $(VIEWS_WORK)/evp_%.sdc: $(VIEWS_DIR)/evp_slow.spef scripts/views_sdc.tcl
 # loaded, the fast model took the slow corner's minimum period (6.17 ns for
 # 2.57 ns).
 $(VIEWS_DIR)/evp_%.lib: $(VIEWS_DIR)/evp_%.spef $(VIEWS_WORK)/evp_model.sdc scripts/write_liberty.tcl
-	LIBS="$(LIBS_$*)" DB=$(ECO_DB) SPEF=$(VIEWS_DIR)/evp_$*.spef SDC=$(VIEWS_WORK)/evp_model.sdc \
+	LIBS="$(LIBS_$*)" DB=$(VIEWS_DB) SPEF=$(VIEWS_DIR)/evp_$*.spef SDC=$(VIEWS_WORK)/evp_model.sdc \
 	MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc CORNER=$* LIBERTY=$@ \
 	$(LAYOUT_RUN) scripts/write_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 
