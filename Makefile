@@ -185,7 +185,7 @@ metal-signoff: metal-eco
 	python3 scripts/gated_share.py $(METAL_NETLIST)
 	$(MAKE) --no-print-directory reset-state RTL_FILES="$(METAL_RTL)"
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(METAL_NETLIST)
-	$(MAKE) --no-print-directory views ECO_DB=$(METAL_DB) ECO_DEF=$(METAL_DEF) ECO_GDS=$(METAL_GDS) \
+	$(MAKE) --no-print-directory views VIEWS_DB=$(METAL_DB) VIEWS_DEF=$(METAL_DEF) VIEWS_GDS=$(METAL_GDS) \
 	    VIEWS_DIR=$(METAL_DIR)/views VIEWS_WORK=$(METAL_DIR)/views_work
 
 $(BUILD)/evp_metal_power_%.toml: signoff/evp_metal.toml
