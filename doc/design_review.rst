@@ -523,12 +523,14 @@ found a fault of release 1.2, which the change did not cause.
      - Worked through. The claim of a trigger at ``x[1]`` arrives at the
        new run's strobe 0, where the half's count of samples since the run
        start is 0, so the slice adds the ring entry written before the
-       trigger's own ``x[0]`` in place of ``x[0]``. The RTL is left as it
-       is and the fix goes to an ECO. A flush clears the waiting claims with
-       the engines, and the waiting event is discarded uncounted, as the
-       text states.
+       trigger's own ``x[0]`` in place of ``x[0]``. Fixed in release 1.3.1
+       by a metal-only ECO of release 1.3 (run record 024); the frozen RTL
+       keeps the fault, so that make rebuilds release 1.3. A flush clears
+       the waiting claims with the engines, and the waiting event is
+       discarded uncounted, as the text states.
      - extra bench, case ``pending``, which passes. Case ``rerun`` in
        ``make review-bench``, on the pending list, fails at the four
        triggers at ``x[1]`` with the next run at ``n+1`` (energy 25,258 in
        place of 5,555 in the first) and passes the triggers at ``x[2]``,
-       and at ``x[1]`` with the next run at ``n+2``.
+       and at ``x[1]`` with the next run at ``n+2``. On the RTL of release
+       1.3.1 it passes, as the extra bench of the change's sign-off.

@@ -7,9 +7,10 @@ Ports and registers are in the interface specification, and the behaviour
 behind them in the specification.
 
 Unless a paragraph says otherwise, the figures come from the layout of
-release 1.2, which ``make signoff`` built from a clean checkout of commit
-16d1fca and which passed the whole sign-off there (run record 021; the
-layout after the timing ECO, ``evp_eco.def``). Pin positions were read from its DEF with
+release 1.3, which ``make signoff`` built from a clean checkout of commit
+c6c5918 and which passed the whole sign-off there (run record 023; the
+layout after the timing ECO, ``evp_eco.def``). Release 1.3.1 changes that
+layout in the metal layers alone (run record 024). Pin positions were read from its DEF with
 ``scripts/pin_summary.py``, and the clock figures were measured on it with
 ``make clock-report``.
 
@@ -108,12 +109,12 @@ alternate VDD and VSS, each net every 200 um, with VDD at 100 um from the
 die's bottom edge and every 200 um above, and VSS 100 um above each VDD
 line. That gives 264 feed points a rail (``scripts/supply_feeds.py`` writes
 them from the finished layout, ``make feeds``). Sign-off's IR check with
-those feeds (run record 021) found:
+those feeds (run record 023) found:
 
 ====  ===========  ===========  ==========================
 rail  drop         drop (mV)    limit
 ====  ===========  ===========  ==========================
-VDD   0.111 %      1.33         3 %
+VDD   0.111 %      1.34         3 %
 VSS   0.094 %      1.13         3 %
 ====  ===========  ===========  ==========================
 
@@ -121,8 +122,8 @@ The 3 % limit is the block's share of the drop. The chip's own drop from
 its pads to the crossings adds to it. A chip grid with a coarser TopMetal2
 pitch, or one that misses some of the block's straps, needs the drop
 measured again with its own crossings. For sizing the chip's grid, the
-block drew 29.1 mW at the typical corner in the sustained workload (run
-record 021), about 24 mA, without glitch power, which that run did not
+block drew 29.0 mW at the typical corner in the sustained workload (run
+record 023), about 24 mA, without glitch power, which that run did not
 count.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR
@@ -161,10 +162,10 @@ budgets count from. Skew is the spread of the registers' arrivals.
 clock       corner  registers  registers' arrival (ns)      skew     memories' arrival (ns)       worst slew
                                min, mean, max               (ns)     min, mean, max               (ns)
 ==========  ======  =========  ===========================  =======  ===========================  ==========
-core_clk    slow    13,218     2.107, 2.209, 2.388          0.281    1.871, 1.909, 1.974 (10)     0.191
-core_clk    fast    13,218     0.881, 0.954, 1.039          0.158    0.784, 0.803, 0.841 (10)     0.118
-fabric_clk  slow    346        1.620, 1.692, 1.740          0.120    1.370 (2)                    0.159
-fabric_clk  fast    346        0.719, 0.754, 0.779          0.060    0.609 (2)                    0.079
+core_clk    slow    13,218     2.123, 2.233, 2.404          0.282    1.886, 1.921, 1.994 (10)     0.181
+core_clk    fast    13,218     0.891, 0.970, 1.050          0.159    0.795, 0.813, 0.856 (10)     0.115
+fabric_clk  slow    346        1.633, 1.704, 1.749          0.117    1.375 (2)                    0.159
+fabric_clk  fast    346        0.729, 0.764, 0.786          0.057    0.616 (2)                    0.092
 ==========  ======  =========  ===========================  =======  ===========================  ==========
 
 The memories' clock pins on ``core_clk`` are those of the eight table banks
@@ -174,8 +175,8 @@ because the memories' clock-to-output time takes most of the core cycle.
 The worst slew is over every pin of the tree, buffers and gates included,
 and both clocks find it at the input of one of the tree's buffers. These
 figures come from the flow's extraction. Sign-off's own report, with its
-own definitions and extraction, gives 2.21 ns of latency and 0.338 ns of
-skew for ``core_clk`` at the slow corner (run record 021).
+own definitions and extraction, gives 2.23 ns of latency and 0.339 ns of
+skew for ``core_clk`` at the slow corner (run record 023).
 
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
@@ -187,14 +188,14 @@ clocks have this slack:
 ======================  =====================  ====================
 paths                   setup, slow corner     hold, fast corner
 ======================  =====================  ====================
-core_clk to fabric_clk  1.256 ns               0.312 ns
-fabric_clk to core_clk  0.526 ns               0.307 ns
+core_clk to fabric_clk  1.234 ns               0.315 ns
+fabric_clk to core_clk  0.988 ns               0.292 ns
 ======================  =====================  ====================
 
 An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
 from the hold of the first row and the setup of the second, and an early
 one from the other two. So ``fabric_clk`` must reach its pin no more than
-0.30 ns before and no more than 0.31 ns after ``core_clk`` reaches its pin.
+0.29 ns before and no more than 0.31 ns after ``core_clk`` reaches its pin.
 Sign-off timed the block with no offset at all, and it read the hold slack
 of some paths up to 0.06 ns lower than the flow's check (run record 008),
 so the chip should keep the two edges well inside that window.
@@ -206,7 +207,7 @@ Every budget is the delay outside the block, counted from the clock edge at
 the block's register whose arrival is nearest the clock's mean (the table
 above). Each input is taken as driven by ``sg13g2_buf_4``, and each pin as
 loaded with 10 fF. Sign-off closed the block to these budgets in both modes,
-with a port skew of 0.102 ns in its report (run record 021).
+with a port skew of 0.111 ns in its report (run record 023).
 
 ========================================  ==========  =======  =======  =====================================
 ports                                     clock       max      min      note
@@ -319,10 +320,12 @@ the register port, and the FIFO halves only by passing events through them.
 Area and views
 --------------
 
-The finished layout holds 145,539 standard cells of 2,119,568 um2, fill and
-decoupling cells left out, beside the memories' 848,655 um2, so cells and
-memories take 70.2 % of the core (run record 021). The netlist started at
-61.83 % after the scan swap (run record 020).
+The finished layout of release 1.3 holds 148,339 standard cells of
+2,139,827 um2, fill and decoupling cells left out and the spares with their
+ties in, beside the memories' 848,655 um2, so cells and memories take
+70.7 % of the core (run record 023). The netlist started at 61.83 % after
+the scan swap (run record 020) and placed at 66.4 %, 66.9 % with the spares.
+Release 1.3.1 adds no cell.
 
 ``make views`` writes the hand-off views from the layout after the timing
 ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics
@@ -336,6 +339,54 @@ pins with the block's tree inside, so the insertion delays above are part
 of their arcs. ``scripts/check_views.py`` holds the 971 signal pins of the
 LEF, the netlist and each model to one set with their directions, and the
 LEF's size to the die.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the block carries 1,780 spare cells (20,185 um2, 1.02 %
+of the standard cells' area) in 178 clusters, with 445 tie cells of their
+own (3,230 um2); the layout picture marks each cluster. Every point of the
+standard-cell area outside the memory columns lies within 98 um of a
+cluster (run record 023). Spare instances are named ``spare_c<NNN>_...``.
+
+====================  =====  ===========================================
+kind                  count  for
+====================  =====  ===========================================
+``sg13g2_nand2_1``    356    missing terms in a next state or an enable
+``sg13g2_nor2_1``     356    the same, and OR through an inverter
+``sg13g2_inv_1``      356    polarity, constants, a flop's reset held off
+``sg13g2_a21oi_1``    178    AND-OR terms
+``sg13g2_xor2_1``     178    counter bits
+``sg13g2_buf_2``      178    long branches
+``sg13g2_mux2_1``     89     register fields that must hold
+``sg13g2_sdfrbpq_1``  89     missing state bits
+====================  =====  ===========================================
+
+Muxes and flops sit in the denser half of the clusters, over the slices,
+the engines, the gather, the correction pipeline and the register block.
+Every spare input is tied low, a spare flop included: its clock is tied
+off and its reset held, so it never toggles, and the spares draw 0.3 uW of
+leakage. Spares are ``dont_touch`` and in no scan chain. The hand-off
+netlist, SPEF and GDS contain them; the LEF and the Liberty models are
+unchanged by them.
+
+A fix of a released layout is made in the metal layers alone with ``make
+metal-eco`` (README). It uses free spares, rewires their pins, and routes
+the changed nets on Metal1 to Metal5 with every other wire held. It alters
+the masks of Metal1 to Metal5 and Via1 to Via4 at most, and keeps every
+base layer (wells, active, poly, implants and contacts) and TopVia1,
+TopMetal1, TopVia2 and TopMetal2. A spare flop that a fix uses is clocked
+from the nearest leaf of its clock that has room under the fanout limit of
+8, and stays out of the scan chains. Of the spares of release 1.3, 129
+have a pin that the routed wiring covers, outputs nearly all, and the
+stage leaves them aside (run record 024).
+
+Release 1.3.1 is such a fix of release 1.3, for the design review's
+finding A13: 22 spares, 53 rerouted nets. Its GDS differs from release
+1.3's on Metal2 to Metal5 and Via1 to Via4 alone (``scripts/gds_layer_diff.py``,
+an XOR of every layer of the two files): Metal1, every base layer and the
+top metals are the same, so a chip that already has release 1.3's base
+masks needs new Metal2 to Metal5 and Via1 to Via4 masks only.
 
 Corners
 -------
@@ -359,7 +410,7 @@ What was not checked
 The inside of the memories is a black box in DRC and LVS, which check only
 their outlines and pins.
 
-The whole sign-off of run record 021 ran the kit's main and extra DRC
+The whole sign-off of run records 023 and 024 ran the kit's main and extra DRC
 rules and found nothing; metal density was not checked by it (see Fill
 and density).
 

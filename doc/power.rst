@@ -2,13 +2,15 @@ Power report
 ============
 
 This report gives the block's power at the three loads of the Statement of
-Work, from the finished layout of release 1.2. Sign-off's power check
-computed each figure with the parasitics extracted from the routed layout,
-at the typical corner (1.20 V, 25 C), at the signed-off clock periods, with
-the activity of one run of the testbench on the finished netlist over that
-run's measurement window. The runs are part of ``make signoff`` on commit
-16d1fca (run record 021): the whole sign-off run for full load, and
-``make signoff-power-ratios`` for the other two.
+Work, from the finished layouts of releases 1.3.1 and 1.3. Sign-off's power
+check computed each figure with the parasitics extracted from the routed
+layout, at the typical corner (1.20 V, 25 C), at the signed-off clock
+periods, with the activity of one run of the testbench on the finished
+netlist over that run's measurement window. The runs are part of ``make
+metal-signoff`` on commit c0882ac for release 1.3.1 (run record 024) and
+of ``make signoff`` on commit c6c5918 for release 1.3 (run record 023): the
+whole sign-off run for full load, and the two power runs of each for the
+other loads.
 
 .. list-table::
    :header-rows: 1
@@ -30,55 +32,60 @@ Power at three loads
 --------------------
 
 Standard-cell power is the total less the memories. The limits bound
-standard-cell power at idle and at partial load against full load.
+standard-cell power at idle and at partial load against full load, and
+this release's full and partial load against release 1.2's.
 
 .. list-table::
    :header-rows: 1
 
    * - load
-     - standard cells (mW)
-     - memories (mW)
-     - total (mW)
+     - standard cells, 1.3.1 (mW)
+     - of full load
+     - standard cells, 1.3 (mW)
      - of full load
      - limit
      - result
    * - full
-     - 29.081
-     - 0.045
-     - 29.126
-     - 
-     - 
-     - 
+     - 28.997
+     -
+     - 28.971
+     -
+     - release 1.2's 29.081 and the spares' leakage
+     - met
    * - partial
-     - 19.810
-     - 0.004
-     - 19.814
-     - 68.1 %
-     - 70 %
+     - 19.706
+     - 68.0 %
+     - 19.681
+     - 67.9 %
+     - 70 %, and 68.4 % (release 1.2's 68.1 % and 0.3 points)
      - met
    * - idle
      - 0.827
-     - 0.002
-     - 0.828
-     - 2.8 %
+     - 2.9 %
+     - 0.827
+     - 2.9 %
      - 12 %
      - met
 
-Both limits are met. Release 1.1 drew 31.588 mW at full load, 21.405 mW
-(67.8 %) at partial load and 1.128 mW (3.6 %) at idle (run record 018), and
-release 1.0 34.113, 27.175 (79.7 %) and 1.492 mW (run record 014). The
-slices draw most of the difference: 13.352 mW at full load against 16.112
-in release 1.1, and 8.319 against 10.177 at partial load. Among their
-changes for area (run record 020), the start adder that they lost had
-followed the captured sample at every strobe.
+The memories draw 0.045 mW at full load, 0.004 mW at partial load and
+0.002 mW idle in both releases. Release 1.2 drew 29.081 mW at full load,
+19.810 mW (68.1 %) at partial load and 0.827 mW (2.8 %) idle (run record
+021), release 1.1 31.588, 21.405 (67.8 %) and 1.128 mW (run record 018),
+and release 1.0 34.113, 27.175 (79.7 %) and 1.492 mW (run record 014).
+Release 1.3's spares went in after the clock tree, so its placement and
+tree are release 1.2's; put in earlier, they changed the tree and cost up
+to 0.726 mW at full load (run record 023). The spares, with their inputs
+tied, draw only leakage: 0.3 uW at each load. In release 1.3.1 the 22
+spares of the fix switch as logic and draw 0.014 mW at full and partial
+load.
 
 By unit
 -------
 
-Power in mW by unit of the design (``scripts/signoff_power_units.py``, from
-sign-off's per-instance reports). The top level holds the clock tree, the
-repair and hold buffers, the root clock gates and the strobe timing of the
-slices.
+Power in mW by unit of release 1.3.1 (``scripts/signoff_power_units.py``,
+from sign-off's per-instance reports). The top level holds the clock tree,
+the repair and hold buffers, the root clock gates and the strobe timing of
+the slices.
 
 .. list-table::
    :header-rows: 1
@@ -89,44 +96,44 @@ slices.
      - partial
      - idle
    * - ``evp_slice`` (64)
-     - 60,425
-     - 13.352
-     - 8.319
+     - 59,523
+     - 13.256
+     - 8.250
      - 0.012
    * - top level: clock tree, repair and hold buffers, fill and taps
-     - 178,575
-     - 12.986
-     - 10.418
-     - 0.716
+     - 180,368
+     - 12.988
+     - 10.368
+     - 0.717
    * - ``evp_dispatch``
-     - 2,364
-     - 0.726
-     - 0.373
+     - 2,366
+     - 0.729
+     - 0.376
      - 0.078
    * - ``evp_correction``
-     - 10,769
-     - 0.552
+     - 10,732
+     - 0.550
      - 0.049
      - 0.002
    * - ``evp_engine`` (3)
-     - 4,233
-     - 0.497
-     - 0.248
+     - 4,155
+     - 0.493
+     - 0.247
      - 0.001
    * - ``evp_gather``
-     - 10,256
-     - 0.427
+     - 10,173
+     - 0.426
      - 0.130
      - 0.002
    * - ``evp_arbiter``
-     - 1,276
-     - 0.241
-     - 0.186
+     - 1,269
+     - 0.240
+     - 0.185
      - 0.008
    * - ``evp_peak_search``
-     - 4,674
-     - 0.180
-     - 0.070
+     - 4,550
+     - 0.179
+     - 0.069
      - 0.001
    * - ``evp_event_fifo``
      - 1,010
@@ -138,21 +145,31 @@ slices.
      - 0.054
      - 0.005
      - 0.000
-   * - ``evp_regs``
-     - 884
-     - 0.008
-     - 0.007
-     - 0.007
    * - memories (10)
      - 10
      - 0.045
      - 0.004
      - 0.002
+   * - spares and their tie cells
+     - 2,225
+     - 0.014
+     - 0.014
+     - 0.000
+   * - ``evp_regs``
+     - 884
+     - 0.008
+     - 0.007
+     - 0.007
    * - total
-     - 274,678
-     - 29.126
-     - 19.814
-     - 0.828
+     - 277,467
+     - 29.042
+     - 19.710
+     - 0.829
+   * - ``spares, leakage alone``
+     - 2,225
+     - 0.0003
+     - 0.0003
+     - 0.0003
 
 At partial load the clock tree and the registers clocked at every strobe
 still make up most of the power, as run record 015 found for release 1.0:
@@ -163,7 +180,9 @@ Clock gating
 
 99.9 % (13,554 of 13,564) flip-flops of the finished netlist are behind
 integrated clock gates (``scripts/gated_share.py``, ``make gating-final``),
-against the required 90 %. In idle only the root gates, the reset synchronizers,
+against the required 90 %. The script counts the spare flops apart; the two
+that release 1.3.1 uses are clocked from a leaf behind the acquisition
+clock's gate. In idle only the root gates, the reset synchronizers,
 the low bits of the timestamp counter and the gates' enable registers are
 clocked.
 

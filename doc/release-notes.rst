@@ -1,6 +1,120 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 fixes release 1.3 in the metal layers alone. The design
+review's finding A13 showed that a trigger at ``x[1]`` whose next run
+starts at the following strobe integrates the ring entry written before
+the run's ``x[0]`` in place of ``x[0]`` (case ``rerun``, nine misses on
+release 1.3). The fix, ``eco/a13_rerun_start.patch`` of ``rtl/evp.sv``,
+keeps for one strobe in each half whether its count of samples stood at 1
+when the run started. ``make metal-eco`` took it onto 22 of release 1.3's
+spare cells, two of them flops, and routed 53 nets on Metal1 to Metal5
+with every other wire held (run record 024). The GDS differs from release
+1.3's on Metal2 to Metal5 and Via1 to Via4 alone; every base layer, Metal1
+and the top metals are unchanged. Its figures come from ``make
+metal-signoff`` run from a clean checkout of commit c0882ac (run record
+024).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run`` of the change (``signoff/evp_metal.toml``) in
+modes ``func`` and ``shift``, with the kit's extra DRC rules, ended in
+SIGNOFF PASS: the frozen check against release 1.3's DEF found no change to
+base layers, placement, ports, pins, pin order or outline; no cell was
+added, removed, resized or moved; equivalence with the changed RTL's
+netlist and the RTL check passed; setup +0.181 ns (func) and +11.09 ns
+(shift), hold +0.108 ns, 0 DRC markers, LVS clean, IR drop 0.111 %,
+coverage 98.8 % and 97.5 %, every mutant caught. The project's checks
+passed on it: routed timing and router DRC, the floorplan, the gated-flop
+share, the four-state reset of the changed RTL, scan shift and the views.
+Power is 28.997 mW at full load, 19.706 mW at partial load (68.0 %) and
+0.827 mW idle (2.9 %), standard cells alone. The run stopped once in the
+views, whose make variables it shared with the timing ECO; with them
+apart (commit 47eff8e) the views were built on the same build and passed.
+Sign-off's ``--release`` run of
+the change ended in SIGNOFF PASS, with the record check 18 of 18 (run
+record 024).
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``run_second`` into the slices is also set at the first strobe of a run
+  when the half's count stood at 1 before it, so the claim of a trigger at
+  ``x[1]`` takes ``x[0]`` as the specification says. The case ``rerun``
+  passes, and every locked case gives the same words and counters.
+- Two flops more: ``half_rerun_second[0]`` and ``[1]``, on spare flops,
+  outside the scan chains.
+
+Release 1.3
+-----------
+
+Release 1.3 adds 1,780 spare cells in 178 clusters to release 1.2, and the
+metal-only ECO stage that uses them. The RTL, the synthesis and the
+placement of the netlist are release 1.2's. Its figures come from ``make
+signoff`` run from a clean checkout of commit c6c5918 (run record 023).
+Commits c9627af, 2181c12 and 16d1fca still build releases 1.0, 1.1 and
+1.2: each was taken again from a clean checkout through the flow and the
+timing ECO at 8 threads. Release 1.2's finished DEF came out byte for byte
+the same; releases 1.0 and 1.1 gave the routed setup and hold of their run
+records (+0.149 and +0.103 ns, +0.113 and +0.101 ns).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run`` in modes ``func`` and ``shift``, with the kit's
+extra DRC rules, ended in SIGNOFF PASS on the layout of release 1.3:
+setup +0.181 ns (func) and +11.09 ns (shift), hold +0.108 ns, 0 DRC
+markers, LVS clean, IR drop 0.111 %, coverage 98.8 % of lines and 97.5 %
+of branches, and every mutant caught. ``make signoff`` ran as one command,
+and its run stopped at the project's floorplan check, which still looked
+for the spares in the placed layout after the spares had moved to after
+the clock tree. With the check mended (commit c0882ac), the project's
+checks ran again on the same build and passed: routed timing and router
+DRC, the floorplan with the spares (61.83 % at the start, 66.9 % placed),
+the gated-flop share (99.9 %), scan shift through all eight chains, the
+four-state reset, band utilization, the clock report, the hand-off views
+and power at three loads. Power is
+28.971 mW at full load, 19.681 mW at partial load (67.9 %) and 0.827 mW
+idle (2.9 %), standard cells alone, against release 1.2's 29.081, 19.810
+(68.1 %) and 0.827 (2.8 %). Sign-off's ``--release``
+run on the same layout ended in SIGNOFF PASS, with the record check 18 of
+18 (run record 023).
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 1,780 spare cells (NAND2, NOR2, inverters, AND-OR, XOR, buffers, muxes
+  and Q-only scan flops with reset, 20,185 um2) in 178 clusters, with 445
+  tie cells, put into free sites after the clock tree (run record 023).
+  Put in earlier, they changed the tree and raised full-load power by up to
+  0.726 mW.
+- ``make metal-eco``, ``make metal-signoff`` and ``signoff/evp_metal.toml``
+  for a fix of a released layout in the metal layers (README).
+- The design review's findings A6 and A13 were worked through, with the
+  directed cases ``pending``, ``blocked`` and ``rerun`` and four claim
+  checks bound into every slice. A13 found the fault of release 1.3.1.
+- The slices' area changes of release 1.2 were measured again with the
+  release's synthesis settings (run record 022, specification).
+
+Open items and known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The case ``rerun`` fails on the RTL of release 1.3, which make keeps so
+  that it rebuilds the released database; it is the row ``review_rerun``
+  of ``signoff/pending`` and is fixed in release 1.3.1.
+- 129 of the 1,780 spares have a pin that the routed wiring covers, and the
+  stage leaves them aside. The DOUT registers in the memory channels are
+  beyond the spares' reach of 100 um.
+- The memories' BIST pins are tied inside the block, so the chip cannot run
+  their self-test.
+- Metal density was checked by no run, and the block carries no fill.
+- Power is at the typical corner only and leaves out glitches.
+
+
 Release 1.2
 -----------
 

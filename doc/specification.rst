@@ -628,7 +628,12 @@ trigger at ``x[0]`` cannot occur, and from ``x[2]`` on every sample read is
 of the run. A run start never writes an entry that a window of the previous
 run still has to read: with a trigger at ``n`` and the next run starting at
 ``n+1``, the window's integral still takes ``x[n-2]``, ``x[n-1]`` and
-``x[n]`` of its own run.
+``x[n]`` of its own run. Its claim arrives in cycle 4 of the new run's first
+strobe, after the count has gone back to 0 in cycle 2, so from release
+1.3.1 each half also keeps, for that one strobe, whether the count stood at
+1 when the run started (``half_rerun_second``), and the slice takes that as
+a trigger at ``x[1]`` too. Releases 1.2 and 1.3 lack it and integrate the
+entry written before ``x[0]`` there (design review A13).
 
 Window gate
 ~~~~~~~~~~~
@@ -807,6 +812,15 @@ rest. Two other changes were tried and left out. One restored value
 it would change at every sample and cross zero at the pedestal, where the
 sums change only with ``B``. An engine number in place of the one-hot
 ``owner_q`` saved a flop but made the slice 49 um2 larger with its decoding.
+
+Release 1.3 keeps release 1.2's RTL and synthesis and adds 1,780 spare
+cells (20,185 um2) after the clock tree. Release 1.3.1's fix (``half_rerun_second``,
+two flops and their logic, design review A13) synthesizes with the
+release's settings to 1,601,924 um2 and 113,653 cells against 1,598,269 um2
+and 113,281 (run record 024). The top level, where the fix lies, takes
+50,857 um2 against 50,625, and most of the rest is the spread of synthesis
+between two RTLs: the slices, whose RTL is the same, move by 2,784 um2. In
+the layout the fix takes 22 spares and adds no cell.
 
 The outline was sized at the first freeze: after the flops were swapped for
 scan flops the cells took 1,772,596 um2, and with the memories' 848,655 um2

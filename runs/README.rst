@@ -186,3 +186,19 @@ not reached or the figure not taken.
      - --
      - --
      - 1,699,040 to 1,598,269 synthesized
+   * - 023 spare cells, make signoff for release 1.3
+     - sign-off, both modes, extra DRC rules
+     - +0.181 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,139,827 (70.7 %) with the spares
+   * - 024 metal-only ECO of review finding A13, release 1.3.1
+     - sign-off of the change, both modes, extra DRC rules
+     - +0.181 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,139,827 (70.7 %), no cell added
