@@ -9,7 +9,9 @@ behind them in the specification.
 Unless a paragraph says otherwise, the figures come from the layout of
 release 1.3, which ``make signoff`` built from a clean checkout of commit
 c6c5918 and which passed the whole sign-off there (run record 023; the
-layout after the timing ECO, ``evp_eco.def``). Release 1.3.1 changes that
+layout after the timing ECO, ``evp_eco.def``). ``make signoff`` on commit
+1d8469e built the same DEF again and passed as one command (run record
+025). Release 1.3.1 changes that
 layout in the metal layers alone (run record 024). Pin positions were read from its DEF with
 ``scripts/pin_summary.py``, and the clock figures were measured on it with
 ``make clock-report``.
@@ -346,8 +348,8 @@ Spare cells and metal-only changes
 From release 1.3 the block carries 1,780 spare cells (20,185 um2, 1.02 %
 of the standard cells' area) in 178 clusters, with 445 tie cells of their
 own (3,230 um2); the layout picture marks each cluster. Every point of the
-standard-cell area outside the memory columns lies within 98 um of a
-cluster (run record 023). Spare instances are named ``spare_c<NNN>_...``.
+standard-cell area outside the memory columns lies within 99 um of a
+cluster (the floorplan check of run record 025). Spare instances are named ``spare_c<NNN>_...``.
 
 ====================  =====  ===========================================
 kind                  count  for

@@ -10,7 +10,9 @@ netlist over that run's measurement window. The runs are part of ``make
 metal-signoff`` on commit c0882ac for release 1.3.1 (run record 024) and
 of ``make signoff`` on commit c6c5918 for release 1.3 (run record 023): the
 whole sign-off run for full load, and the two power runs of each for the
-other loads.
+other loads. Both ``make`` runs repeated on commit 1d8469e, each as one
+command from a clean checkout, gave the same figures to the last digit
+shown (run record 025).
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,8 @@ with every other wire held (run record 024). The GDS differs from release
 1.3's on Metal2 to Metal5 and Via1 to Via4 alone; every base layer, Metal1
 and the top metals are unchanged. Its figures come from ``make
 metal-signoff`` run from a clean checkout of commit c0882ac (run record
-024).
+024), and again as one command, with exit status 0, from a clean checkout
+of commit 1d8469e, which built the same DEF (run record 025).
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -32,9 +33,10 @@ coverage 98.8 % and 97.5 %, every mutant caught. The project's checks
 passed on it: routed timing and router DRC, the floorplan, the gated-flop
 share, the four-state reset of the changed RTL, scan shift and the views.
 Power is 28.997 mW at full load, 19.706 mW at partial load (68.0 %) and
-0.827 mW idle (2.9 %), standard cells alone. The run stopped once in the
-views, whose make variables it shared with the timing ECO; with them
-apart (commit 47eff8e) the views were built on the same build and passed.
+0.827 mW idle (2.9 %), standard cells alone. The first run stopped once in
+the views, whose make variables it shared with the timing ECO; with them
+apart (commit 47eff8e) the views were built on the same build and passed,
+and the run of record 025 went through them as one command.
 Sign-off's ``--release`` run of
 the change ended in SIGNOFF PASS, with the record check 18 of 18 (run
 record 024).
@@ -55,7 +57,9 @@ Release 1.3
 Release 1.3 adds 1,780 spare cells in 178 clusters to release 1.2, and the
 metal-only ECO stage that uses them. The RTL, the synthesis and the
 placement of the netlist are release 1.2's. Its figures come from ``make
-signoff`` run from a clean checkout of commit c6c5918 (run record 023).
+signoff`` run from a clean checkout of commit c6c5918 (run record 023), and
+again as one command, with exit status 0, from a clean checkout of commit
+1d8469e, which built the same DEF (run record 025).
 Commits c9627af, 2181c12 and 16d1fca still build releases 1.0, 1.1 and
 1.2: each was taken again from a clean checkout through the flow and the
 timing ECO at 8 threads. Release 1.2's finished DEF came out byte for byte
@@ -69,8 +73,8 @@ The whole ``signoff run`` in modes ``func`` and ``shift``, with the kit's
 extra DRC rules, ended in SIGNOFF PASS on the layout of release 1.3:
 setup +0.181 ns (func) and +11.09 ns (shift), hold +0.108 ns, 0 DRC
 markers, LVS clean, IR drop 0.111 %, coverage 98.8 % of lines and 97.5 %
-of branches, and every mutant caught. ``make signoff`` ran as one command,
-and its run stopped at the project's floorplan check, which still looked
+of branches, and every mutant caught. ``make signoff`` on commit c6c5918
+stopped at the project's floorplan check, which still looked
 for the spares in the placed layout after the spares had moved to after
 the clock tree. With the check mended (commit c0882ac), the project's
 checks ran again on the same build and passed: routed timing and router

@@ -39,7 +39,9 @@ the median get the mux and the flop as well, so the flops and muxes sit in
 the slices, the engines, the gather and the correction pipeline, where
 registers are dense. The floorplan check samples every 10 um along every
 third row outside the memory columns: no point is farther than 98 um from
-a cluster (26,516 points). The DOUT registers in the channels between
+a cluster (26,516 points). (Correction, run record 025: 98 um was printed
+on the trial layout with the spares put in after global placement; on the
+released layout the check prints 99 um.) The DOUT registers in the channels between
 facing memories are out of reach, as the channels hold no spares.
 
 Every input is tied low. A spare flop's clock, data, scan input and scan
@@ -118,7 +120,8 @@ c0882ac takes the spares from the layout after the tree. With it, the
 project's checks ran again in the same clone on the same build, nothing
 rebuilt, and passed: routed timing and router DRC (setup +0.180 ns, hold
 +0.108 ns, 0 violations), the floorplan (61.83 % at the start, 66.9 % placed
-with the spares, 1,780 spares within 98 um of every point), the gated share
+with the spares, 1,780 spares within 99 um of every point, as record 025
+corrects), the gated share
 (99.9 %, 13,554 of 13,564, the 89 spare flops apart), the four-state reset,
 band utilization, the clock report, the views, scan shift through all
 eight chains (13,564 flops) and power at three loads:

@@ -202,3 +202,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,139,827 (70.7 %), no cell added
+   * - 025 make signoff and make metal-signoff, each as one command
+     - both sign-offs, both modes, extra DRC rules, and the project's checks
+     - +0.181 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,139,827 (70.7 %), DEFs those of 023 and 024
