@@ -116,9 +116,59 @@ offset  name                  bits  reset     meaning
 0x128   FIFO_DROPS            31:0  0         words dropped at a full FIFO or in fabric reset
 0x12C   FIFO_LEVEL            8:0   0         words in the FIFO, read-only; a word already
                                               presented on the stream is not counted
+0x130   MBIST_CONTROL         2:0   0         write bit 0 = 1: start the memory self-test;
+                                              read: bit 0 BUSY, bit 1 DONE, bit 2 FAIL
+                                              (memory self-test)
+0x134   MBIST_FAILS           9:0   0         read-only: one bit per macro that failed the
+                                              last test (memory self-test)
+0x138   MBIST_FIRST           31,   0         read-only: the test's first failure, bit 31
+                              19:0            VALID, 19:16 macro, 13:8 bit, 7:0 address
+                                              (memory self-test)
 ======  ====================  ====  ========  =================================================
 
 Every other address below 0x4000 is unmapped.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The self-test writes and reads every word of the ten macros (specification,
+Memory self-test). Software runs it with acquisition stopped:
+
+1. clear ``ACQ_ENABLE``, and wait until ``FIFO_LEVEL`` reads 0 and the
+   stream has taken its last word;
+2. write 1 to ``MBIST_CONTROL``;
+3. poll ``MBIST_CONTROL`` until ``DONE`` reads 1, 92,163 core cycles
+   (576 us) after the start;
+4. read ``MBIST_FAILS`` and ``MBIST_FIRST``;
+5. load every table word again, since the test leaves the tables undefined,
+   and only then set ``ACQ_ENABLE``.
+
+===========  =====  ==============================================================
+register     bits   meaning
+===========  =====  ==============================================================
+CONTROL      0      write 1: start. Read: BUSY, high from the edge that takes the
+                    start for 92,163 core cycles
+CONTROL      1      DONE, set when BUSY falls at the end of a whole test; cleared
+                    by a start and by a core reset
+CONTROL      2      FAIL, the OR of ``MBIST_FAILS``
+FAILS        9:0    bit ``m`` set when macro ``m`` read a wrong value in the test
+FIRST        31     VALID, a failure has been recorded
+FIRST        19:16  macro of the first failure
+FIRST        13:8   lowest failing bit of that macro's word
+FIRST        7:0    address of the first failure
+===========  =====  ==============================================================
+
+Macros are numbered 0 to 3 for linearity banks 0 to 3, 4 to 7 for
+uniformity banks 0 to 3, 8 for the FIFO half that holds word bits 31:0 and
+9 for the half that holds bits 63:32. A bit of the FIFO's upper half is
+counted from its own bit 0 (word bit 32). A start clears ``DONE``,
+``MBIST_FAILS`` and ``MBIST_FIRST``; they then show the test so far while
+it runs. A write of 0 to ``MBIST_CONTROL`` does nothing and completes with
+OKAY. Writes to ``MBIST_FAILS`` and ``MBIST_FIRST`` complete with SLVERR.
+
+Example: a uniformity bank 2 whose bit 37 is stuck at 1 at address 0x5A
+fails first at the first ``r0`` of element M1 at that address, so the test
+ends with ``MBIST_FAILS`` = 0x040 and ``MBIST_FIRST`` = 0x8006255A.
 
 Tables
 ~~~~~~
@@ -159,4 +209,27 @@ fabric reset and a register access        no response; a table or LFSR write tak
 core reset and a FIFO write               the FIFO is emptied; the word is lost
 fabric reset and a stream transfer        the stream output is cleared; no transfer completes
 either reset and a sample                 the sample is ignored
+memory self-test start while it runs      SLVERR; the running test goes on unchanged
+memory self-test start while the core     SLVERR and no effect. An event is in flight while an
+sees ACQ_ENABLE set or an event is in     engine or the arbiter holds one, the correction
+flight                                    pipeline holds one, FIFO_LEVEL is not 0 or
+                                          ``m_axis_tvalid`` is high
+table write or read while the self-test   SLVERR and no effect
+runs
+ACQ_ENABLE set while the self-test runs   the write is done, but the core treats ACQ_ENABLE as
+                                          0 until the test ends: no run starts and
+                                          LIVE_CYCLES does not count. A run starts at the
+                                          first strobe after the end
+FIFO_LEVEL, the stream and the counters   FIFO_LEVEL reads 0, no word is presented, the
+while the self-test runs                  counters read normally and none counts
+core reset during the self-test           the test stops, and its results, BUSY and DONE read
+                                          0; the memories hold what the test had written
+fabric reset during the self-test         the test goes on to its end unchanged; its results
+                                          are read after the reset
+both resets during the self-test          as a core reset
+a register access in the first cycle      done as at any other time; a start is taken once
+after a reset ends                        the core is out of reset
+scan_en or test_mode during the           no macro is read or written while ``scan_en`` is
+self-test                                 1, and the results are then undefined;
+                                          ``test_mode`` alone changes only the resets
 ========================================  =========================================================

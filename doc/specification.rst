@@ -699,6 +699,7 @@ unit                          instances    function
                                            table access from the register port
 ``evp_event_fifo``            1            256 x 64 FIFO between the clocks, drop counter
 ``evp_axis_out``              1            AXI4-Stream master registers
+``evp_mbist``                 1            memory self-test of the ten macros, its registers
 ``evp_regs``                  1            AXI4-Lite slave, configuration, internal register bus
 ``evp_sram_256x48``           4            offset and gain banks
 ``evp_sram_256x64``           4            uniformity banks
@@ -739,8 +740,208 @@ into a register placed at the macro's pins, the macro clock pins are held to
 0.2 ns of slew with under 10 fF on DOUT (5.33 ns, +0.16 ns), and the macro
 clocks run about 0.3 ns early against the DOUT registers. The address and
 data inputs have about 5 ns to spare, which pays for the early clock.
-``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins to their inactive
-values.
+``A_DLY`` and ``B_DLY`` are tied to 1. The BIST pins are driven by the
+memory self-test.
+
+Memory self-test
+----------------
+
+The unit ``evp_mbist`` tests all ten macros at once through their own BIST
+ports. Software starts it through the register port while acquisition is
+stopped. It runs the March C- algorithm twice, once with a solid background
+and once with a checkerboard, on every word and bit, and compares each word
+read back with the expected background next to the macros' DOUT registers.
+It keeps one pass/fail bit per macro and the first failure's macro, address
+and lowest failing bit. The unit adds no port, clock or mode, and the test
+runs in mode ``func``.
+
+Algorithm
+~~~~~~~~~
+
+March C- has six elements. ``w0`` writes the background, ``w1`` its
+complement, ``r0`` and ``r1`` read and expect them. Up and down are the
+order of the addresses, 0 to 255 and 255 to 0.
+
+=======  =========  ==========  ==========================
+element  order      operations  core cycles per address
+=======  =========  ==========  ==========================
+M0       up         w0          2
+M1       up         r0, w1      36
+M2       up         r1, w0      36
+M3       down       r0, w1      36
+M4       down       r1, w0      36
+M5       up         r0          34
+=======  =========  ==========  ==========================
+
+The first pass has the solid background (every bit 0), the second the
+checkerboard. In the checkerboard, bit ``i`` of word ``a`` holds
+``i[0] ^ a[0]``, so every two neighbouring bits of a word and the same bit
+of every two neighbouring words differ. Both passes use the same data for
+all macros, so the write data is two nets, one for the even and one for the
+odd bits, and ``*_BIST_BM`` is tied to all ones.
+
+A write takes 2 core cycles and a read 34: one to read, one to capture DOUT,
+and 32 to compare the word in 16-bit fields (below). One pass takes
+256 x (2 + 4 x 36 + 34) = 46,080 cycles. A whole test takes 92,163 core
+cycles from the edge that takes the start to the edge at which ``BUSY``
+falls: 2 to turn the BIST ports on, 92,160 for the two passes and 1 to turn
+them off. That is 576.0 us at 6.25 ns.
+
+March C- finds these faults in every cell of the array, with the two
+backgrounds:
+
+* stuck-at 0 and 1, and transition faults in both directions;
+* address decoder faults: no cell or several cells for one address, and
+  one cell for several addresses;
+* coupling faults between any two cells of different words (inversion,
+  idempotent and state), and, with the checkerboard, coupling between
+  neighbouring bits of one word, which the solid pass misses since both
+  bits are always written together with the same value.
+
+It does not find data retention faults, since the test has no pause, nor
+faults that need three or more cells in a pattern, and it covers the
+array, the decoders and the sense amplifiers only through the BIST ports.
+The functional address, data and enable inputs and their multiplexers in the
+macro are not tested by it; the scan test covers the logic up to those pins.
+The neighbours are neighbours in the address and bit order, since the kit
+gives no physical scramble; a coupling between words that lie side by side
+in the array but not in the address order is found only where March C- finds
+it for any pair of cells.
+
+Compare
+~~~~~~~
+
+Every read captures DOUT in the macro's existing DOUT registers, which then
+hold it while the controller compares it field by field. The table banks go
+through the field multiplexer that register reads of the tables already use,
+and the FIFO's head register through a 16-bit multiplexer beside it. One
+16-bit comparator, with its priority encoder, serves all fields. A field
+holds an even number of bits from an even bit of its word, so its expected
+value is eight copies of one pair of bits.
+
+=====  ==========================================  ===================
+cycle  field                                       macro
+=====  ==========================================  ===================
+0-11   linearity bank 0 to 3, bits 15:0, 31:16,    0 to 3
+       47:32 of each
+12-27  uniformity bank 0 to 3, bits 15:0 to 63:48  4 to 7
+28-29  FIFO word bits 15:0, 31:16                  8 (``u_fifo_low``)
+30-31  FIFO word bits 47:32, 63:48                 9 (``u_fifo_high``)
+=====  ==========================================  ===================
+
+A field that differs sets its macro's bit in ``MBIST_FAILS``. The first
+failing field of the whole test, in the order of passes, elements,
+addresses and then fields, gives ``MBIST_FIRST``: the macro, the address
+and the lowest failing bit of that macro's word (``16 x`` field within the
+macro ``+`` lowest failing bit of the field).
+
+Comparing 16 bits at a time, rather than all 512 at once, is what keeps the
+unit small (see Size below). The test is 16 times longer than a parallel
+compare would make it, which a production test does not notice.
+
+Clocks and the FIFO's two ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs on the core clock behind a gate of its own. Each
+``*_BIST_CLK`` pin is on the same net as its functional clock pin, after the
+same gate, because the Liberty times DOUT only from the functional clock pin
+and ``*_BIST_EN`` has no timing check. The enable of that gate and of the
+root gate above it includes the test's operations, and the DOUT register
+gates include the test's captures. The table banks are written and read on
+the core clock, at the edge that ends the cycle of the operation. While the
+test runs, the correction branch, the FIFO's write side and the fabric
+branch of its read side stay open, as does the controller's own gate; in
+function the controller takes the clock only around its register accesses
+and during a core reset.
+
+The FIFO macros are tested through the ports that the function uses: port A
+writes on the core clock, port B reads on the fabric clock, with
+``B_BIST_CLK`` on ``B_CLK``'s net. Port A's read and port B's write are
+unused in the function and untested, and ``A_BIST_REN`` and ``B_BIST_WEN``
+are tied to 0. The controller does not know which core edge is a fabric
+edge. It holds ``B_BIST_MEN`` and the enable of port B's clock gate high for
+two core cycles, and of two consecutive core edges exactly one is a fabric
+edge, so port B reads once, at the first or the second edge. The head
+register's gate is then enabled for the next two core cycles, which take the
+one fabric edge after the read. Port A writes at the edge that ends a write's
+first cycle, and the second cycle of a write is idle. A read and a write of
+one address therefore never meet at one edge: the write of ``M1`` to ``M4``
+follows its read by more than 30 cycles, and the read that follows a write
+(the next address, or ``M5`` after ``M4``) starts two cycles after the write
+edge, so it reads 12.5 ns after the write at the earliest.
+
+Every path between the controller and the FIFO's fabric side is an ordinary
+single-cycle path between the two clocks (6.25 ns), including ``B_BIST_*``,
+whose value is held two core cycles. No multicycle path is set.
+
+``*_BIST_EN`` is one net from one register. It rises two cycles after the
+start, so every macro's MEN and BIST_MEN are low in the cycle before and
+after it changes, and it falls one cycle after the last operation, or two
+edges after a core reset takes effect. The testbench asserts that
+``*_BIST_EN`` changes only in a cycle in which every macro's MEN and
+BIST_MEN are low.
+
+Scan
+~~~~
+
+While ``scan_en`` is 1, every MEN and BIST_MEN is forced low after its
+register, inside the memory wrappers, so no macro is written or read during
+shift. Without that, a shift that leaves MEN and WEN at 1 writes the
+addressed word, and with ``*_BIST_EN`` in a chain, the macros' clock
+multiplexers switch as well. The controller's registers are in the chains
+like any other.
+
+Starting, stopping and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start is refused with SLVERR while the test runs, while the core sees
+``ACQ_ENABLE`` set, or while an event is in flight: an engine busy, an
+event in the arbiter or the correction pipeline, a word in the FIFO or on
+the stream. Software stops acquisition and waits for ``FIFO_LEVEL`` and the
+stream to empty first. While the test runs, the core treats ``ACQ_ENABLE``
+as 0, and table accesses from the register port complete with SLVERR and
+have no effect. The interface specification gives every outcome.
+
+A core reset stops the test. Its results and ``BUSY`` and ``DONE`` are
+cleared, ``*_BIST_EN`` falls two edges after the internal reset rises, and
+the memories hold whatever the test had written. A fabric reset does not
+touch the test: the FIFO's pointers are reset, which leaves the FIFO empty,
+and the test's reads, captures and compares go on. After a test the
+contents of the tables and of the FIFO are undefined. The FIFO is empty
+and its words are always written before they are read, but the tables
+must be loaded again before the next acquisition.
+
+Size
+~~~~
+
+The outline allows 62 % of the core for cells and memories at the start,
+1,773,627 um2 of cells, and release 1.3 takes 1,766,502 um2 (spares apart),
+so 7,125 um2 is left. The fix of design review A13 takes about 230 um2 of
+it. The controller is sized as follows, with every register at the scan
+flop's 63.50 um2:
+
+================================================  =========  =========
+part                                              registers  um2
+================================================  =========  =========
+sequencer: address, element, pass, step,          27         2,400
+operation and capture enables, ``*_BIST_EN``
+results: ten fail bits, first failure (macro,     30         2,250
+address, bit, valid), ``DONE``
+comparator and priority encoder, 16 bits          --         500
+FIFO field multiplexer and comparator input       --         900
+register answer and select of the table fields    2          450
+MEN and BIST_MEN forced low in scan, gate         --         250
+enables
+total                                             59         6,750
+================================================  =========  =========
+
+That leaves about 150 um2, less than the spread of synthesis between two
+RTLs. The area that pays for the rest comes from the memories' pins: the
+BIST address, data, enable, clock, MEN, WEN and REN pins that the tie cells
+held in release 1.3 are driven by the controller now, which takes about 80
+shared tie cells (580 um2) out of the start. If the start is still over
+62 %, the synthesis keeps the best of eight tries in place of four, which
+gave 5,981 um2 less going from one try to four (run record 020).
 
 Size and outline
 ----------------
