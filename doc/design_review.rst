@@ -534,3 +534,166 @@ found a fault of release 1.2, which the change did not cause.
        place of 5,555 in the first) and passes the triggers at ``x[2]``,
        and at ``x[1]`` with the next run at ``n+2``. On the RTL of release
        1.3.1 it passes, as the extra bench of the change's sign-off.
+
+Memory self-test
+----------------
+
+Release 1.4 adds the memory self-test (specification, Memory self-test) and
+takes the fix of A13 into the RTL. The requirements of the change had
+already been read once against the kit's views, and five faults of their
+first draft were fixed before the specification was written (M1 to M5).
+Two reviewers who had no part in the design then got only the requirements
+and the changed specification. One worked the function, the registers, the
+resets and the algorithm cycle by cycle, the other the clocks, timing, scan
+and the budgets, each recomputing the figures from the kit's views. All
+findings were worked into the specification and the RTL before the tests
+were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A BIST clock on a branch of its own launches DOUT untimed, since the
+       Liberty times DOUT only from the functional clock pin.
+     - serious
+     - Every ``*_BIST_CLK`` is on its functional pin's net, after the same
+       gate.
+     - the tree's check that both pins share a net (B15); sign-off timing
+   * - M2
+     - Port B of the FIFO macros on the core clock switches B's clock
+       multiplexer on an extra edge and reads without a timing arc.
+     - serious
+     - Port B is tested on the fabric clock, in a window of two core
+       cycles that holds exactly one fabric edge.
+     - self-test bench, whole test and FIFO faults
+   * - M3
+     - 64 failing bits stored, a macro mask and new DOUT registers on the
+       FIFO's port A need about 11,500 um2 of flops, twice the room under
+       62 %.
+     - serious
+     - One 16-bit comparator on the existing DOUT registers, one fail bit
+       per macro and the first failure only.
+     - floorplan check, start
+   * - M4
+     - A frozen check from release 1.3's full DEF has no start in a clean
+       checkout.
+     - serious
+     - A committed start reduced to die, rows, pins and the placed
+       memories, written by a script from release 1.3's rebuild, which
+       checks its checksum.
+     - sign-off's frozen check; ``make outline-start-fails``
+   * - M5
+     - A scan shift that leaves MEN and WEN at 1 writes the addressed word.
+     - serious
+     - Every MEN and BIST_MEN is held low in scan test.
+     - self-test bench, shift with random chains
+   * - B1
+     - ACQ_ENABLE cleared and a start sent at once: a crossing that saw
+       ACQ_ENABLE set in cycle 3 is decided in cycle 7, after the start is
+       taken, and its event runs into the test.
+     - serious
+     - A start waits until the core has seen ACQ_ENABLE clear for 7 cycles.
+     - self-test bench, start against a crossing in flight
+   * - B2
+     - A table read and a start accepted in one fabric cycle.
+     - none
+     - None needed: the core takes register requests one at a time and
+       answers each before the next, so the read's MEN is over before the
+       start. Text and a row of the interface added.
+     - self-test bench, start beside a table read
+   * - B3
+     - A core reset while port B's read window is open: port B reads at the
+       first reset edge and ``*_BIST_EN`` fell before port B's next edge.
+     - serious
+     - ``*_BIST_EN`` falls one edge after the last cycle that held an
+       operation; the bench checks each port at its own clock.
+     - self-test bench, resets in every cycle of a read
+   * - B4
+     - Area: A13 and the controller as estimated start at 62.06 %, since the
+       fix of A13 synthesized 3,655 um2 larger in release 1.3.1 and the
+       controller needs more logic than the estimate.
+     - serious
+     - Sized from synthesis of the RTL; the recovery that pays for it is
+       measured (specification, Size).
+     - floorplan check, start
+   * - B5
+     - The software steps cannot end after a core reset stops the test, and
+       a start refused for an event on its way out is not retried.
+     - minor
+     - Poll BUSY, read DONE, retry a refused start.
+     - self-test bench, whole test by the steps
+   * - B6
+     - The order of the table fields was ambiguous, so the first failure of
+       two banks at one address was undefined.
+     - minor
+     - Fields are numbered bank by bank.
+     - self-test bench, two banks failing at one address
+   * - B7
+     - A fabric reset in mid-test gives false FIFO failures if the head
+       register takes the fabric reset.
+     - minor
+     - Stated that its data takes no reset and its gate stays open on the
+       test's captures.
+     - self-test bench, fabric reset in mid-test
+   * - B8
+     - No outcome for a start met by either reset, a start with ``wstrb[0]``
+       low, or the order of a start's answer and a read of BUSY.
+     - minor
+     - Rows and SLVERR causes added.
+     - self-test bench, resets and starts
+   * - B9
+     - TIMESTAMP counts during the test; the run start, the reset table and
+       the clock gating did not name the test.
+     - minor
+     - Text corrected.
+     - self-test bench, events after a test and a reload
+   * - B10
+     - The edges of ``*_BIST_EN`` and BUSY were not pinned down, and as
+       first written the first write came right after ``*_BIST_EN`` rose.
+     - minor
+     - ``*_BIST_EN`` rises at ``S+1``, the first write is at ``S+3``, both
+       fall at ``S+92,163``.
+     - self-test bench, whole test and its assertion
+   * - B11
+     - The kit's datasheet does describe an address scramble.
+     - minor
+     - Text: it fits other sizes, so no claim on physical neighbours.
+     - none
+   * - B12
+     - Fault kinds not found were missing from the list: coupling between
+       bits of one parity, linked faults, deceptive read-destructive faults,
+       the FIFO's unused ports.
+     - minor
+     - Listed.
+     - none; no test claims them
+   * - B13
+     - A scan capture can write a macro, since only ``scan_en`` held the
+       enables low.
+     - minor
+     - ``test_mode`` holds them low as well.
+     - self-test bench, shift with random chains
+   * - B14
+     - BIST_WEN or BIST_REN at 1 outside the test costs internal power at
+       every clock edge of the macro (about 0.1 mW).
+     - minor
+     - Every BIST_MEN, BIST_WEN and BIST_REN comes from the controller and
+       rests at 0.
+     - sign-off's power at three loads
+   * - B15
+     - The tree builder takes the BIST clock pin as a sink of its own, so
+       it can move it off the functional pin's early branch.
+     - minor
+     - The BIST clock pins get the functional pins' latency, and the flow
+       stops after the tree if the two are on different nets.
+     - the layout run of release 1.4
+   * - B16
+     - Figures: the test is not 16 times longer than a parallel compare.
+     - none
+     - About seven times.
+     - none

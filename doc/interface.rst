@@ -58,9 +58,10 @@ resp    when
 ======  =================================================================
 OKAY    the access was done
 SLVERR  an unmapped address, a write to a read-only register, any access to
-        a reserved table word, or an access to a core register or table
+        a reserved table word, an access to a core register or table
         while the core is in reset or when the core reset asserts during the
-        access
+        access, a table access while the memory self-test runs, or a start
+        of the self-test that is refused (memory self-test)
 ======  =================================================================
 
 While ``fabric_rst_n`` is in effect all ready and valid outputs are low.
@@ -116,12 +117,12 @@ offset  name                  bits  reset     meaning
 0x128   FIFO_DROPS            31:0  0         words dropped at a full FIFO or in fabric reset
 0x12C   FIFO_LEVEL            8:0   0         words in the FIFO, read-only; a word already
                                               presented on the stream is not counted
-0x130   MBIST_CONTROL         2:0   0         write bit 0 = 1: start the memory self-test;
+0x180   MBIST_CONTROL         2:0   0         write bit 0 = 1: start the memory self-test;
                                               read: bit 0 BUSY, bit 1 DONE, bit 2 FAIL
                                               (memory self-test)
-0x134   MBIST_FAILS           9:0   0         read-only: one bit per macro that failed the
+0x184   MBIST_FAILS           9:0   0         read-only: one bit per macro that failed the
                                               last test (memory self-test)
-0x138   MBIST_FIRST           31,   0         read-only: the test's first failure, bit 31
+0x188   MBIST_FIRST           31,   0         read-only: the test's first failure, bit 31
                               19:0            VALID, 19:16 macro, 13:8 bit, 7:0 address
                                               (memory self-test)
 ======  ====================  ====  ========  =================================================
@@ -136,12 +137,15 @@ Memory self-test). Software runs it with acquisition stopped:
 
 1. clear ``ACQ_ENABLE``, and wait until ``FIFO_LEVEL`` reads 0 and the
    stream has taken its last word;
-2. write 1 to ``MBIST_CONTROL``;
-3. poll ``MBIST_CONTROL`` until ``DONE`` reads 1, 92,163 core cycles
-   (576 us) after the start;
+2. write 1 to ``MBIST_CONTROL``; if that completes with SLVERR while
+   ``BUSY`` reads 0, an event is still on its way out, so wait and write it
+   again;
+3. poll ``MBIST_CONTROL`` until ``BUSY`` reads 0, 92,163 core cycles
+   (576 us) after the start. ``DONE`` then reads 1 if the test ran to its
+   end, and 0 if a core reset stopped it;
 4. read ``MBIST_FAILS`` and ``MBIST_FIRST``;
-5. load every table word again, since the test leaves the tables undefined,
-   and only then set ``ACQ_ENABLE``.
+5. load every table word again, since a test that has started leaves the
+   tables undefined, and only then set ``ACQ_ENABLE``.
 
 ===========  =====  ==============================================================
 register     bits   meaning
@@ -163,8 +167,11 @@ uniformity banks 0 to 3, 8 for the FIFO half that holds word bits 31:0 and
 9 for the half that holds bits 63:32. A bit of the FIFO's upper half is
 counted from its own bit 0 (word bit 32). A start clears ``DONE``,
 ``MBIST_FAILS`` and ``MBIST_FIRST``; they then show the test so far while
-it runs. A write of 0 to ``MBIST_CONTROL`` does nothing and completes with
-OKAY. Writes to ``MBIST_FAILS`` and ``MBIST_FIRST`` complete with SLVERR.
+it runs. ``MBIST_FIRST`` reads 0 while ``VALID`` is 0. Only a write with
+``wstrb[0]`` and bit 0 set is a start; any other write to ``MBIST_CONTROL``
+does nothing and completes with OKAY. A start's OKAY comes after ``BUSY``
+is set, so a read that follows it sees ``BUSY``. Writes to ``MBIST_FAILS``
+and ``MBIST_FIRST`` complete with SLVERR.
 
 Example: a uniformity bank 2 whose bit 37 is stuck at 1 at address 0x5A
 fails first at the first ``r0`` of element M1 at that address, so the test
@@ -210,26 +217,35 @@ core reset and a FIFO write               the FIFO is emptied; the word is lost
 fabric reset and a stream transfer        the stream output is cleared; no transfer completes
 either reset and a sample                 the sample is ignored
 memory self-test start while it runs      SLVERR; the running test goes on unchanged
-memory self-test start while the core     SLVERR and no effect. An event is in flight while an
-sees ACQ_ENABLE set or an event is in     engine or the arbiter holds one, the correction
-flight                                    pipeline holds one, FIFO_LEVEL is not 0 or
-                                          ``m_axis_tvalid`` is high
-table write or read while the self-test   SLVERR and no effect
-runs
+memory self-test start while the core     SLVERR and no effect. The core must have seen
+sees ACQ_ENABLE set, in the 7 cycles      ACQ_ENABLE clear for 7 cycles. An event is in flight
+after, or while an event is in flight     while an engine or the arbiter holds one, the
+                                          correction pipeline holds one, FIFO_LEVEL is not 0
+                                          or ``m_axis_tvalid`` is high
+memory self-test start and a table        the core takes one after the other, in the order in
+access accepted in one fabric cycle       which they reach it; a table access after the start
+                                          completes with SLVERR
+table write or read while the self-test   SLVERR and no effect, judged by BUSY when the access
+runs                                      reaches the core
 ACQ_ENABLE set while the self-test runs   the write is done, but the core treats ACQ_ENABLE as
                                           0 until the test ends: no run starts and
                                           LIVE_CYCLES does not count. A run starts at the
                                           first strobe after the end
 FIFO_LEVEL, the stream and the counters   FIFO_LEVEL reads 0, no word is presented, the
-while the self-test runs                  counters read normally and none counts
+while the self-test runs                  counters read normally and only TIMESTAMP counts
 core reset during the self-test           the test stops, and its results, BUSY and DONE read
                                           0; the memories hold what the test had written
+core reset and a memory self-test start   SLVERR as for any core access; if the start was
+                                          taken, the test stops and the tables are undefined
 fabric reset during the self-test         the test goes on to its end unchanged; its results
                                           are read after the reset
+fabric reset and a memory self-test       a start that the register port has decided goes on
+start                                     in the core as any core access does; its response
+                                          is lost if the fabric reset comes first
 both resets during the self-test          as a core reset
 a register access in the first cycle      done as at any other time; a start is taken once
 after a reset ends                        the core is out of reset
-scan_en or test_mode during the           no macro is read or written while ``scan_en`` is
-self-test                                 1, and the results are then undefined;
-                                          ``test_mode`` alone changes only the resets
+scan_en or test_mode during the           no macro is read or written while ``scan_en`` or
+self-test                                 ``test_mode`` is 1, and the results are then
+                                          undefined
 ========================================  =========================================================

@@ -30,7 +30,8 @@ below are stated per sample. The pipeline that implements them has fixed
 latencies in cycles, given in the section on latency.
 
 An acquisition run starts at the first strobe after either the end of a core
-reset while ``ACQ_ENABLE`` is 1, or a rising edge of ``ACQ_ENABLE``.
+reset while ``ACQ_ENABLE`` is 1, a rising edge of ``ACQ_ENABLE``, or the end
+of a memory self-test while ``ACQ_ENABLE`` is 1.
 
 Baseline
 ~~~~~~~~
@@ -381,7 +382,8 @@ reset                  clears                                        leaves
 =====================  ============================================  ============================
 ``core_rst_n``         slices, peak search, dispatch, engines,       configuration, tables,
                        arbiter, correction pipeline, counters,       the AXI4-Lite slave
-                       LFSR (to 0xACE1), timestamp, FIFO
+                       LFSR (to 0xACE1), timestamp, FIFO, memory
+                       self-test and its results
 ``fabric_rst_n``       configuration (acquisition disabled),         tables, core units' state
                        AXI4-Lite slave, FIFO, stream output
 =====================  ============================================  ============================
@@ -440,9 +442,10 @@ Clock gating has two levels. At the root, the core acquisition branch (slices,
 peak search, dispatch, gather, engines, arbiter) is enabled by the
 acquisition enable, any event in flight or a pending register access. The
 core correction branch (correction, FIFO write side and the table SRAM
-clocks) opens when an event enters the arbiter's output or a register access
-is pending. The fabric branches open on AXI4-Lite activity and on a non-empty
-FIFO or a presented word. The root gates' enables are registered next to the
+clocks) opens when an event enters the arbiter's output, a register access
+is pending or the memory self-test runs. The fabric branches open on
+AXI4-Lite activity and on a non-empty FIFO or a presented word, and the
+stream branch also while the self-test runs. The root gates' enables are registered next to the
 gates. Below them, local gates clock the capture registers of each half of
 the array (four tube rows) on ``adc_strobe`` taken straight from the pin, the
 rest of the half's slices on the strobe timing that each half keeps (see
@@ -778,7 +781,10 @@ checkerboard. In the checkerboard, bit ``i`` of word ``a`` holds
 ``i[0] ^ a[0]``, so every two neighbouring bits of a word and the same bit
 of every two neighbouring words differ. Both passes use the same data for
 all macros, so the write data is two nets, one for the even and one for the
-odd bits, and ``*_BIST_BM`` is tied to all ones.
+odd bits, and ``*_BIST_BM`` is tied to all ones. Every BIST_MEN, BIST_WEN
+and BIST_REN comes from the controller and rests at 0 outside the test,
+because the Liberty charges each clock edge with internal power while
+BIST_WEN or BIST_REN is 1, even with BIST_MEN low.
 
 A write takes 2 core cycles and a read 34: one to read, one to capture DOUT,
 and 32 to compare the word in 16-bit fields (below). One pass takes
@@ -798,15 +804,26 @@ backgrounds:
   neighbouring bits of one word, which the solid pass misses since both
   bits are always written together with the same value.
 
-It does not find data retention faults, since the test has no pause, nor
-faults that need three or more cells in a pattern, and it covers the
-array, the decoders and the sense amplifiers only through the BIST ports.
-The functional address, data and enable inputs and their multiplexers in the
-macro are not tested by it; the scan test covers the logic up to those pins.
-The neighbours are neighbours in the address and bit order, since the kit
-gives no physical scramble; a coupling between words that lie side by side
-in the array but not in the address order is found only where March C- finds
-it for any pair of cells.
+It does not find:
+
+* data retention faults, since the test has no pause;
+* faults that need three or more cells in a pattern, and linked coupling
+  faults that mask each other;
+* coupling between two bits of one word of the same parity (bits ``i`` and
+  ``i + 2`` hold equal values in both passes), for the states and
+  transitions that need them to differ;
+* deceptive read-destructive faults, since no address is read twice before
+  it is written;
+* faults of port A's read and port B's write of the FIFO macros, and of
+  the two FIFO ports accessed at once;
+* the functional address, data and enable inputs and their multiplexers in
+  the macro, which the BIST ports bypass; the scan test covers the logic up
+  to those pins.
+
+Neighbours are taken in the address and bit order. The kit's datasheet
+describes a scramble of addresses to rows and columns for other sizes of
+macro, which does not fit these, so the test claims nothing about physical
+neighbours beyond what March C- finds for any two cells of different words.
 
 Compare
 ~~~~~~~
@@ -819,15 +836,19 @@ and the FIFO's head register through a 16-bit multiplexer beside it. One
 holds an even number of bits from an even bit of its word, so its expected
 value is eight copies of one pair of bits.
 
-=====  ==========================================  ===================
-cycle  field                                       macro
-=====  ==========================================  ===================
-0-11   linearity bank 0 to 3, bits 15:0, 31:16,    0 to 3
-       47:32 of each
-12-27  uniformity bank 0 to 3, bits 15:0 to 63:48  4 to 7
-28-29  FIFO word bits 15:0, 31:16                  8 (``u_fifo_low``)
-30-31  FIFO word bits 47:32, 63:48                 9 (``u_fifo_high``)
-=====  ==========================================  ===================
+=======  ============================================  ===================
+field    bits compared                                 macro
+=======  ============================================  ===================
+3b + f   linearity bank ``b`` (0 to 3), bits           ``b``
+         ``16f+15:16f`` (``f`` 0 to 2)
+12 + 4b  uniformity bank ``b``, bits ``16f+15:16f``    ``4 + b``
++ f      (``f`` 0 to 3)
+28, 29   FIFO word bits 15:0, 31:16                    8 (``u_fifo_low``)
+30, 31   FIFO word bits 47:32, 63:48                   9 (``u_fifo_high``)
+=======  ============================================  ===================
+
+Field ``k`` is compared in the cycle ``k + 2`` after the read, so the
+fields of one bank come one after the other, bank by bank.
 
 A field that differs sets its macro's bit in ``MBIST_FAILS``. The first
 failing field of the whole test, in the order of passes, elements,
@@ -836,8 +857,9 @@ and the lowest failing bit of that macro's word (``16 x`` field within the
 macro ``+`` lowest failing bit of the field).
 
 Comparing 16 bits at a time, rather than all 512 at once, is what keeps the
-unit small (see Size below). The test is 16 times longer than a parallel
-compare would make it, which a production test does not notice.
+unit small (see Size below). A read that compared every bit at once would
+take 3 cycles, so the test is about seven times longer than such a design
+would make it, which a production test does not notice.
 
 Clocks and the FIFO's two ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -845,7 +867,11 @@ Clocks and the FIFO's two ports
 The controller runs on the core clock behind a gate of its own. Each
 ``*_BIST_CLK`` pin is on the same net as its functional clock pin, after the
 same gate, because the Liberty times DOUT only from the functional clock pin
-and ``*_BIST_EN`` has no timing check. The enable of that gate and of the
+and ``*_BIST_EN`` has no timing check. The tree builder takes every clock
+pin of a macro as a sink of its own, so the BIST clock pins get the same
+early latency as their functional pins (0.3 ns for the read ports, 0.15 ns
+for the FIFO's write port), and a check after the tree fails if a BIST clock
+pin and its functional pin are on different nets. The enable of that gate and of the
 root gate above it includes the test's operations, and the DOUT register
 gates include the test's captures. The table banks are written and read on
 the core clock, at the edge that ends the cycle of the operation. While the
@@ -874,19 +900,24 @@ Every path between the controller and the FIFO's fabric side is an ordinary
 single-cycle path between the two clocks (6.25 ns), including ``B_BIST_*``,
 whose value is held two core cycles. No multicycle path is set.
 
-``*_BIST_EN`` is one net from one register. It rises two cycles after the
-start, so every macro's MEN and BIST_MEN are low in the cycle before and
-after it changes, and it falls one cycle after the last operation, or two
-edges after a core reset takes effect. The testbench asserts that
-``*_BIST_EN`` changes only in a cycle in which every macro's MEN and
-BIST_MEN are low.
+``*_BIST_EN`` is one net from one register. With ``S`` the edge that takes
+the start, it rises at edge ``S+1``, the first write is at edge ``S+3``,
+the controller's state stops at ``S+92,162`` and ``*_BIST_EN`` and
+``BUSY`` fall at ``S+92,163``, 33 cycles after the last read. Each macro
+port therefore has MEN and BIST_MEN low at its own clock edges just before
+and just after ``*_BIST_EN`` changes. At a core reset the operations stop at
+the first edge at which the internal reset is high, and ``*_BIST_EN``
+falls one edge after the last cycle that held an operation, at the second or
+third edge. Port B may read at that first edge, and its next edge is then
+two core edges later, after ``*_BIST_EN`` has fallen. The testbench asserts
+the rule for each port at its own clock.
 
 Scan
 ~~~~
 
-While ``scan_en`` is 1, every MEN and BIST_MEN is forced low after its
-register, inside the memory wrappers, so no macro is written or read during
-shift. Without that, a shift that leaves MEN and WEN at 1 writes the
+While ``scan_en`` or ``test_mode`` is 1, every MEN and BIST_MEN is forced
+low after its register, inside the memory wrappers, so no macro is written
+or read in scan test, in shift or at a capture. Without that, a shift that leaves MEN and WEN at 1 writes the
 addressed word, and with ``*_BIST_EN`` in a chain, the macros' clock
 multiplexers switch as well. The controller's registers are in the chains
 like any other.
@@ -894,22 +925,31 @@ like any other.
 Starting, stopping and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A start is refused with SLVERR while the test runs, while the core sees
-``ACQ_ENABLE`` set, or while an event is in flight: an engine busy, an
-event in the arbiter or the correction pipeline, a word in the FIFO or on
-the stream. Software stops acquisition and waits for ``FIFO_LEVEL`` and the
-stream to empty first. While the test runs, the core treats ``ACQ_ENABLE``
-as 0, and table accesses from the register port complete with SLVERR and
-have no effect. The interface specification gives every outcome.
+A start is refused with SLVERR while the test runs, until the core has
+seen ``ACQ_ENABLE`` clear for 7 cycles, or while an event is in flight: an
+engine busy, an event in the arbiter or the correction pipeline, a word in
+the FIFO or on the stream. The 7 cycles cover a trigger whose crossing
+still saw ``ACQ_ENABLE`` set, since it holds an engine once it is decided,
+at most 8 cycles after its strobe. The core takes register requests one at
+a time, and answers each before it takes the next, so a table access has
+ended before a start is seen, and a start is running before its answer.
+While the test runs, the core treats ``ACQ_ENABLE`` as 0, and table
+accesses from the register port complete with SLVERR and have no effect. A
+start is judged, and a table access refused, by ``BUSY`` in the cycle in
+which the request reaches the unit. The interface specification gives every
+outcome.
 
 A core reset stops the test. Its results and ``BUSY`` and ``DONE`` are
-cleared, ``*_BIST_EN`` falls two edges after the internal reset rises, and
-the memories hold whatever the test had written. A fabric reset does not
-touch the test: the FIFO's pointers are reset, which leaves the FIFO empty,
-and the test's reads, captures and compares go on. After a test the
-contents of the tables and of the FIFO are undefined. The FIFO is empty
-and its words are always written before they are read, but the tables
-must be loaded again before the next acquisition.
+cleared, ``*_BIST_EN`` falls at the second or third edge at which the
+internal reset is high (below), and the memories hold whatever the test had
+written. A fabric reset does not touch the test: the FIFO's pointers are
+reset, which leaves the FIFO empty, the head register's data takes no
+reset, and the gates of port B and of the head register stay open on the
+test's operations, so its reads, captures and compares go on. After a test
+that has started, whether it ended or was stopped, the contents of the
+tables and of the FIFO are undefined. The FIFO is empty and its words are
+always written before they are read, but the tables must be loaded again
+before the next acquisition.
 
 Size
 ~~~~
