@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
         area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
-        check-metal metal-signoff metal-power-ratios ci signoff FORCE
+        check-metal metal-signoff metal-power-ratios outline-start-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -546,9 +546,38 @@ metal-check-fails:
 	grep -q "^FAIL def_held_check: the DEF differs outside its NETS section" $(BUILD)/def_held_fails.log
 	@echo "def_held_check failed on the moved wire, the unrouted net and the moved cell, as expected"
 
+# The reduction must fail on a copy of its case with one byte changed, and
+# on copies whose checksum matches but that lack the PINS section or hold a
+# pin option it cannot parse, and write nothing then.
+OUTLINE_CASE := tests/cases/def_outline
+OUTLINE_BAD  := $(BUILD)/outline_bad
+OUTLINE      := python3 scripts/def_outline.py --release case
+
+outline-start-fails:
+	rm -rf $(OUTLINE_BAD) && mkdir -p $(OUTLINE_BAD)
+	$(OUTLINE) --checksum $(OUTLINE_CASE)/release.sha256 $(OUTLINE_CASE)/release.def $(OUTLINE_BAD)/good.def
+	grep -q "^# SHA-256 $$(cut -c1-64 $(OUTLINE_CASE)/release.sha256)\.$$" $(OUTLINE_BAD)/good.def
+	sed -e 's/^DESIGN evp ;$$/DESIGN evq ;/' $(OUTLINE_CASE)/release.def > $(OUTLINE_BAD)/changed.def
+	test $$(cmp -l $(OUTLINE_CASE)/release.def $(OUTLINE_BAD)/changed.def | wc -l) -eq 1
+	$(OUTLINE) --checksum $(OUTLINE_CASE)/release.sha256 $(OUTLINE_BAD)/changed.def $(OUTLINE_BAD)/changed_out.def \
+	    > $(OUTLINE_BAD)/changed.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL def_outline: .*changed.def has SHA-256 [0-9a-f]*, not release case's " $(OUTLINE_BAD)/changed.log
+	sed -e '/^PINS /,/^END PINS$$/d' $(OUTLINE_CASE)/release.def > $(OUTLINE_BAD)/no_pins.def
+	sed -e 's/+ DIRECTION OUTPUT/+ DIRECTON OUTPUT/' $(OUTLINE_CASE)/release.def > $(OUTLINE_BAD)/unparsed.def
+	for case in no_pins unparsed; do \
+	    ! cmp -s $(OUTLINE_CASE)/release.def $(OUTLINE_BAD)/$$case.def || exit 1; \
+	    (cd $(OUTLINE_BAD) && sha256sum $$case.def > $$case.sha256) || exit 1; \
+	    $(OUTLINE) --checksum $(OUTLINE_BAD)/$$case.sha256 $(OUTLINE_BAD)/$$case.def $(OUTLINE_BAD)/$${case}_out.def \
+	        > $(OUTLINE_BAD)/$$case.log 2>&1; test $$? -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL def_outline: .*no_pins.def: no PINS section$$" $(OUTLINE_BAD)/no_pins.log
+	grep -q "^FAIL def_outline: .*unparsed.def:[0-9]*: pin m_axis_tvalid: '+ DIRECTON' is not understood$$" $(OUTLINE_BAD)/unparsed.log
+	test ! -e $(OUTLINE_BAD)/changed_out.def -a ! -e $(OUTLINE_BAD)/no_pins_out.def -a ! -e $(OUTLINE_BAD)/unparsed_out.def
+	@echo "def_outline failed on the changed byte, the missing PINS section and the unparsed pin option, as expected"
+
 # what CI runs on every landing
 ci: installed-tools model-check review-bench review-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
-    views-fails clock-report-fails \
+    views-fails clock-report-fails outline-start-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 
