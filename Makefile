@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
         area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
-        check-metal metal-signoff metal-power-ratios outline-start-fails ci signoff FORCE
+        check-metal metal-signoff metal-power-ratios outline-start outline-start-fails ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -545,6 +545,12 @@ metal-check-fails:
 	grep -q "^FAIL def_held_check: 1 changed nets have no wiring: changed_c" $(BUILD)/def_held_fails.log
 	grep -q "^FAIL def_held_check: the DEF differs outside its NETS section" $(BUILD)/def_held_fails.log
 	@echo "def_held_check failed on the moved wire, the unrouted net and the moved cell, as expected"
+
+# Release 1.3's outline, rows, macros and pins, the start of sign-off's
+# frozen check in signoff/evp.toml for a base-layer release. It is written
+# only from a DEF with the checksum of eco/release.sha256.
+outline-start: $(ECO_DEF) eco/release.sha256 scripts/def_outline.py
+	python3 scripts/def_outline.py --release 1.3 --checksum eco/release.sha256 $(ECO_DEF) flow/evp_1.3_outline.def
 
 # The reduction must fail on a copy of its case with one byte changed, and
 # on copies whose checksum matches but that lack the PINS section or hold a
