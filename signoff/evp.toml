@@ -10,3 +10,8 @@ gds = "build/flow/evp_eco.gds"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[frozen]
+start = "flow/evp_1.3_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a base-layer respin within release 1.3's outline and pins"
