@@ -5,7 +5,7 @@
             "rtl/evp_slice.sv", "rtl/evp_peak_search.sv", "rtl/evp_dispatch.sv",
             "rtl/evp_gather.sv", "rtl/evp_engine.sv", "rtl/evp_arbiter.sv",
             "rtl/evp_correction.sv", "rtl/evp_event_fifo.sv", "rtl/evp_axis_out.sv",
-            "rtl/evp_regs.sv", "rtl/evp.sv"],
+            "rtl/evp_regs.sv", "rtl/evp_mbist.sv", "rtl/evp.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 6.25, "target_ns": 6.25},
              {"port": "fabric_clk", "period_ns": 12.5, "target_ns": 12.5}],

@@ -71,6 +71,7 @@ module evp
     evp_reg_response_t arbiter_response;
     evp_reg_response_t correction_response;
     evp_reg_response_t fifo_response;
+    evp_reg_response_t mbist_response;
     logic              core_access_pending;
 
     // branch enables
@@ -84,6 +85,7 @@ module evp
     logic fifo_read_wakeup;
     logic axis_busy;
     logic axil_busy;
+    logic test_busy;
 
     // root clock gates with their enable registers beside them
     logic acq_enable_q;
@@ -100,13 +102,13 @@ module evp
     always_ff @(posedge core_clk) begin
         acq_enable_q        <= core_rst | config_fabric.acq_enable | acq_busy | core_access_pending;
         correction_enable_q <= core_rst | correction_wakeup | correction_busy | fifo_write_busy
-                               | core_access_pending;
+                               | core_access_pending | test_busy;
     end
 
     always_ff @(posedge fabric_clk) begin
         axil_enable_q <= fabric_rst | core_rst | axil_busy | s_axil_awvalid | s_axil_wvalid
                          | s_axil_arvalid;
-        axis_enable_q <= fabric_rst | core_rst | fifo_read_wakeup | axis_busy;
+        axis_enable_q <= fabric_rst | core_rst | fifo_read_wakeup | axis_busy | test_busy;
     end
 
     evp_clock_gate u_acq_gate (
@@ -169,6 +171,7 @@ module evp
         .arbiter_response    (arbiter_response),
         .correction_response (correction_response),
         .fifo_response       (fifo_response),
+        .mbist_response      (mbist_response),
         .core_access_pending (core_access_pending),
         .busy                (axil_busy)
     );
@@ -448,6 +451,11 @@ module evp
         .any_crossing     (any_crossing)
     );
 
+    // The core holds acquisition off while the memory self-test runs
+    logic core_acq_enable;
+
+    assign core_acq_enable = config_core.acq_enable & ~test_busy;
+
     // dispatch and engines
     logic [N_ENGINES-1:0]          assign_valid;
     logic [2:0]                    assign_row;
@@ -465,7 +473,7 @@ module evp
         .rst              (core_rst),
         .scan_en          (scan_en),
         .adc_strobe       (adc_strobe),
-        .acq_enable       (config_core.acq_enable),
+        .acq_enable       (core_acq_enable),
         .settle_samples   (config_core.settle_samples),
         .winner_valid     (winner_valid),
         .winner_channel   (winner_channel),
@@ -569,7 +577,7 @@ module evp
         .free_clk          (core_clk),
         .rst               (core_rst),
         .scan_en           (scan_en),
-        .acq_enable        (config_core.acq_enable),
+        .acq_enable        (core_acq_enable),
         .dead_time         (config_core.dead_time),
         .engine_valid      (engine_event_valid),
         .engine_ready      (engine_event_ready),
@@ -586,6 +594,24 @@ module evp
     logic        word_valid;
     logic [63:0] word_data;
 
+    // self-test wiring to the memories, whose enables are held off in
+    // scan test
+    logic        test_hold;
+    logic        bist_enable;
+    logic [7:0]  bist_address;
+    logic        bist_data_even;
+    logic        bist_data_odd;
+    logic        bist_table_access;
+    logic        bist_write;
+    logic        bist_read;
+    logic        test_table_capture;
+    logic        test_fifo_capture;
+    logic        test_uniformity;
+    logic [1:0]  test_bank;
+    logic [1:0]  test_lane;
+    logic [15:0] test_table_field;
+    logic [15:0] test_fifo_field;
+
     evp_correction u_correction (
         .clk          (correction_clk),
         .rst          (core_rst),
@@ -597,7 +623,21 @@ module evp
         .word_data    (word_data),
         .reg_request  (reg_request),
         .reg_response (correction_response),
-        .busy         (correction_busy)
+        .busy         (correction_busy),
+        .test_hold       (test_hold),
+        .test_running    (test_busy),
+        .bist_enable     (bist_enable),
+        .bist_access     (bist_table_access),
+        .bist_write      (bist_write),
+        .bist_read       (bist_read),
+        .bist_address    (bist_address),
+        .bist_data_even  (bist_data_even),
+        .bist_data_odd   (bist_data_odd),
+        .test_capture    (test_table_capture),
+        .test_uniformity (test_uniformity),
+        .test_bank       (test_bank),
+        .test_lane       (test_lane),
+        .test_field_data (test_table_field)
     );
 
     logic        fifo_out_valid;
@@ -618,7 +658,17 @@ module evp
         .reg_request   (reg_request),
         .reg_response  (fifo_response),
         .write_busy    (fifo_write_busy),
-        .read_wakeup   (fifo_read_wakeup)
+        .read_wakeup   (fifo_read_wakeup),
+        .test_hold       (test_hold),
+        .bist_enable     (bist_enable),
+        .bist_write      (bist_write),
+        .bist_read       (bist_read),
+        .bist_address    (bist_address),
+        .bist_data_even  (bist_data_even),
+        .bist_data_odd   (bist_data_odd),
+        .test_capture    (test_fifo_capture),
+        .test_lane       (test_lane),
+        .test_field_data (test_fifo_field)
     );
 
     evp_axis_out u_axis_out (
@@ -631,6 +681,38 @@ module evp
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
         .busy          (axis_busy)
+    );
+
+    // memory self-test
+    logic       events_in_flight;
+
+    assign test_hold = scan_en | test_mode;
+
+    assign events_in_flight = (|engine_busy) | arbiter_busy | correction_busy | fifo_read_wakeup | axis_busy;
+
+    evp_mbist u_mbist (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .scan_en          (scan_en),
+        .acq_enable       (config_core.acq_enable),
+        .events_in_flight (events_in_flight),
+        .reg_request      (reg_request),
+        .reg_response     (mbist_response),
+        .bist_enable      (bist_enable),
+        .bist_address     (bist_address),
+        .bist_data_even   (bist_data_even),
+        .bist_data_odd    (bist_data_odd),
+        .table_access     (bist_table_access),
+        .bist_write       (bist_write),
+        .table_capture    (test_table_capture),
+        .bist_read        (bist_read),
+        .fifo_capture     (test_fifo_capture),
+        .field_uniformity (test_uniformity),
+        .field_bank       (test_bank),
+        .field_lane       (test_lane),
+        .table_field_data (test_table_field),
+        .fifo_field_data  (test_fifo_field),
+        .busy             (test_busy)
     );
 
 endmodule

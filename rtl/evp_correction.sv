@@ -17,7 +17,23 @@ module evp_correction
     output logic [63:0]        word_data,
     input  evp_reg_request_t   reg_request,
     output evp_reg_response_t  reg_response,
-    output logic               busy
+    output logic               busy,
+
+    // memory self-test
+    input  logic               test_hold,
+    input  logic               test_running,
+    input  logic               bist_enable,
+    input  logic               bist_access,
+    input  logic               bist_write,
+    input  logic               bist_read,
+    input  logic [7:0]         bist_address,
+    input  logic               bist_data_even,
+    input  logic               bist_data_odd,
+    input  logic               test_capture,
+    input  logic               test_uniformity,
+    input  logic [1:0]         test_bank,
+    input  logic [1:0]         test_lane,
+    output logic [15:0]        test_field_data
 );
 
     localparam int ROW_W = 22;
@@ -42,13 +58,15 @@ module evp_correction
     logic request_uniformity;
     logic request_reserved;
     logic request_table;
+    logic request_refused;
 
     assign request_rejects    = reg_request.valid && reg_request.addr[15:2] == ADDR_UNIFORMITY_REJECTS[15:2];
     assign request_lfsr       = reg_request.valid && reg_request.addr[15:2] == ADDR_LFSR[15:2];
     assign request_linearity  = reg_request.valid && reg_request.addr[15:14] == ADDR_LINEARITY_BASE[15:14];
     assign request_uniformity = reg_request.valid && reg_request.addr[15:14] == ADDR_UNIFORMITY_BASE[15:14];
     assign request_reserved   = request_linearity && reg_request.addr[3:2] == 2'd3;
-    assign request_table      = (request_linearity & ~request_reserved) | request_uniformity;
+    assign request_table      = ((request_linearity & ~request_reserved) | request_uniformity) & ~test_running;
+    assign request_refused    = ((request_linearity & ~request_reserved) | request_uniformity) & test_running;
 
     // table staging
     logic        table_pending;
@@ -205,7 +223,7 @@ module evp_correction
 
     evp_clock_gate u_linearity_gate (
         .clk         (clk),
-        .enable      ((|linearity_enable) | rst),
+        .enable      ((|linearity_enable) | bist_access | rst),
         .test_enable (scan_en),
         .gated_clk   (linearity_clk)
     );
@@ -217,7 +235,15 @@ module evp_correction
         .addr   (linearity_address[0]),
         .wdata  (linearity_wdata),
         .wmask  (linearity_wmask),
-        .rdata  (linearity_rdata[0])
+        .rdata  (linearity_rdata[0]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x48 u_linearity_bank1 (
@@ -227,7 +253,15 @@ module evp_correction
         .addr   (linearity_address[1]),
         .wdata  (linearity_wdata),
         .wmask  (linearity_wmask),
-        .rdata  (linearity_rdata[1])
+        .rdata  (linearity_rdata[1]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x48 u_linearity_bank2 (
@@ -237,7 +271,15 @@ module evp_correction
         .addr   (linearity_address[2]),
         .wdata  (linearity_wdata),
         .wmask  (linearity_wmask),
-        .rdata  (linearity_rdata[2])
+        .rdata  (linearity_rdata[2]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x48 u_linearity_bank3 (
@@ -247,7 +289,15 @@ module evp_correction
         .addr   (linearity_address[3]),
         .wdata  (linearity_wdata),
         .wmask  (linearity_wmask),
-        .rdata  (linearity_rdata[3])
+        .rdata  (linearity_rdata[3]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     // linearity DOUT registers, fed straight from the macros
@@ -265,7 +315,7 @@ module evp_correction
 
     evp_clock_gate u_node_data_gate (
         .clk         (clk),
-        .enable      (linearity_reading | rst),
+        .enable      (linearity_reading | test_capture | rst),
         .test_enable (scan_en),
         .gated_clk   (node_data_clk)
     );
@@ -600,7 +650,7 @@ module evp_correction
 
     evp_clock_gate u_uniformity_gate (
         .clk         (clk),
-        .enable      ((|uniformity_enable) | rst),
+        .enable      ((|uniformity_enable) | bist_access | rst),
         .test_enable (scan_en),
         .gated_clk   (uniformity_clk)
     );
@@ -612,7 +662,15 @@ module evp_correction
         .addr   (uniformity_address),
         .wdata  (uniformity_wdata),
         .wmask  (uniformity_wmask),
-        .rdata  (uniformity_rdata[0])
+        .rdata  (uniformity_rdata[0]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x64 u_uniformity_bank1 (
@@ -622,7 +680,15 @@ module evp_correction
         .addr   (uniformity_address),
         .wdata  (uniformity_wdata),
         .wmask  (uniformity_wmask),
-        .rdata  (uniformity_rdata[1])
+        .rdata  (uniformity_rdata[1]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x64 u_uniformity_bank2 (
@@ -632,7 +698,15 @@ module evp_correction
         .addr   (uniformity_address),
         .wdata  (uniformity_wdata),
         .wmask  (uniformity_wmask),
-        .rdata  (uniformity_rdata[2])
+        .rdata  (uniformity_rdata[2]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_256x64 u_uniformity_bank3 (
@@ -642,7 +716,15 @@ module evp_correction
         .addr   (uniformity_address),
         .wdata  (uniformity_wdata),
         .wmask  (uniformity_wmask),
-        .rdata  (uniformity_rdata[3])
+        .rdata  (uniformity_rdata[3]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_access    (bist_access),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     // uniformity DOUT registers, one group per bank, only the bank read is clocked
@@ -663,7 +745,7 @@ module evp_correction
 
         evp_clock_gate u_threshold_data_gate (
             .clk         (clk),
-            .enable      (uniformity_reading[bank] | rst),
+            .enable      (uniformity_reading[bank] | test_capture | rst),
             .test_enable (scan_en),
             .gated_clk   (threshold_data_clk)
         );
@@ -842,20 +924,32 @@ module evp_correction
     logic [47:0] node_word;
     logic [63:0] threshold_table_word;
 
-    assign node_word            = node_data[table_bank];
-    assign threshold_table_word = threshold_data[table_bank];
+    // The self-test compares the DOUT registers through the same
+    // multiplexer, one field a cycle.
+    logic       select_uniformity;
+    logic [1:0] select_bank;
+    logic [1:0] select_field;
+
+    assign select_uniformity = test_running ? test_uniformity : table_uniformity;
+    assign select_bank       = test_running ? test_bank : table_bank;
+    assign select_field      = test_running ? test_lane : table_field;
+
+    assign node_word            = node_data[select_bank];
+    assign threshold_table_word = threshold_data[select_bank];
 
     always_comb begin
-        if (table_uniformity) begin
-            table_field_data = threshold_table_word[16 * table_field +: 16];
-        end else if (table_field == 2'd2) begin
+        if (select_uniformity) begin
+            table_field_data = threshold_table_word[16 * select_field +: 16];
+        end else if (select_field == 2'd2) begin
             table_field_data = node_word[47:32];
-        end else if (table_field == 2'd1) begin
+        end else if (select_field == 2'd1) begin
             table_field_data = node_word[31:16];
         end else begin
             table_field_data = node_word[15:0];
         end
     end
+
+    assign test_field_data = table_field_data;
 
     logic        response_valid;
     logic        response_error;
@@ -863,8 +957,8 @@ module evp_correction
     logic        answer;
     logic        response_clk;
 
-    assign answer = request_rejects | request_lfsr | request_reserved | (table_access & table_write)
-                    | table_reply;
+    assign answer = request_rejects | request_lfsr | request_reserved | request_refused
+                    | (table_access & table_write) | table_reply;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -882,7 +976,7 @@ module evp_correction
     );
 
     always_ff @(posedge response_clk) begin
-        response_error <= (request_rejects & reg_request.write) | request_reserved;
+        response_error <= (request_rejects & reg_request.write) | request_reserved | request_refused;
         if (request_rejects) begin
             response_data <= uniformity_rejects;
         end else if (request_lfsr) begin

@@ -20,7 +20,19 @@ module evp_event_fifo
     input  evp_reg_request_t   reg_request,
     output evp_reg_response_t  reg_response,
     output logic               write_busy,
-    output logic               read_wakeup
+    output logic               read_wakeup,
+
+    // memory self-test
+    input  logic               test_hold,
+    input  logic               bist_enable,
+    input  logic               bist_write,
+    input  logic               bist_read,
+    input  logic [7:0]         bist_address,
+    input  logic               bist_data_even,
+    input  logic               bist_data_odd,
+    input  logic               test_capture,
+    input  logic [1:0]         test_lane,
+    output logic [15:0]        test_field_data
 );
 
     // Either reset empties the FIFO, so both sides take both resets
@@ -54,7 +66,7 @@ module evp_event_fifo
 
     evp_clock_gate u_write_gate (
         .clk         (core_clk),
-        .enable      (write_enable | reset),
+        .enable      (write_enable | bist_write | reset),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
@@ -94,7 +106,7 @@ module evp_event_fifo
 
     evp_clock_gate u_read_gate (
         .clk         (fabric_clk),
-        .enable      (fetch | reset),
+        .enable      (fetch | bist_read | reset),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -107,7 +119,14 @@ module evp_event_fifo
         .read_clk     (read_clk),
         .read_enable  (fetch),
         .read_addr    (fetch_pointer[7:0]),
-        .read_data    (macro_rdata[31:0])
+        .read_data    (macro_rdata[31:0]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     evp_sram_2p_256x32 u_fifo_high (
@@ -118,7 +137,14 @@ module evp_event_fifo
         .read_clk     (read_clk),
         .read_enable  (fetch),
         .read_addr    (fetch_pointer[7:0]),
-        .read_data    (macro_rdata[63:32])
+        .read_data    (macro_rdata[63:32]),
+        .test_hold      (test_hold),
+        .bist_enable    (bist_enable),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_address   (bist_address),
+        .bist_data_even (bist_data_even),
+        .bist_data_odd  (bist_data_odd)
     );
 
     // DOUT holds the fetched word until it is captured here, since no
@@ -127,7 +153,7 @@ module evp_event_fifo
 
     evp_clock_gate u_head_gate (
         .clk         (fabric_clk),
-        .enable      (capture | reset),
+        .enable      (capture | test_capture | reset),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
@@ -135,6 +161,9 @@ module evp_event_fifo
     always_ff @(posedge head_clk) begin
         read_data <= macro_rdata;
     end
+
+    // the self-test compares the head register a field at a time
+    assign test_field_data = read_data[16 * test_lane +: 16];
 
     assign read_wakeup = write_pointer != read_pointer;
 

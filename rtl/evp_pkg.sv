@@ -47,6 +47,9 @@ package evp_pkg;
     localparam logic [15:0] ADDR_LFSR               = 16'h0124;
     localparam logic [15:0] ADDR_FIFO_DROPS         = 16'h0128;
     localparam logic [15:0] ADDR_FIFO_LEVEL         = 16'h012C;
+    localparam logic [15:0] ADDR_MBIST_CONTROL      = 16'h0180;
+    localparam logic [15:0] ADDR_MBIST_FAILS        = 16'h0184;
+    localparam logic [15:0] ADDR_MBIST_FIRST        = 16'h0188;
 
     // table windows
     localparam logic [15:0] ADDR_LINEARITY_BASE  = 16'h4000;

@@ -37,6 +37,7 @@ module evp_regs
     input  evp_reg_response_t  arbiter_response,
     input  evp_reg_response_t  correction_response,
     input  evp_reg_response_t  fifo_response,
+    input  evp_reg_response_t  mbist_response,
     output logic               core_access_pending,
     output logic               busy
 );
@@ -125,6 +126,8 @@ module evp_regs
     assign fabric_hit = operation_address[15:6] == 10'd0 && operation_address[5:2] <= ADDR_STATUS[5:2];
     assign core_hit   = (operation_address[15:6] == ADDR_EVENTS[15:6]
                          && operation_address[5:2] <= ADDR_FIFO_LEVEL[5:2])
+                        || (operation_address[15:4] == ADDR_MBIST_CONTROL[15:4]
+                            && operation_address[3:2] <= ADDR_MBIST_FIRST[3:2])
                         || operation_address[15:14] == ADDR_LINEARITY_BASE[15:14]
                         || operation_address[15:14] == ADDR_UNIFORMITY_BASE[15:14];
     assign read_only  = operation_address[5:2] == ADDR_STATUS[5:2];
@@ -307,7 +310,7 @@ module evp_regs
     evp_reg_response_t response;
 
     assign response = evp_reg_response_t'(dispatch_response | arbiter_response | correction_response
-                                          | fifo_response);
+                                          | fifo_response | mbist_response);
 
     evp_clock_gate u_core_side_gate (
         .clk         (core_clk),
