@@ -35,7 +35,7 @@ PLACED_NETLIST := $(BUILD)/evp_placed.v
 
 # Units kept apart in synthesis, for per-unit counts and placement bands
 SYNTH_UNITS    := evp_slice evp_peak_search evp_dispatch evp_gather evp_engine evp_arbiter \
-                  evp_correction evp_event_fifo evp_axis_out evp_regs
+                  evp_correction evp_event_fifo evp_axis_out evp_regs evp_mbist
 # Registers are mapped to the plain flops and swapped for their scan twins
 # after synthesis, which has no scan mapping. The flop without Q_N is
 # allowed: its scan twin is 5.4 um2 smaller.
