@@ -44,8 +44,10 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg
 # Area first: the clock is out of reach by synthesis's estimate in any case,
 # and the layout's repair closes it. The netlist hangs on the order in which
 # gates are met by about 2 %, and four tries keep the smallest (6,000 um2
-# less than one on the RTL of release 1.2).
-SYNTH_OPTIONS  ?= -goal area -effort high -tries 4
+# less than one on the RTL of release 1.2). The longest search (max, about
+# nine minutes) took the start of release 1.4's RTL from 1,779,447 um2 at
+# high with eight tries to 1,770,548, under the outline's 62 %.
+SYNTH_OPTIONS  ?= -goal area -effort max -tries 4
 
 SYNTH_ENV = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) STDCELL_SLOW_LIB=$(STDCELL_SLOW) \
             MACRO_SLOW_LIBS="$(SRAM_SLOW)" TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
