@@ -95,9 +95,15 @@ foreach path $engines {
     incr engine_index
 }
 
-# north band: correction between the columns, the AXI logic in its slots
-fence correction [list [expr {$west_x1 + $halo}] $north_y0 [expr {$east_x0 - $halo}] [expr {$fifo_y0 - $halo}]] \
+# north band: correction between the columns, the AXI logic in its slots.
+# The memory self-test takes a strip under the FIFO pair, at the middle of
+# the BIST nets that run out to both columns, beside the FIFO's head
+# register and above the table field multiplexer that it compares.
+set test_y1 [expr {$fifo_y0 - $halo}]
+set test_y0 [expr {$test_y1 - 8 * $row_height}]
+fence correction [list [expr {$west_x1 + $halo}] $north_y0 [expr {$east_x0 - $halo}] $test_y0] \
     [cells_of $channel_of $members [paths_of $unit_of evp_correction]]
+fence self_test [list $fifo_x0 $test_y0 $fifo_x1 $test_y1] [cells_of $channel_of $members [paths_of $unit_of evp_mbist]]
 fence register_port [list $lite_x0 $fifo_y0 $lite_x1 $core_y1] [cells_of $channel_of $members [paths_of $unit_of evp_regs]]
 fence event_stream [list $stream_x0 $fifo_y0 $stream_x1 $core_y1] [cells_of $channel_of $members [paths_of $unit_of evp_axis_out]]
 

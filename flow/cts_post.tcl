@@ -46,6 +46,20 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# A test read is clocked at the BIST clock pin, while DOUT is timed from
+# the functional pin, so both must stay on one net.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach port {A B} {
+        set functional [$inst findITerm ${port}_CLK]
+        if {$functional eq "NULL"} continue
+        set bist [$inst findITerm ${port}_BIST_CLK]
+        if {[$functional getNet] eq "NULL" || [$functional getNet] ne [$bist getNet]} {
+            error "cts_post: [$inst getName] ${port}_BIST_CLK is not on the net of ${port}_CLK"
+        }
+    }
+}
+
 # memory clocks against the registers on their data
 source [file join [file dirname [info script]] .. scripts memory_clocks.tcl]
 memory_clock_report $::env(REPORTS_DIR)/4_memory_clocks.txt
