@@ -126,10 +126,15 @@ foreach site $sites {
     set content [expr {$density >= $median ? $spare_full : $spare_light}]
     set prefix [format "spare_c%03d" $cluster]
 
-    # cells side by side from the site, three rows high
+    # cells side by side, three rows high, centred on the site
     set row [expr {int(floor(($y - [$core yMin]) / ($row_height * $dbu)))}]
     set row_y [expr {round([$core yMin] + $row * $row_height * $dbu)}]
-    set start_x [expr {round([$core xMin] + floor(($x - [$core xMin]) / ($site_width * $dbu)) * $site_width * $dbu)}]
+    set cluster_width 0
+    foreach {master_name count} $content {
+        incr cluster_width [expr {$count * [[$db findMaster $master_name] getWidth]}]
+    }
+    set left_x [expr {$x - $cluster_width / 6}]
+    set start_x [expr {round([$core xMin] + floor(($left_x - [$core xMin]) / ($site_width * $dbu)) * $site_width * $dbu)}]
     set cursor [dict create 0 $start_x 1 $start_x 2 $start_x]
     set inputs {}
     set held {}
@@ -177,15 +182,61 @@ foreach site $sites {
 }
 global_connect
 
-# Only the spares move to legal sites; every placed cell stays where it is.
-set held {}
+# The spares stay on their sites, so that each cluster reaches its whole
+# tile. The cells that they cover move to the nearest free sites, and every
+# other placed cell stays where it is. Cluster boxes are looked up by tile.
+set cluster_boxes {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![regexp {^spare_c(\d+)_} [$inst getName] -> number]} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $cluster_boxes $number]} {
+        lassign [dict get $cluster_boxes $number] x0 y0 x1 y1
+        set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set cluster_boxes $number $bounds
+}
+set boxes_by_tile {}
+dict for {number bounds} $cluster_boxes {
+    lassign $bounds x0 y0 x1 y1
+    set i [expr {int((($x0 + $x1) / 2 - [$core xMin]) / $tile_dx)}]
+    set j [expr {int((($y0 + $y1) / 2 - [$core yMin]) / $tile_dy)}]
+    dict lappend boxes_by_tile "$i $j" $bounds
+}
+set held {}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    if {[string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set i [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile_dx)}]
+    set j [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile_dy)}]
+    set covered 0
+    foreach di {-1 0 1} {
+        foreach dj {-1 0 1} {
+            set key "[expr {$i + $di}] [expr {$j + $dj}]"
+            if {![dict exists $boxes_by_tile $key]} continue
+            foreach bounds [dict get $boxes_by_tile $key] {
+                lassign $bounds x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set covered 1 }
+            }
+        }
+    }
+    if {$covered} {
+        $inst setPlacementStatus PLACED
+        incr moved
+    } else {
+        lappend held $inst
+    }
 }
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 foreach inst $held { $inst setPlacementStatus PLACED }
+puts "spares: $moved cells moved aside from the clusters"
 check_placement -verbose
 
 puts [format "spares: %d clusters (median tile density %.3f), %d cells, %.0f um2, %d tie cells" \
