@@ -1,4 +1,5 @@
-# Picture of a layout for the documents, spare-cell clusters marked
+# Picture of a layout for the documents, spare-cell clusters and the memory
+# self-test marked
 # Environment: LEFS (technology first), DEF, IMAGE
 
 if {![gui::enabled]} {
@@ -36,6 +37,29 @@ dict for {cluster bounds} $clusters {
                             [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 
+# memory self-test: one marker around all its cells
+set test_bounds {}
+foreach inst [$block getInsts] {
+  if {![string match {u_mbist.*} [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$test_bounds eq ""} {
+    set test_bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $test_bounds x0 y0 x1 y1
+    set test_bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+if {$test_bounds eq ""} {
+  error "layout_image.tcl: no cell of the memory self-test (u_mbist)"
+}
+lassign $test_bounds x0 y0 x1 y1
+set region [odb::dbRegion_create $block self_test_marker]
+odb::dbBox_create $region [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                          [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+
 # display
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -49,6 +73,10 @@ if {$marked != [dict size $clusters]} {
 }
 puts "spare-cell clusters marked: $marked"
 select -type Inst -name spare_c* -highlight 4
+if {[select -type Region -name self_test_marker -highlight 2] != 1} {
+  error "layout_image.tcl: the memory self-test is not marked"
+}
+puts "memory self-test marked"
 
 # The viewer has no visible area of its own offscreen, so the die and a 5%
 # margin are given as the area, or nothing is written.
