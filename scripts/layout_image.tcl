@@ -37,28 +37,28 @@ dict for {cluster bounds} $clusters {
                             [expr {$x1 + $margin}] [expr {$y1 + $margin}]
 }
 
-# memory self-test: one marker around all its cells
-set test_bounds {}
+# memory self-test: one marker around its cells, the 2 % farthest out on
+# each side left out, since repair moves a few cells away from the fence
+set test_xs {}
+set test_ys {}
 foreach inst [$block getInsts] {
   if {![string match {u_mbist.*} [string map {\\ ""} [$inst getName]]]} {
     continue
   }
   set box [$inst getBBox]
-  if {$test_bounds eq ""} {
-    set test_bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $test_bounds x0 y0 x1 y1
-    set test_bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
+  lappend test_xs [$box xMin] [$box xMax]
+  lappend test_ys [$box yMin] [$box yMax]
 }
-if {$test_bounds eq ""} {
+if {![llength $test_xs]} {
   error "layout_image.tcl: no cell of the memory self-test (u_mbist)"
 }
-lassign $test_bounds x0 y0 x1 y1
+set test_xs [lsort -integer $test_xs]
+set test_ys [lsort -integer $test_ys]
+set cut [expr {int(0.02 * [llength $test_xs])}]
+set last [expr {[llength $test_xs] - 1 - $cut}]
 set region [odb::dbRegion_create $block self_test_marker]
-odb::dbBox_create $region [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-                          [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+odb::dbBox_create $region [expr {[lindex $test_xs $cut] - $margin}] [expr {[lindex $test_ys $cut] - $margin}] \
+                          [expr {[lindex $test_xs $last] + $margin}] [expr {[lindex $test_ys $last] + $margin}]
 
 # display
 gui::set_display_controls "Layers/*" visible true
