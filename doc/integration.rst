@@ -312,12 +312,36 @@ flop of each chain reaches its ``scan_out`` through an AND with ``scan_en``
 and a buffer, so the pins stay low in functional operation. ``scan_en`` and
 ``test_mode`` must be 0 in functional operation.
 
-The memories are not in the chains. Their BIST pins (``*_BIST_EN``,
-``*_BIST_CLK`` and the BIST address, data and mask) are tied to 0 inside the
-wrappers and do not reach a port, so the chip cannot run the memories'
-built-in self-test. The eight table banks can be written and read through
-the register port, and the FIFO halves only by passing events through them.
-``A_DLY`` and ``B_DLY`` are tied to 1.
+The memories are not in the chains. While ``scan_en`` or ``test_mode`` is
+1, every memory enable is held low inside the block, so no shift or capture
+writes or reads a memory. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Memory self-test
+----------------
+
+From release 1.4 the chip tests the ten memories through the register port,
+in functional operation, on its own clocks and with no test pin. The
+procedure, the registers and every outcome are in the interface
+specification (Memory self-test). In short, software stops acquisition,
+waits for the FIFO and the stream to empty, writes 1 to ``MBIST_CONTROL``
+and polls it until ``BUSY`` reads 0. A whole test takes 92,163 core cycles,
+576 us at 160 MHz. ``MBIST_FAILS`` then holds one bit per memory and
+``MBIST_FIRST`` the first failure's memory, address and lowest failing bit.
+
+The test is March C- with a solid and then a checkerboard background, on
+every word and bit. It finds stuck-at, transition and address decoder
+faults, and coupling faults between words and between neighbouring bits of
+a word. It does not find data retention faults, and the specification
+lists the other kinds that it misses. The FIFO halves are tested through
+the ports that the function uses, written on ``core_clk`` and read on
+``fabric_clk``.
+
+A test that has started leaves the tables undefined, also when a core
+reset stops it. Software loads every table word again before it sets
+``ACQ_ENABLE``. The FIFO needs nothing, since the test leaves it empty and
+its words are written before they are read. A start is refused with SLVERR
+while acquisition runs, within 7 core cycles of ``ACQ_ENABLE`` being
+cleared, or while an event is on its way out, and software then tries again.
 
 Area and views
 --------------

@@ -912,6 +912,17 @@ third edge. Port B may read at that first edge, and its next edge is then
 two core edges later, after ``*_BIST_EN`` has fallen. The testbench asserts
 the rule for each port at its own clock.
 
+Placement
+~~~~~~~~~
+
+The controller is fenced into a strip of eight rows under the FIFO pair,
+between the two memory columns. Its address, data and enable nets run from
+there west and east along the columns' channels to the table banks, and
+north to the FIFO pair, whose head register and field multiplexer sit
+beside it. The correction pipeline's fence, which holds the table field
+multiplexer, lies south of the strip. The strip holds 500 of its 502 cells in release 1.4's first
+layout; repair moved the other two.
+
 Scan
 ~~~~
 
@@ -956,32 +967,43 @@ Size
 
 The outline allows 62 % of the core for cells and memories at the start,
 1,773,627 um2 of cells, and release 1.3 takes 1,766,502 um2 (spares apart),
-so 7,125 um2 is left. The fix of design review A13 takes about 230 um2 of
-it. The controller is sized as follows, with every register at the scan
-flop's 63.50 um2:
+so 7,125 um2 was left. The first estimate gave the controller 6,750 um2
+and the fix of design review A13 about 230, which the review showed to be
+too low (B4): release 1.3.1's synthesis of the fix alone came out
+3,655 um2 larger, most of it the spread of synthesis between two RTLs. The
+figures below are measured, on the netlist after synthesis and then at the
+floorplan's start (the scan swap, the shared tie cells and the removal of
+synthesis's buffers).
 
-================================================  =========  =========
-part                                              registers  um2
-================================================  =========  =========
-sequencer: address, element, pass, step,          27         2,400
-operation and capture enables, ``*_BIST_EN``
-results: ten fail bits, first failure (macro,     30         2,250
-address, bit, valid), ``DONE``
-comparator and priority encoder, 16 bits          --         500
-FIFO field multiplexer and comparator input       --         900
-register answer and select of the table fields    2          450
-MEN and BIST_MEN forced low in scan, gate         --         250
-enables
-total                                             59         6,750
-================================================  =========  =========
+=====================================================  ============  ==========
+synthesis of release 1.4's RTL                         controller    start
+                                                       (um2)
+=====================================================  ============  ==========
+release 1.3's settings (area, effort high, four        7,026         62.03 %
+tries), a first RTL of 63 registers
+effort high, eight tries, the same RTL                 --            62.01 %
+effort high, eight tries, the RTL as built (65         7,494         62.14 %
+registers)
+effort max, four tries, the RTL as built               7,431         61.93 %
+=====================================================  ============  ==========
 
-That leaves about 150 um2, less than the spread of synthesis between two
-RTLs. The area that pays for the rest comes from the memories' pins: the
-BIST address, data, enable, clock, MEN, WEN and REN pins that the tie cells
-held in release 1.3 are driven by the controller now, which takes about 80
-shared tie cells (580 um2) out of the start. If the start is still over
-62 %, the synthesis keeps the best of eight tries in place of four, which
-gave 5,981 um2 less going from one try to four (run record 020).
+The controller holds 65 registers: 23 for the sequence (pass, element,
+operation, step, address, the turn-on and turn-off of ``*_BIST_EN``), 5 that
+drive the macros, 3 that count the cycles since ``ACQ_ENABLE`` was cleared,
+30 for the results and 4 for its register answers. The rest is the
+sequencer's logic, the comparator with its priority encoder, and the
+register read multiplexer. The FIFO's field multiplexer, the select of the
+table fields, the held enables in the wrappers and the gate enables add
+about 1,000 um2 in the units that hold them.
+
+The spread of synthesis between two RTLs, some 2 % of a unit and several
+thousand um2 in all, is larger than the room left, so the figure at
+release 1.3's settings could not be relied on. The recovery is synthesis's
+longest search (effort max, about nine minutes in place of two), which
+takes 8,899 um2 off the same RTL at the start and leaves 3,079 um2 under
+62 %. The tie cells that the BIST pins no longer need are in these figures.
+Any later change of the RTL draws the netlist anew and must be measured
+again at the floorplan.
 
 Size and outline
 ----------------
