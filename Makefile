@@ -8,7 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
-        area-breakdown area-breakdown-fails review-bench review-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
+        area-breakdown area-breakdown-fails review-bench review-bench-fails mbist-bench mbist-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
         check-metal metal-signoff metal-power-ratios outline-start outline-start-fails ci signoff FORCE
 all: place timing check-floor check-design
 
@@ -315,6 +315,7 @@ model-check:
 	python3 -m model.evp_model --self-test
 	python3 -m model.cases --check
 	python3 -m model.review_cases --check
+	python3 -m model.mbist_cases --check
 
 # The design review's cases A6 and A13, with the claims and the integral
 # checked at every tube. A failing case passes only as a row review_NAME of
@@ -369,6 +370,102 @@ review-bench-fails:
 	    grep -q "^MISS \[$$case\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/$$case.log || exit 1; \
 	done
 	@echo "the claim check failed on the slice and the dispatch with their faults, and the bench on the changed words, as expected"
+
+# Memory self-test bench: the whole test, one injected fault a run, scan
+# shift, resets and refused starts, with the taps of tb/evp_sram_tap.sv
+# bound into every macro; then the locked bench's case of a test followed
+# by a reload of every table word.
+MBIST_FILES := $(CURDIR)/tb/evp_sram_tap.sv $(CURDIR)/tb/evp_mbist_tb.sv
+MBIST_RUNS  := march stuck0_48 stuck1_48 stuck0_64 stuck1_64 stuck0_32 stuck1_32 example transition decoder \
+               coupling_bits coupling_words order scan reset_core reset_fabric reset_both starts
+MBIST_DIR   := $(BUILD)/mbist
+
+mbist-bench:
+	@mkdir -p $(MBIST_DIR)
+	@failed=0; for run in $(MBIST_RUNS); do \
+	    $(SIM) $(MBIST_FILES) $(RTL_FILES) +test=$$run > $(MBIST_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(MBIST_DIR)/$$run.log && ! grep -q "^MISS" $(MBIST_DIR)/$$run.log; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run: $$(grep -c '^MISS' $(MBIST_DIR)/$$run.log) misses, $$(grep -c 'assertion failed' $(MBIST_DIR)/$$run.log) failed assertions"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	$(CLAIMS_BENCH) $(RTL_FILES) +test=selftest > $(MBIST_DIR)/selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(MBIST_DIR)/selftest.log; then echo "PASS selftest"; \
+	else echo "FAIL selftest: $$(grep -c '^MISS' $(MBIST_DIR)/selftest.log) misses"; failed=1; fi; \
+	exit $$failed
+
+# Each check of the memory self-test bench on a copy of one RTL file with
+# one line changed, then on a changed expectation: the comparator's
+# expected value inverted, BIST_EN taken down by the core reset an edge
+# early, a wrapper without the scan gate of A_BIST_MEN, a BIST clock tied
+# off, a B_BIST_EN of its own, results that a core reset keeps, a start
+# taken while busy, the highest failing bit for the lowest, reads one cycle
+# longer, a FIFO read held one cycle, and a BIST write that a core reset
+# does not stop; then the test's length, a fault's expected MBIST_FIRST and
+# a word of the case selftest changed.
+MBIST_BAD := $(MBIST_DIR)/bad
+
+# as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
+# no comma in MESSAGE
+define mbist_bad
+	test $$(diff rtl/$(2) $(MBIST_BAD)/$(1).sv | grep -c '^<') -eq 1
+	$(SIM) $(MBIST_FILES) $(subst rtl/$(2),$(MBIST_BAD)/$(1).sv,$(RTL_FILES)) +test=$(3) \
+	    > $(MBIST_BAD)/$(1).log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: $(4)" $(MBIST_BAD)/$(1).log
+endef
+
+mbist-bench-fails:
+	@mkdir -p $(MBIST_BAD)/tests/cases/bench
+	sed -e 's/^\( *assign difference *= field_data ^\) {8{data_odd_q, data_even_q}};/\1 ~{8{data_odd_q, data_even_q}};/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/compare.sv
+	$(call mbist_bad,compare,evp_mbist.sv,march,march: MBIST_FAILS: 0184 reads 000003ff. expected 00000000)
+	sed -e 's/^\( *bist_enable_q <= \)running | table_access_q | bist_write_q | fifo_read_q;/\1~rst \& (running | table_access_q | bist_write_q | fifo_read_q);/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/bist_enable.sv
+	$(call mbist_bad,bist_enable,evp_mbist.sv,reset_core,macro [0-9]*: .*BIST_EN went from .* with MEN or BIST_MEN high)
+	grep -q "^MISS edge [0-9]*: reset_core, offset 0: BIST_EN first seen low at edge [0-9]* after a core reset" $(MBIST_BAD)/bist_enable.log
+	sed -e 's/^\( *\.A_BIST_MEN *(bist_access\) \& ~scan_en),/\1),/' rtl/evp_sram_256x48.sv > $(MBIST_BAD)/scan.sv
+	$(call mbist_bad,scan,evp_sram_256x48.sv,scan,macro [0-3]: A_MEN [01x]. A_BIST_MEN [1x] while scan_en is 1)
+	sed -e "s/^\( *\.A_BIST_CLK *(\)clk),/\11'b0),/" rtl/evp_sram_256x64.sv > $(MBIST_BAD)/bist_clock.sv
+	$(call mbist_bad,bist_clock,evp_sram_256x64.sv,march,macro [4-7]: A_BIST_CLK 0 and A_CLK 1 differ)
+	sed -e "s/^\( *\.B_BIST_EN *(\)bist_enable),/\11'b1),/" rtl/evp_sram_2p_256x32.sv > $(MBIST_BAD)/bist_net.sv
+	$(call mbist_bad,bist_net,evp_sram_2p_256x32.sv,march,macro [89]: BIST_EN of port 1 is 1)
+	sed -e 's/^\( *if (\)rst || start\() begin\)/\1start\2/' rtl/evp_mbist.sv > $(MBIST_BAD)/results_reset.sv
+	$(call mbist_bad,results_reset,evp_mbist.sv,reset_core,reset_core. offset 0: MBIST_FAILS: 0184 reads 00000010. expected 00000000)
+	sed -e 's/^\( *assign start_refused *= \)busy | /\1/' rtl/evp_mbist.sv > $(MBIST_BAD)/refuse.sv
+	$(call mbist_bad,refuse,evp_mbist.sv,starts,starts. while busy: start answered 00. expected 10)
+	sed -e 's/^\( *for (int bit_index = \)15; bit_index >= 0; bit_index--)/\10; bit_index <= 15; bit_index++)/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/lowest.sv
+	$(call mbist_bad,lowest,evp_mbist.sv,order,order: MBIST_FIRST: 0188 reads 80011b08. expected 80011408)
+	sed -e "s/step == 6'(READ_STEPS - 1);/step == 6'(READ_STEPS);/" rtl/evp_mbist.sv > $(MBIST_BAD)/read_steps.sv
+	$(call mbist_bad,read_steps,evp_mbist.sv,march,macro 0: operation 257 (pass 0. M1. address 0) at edge [0-9]*. expected)
+	sed -e "s/^\( *fifo_read_q *<= advance_next \& ~write_next \& step_next\) <= 6'd1;/\1 == 6'd0;/" \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/hold.sv
+	$(call mbist_bad,hold,evp_mbist.sv,march,macro [89]: B_BIST_MEN high for 1 core cycles)
+	sed -e "0,/^ *bist_write_q *<= 1'b0;/{/^ *bist_write_q *<= 1'b0;/d}" rtl/evp_mbist.sv > $(MBIST_BAD)/stop.sv
+	$(call mbist_bad,stop,evp_mbist.sv,reset_core,macro [0-9]*: BIST write of address [0-9]* after the core reset stopped the test)
+	sed -e 's/^\( *localparam int TEST_CYCLES = TURN_ON_CYCLES + 2 \* PASS_CYCLES\) + 1;/\1 + 101;/' \
+	    tb/evp_sram_tap.sv > $(MBIST_BAD)/evp_sram_tap.sv
+	test $$(diff tb/evp_sram_tap.sv $(MBIST_BAD)/evp_sram_tap.sv | grep -c '^>') -eq 1
+	$(SIM) $(MBIST_BAD)/evp_sram_tap.sv $(CURDIR)/tb/evp_mbist_tb.sv $(RTL_FILES) +test=march \
+	    > $(MBIST_BAD)/cycles.log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: march: MBIST_CONTROL reads 00000002 between edges [0-9]* and [0-9]*. before BUSY falls" \
+	    $(MBIST_BAD)/cycles.log
+	sed -e "s/first = 32'h8007_3FFF;/first = 32'h8007_3EFF;/" tb/evp_mbist_tb.sv > $(MBIST_BAD)/evp_mbist_tb.sv
+	test $$(diff tb/evp_mbist_tb.sv $(MBIST_BAD)/evp_mbist_tb.sv | grep -c '^>') -eq 1
+	$(SIM) $(CURDIR)/tb/evp_sram_tap.sv $(MBIST_BAD)/evp_mbist_tb.sv $(RTL_FILES) +test=stuck1_64 \
+	    > $(MBIST_BAD)/expected.log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: stuck1_64: MBIST_FIRST: 0188 reads 80073fff, expected 80073eff" $(MBIST_BAD)/expected.log
+	grep -q "^MISS edge [0-9]*: stuck1_64: the March model gives MBIST_FAILS 080, MBIST_FIRST 80073fff" $(MBIST_BAD)/expected.log
+	awk '!changed && /^10/ { digit = substr($$0, 25, 1); \
+	    $$0 = substr($$0, 1, 24) substr("1032547698badcfe", index("0123456789abcdef", digit), 1) substr($$0, 26); \
+	    changed = 1 } 1' tests/cases/bench/selftest.hex > $(MBIST_BAD)/tests/cases/bench/selftest.hex
+	test $$(diff tests/cases/bench/selftest.hex $(MBIST_BAD)/tests/cases/bench/selftest.hex | grep -c '^>') -eq 1
+	(cd $(MBIST_BAD) && $(CLAIMS_BENCH) $(addprefix $(CURDIR)/,$(RTL_FILES)) +test=selftest) \
+	    > $(MBIST_BAD)/selftest.log 2>&1; test $$? -eq 1
+	grep -q "^MISS \[selftest\] edge [0-9]*: word 0 is " $(MBIST_BAD)/selftest.log
+	@echo "the memory self-test bench failed in the right check on each changed RTL file and expectation, as expected"
 
 # The arbiter's counters against its decisions, proved by induction from any
 # start state in which the counts equal the counters, so that the high bits,
@@ -582,7 +679,7 @@ outline-start-fails:
 	@echo "def_outline failed on the changed byte, the missing PINS section and the unparsed pin option, as expected"
 
 # what CI runs on every landing
-ci: installed-tools model-check review-bench review-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check review-bench review-bench-fails mbist-bench mbist-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails outline-start-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
