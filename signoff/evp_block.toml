@@ -87,3 +87,19 @@ plusargs = ["+test=ring",
 top = "evp_gates_tb"
 files = ["tb/evp_gate_tap.sv", "tb/evp_gates_tb.sv"]
 plusargs = ["+test=gates", "+test=run_start"]
+
+# Memory self-test through the register port, with a tap bound into every
+# macro that checks the test's operations, BIST_EN and scan at the pins and
+# injects the faults. The other fault runs are in make mbist-bench, to keep
+# the mutant check short.
+[[extra_bench]]
+top = "evp_mbist_tb"
+files = ["tb/evp_sram_tap.sv", "tb/evp_mbist_tb.sv"]
+plusargs = ["+test=march",
+            "+test=order",
+            "+test=coupling_bits",
+            "+test=reset_core",
+            "+test=reset_fabric",
+            "+test=reset_both",
+            "+test=starts",
+            "+test=scan"]
