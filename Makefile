@@ -402,9 +402,11 @@ mbist-bench:
 # early, a wrapper without the scan gate of A_BIST_MEN, a BIST clock tied
 # off, a B_BIST_EN of its own, results that a core reset keeps, a start
 # taken while busy, the highest failing bit for the lowest, reads one cycle
-# longer, a FIFO read held one cycle, and a BIST write that a core reset
-# does not stop; then the test's length, a fault's expected MBIST_FIRST and
-# a word of the case selftest changed.
+# longer, a FIFO read held one cycle, a BIST write that a core reset does not
+# stop, the checkerboard without its address term, MBIST_FAILS writable,
+# acquisition on during the test, and table accesses let through during it;
+# then the test's length, a fault's expected MBIST_FIRST and a word of the
+# case selftest changed.
 MBIST_BAD := $(MBIST_DIR)/bad
 
 # as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
@@ -445,6 +447,17 @@ mbist-bench-fails:
 	$(call mbist_bad,hold,evp_mbist.sv,march,macro [89]: B_BIST_MEN high for 1 core cycles)
 	sed -e "0,/^ *bist_write_q *<= 1'b0;/{/^ *bist_write_q *<= 1'b0;/d}" rtl/evp_mbist.sv > $(MBIST_BAD)/stop.sv
 	$(call mbist_bad,stop,evp_mbist.sv,reset_core,macro [0-9]*: BIST write of address [0-9]* after the core reset stopped the test)
+	sed -e 's/^\( *data_even_q *<= value_next ^\) (pass_next \& address_next\[0\]);/\1 pass_next;/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/background.sv
+	$(call mbist_bad,background,evp_mbist.sv,march,macro 0: operation 2560 (pass 1. M0. address 0) writes 0000ffffffffffff. expected 0000aaaaaaaaaaaa)
+	sed -e 's/^\( *response_error *<= (start_request \& start_refused)\) | ((request_fails | request_first) \& reg_request.write);/\1;/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/read_only.sv
+	$(call mbist_bad,read_only,evp_mbist.sv,starts,starts: MBIST_FAILS is read-only: write 000003ff to 0184 answered 00. expected 10)
+	sed -e 's/^\( *assign core_acq_enable = config_core.acq_enable\) \& ~test_busy;/\1;/' rtl/evp.sv > $(MBIST_BAD)/acquisition.sv
+	$(call mbist_bad,acquisition,evp.sv,starts,starts: EVENTS in the test. later: 0100 reads 0000000a. expected 00000000)
+	grep -q "^MISS edge [0-9]*: starts: LIVE_CYCLES grew by [0-9]* from the test" $(MBIST_BAD)/acquisition.log
+	sed -e "s/^\( *assign request_refused *= .*\) \& test_running;/\1 \& 1'b0;/" rtl/evp_correction.sv > $(MBIST_BAD)/tables.sv
+	$(call mbist_bad,tables,evp_correction.sv,starts,no write response from 4000)
 	sed -e 's/^\( *localparam int TEST_CYCLES = TURN_ON_CYCLES + 2 \* PASS_CYCLES\) + 1;/\1 + 101;/' \
 	    tb/evp_sram_tap.sv > $(MBIST_BAD)/evp_sram_tap.sv
 	test $$(diff tb/evp_sram_tap.sv $(MBIST_BAD)/evp_sram_tap.sv | grep -c '^>') -eq 1
