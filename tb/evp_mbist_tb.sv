@@ -1165,8 +1165,10 @@ module evp_mbist_tb;
                 fault_case(test_name, known);
                 if (known)
                     test_fault();
-                else
+                else begin
                     miss($sformatf("unknown test %s", test_name));
+                    end_test();
+                end
             end
         endcase
         foreach (found[m])
