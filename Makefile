@@ -423,11 +423,11 @@ mbist-bench-fails:
 	sed -e 's/^\( *assign difference *= field_data ^\) {8{data_odd_q, data_even_q}};/\1 ~{8{data_odd_q, data_even_q}};/' \
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/compare.sv
 	$(call mbist_bad,compare,evp_mbist.sv,march,march: MBIST_FAILS: 0184 reads 000003ff. expected 00000000)
-	sed -e 's/^\( *bist_enable_q <= \)running | table_access_q | bist_write_q | fifo_read_q;/\1~rst \& (running | table_access_q | bist_write_q | fifo_read_q);/' \
+	sed -e 's/^\( *bist_enable_q <= \)running | operating | operated;/\1~rst \& (running | operating | operated);/' \
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/bist_enable.sv
 	$(call mbist_bad,bist_enable,evp_mbist.sv,reset_core,macro [0-9]*: .*BIST_EN went from .* with MEN or BIST_MEN high)
 	grep -q "^MISS edge [0-9]*: reset_core, offset 0: BIST_EN first seen low at edge [0-9]* after a core reset" $(MBIST_BAD)/bist_enable.log
-	sed -e 's/^\( *\.A_BIST_MEN *(bist_access\) \& ~scan_en),/\1),/' rtl/evp_sram_256x48.sv > $(MBIST_BAD)/scan.sv
+	sed -e 's/^\( *\.A_BIST_MEN *(bist_access\) \& ~test_hold),/\1),/' rtl/evp_sram_256x48.sv > $(MBIST_BAD)/scan.sv
 	$(call mbist_bad,scan,evp_sram_256x48.sv,scan,macro [0-3]: A_MEN [01x]. A_BIST_MEN [1x] while scan_en is 1)
 	sed -e "s/^\( *\.A_BIST_CLK *(\)clk),/\11'b0),/" rtl/evp_sram_256x64.sv > $(MBIST_BAD)/bist_clock.sv
 	$(call mbist_bad,bist_clock,evp_sram_256x64.sv,march,macro [4-7]: A_BIST_CLK 0 and A_CLK 1 differ)
@@ -442,7 +442,7 @@ mbist-bench-fails:
 	$(call mbist_bad,lowest,evp_mbist.sv,order,order: MBIST_FIRST: 0188 reads 80011b08. expected 80011408)
 	sed -e "s/step == 6'(READ_STEPS - 1);/step == 6'(READ_STEPS);/" rtl/evp_mbist.sv > $(MBIST_BAD)/read_steps.sv
 	$(call mbist_bad,read_steps,evp_mbist.sv,march,macro 0: operation 257 (pass 0. M1. address 0) at edge [0-9]*. expected)
-	sed -e "s/^\( *fifo_read_q *<= advance_next \& ~write_next \& step_next\) <= 6'd1;/\1 == 6'd0;/" \
+	sed -e "s/^\( *read_q *<= advance_next \& ~write_next \& step_next\) <= 6'd1;/\1 == 6'd0;/" \
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/hold.sv
 	$(call mbist_bad,hold,evp_mbist.sv,march,macro [89]: B_BIST_MEN high for 1 core cycles)
 	sed -e "0,/^ *bist_write_q *<= 1'b0;/{/^ *bist_write_q *<= 1'b0;/d}" rtl/evp_mbist.sv > $(MBIST_BAD)/stop.sv
