@@ -399,14 +399,15 @@ mbist-bench:
 # Each check of the memory self-test bench on a copy of one RTL file with
 # one line changed, then on a changed expectation: the comparator's
 # expected value inverted, BIST_EN taken down by the core reset an edge
-# early, a wrapper without the scan gate of A_BIST_MEN, a BIST clock tied
-# off, a B_BIST_EN of its own, results that a core reset keeps, a start
-# taken while busy, the highest failing bit for the lowest, reads one cycle
-# longer, a FIFO read held one cycle, a BIST write that a core reset does not
-# stop, the checkerboard without its address term, MBIST_FAILS writable,
-# acquisition on during the test, and table accesses let through during it;
-# then the test's length, a fault's expected MBIST_FIRST and a word of the
-# case selftest changed.
+# early, the first write right after BIST_EN rises, BIST_EN down an edge
+# early, a wrapper without the scan gate of A_BIST_MEN, the memories held in
+# scan_en alone, a BIST clock tied off, a B_BIST_EN of its own, results that
+# a core reset keeps, a start taken while busy, the highest failing bit for
+# the lowest, reads one cycle longer, a FIFO read held one cycle, a BIST
+# write that a core reset does not stop, the checkerboard without its
+# address term, MBIST_FAILS writable, acquisition on during the test, and
+# table accesses let through during it; then the test's length, a fault's
+# expected MBIST_FIRST and a word of the case selftest changed.
 MBIST_BAD := $(MBIST_DIR)/bad
 
 # as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
@@ -427,8 +428,15 @@ mbist-bench-fails:
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/bist_enable.sv
 	$(call mbist_bad,bist_enable,evp_mbist.sv,reset_core,macro [0-9]*: .*BIST_EN went from .* with MEN or BIST_MEN high)
 	grep -q "^MISS edge [0-9]*: reset_core, offset 0: BIST_EN first seen low at edge [0-9]* after a core reset" $(MBIST_BAD)/bist_enable.log
+	sed -e 's/^\( *ready *<= running\) \& bist_enable_q;/\1;/' rtl/evp_mbist.sv > $(MBIST_BAD)/turn_on.sv
+	$(call mbist_bad,turn_on,evp_mbist.sv,march,march: BIST_EN first seen high at edge [0-9]*. expected [0-9]*)
+	sed -e 's/^\( *bist_enable_q <= \)running | operating | operated;/\1running_next | operating | operated;/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/turn_off.sv
+	$(call mbist_bad,turn_off,evp_mbist.sv,march,march: BIST_EN first seen low again at edge [0-9]*. expected)
 	sed -e 's/^\( *\.A_BIST_MEN *(bist_access\) \& ~test_hold),/\1),/' rtl/evp_sram_256x48.sv > $(MBIST_BAD)/scan.sv
-	$(call mbist_bad,scan,evp_sram_256x48.sv,scan,macro [0-3]: A_MEN [01x]. A_BIST_MEN [1x] while scan_en is 1)
+	$(call mbist_bad,scan,evp_sram_256x48.sv,scan,macro [0-3]: A_MEN [01x]. A_BIST_MEN [1x] while scan_en or test_mode is 1)
+	sed -e 's/^\( *assign test_hold = scan_en\) | test_mode;/\1;/' rtl/evp.sv > $(MBIST_BAD)/test_mode.sv
+	$(call mbist_bad,test_mode,evp.sv,scan,macro [0-9]: .* while scan_en or test_mode is 1 .0. 1.)
 	sed -e "s/^\( *\.A_BIST_CLK *(\)clk),/\11'b0),/" rtl/evp_sram_256x64.sv > $(MBIST_BAD)/bist_clock.sv
 	$(call mbist_bad,bist_clock,evp_sram_256x64.sv,march,macro [4-7]: A_BIST_CLK 0 and A_CLK 1 differ)
 	sed -e "s/^\( *\.B_BIST_EN *(\)bist_enable),/\11'b1),/" rtl/evp_sram_2p_256x32.sv > $(MBIST_BAD)/bist_net.sv
@@ -439,7 +447,7 @@ mbist-bench-fails:
 	$(call mbist_bad,refuse,evp_mbist.sv,starts,starts. while busy: start answered 00. expected 10)
 	sed -e 's/^\( *for (int bit_index = \)15; bit_index >= 0; bit_index--)/\10; bit_index <= 15; bit_index++)/' \
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/lowest.sv
-	$(call mbist_bad,lowest,evp_mbist.sv,order,order: MBIST_FIRST: 0188 reads 80011b08. expected 80011408)
+	$(call mbist_bad,lowest,evp_mbist.sv,order,order: MBIST_FIRST: 0188 reads 80002d08. expected 80002808)
 	sed -e "s/step == 6'(READ_STEPS - 1);/step == 6'(READ_STEPS);/" rtl/evp_mbist.sv > $(MBIST_BAD)/read_steps.sv
 	$(call mbist_bad,read_steps,evp_mbist.sv,march,macro 0: operation 257 (pass 0. M1. address 0) at edge [0-9]*. expected)
 	sed -e "s/^\( *read_q *<= advance_next \& ~write_next \& step_next\) <= 6'd1;/\1 == 6'd0;/" \

@@ -396,7 +396,7 @@ module evp_mbist_tb;
     endtask
 
     task automatic read_expect(input logic [15:0] address, input logic [31:0] want, input string what,
-                               input logic [1:0] want_response = OKAY);
+                               input logic [1:0] want_response = OKAY, input logic [31:0] ignore = 32'h0);
         logic [31:0] data;
         logic [1:0] response;
         longint accepted;
@@ -406,7 +406,7 @@ module evp_mbist_tb;
             return;
         if (response !== want_response)
             miss($sformatf("%s: read of %h answered %b, expected %b", what, address, response, want_response));
-        else if (want_response == OKAY && data !== want)
+        else if (want_response == OKAY && (data & ~ignore) !== (want & ~ignore))
             miss($sformatf("%s: %h reads %h, expected %h", what, address, data, want));
     endtask
 
@@ -506,8 +506,9 @@ module evp_mbist_tb;
             @(negedge core_clk);
     endtask
 
-    // The start is taken between the deciding edge of its write and the
-    // response, and BIST_EN rises after that and before the first write.
+    // The start is taken at an edge S between the deciding edge of its write
+    // and the response. BIST_EN rises at S + 1, so it reads 1 from S + 2 on,
+    // and the first write is at S + 3, from which the taps count S.
     task automatic check_origin(input longint earliest, input string what);
         wait_origin();
         if (origin < start_accepted + 2 || origin < earliest || origin > start_answered)
@@ -515,9 +516,9 @@ module evp_mbist_tb;
                            earliest > start_accepted + 2 ? earliest : start_accepted + 2, start_answered));
         while (edge_count < origin + TURN_ON_CYCLES + 1)
             @(negedge core_clk);
-        if (bist_en_rise <= start_accepted + 2 || bist_en_rise > origin + TURN_ON_CYCLES + 1)
-            miss($sformatf("%s: BIST_EN first seen high at edge %0d, outside %0d to %0d", what, bist_en_rise,
-                           start_accepted + 3, origin + TURN_ON_CYCLES + 1));
+        if (bist_en_rise != origin + 2)
+            miss($sformatf("%s: BIST_EN first seen high at edge %0d, expected %0d (it rises at S + 1 = %0d)", what,
+                           bist_en_rise, origin + 2, origin + 1));
         $display("%s: start accepted at edge %0d, taken at %0d (%s), BIST_EN up at %0d", what, start_accepted,
                  origin, origin % 2 == 0 ? "even" : "odd", bist_en_rise);
     endtask
@@ -551,10 +552,18 @@ module evp_mbist_tb;
         return {29'd0, |fails, done, busy};
     endfunction
 
+    // equal where want is not x
+    function automatic logic agrees(logic [31:0] data, logic [31:0] want);
+        for (int i = 0; i < 32; i++)
+            if (want[i] !== 1'bx && data[i] !== want[i])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
     // Polls MBIST_CONTROL across the edge at which BUSY falls, origin +
     // 92,163. A read that is answered by that edge must see BUSY, one that
     // is decided after it DONE, and one in between either.
-    task automatic await_end(input string what);
+    task automatic await_end(input string what, input logic results_defined = 1'b1);
         longint end_edge;
         logic [31:0] data;
         logic [1:0] response;
@@ -569,6 +578,11 @@ module evp_mbist_tb;
         deadline = end_edge + 20000;
         busy_value = control_value(1'b1, 1'b0, want_fails);
         done_value = control_value(1'b0, 1'b1, want_fails);
+        // FAIL is a result, and undefined after scan_en or test_mode
+        if (!results_defined) begin
+            busy_value[2] = 1'bx;
+            done_value[2] = 1'bx;
+        end
         while (edge_count < end_edge - 60)
             @(negedge core_clk);
         forever begin
@@ -579,15 +593,15 @@ module evp_mbist_tb;
                 miss($sformatf("%s: MBIST_CONTROL answered %b at the end of the test", what, response));
             else if (answered <= end_edge) begin
                 polls_before++;
-                if (data !== busy_value)
+                if (!agrees(data, busy_value))
                     miss($sformatf("%s: MBIST_CONTROL reads %h between edges %0d and %0d, before BUSY falls at %0d (expected %h)",
                                    what, data, accepted, answered, end_edge, busy_value));
             end else if (accepted + 2 > end_edge) begin
                 polls_after++;
-                if (data !== done_value)
+                if (!agrees(data, done_value))
                     miss($sformatf("%s: MBIST_CONTROL reads %h between edges %0d and %0d, after BUSY falls at %0d (expected %h)",
                                    what, data, accepted, answered, end_edge, done_value));
-            end else if (data !== busy_value && data !== done_value) begin
+            end else if (!agrees(data, busy_value) && !agrees(data, done_value)) begin
                 miss($sformatf("%s: MBIST_CONTROL reads %h across the end at %0d", what, data, end_edge));
             end
             if (accepted > end_edge + 40)
@@ -596,12 +610,15 @@ module evp_mbist_tb;
         if (polls_before == 0 || polls_after == 0)
             miss($sformatf("%s: the polls did not cover the end of the test", what));
         stream_quiet = 1'b0;
-        read_expect(MBIST_FAILS, 32'(want_fails), {what, ": MBIST_FAILS"});
-        read_expect(MBIST_FIRST, want_first, {what, ": MBIST_FIRST"});
-        check_complete(what);
-        if (bist_en_fall <= last_op_edge || bist_en_fall > end_edge + 1)
-            miss($sformatf("%s: BIST_EN first seen low again at edge %0d, outside %0d to %0d", what, bist_en_fall,
-                           last_op_edge + 1, end_edge + 1));
+        if (results_defined) begin
+            read_expect(MBIST_FAILS, 32'(want_fails), {what, ": MBIST_FAILS"});
+            read_expect(MBIST_FIRST, want_first, {what, ": MBIST_FIRST"});
+        end
+        if (schedule_checked)
+            check_complete(what);
+        if (bist_en_fall != end_edge + 1)
+            miss($sformatf("%s: BIST_EN first seen low again at edge %0d, expected %0d (it falls with BUSY at %0d)",
+                           what, bist_en_fall, end_edge + 1, end_edge));
         $display("%s: last operation at edge %0d, BIST_EN down at %0d, BUSY falls at %0d (cycle %0d)", what,
                  last_op_edge, bist_en_fall, end_edge, TEST_CYCLES);
         expect_no_test();
@@ -638,13 +655,29 @@ module evp_mbist_tb;
         read_expect(MBIST_FIRST, 32'h0, {what, ": MBIST_FIRST"});
     endtask
 
-    // A core reset first sampled low at edge j stops the test: no BIST
-    // access after j + 2, and BIST_EN falls two edges after the internal
-    // reset rises (just after j + 1), so it first reads low at j + 4.
-    task automatic check_stopped(input longint first_low, input string what);
-        if (bist_en_fall != first_low + 4)
-            miss($sformatf("%s: BIST_EN first seen low at edge %0d after a core reset first sampled at %0d, expected %0d",
-                           what, bist_en_fall, first_low, first_low + 4));
+    // A core reset first sampled low at edge j stops the test. The internal
+    // reset is high from edge j + 2 on, where the operations stop (the taps
+    // allow no BIST access after it), and BIST_EN falls one edge after the
+    // last cycle that held an operation, at j + 3 or j + 4. A cycle holds an
+    // operation where a BIST_MEN pin is 1 at its end, port B's two cycles
+    // included, so BIST_EN falls two edges after the last such edge, and no
+    // earlier than j + 3; it then reads 0 from the edge after. After a scan
+    // shift the test's state is unknown, and BIST_EN must only be 0 by then.
+    task automatic check_stopped(input longint first_low, input string what, input logic state_known = 1'b1);
+        longint fall_edge;
+        fall_edge = last_men_edge + 2 > first_low + 3 ? last_men_edge + 2 : first_low + 3;
+        if (fall_edge > first_low + 4)
+            miss($sformatf("%s: a BIST_MEN pin high at edge %0d after a core reset first sampled at %0d", what,
+                           last_men_edge, first_low));
+        if (bist_en_now !== 1'b0)
+            miss($sformatf("%s: BIST_EN reads %b after a core reset first sampled at %0d", what, bist_en_now,
+                           first_low));
+        else if (state_known && bist_en_fall != fall_edge + 1)
+            miss($sformatf("%s: BIST_EN first seen low at edge %0d after a core reset first sampled at %0d and BIST_MEN last high at %0d, expected %0d",
+                           what, bist_en_fall, first_low, last_men_edge, fall_edge + 1));
+        else if (!state_known && bist_en_fall > fall_edge + 1)
+            miss($sformatf("%s: BIST_EN first seen low at edge %0d after a core reset first sampled at %0d, expected by %0d",
+                           what, bist_en_fall, first_low, fall_edge + 1));
         stream_quiet = 1'b0;
     endtask
 
@@ -734,10 +767,14 @@ module evp_mbist_tb;
                 fails = 10'h001;
                 first = 32'h8000_08A1;
             end
-            // Order of the results: at address 0x08 macros 1, 5 and 9 fail
-            // in the r0 of M1, and macro 1's fields come first, with bits
-            // 20, 27 and 47 failing; macro 6 fails at 0x02 only in M2.
+            // Order of the results: at address 0x08 macros 0, 1, 5 and 9
+            // fail in the r0 of M1. The fields go bank by bank, so macro 0's
+            // third field (bits 40 and 45) comes before macro 1's second
+            // (bits 20 and 27) and third (bit 47); macro 6 fails at 0x02 only
+            // in M2.
             "order": begin
+                add_fault(STUCK, 0, 'h08, 45, 1'b1);
+                add_fault(STUCK, 0, 'h08, 40, 1'b1);
                 add_fault(STUCK, 9, 'h08, 0, 1'b1);
                 add_fault(STUCK, 5, 'h08, 50, 1'b1);
                 add_fault(STUCK, 5, 'h08, 12, 1'b1);
@@ -747,7 +784,7 @@ module evp_mbist_tb;
                 add_fault(STUCK, 6, 'h02, 7, 1'b0);
                 add_fault(STUCK, 0, 'h09, 0, 1'b1);
                 fails = 10'h263;
-                first = 32'h8001_1408;
+                first = 32'h8000_2808;
             end
             default: known = 1'b0;
         endcase
@@ -878,26 +915,27 @@ module evp_mbist_tb;
         shift_phase(200);
         wait_cycles(100);
         reset_pulse(1'b1, 1'b1, RESET_CYCLES, first_low);
-        check_stopped(first_low, "scan, after the reset");
+        check_stopped(first_low, "scan, after the reset", 1'b0);
         check_cleared("scan, after the reset");
         expect_no_test();
         allow_writes();
 
-        // in traffic: scan_en over each cycle from the end of integration to
-        // the FIFO write of twenty events, then shift
+        // in traffic: test_mode alone, and then scan_en, over each cycle from
+        // the end of integration to the FIFO write of twenty events, then
+        // shift
         write_expect(SETTLE_SAMPLES, 32'd0, OKAY, "SETTLE_SAMPLES");
         load_pulse_tables();
         write_expect(CTRL, 32'd1, OKAY, "CTRL");
         strobes_on = 1'b1;
         wait_strobes(8);
         $assertoff;
-        for (int i = 0; i < 20; i++) begin
+        for (int i = 0; i < 40; i++) begin
             fork
                 pulse_on_tube();
                 begin
                     wait_strobes(29);
-                    wait_cycles(2 * i);
-                    set_scan(1'b1, 1'b0);
+                    wait_cycles(2 * (i % 20));
+                    set_scan(i >= 20, i < 20);
                     wait_cycles(1);
                     set_scan(1'b0, 1'b0);
                 end
@@ -914,15 +952,18 @@ module evp_mbist_tb;
         strobes_on = 1'b0;
         reset_pulse(1'b1, 1'b1, RESET_CYCLES, first_low);
 
-        // test_mode alone changes only the resets
+        // test_mode alone in mid-test holds every MEN and BIST_MEN low; the
+        // test still ends at S + 92,163, with its results undefined
         begin_test("scan, test_mode");
         check_origin(0, "scan, test_mode");
         check_expected(10'h000, 32'h0, "scan, test_mode");
         wait_cycle(20000);
+        expect_unchecked();
         set_scan(1'b0, 1'b1);
         wait_cycles(3000);
         set_scan(1'b0, 1'b0);
-        await_end("scan, test_mode");
+        await_end("scan, test_mode", 1'b0);
+        read_expect(MBIST_CONTROL, DONE, "scan, test_mode: MBIST_CONTROL after the test", OKAY, 32'h4);
     endtask
 
     // core reset in mid-test at 36 offsets across the reads of M1, each

@@ -69,7 +69,8 @@ package evp_sram_tap_pkg;
     logic scan_rule_on = 1'b1;
 
     // test tracking: origin is the edge that takes the start, from the
-    // first write of the test
+    // first write of the test; the last BIST access, and the last core edge
+    // at which a BIST_MEN pin was high
     logic test_expected = 1'b0;
     logic schedule_checked = 1'b1;
     logic writes_forbidden = 1'b0;
@@ -78,10 +79,14 @@ package evp_sram_tap_pkg;
     int next_op [MACROS];
     int schedule_misses [MACROS];
     longint last_op_edge = -1;
+    longint last_men_edge = -1;
 
-    // BIST_EN as seen by macro 0, and at every pin
+    // BIST_EN as seen by macro 0 at the core edges: the first edge at which
+    // it reads 1 after expect_test, the last edge at which it reads 0 after
+    // a 1, and its value at the last edge
     longint bist_en_rise = -1;
     longint bist_en_fall = -1;
+    logic bist_en_now = 1'bx;
     logic bist_en_pin [MACROS][2];
 
     function automatic void miss(string what);
@@ -267,6 +272,7 @@ package evp_sram_tap_pkg;
         origin = -1;
         stop_edge = -1;
         last_op_edge = -1;
+        last_men_edge = -1;
         bist_en_rise = -1;
         bist_en_fall = -1;
         foreach (next_op[m]) begin
@@ -335,6 +341,7 @@ package evp_sram_tap_pkg;
                            macro, kind, address));
             return;
         end
+        last_op_edge = edge_count;
         if (!schedule_checked)
             return;
         k = next_op[macro];
@@ -347,7 +354,6 @@ package evp_sram_tap_pkg;
         op = operation(k);
         if (origin < 0 && port == PORT_A)
             origin = edge_count - longint'(op.cycle) - 1;
-        last_op_edge = edge_count;
         want_edge = origin + longint'(op.cycle) + 1;
         // port B reads at the fabric edge of the two cycles of BIST_MEN
         if (port == PORT_B && want_edge % 2 == 0)
@@ -376,8 +382,9 @@ package evp_sram_tap_pkg;
             return;
         if (value === 1'b1 && bist_en_rise < 0)
             bist_en_rise = edge_count;
-        if (value === 1'b0 && bist_en_rise >= 0)
+        if (value === 1'b0 && bist_en_now === 1'b1)
             bist_en_fall = edge_count;
+        bist_en_now = value;
     endfunction
 
 endpackage
@@ -387,8 +394,9 @@ endpackage
 //    differs from its value at the rising edge before, every MEN and
 //    BIST_MEN pin of the macro was 0 at both edges, and no BIST_EN pin
 //    changes between a falling edge of core_clk and the next rising edge;
-//  * scan: while scan_en is 1, every MEN and BIST_MEN pin is 0, at both
-//    edges of core_clk and after every change of scan_en or of the pin;
+//  * scan: while scan_en or test_mode is 1, every MEN and BIST_MEN pin is 0,
+//    at both edges of core_clk and after every change of either or of the
+//    pin;
 //  * each BIST clock pin carries its functional clock.
 // Unknown values count as changes and as high.
 module evp_sram_tap_1p #(
@@ -396,6 +404,7 @@ module evp_sram_tap_1p #(
 ) (
     input logic CORE_CLK,
     input logic SCAN_EN,
+    input logic TEST_MODE,
     input logic A_CLK,
     input logic A_MEN,
     input logic A_WEN,
@@ -487,6 +496,8 @@ module evp_sram_tap_1p #(
         end else begin
             sampled = 1'b0;
         end
+        if (index >= 0 && A_BIST_MEN !== 1'b0)
+            last_men_edge = edge_count;
         if (index >= 0)
             bist_en_pin[index][PORT_A] = A_BIST_EN;
     end
@@ -498,11 +509,11 @@ module evp_sram_tap_1p #(
     int scan_misses = 0;
 
     function automatic void scan_check(string when);
-        if (scan_rule_on && SCAN_EN === 1'b1 && !quiet) begin
+        if (scan_rule_on && (SCAN_EN === 1'b1 || TEST_MODE === 1'b1) && !quiet) begin
             scan_misses++;
             if (scan_misses <= 4)
-                miss($sformatf("macro %0d: A_MEN %b, A_BIST_MEN %b while scan_en is 1 (%s)", index, A_MEN,
-                               A_BIST_MEN, when));
+                miss($sformatf("macro %0d: A_MEN %b, A_BIST_MEN %b while scan_en or test_mode is 1 (%b, %b, %s)",
+                               index, A_MEN, A_BIST_MEN, SCAN_EN, TEST_MODE, when));
         end
     endfunction
 
@@ -512,7 +523,7 @@ module evp_sram_tap_1p #(
     always @(negedge CORE_CLK)
         scan_check("falling edge");
 
-    always @(SCAN_EN or A_MEN or A_BIST_MEN) begin
+    always @(SCAN_EN or TEST_MODE or A_MEN or A_BIST_MEN) begin
         #(settle_ns);
         scan_check("pin change");
     end
@@ -529,6 +540,7 @@ endmodule
 module evp_sram_tap_2p (
     input logic CORE_CLK,
     input logic SCAN_EN,
+    input logic TEST_MODE,
     input logic A_CLK,
     input logic A_MEN,
     input logic A_WEN,
@@ -666,6 +678,8 @@ module evp_sram_tap_2p (
         end else begin
             sampled = 1'b0;
         end
+        if (index >= 0 && (A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0))
+            last_men_edge = edge_count;
         if (index >= 0) begin
             bist_en_pin[index][PORT_A] = A_BIST_EN;
             bist_en_pin[index][PORT_B] = B_BIST_EN;
@@ -676,14 +690,14 @@ module evp_sram_tap_2p (
         enable_falling = enables;
 
     // B_BIST_MEN and B_BIST_ADDR hold for exactly two core cycles in
-    // function; a hold that meets scan_en is not judged (-1).
+    // function; a hold that meets scan_en or test_mode is not judged (-1).
     int b_held = 0;
     logic [7:0] b_held_address;
 
     always @(posedge CORE_CLK) begin
         if (!rules_on || index < 0) begin
             b_held = 0;
-        end else if (SCAN_EN !== 1'b0) begin
+        end else if (SCAN_EN !== 1'b0 || TEST_MODE !== 1'b0) begin
             b_held = -1;
         end else if (B_BIST_MEN !== 1'b0) begin
             if (b_held > 0 && B_BIST_ADDR !== b_held_address)
@@ -706,11 +720,11 @@ module evp_sram_tap_2p (
     int scan_misses = 0;
 
     function automatic void scan_check(string when);
-        if (scan_rule_on && SCAN_EN === 1'b1 && !quiet) begin
+        if (scan_rule_on && (SCAN_EN === 1'b1 || TEST_MODE === 1'b1) && !quiet) begin
             scan_misses++;
             if (scan_misses <= 4)
-                miss($sformatf("macro %0d: A_MEN %b, A_BIST_MEN %b, B_MEN %b, B_BIST_MEN %b while scan_en is 1 (%s)",
-                               index, A_MEN, A_BIST_MEN, B_MEN, B_BIST_MEN, when));
+                miss($sformatf("macro %0d: A_MEN %b, A_BIST_MEN %b, B_MEN %b, B_BIST_MEN %b while scan_en or test_mode is 1 (%b, %b, %s)",
+                               index, A_MEN, A_BIST_MEN, B_MEN, B_BIST_MEN, SCAN_EN, TEST_MODE, when));
         end
     endfunction
 
@@ -720,7 +734,7 @@ module evp_sram_tap_2p (
     always @(negedge CORE_CLK)
         scan_check("falling edge");
 
-    always @(SCAN_EN or A_MEN or A_BIST_MEN or B_MEN or B_BIST_MEN) begin
+    always @(SCAN_EN or TEST_MODE or A_MEN or A_BIST_MEN or B_MEN or B_BIST_MEN) begin
         #(settle_ns);
         scan_check("pin change");
     end
@@ -736,11 +750,11 @@ module evp_sram_tap_2p (
 endmodule
 
 bind RM_IHPSG13_1P_256x48_c2_bm_bist evp_sram_tap_1p #(.WIDTH(48)) tap (
-    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .*
+    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .TEST_MODE(evp_mbist_tb.test_mode), .*
 );
 bind RM_IHPSG13_1P_256x64_c2_bm_bist evp_sram_tap_1p #(.WIDTH(64)) tap (
-    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .*
+    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .TEST_MODE(evp_mbist_tb.test_mode), .*
 );
 bind RM_IHPSG13_2P_256x32_c2_bm_bist evp_sram_tap_2p tap (
-    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .*
+    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .TEST_MODE(evp_mbist_tb.test_mode), .*
 );
