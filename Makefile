@@ -399,15 +399,17 @@ mbist-bench:
 # Each check of the memory self-test bench on a copy of one RTL file with
 # one line changed, then on a changed expectation: the comparator's
 # expected value inverted, BIST_EN taken down by the core reset an edge
-# early, the first write right after BIST_EN rises, BIST_EN down an edge
-# early, a wrapper without the scan gate of A_BIST_MEN, the memories held in
-# scan_en alone, a BIST clock tied off, a B_BIST_EN of its own, results that
-# a core reset keeps, a start taken while busy, the highest failing bit for
-# the lowest, reads one cycle longer, a FIFO read held one cycle, a BIST
-# write that a core reset does not stop, the checkerboard without its
-# address term, MBIST_FAILS writable, acquisition on during the test, and
-# table accesses let through during it; then the test's length, a fault's
-# expected MBIST_FIRST and a word of the case selftest changed.
+# early, BIST_EN down at the core reset without the cycle after an operation
+# (port B's rule at the fabric clock), the first write right after BIST_EN
+# rises, BIST_EN down an edge early, a wrapper without the scan gate of
+# A_BIST_MEN, the memories held in scan_en alone, a BIST_REN that rests at
+# 1, a BIST clock tied off, a B_BIST_EN of its own, results that a core
+# reset keeps, a start taken while busy, the highest failing bit for the
+# lowest, reads one cycle longer, a FIFO read held one cycle, a BIST write
+# that a core reset does not stop, the checkerboard without its address
+# term, MBIST_FAILS writable, acquisition on during the test, and table
+# accesses let through during it; then the test's length, a fault's expected
+# MBIST_FIRST and a word of the case selftest changed.
 MBIST_BAD := $(MBIST_DIR)/bad
 
 # as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
@@ -428,6 +430,9 @@ mbist-bench-fails:
 	    rtl/evp_mbist.sv > $(MBIST_BAD)/bist_enable.sv
 	$(call mbist_bad,bist_enable,evp_mbist.sv,reset_core,macro [0-9]*: .*BIST_EN went from .* with MEN or BIST_MEN high)
 	grep -q "^MISS edge [0-9]*: reset_core, offset 0: BIST_EN first seen low at edge [0-9]* after a core reset" $(MBIST_BAD)/bist_enable.log
+	sed -e 's/^\( *bist_enable_q <= running | operating\) | operated;/\1;/' rtl/evp_mbist.sv > $(MBIST_BAD)/port_b.sv
+	$(call mbist_bad,port_b,evp_mbist.sv,reset_core,macro [89]: B_BIST_EN went from 1 to 0 between fabric edges [0-9]* and [0-9]* with MEN or BIST_MEN high)
+	! grep -q "^MISS edge [0-9]*: macro [0-9]: A_BIST_EN went from" $(MBIST_BAD)/port_b.log
 	sed -e 's/^\( *ready *<= running\) \& bist_enable_q;/\1;/' rtl/evp_mbist.sv > $(MBIST_BAD)/turn_on.sv
 	$(call mbist_bad,turn_on,evp_mbist.sv,march,march: BIST_EN first seen high at edge [0-9]*. expected [0-9]*)
 	sed -e 's/^\( *bist_enable_q <= \)running | operating | operated;/\1running_next | operating | operated;/' \
@@ -437,6 +442,8 @@ mbist-bench-fails:
 	$(call mbist_bad,scan,evp_sram_256x48.sv,scan,macro [0-3]: A_MEN [01x]. A_BIST_MEN [1x] while scan_en or test_mode is 1)
 	sed -e 's/^\( *assign test_hold = scan_en\) | test_mode;/\1;/' rtl/evp.sv > $(MBIST_BAD)/test_mode.sv
 	$(call mbist_bad,test_mode,evp.sv,scan,macro [0-9]: .* while scan_en or test_mode is 1 .0. 1.)
+	sed -e 's/^\( *\.A_BIST_REN *(\)bist_read),/\1~bist_write),/' rtl/evp_sram_256x48.sv > $(MBIST_BAD)/rest.sv
+	$(call mbist_bad,rest,evp_sram_256x48.sv,march,macro [0-3]: A_BIST_MEN 0. A_BIST_WEN 0. A_BIST_REN 1 at edge [0-9]*. outside the test)
 	sed -e "s/^\( *\.A_BIST_CLK *(\)clk),/\11'b0),/" rtl/evp_sram_256x64.sv > $(MBIST_BAD)/bist_clock.sv
 	$(call mbist_bad,bist_clock,evp_sram_256x64.sv,march,macro [4-7]: A_BIST_CLK 0 and A_CLK 1 differ)
 	sed -e "s/^\( *\.B_BIST_EN *(\)bist_enable),/\11'b1),/" rtl/evp_sram_2p_256x32.sv > $(MBIST_BAD)/bist_net.sv

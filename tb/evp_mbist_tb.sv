@@ -432,6 +432,10 @@ module evp_mbist_tb;
         first_low = edge_count + 1;
         if (core)
             expect_stop(first_low);
+        if (core && !rest_rule_on) begin
+            rest_checks_from = first_low + 3;
+            rest_rule_on = 1'b1;
+        end
         repeat (cycles) @(posedge core_clk);
         @(negedge core_clk);
         core_rst_n = 1'b1;
@@ -457,6 +461,8 @@ module evp_mbist_tb;
         fabric_rst_n = 1'b0;
         first_low = edge_count + 1;
         checks_from = first_low + 3;
+        rest_checks_from = first_low + 3;
+        rest_rule_on = 1'b1;
         repeat (3) @(posedge core_clk);
         @(negedge core_clk);
         rules_on = 1'b1;
@@ -838,6 +844,8 @@ module evp_mbist_tb;
         #(period_ns / 4.0);
         scan_en = enable;
         test_mode = mode;
+        if (enable)
+            rest_rule_on = 1'b0;
         @(negedge core_clk);
     endtask
 

@@ -68,6 +68,12 @@ package evp_sram_tap_pkg;
     longint checks_from = 0;
     logic scan_rule_on = 1'b1;
 
+    // BIST_MEN, BIST_WEN and BIST_REN at rest, judged from the edge
+    // rest_checks_from on while rest_rule_on is set; a scan chain's contents
+    // are only cleared by the next core reset.
+    logic rest_rule_on = 1'b0;
+    longint rest_checks_from = 0;
+
     // test tracking: origin is the edge that takes the start, from the
     // first write of the test; the last BIST access, and the last core edge
     // at which a BIST_MEN pin was high
@@ -387,16 +393,38 @@ package evp_sram_tap_pkg;
         bist_en_now = value;
     endfunction
 
+    // BIST_MEN, BIST_WEN and BIST_REN of a port rest at 0 outside the test,
+    // which the edge `core_edge` is when BIST_EN read 0 there and at the edge
+    // after it (at S + 1 BIST_EN still reads 0, but the test has started).
+    int rest_misses [MACROS];
+
+    function automatic void rest_check(int macro, string port, longint core_edge, logic enable_then,
+                                       logic enable_now, logic men, logic wen, logic ren);
+        if (!rest_rule_on || core_edge < rest_checks_from || core_edge < checks_from)
+            return;
+        if (enable_then !== 1'b0 || enable_now !== 1'b0)
+            return;
+        if (men === 1'b0 && wen === 1'b0 && ren === 1'b0)
+            return;
+        rest_misses[macro]++;
+        if (rest_misses[macro] <= 4)
+            miss($sformatf("macro %0d: %s_BIST_MEN %b, %s_BIST_WEN %b, %s_BIST_REN %b at edge %0d, outside the test",
+                           macro, port, men, port, wen, port, ren, core_edge));
+    endfunction
+
 endpackage
 
 // Rules every macro keeps, checked at its pins in every run:
-//  * *_BIST_EN: at every rising edge of core_clk at which a BIST_EN pin
-//    differs from its value at the rising edge before, every MEN and
-//    BIST_MEN pin of the macro was 0 at both edges, and no BIST_EN pin
-//    changes between a falling edge of core_clk and the next rising edge;
+//  * *_BIST_EN: at every edge of a port's own clock (core_clk, or fabric_clk
+//    for port B of the FIFO halves) at which its BIST_EN pin differs from
+//    its value at the edge before, the port's MEN and BIST_MEN pins were 0
+//    at both edges, and no BIST_EN pin changes between a falling edge of
+//    core_clk and the next rising edge;
 //  * scan: while scan_en or test_mode is 1, every MEN and BIST_MEN pin is 0,
 //    at both edges of core_clk and after every change of either or of the
 //    pin;
+//  * rest: BIST_MEN, BIST_WEN and BIST_REN are 0 at every core edge outside
+//    the test;
 //  * each BIST clock pin carries its functional clock.
 // Unknown values count as changes and as high.
 module evp_sram_tap_1p #(
@@ -473,14 +501,18 @@ module evp_sram_tap_1p #(
         written = 1'b0;
     end
 
-    // BIST_EN rule
-    logic enable_before;
+    // BIST_EN and rest rules
+    logic enable_before = 1'bx;
+    logic [2:0] rest_before;
     logic quiet_before;
     logic enable_falling;
     logic sampled = 1'b0;
     wire quiet = A_MEN === 1'b0 && A_BIST_MEN === 1'b0;
 
     always @(posedge CORE_CLK) begin
+        if (index >= 0)
+            rest_check(index, "A", edge_count - 1, enable_before, A_BIST_EN, rest_before[0], rest_before[1],
+                       rest_before[2]);
         if (rules_on && index >= 0) begin
             if (sampled && A_BIST_EN !== enable_before) begin
                 note_bist_en(index, A_BIST_EN);
@@ -490,12 +522,13 @@ module evp_sram_tap_1p #(
             end
             if (sampled && A_BIST_EN !== enable_falling)
                 miss($sformatf("macro %0d: A_BIST_EN changed between the falling edge and edge %0d", index, edge_count));
-            enable_before = A_BIST_EN;
             quiet_before = quiet;
             sampled = 1'b1;
         end else begin
             sampled = 1'b0;
         end
+        enable_before = A_BIST_EN;
+        rest_before = {A_BIST_REN, A_BIST_WEN, A_BIST_MEN};
         if (index >= 0 && A_BIST_MEN !== 1'b0)
             last_men_edge = edge_count;
         if (index >= 0)
@@ -539,6 +572,7 @@ endmodule
 
 module evp_sram_tap_2p (
     input logic CORE_CLK,
+    input logic FABRIC_CLK,
     input logic SCAN_EN,
     input logic TEST_MODE,
     input logic A_CLK,
@@ -655,35 +689,68 @@ module evp_sram_tap_2p (
         written = 1'b0;
     end
 
-    // BIST_EN rule on both ports
-    logic [1:0] enable_before;
-    logic quiet_before;
+    // BIST_EN rule, port A at the core clock and port B at the fabric
+    // clock, and rest rule
     logic [1:0] enable_falling;
-    logic sampled = 1'b0;
-    wire quiet = A_MEN === 1'b0 && A_BIST_MEN === 1'b0 && B_MEN === 1'b0 && B_BIST_MEN === 1'b0;
+    logic a_enable_before = 1'bx;
+    logic a_quiet_before;
+    logic a_sampled = 1'b0;
+    logic [5:0] rest_before;
+    logic b_enable_before = 1'bx;
+    logic b_quiet_before;
+    logic b_men_before;
+    logic b_bist_men_before;
+    logic b_sampled = 1'b0;
+    longint b_edge_before;
+    wire a_quiet = A_MEN === 1'b0 && A_BIST_MEN === 1'b0;
+    wire b_quiet = B_MEN === 1'b0 && B_BIST_MEN === 1'b0;
+    wire quiet = a_quiet && b_quiet;
     wire [1:0] enables = {B_BIST_EN, A_BIST_EN};
 
     always @(posedge CORE_CLK) begin
+        if (index >= 0) begin
+            rest_check(index, "A", edge_count - 1, a_enable_before, A_BIST_EN, rest_before[0], rest_before[1],
+                       rest_before[2]);
+            rest_check(index, "B", edge_count - 1, a_enable_before, A_BIST_EN, rest_before[3], rest_before[4],
+                       rest_before[5]);
+        end
         if (rules_on && index >= 0) begin
-            if (sampled && enables !== enable_before && !(quiet_before && quiet))
-                miss($sformatf("macro %0d: B_BIST_EN, A_BIST_EN went from %b to %b between edges %0d and %0d with MEN or BIST_MEN high (A %b%b, B %b%b now)",
-                               index, enable_before, enables, edge_count - 1, edge_count, A_MEN, A_BIST_MEN,
-                               B_MEN, B_BIST_MEN));
-            if (sampled && enables !== enable_falling)
+            if (a_sampled && A_BIST_EN !== a_enable_before && !(a_quiet_before && a_quiet))
+                miss($sformatf("macro %0d: A_BIST_EN went from %b to %b between edges %0d and %0d with MEN or BIST_MEN high (A_MEN %b, A_BIST_MEN %b now)",
+                               index, a_enable_before, A_BIST_EN, edge_count - 1, edge_count, A_MEN, A_BIST_MEN));
+            if (a_sampled && enables !== enable_falling)
                 miss($sformatf("macro %0d: B_BIST_EN, A_BIST_EN changed between the falling edge and edge %0d",
                                index, edge_count));
-            enable_before = enables;
-            quiet_before = quiet;
-            sampled = 1'b1;
+            a_quiet_before = a_quiet;
+            a_sampled = 1'b1;
         end else begin
-            sampled = 1'b0;
+            a_sampled = 1'b0;
         end
+        a_enable_before = A_BIST_EN;
+        rest_before = {B_BIST_REN, B_BIST_WEN, B_BIST_MEN, A_BIST_REN, A_BIST_WEN, A_BIST_MEN};
         if (index >= 0 && (A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0))
             last_men_edge = edge_count;
         if (index >= 0) begin
             bist_en_pin[index][PORT_A] = A_BIST_EN;
             bist_en_pin[index][PORT_B] = B_BIST_EN;
         end
+    end
+
+    always @(posedge FABRIC_CLK) begin
+        if (rules_on && index >= 0) begin
+            if (b_sampled && B_BIST_EN !== b_enable_before && !(b_quiet_before && b_quiet))
+                miss($sformatf("macro %0d: B_BIST_EN went from %b to %b between fabric edges %0d and %0d with MEN or BIST_MEN high (B_MEN %b, B_BIST_MEN %b then, %b, %b now)",
+                               index, b_enable_before, B_BIST_EN, b_edge_before, edge_count, b_men_before,
+                               b_bist_men_before, B_MEN, B_BIST_MEN));
+            b_quiet_before = b_quiet;
+            b_men_before = B_MEN;
+            b_bist_men_before = B_BIST_MEN;
+            b_edge_before = edge_count;
+            b_sampled = 1'b1;
+        end else begin
+            b_sampled = 1'b0;
+        end
+        b_enable_before = B_BIST_EN;
     end
 
     always @(negedge CORE_CLK)
@@ -756,5 +823,6 @@ bind RM_IHPSG13_1P_256x64_c2_bm_bist evp_sram_tap_1p #(.WIDTH(64)) tap (
     .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .TEST_MODE(evp_mbist_tb.test_mode), .*
 );
 bind RM_IHPSG13_2P_256x32_c2_bm_bist evp_sram_tap_2p tap (
-    .CORE_CLK(evp_mbist_tb.core_clk), .SCAN_EN(evp_mbist_tb.scan_en), .TEST_MODE(evp_mbist_tb.test_mode), .*
+    .CORE_CLK(evp_mbist_tb.core_clk), .FABRIC_CLK(evp_mbist_tb.fabric_clk), .SCAN_EN(evp_mbist_tb.scan_en),
+    .TEST_MODE(evp_mbist_tb.test_mode), .*
 );
