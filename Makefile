@@ -409,7 +409,8 @@ mbist-bench:
 # that a core reset does not stop, the checkerboard without its address
 # term, MBIST_FAILS writable, acquisition on during the test, and table
 # accesses let through during it; then the test's length, a fault's expected
-# MBIST_FIRST and a word of the case selftest changed.
+# MBIST_FIRST, port B's edge taken as fixed and a word of the case selftest
+# changed.
 MBIST_BAD := $(MBIST_DIR)/bad
 
 # as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
@@ -486,6 +487,13 @@ mbist-bench-fails:
 	    > $(MBIST_BAD)/expected.log 2>&1; test $$? -eq 1
 	grep -q "^MISS edge [0-9]*: stuck1_64: MBIST_FIRST: 0188 reads 80073fff, expected 80073eff" $(MBIST_BAD)/expected.log
 	grep -q "^MISS edge [0-9]*: stuck1_64: the March model gives MBIST_FAILS 080, MBIST_FIRST 80073fff" $(MBIST_BAD)/expected.log
+	sed -e 's/^\( *if (\)!fabric_edge(want_edge))/\1want_edge % 2 == 0)/' tb/evp_sram_tap.sv > $(MBIST_BAD)/parity_tap.sv
+	test $$(diff tb/evp_sram_tap.sv $(MBIST_BAD)/parity_tap.sv | grep -c '^>') -eq 1
+	$(SIM) $(MBIST_BAD)/parity_tap.sv $(CURDIR)/tb/evp_mbist_tb.sv $(RTL_FILES) +test=stuck1_32 \
+	    > $(MBIST_BAD)/parity.log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: macro [89]: operation [0-9]* (pass 0. M1. address 0) at edge [0-9]*. expected" \
+	    $(MBIST_BAD)/parity.log
+	grep -q "^MISS edge [0-9]*: stuck1_32: no port-B read at the first of its two core cycles" $(MBIST_BAD)/parity.log
 	awk '!changed && /^10/ { digit = substr($$0, 25, 1); \
 	    $$0 = substr($$0, 1, 24) substr("1032547698badcfe", index("0123456789abcdef", digit), 1) substr($$0, 26); \
 	    changed = 1 } 1' tests/cases/bench/selftest.hex > $(MBIST_BAD)/tests/cases/bench/selftest.hex

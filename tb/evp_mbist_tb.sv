@@ -110,8 +110,11 @@ module evp_mbist_tb;
     // Clocks
     // Both clocks change in one process, so their rising edges fall in the
     // same time step. In function the fabric clock rises at the odd core
-    // edges; in mode shift both ports carry the test clock.
+    // edges until a slip; in mode shift both ports carry the test clock.
+    // A slip holds the fabric clock high for one more core cycle, so that
+    // from then on it rises at the other core edges.
     logic shift_mode = 1'b0;
+    logic slip_due = 1'b0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
@@ -129,8 +132,13 @@ module evp_mbist_tb;
             end else begin
                 #(period_ns / 2.0);
                 core_clk = 1'b1;
-                fabric_clk = ~fabric_clk;
                 edge_count = edge_count + 1;
+                if (slip_due && fabric_clk) begin
+                    slip_due = 1'b0;
+                    fabric_parity = 1 - fabric_parity;
+                end else begin
+                    fabric_clk = ~fabric_clk;
+                end
                 #(period_ns / 2.0);
                 core_clk = 1'b0;
             end
@@ -243,11 +251,11 @@ module evp_mbist_tb;
         end
 
     // Register port
-    // Fabric edges are the odd core edges. Inputs change at the falling edge
-    // after one (drive point) and outputs are read at the falling edge before
-    // the next (sample point). Every task starts and ends at a falling edge.
+    // Inputs change at the falling edge after a fabric edge (drive point) and
+    // outputs are read at the falling edge before the next (sample point).
+    // Every task starts and ends at a falling edge.
     function automatic logic at_drive_point();
-        return edge_count % 2 == 1;
+        return fabric_edge(edge_count);
     endfunction
 
     task automatic to_drive_point();
@@ -526,7 +534,25 @@ module evp_mbist_tb;
             miss($sformatf("%s: BIST_EN first seen high at edge %0d, expected %0d (it rises at S + 1 = %0d)", what,
                            bist_en_rise, origin + 2, origin + 1));
         $display("%s: start accepted at edge %0d, taken at %0d (%s), BIST_EN up at %0d", what, start_accepted,
-                 origin, origin % 2 == 0 ? "even" : "odd", bist_en_rise);
+                 origin, fabric_edge(origin) ? "a fabric edge" : "between fabric edges", bist_en_rise);
+    endtask
+
+    // Moves the fabric clock by one core cycle while the register port is
+    // idle, so that a test started at a fabric edge reads port B at the first
+    // of its two core cycles.
+    task automatic slip_fabric();
+        wait (!bus_busy);
+        slip_due = 1'b1;
+        wait (!slip_due);
+        @(negedge core_clk);
+    endtask
+
+    // The runs with a slip must reach a port-B read at the first cycle.
+    task automatic check_first_cycle_reads(input string what);
+        $display("%s: port B read %0d times at the first and %0d times at the second of its two core cycles", what,
+                 port_b_first, port_b_second);
+        if (port_b_first == 0)
+            miss($sformatf("%s: no port-B read at the first of its two core cycles", what));
     endtask
 
     // Expected results, and the March model's results for the faults. One
@@ -812,27 +838,36 @@ module evp_mbist_tb;
         read_expect(MBIST_CONTROL, DONE, "march: MBIST_CONTROL after the test");
     endtask
 
+    // The faults of the FIFO halves are found with the fabric clock moved
+    // after the start, so that port B reads at the first of its two cycles.
     task automatic test_fault();
+        logic moved;
+        moved = test_name == "stuck0_32" || test_name == "stuck1_32";
         deadline = 120000;
         power_up();
         begin_test(test_name);
         check_origin(0, test_name);
+        if (moved)
+            slip_fabric();
         if (test_name == "order") begin
             wait_cycle(M2_START - 600);
             check_so_far("order, after M1");
         end
         await_end(test_name);
+        if (moved)
+            check_first_cycle_reads(test_name);
         faults.delete();
     endtask
 
     // scan shift with random contents, from power-up, in mid-test and in
     // traffic, and test_mode alone in mid-test
     // The clock process reads the mode at each falling edge, so the mode is
-    // set between an even edge and the falling edge after it; the fabric
-    // clock is low then, and it rises again at the odd edges.
+    // set between a core edge at which the fabric clock falls and the falling
+    // edge after it; the fabric clock is low then, and it rises again at the
+    // edges of its own parity.
     task automatic set_shift_mode(input logic shift);
         @(posedge core_clk);
-        while (edge_count % 2 != 0)
+        while (fabric_edge(edge_count))
             @(posedge core_clk);
         shift_mode = shift;
         @(negedge core_clk);
@@ -974,28 +1009,33 @@ module evp_mbist_tb;
         read_expect(MBIST_CONTROL, DONE, "scan, test_mode: MBIST_CONTROL after the test", OKAY, 32'h4);
     endtask
 
-    // core reset in mid-test at 36 offsets across the reads of M1, each
-    // followed in its first cycle by a read of the results or by the next
-    // start, then a whole test
+    // core reset in mid-test at 36 offsets across a step of M1, each followed
+    // in its first cycle by a read of the results or by the next start; then
+    // the same with the fabric clock moved by a core cycle after each start,
+    // so that port B reads at the first of its two cycles, and a whole test
     task automatic test_reset_core();
         longint first_low;
+        string what;
         localparam int OFFSETS = 36;
         deadline = 200000;
         power_up();
         add_fault(STUCK, 4, 'h03, 9, 1'b1);
         check_expected(10'h010, 32'h8004_0903, "reset_core");
         begin_test("reset_core");
-        for (int d = 0; d < OFFSETS; d++) begin
-            check_origin(d == 0 ? 0 : first_low + RESET_CYCLES + 2, $sformatf("reset_core, offset %0d", d));
+        for (int d = 0; d < 2 * OFFSETS; d++) begin
+            what = $sformatf("reset_core, offset %0d%s", d % OFFSETS, d < OFFSETS ? "" : ", fabric clock moved");
+            check_origin(d == 0 ? 0 : first_low + RESET_CYCLES + 2, what);
+            if (d >= OFFSETS)
+                slip_fabric();
             if (d == 0) begin
                 wait_cycle(m1_read(6));
                 check_so_far("reset_core, before the first reset");
             end
-            wait_cycle(m1_read(8) + d - 1);
+            wait_cycle(m1_read(8) + d % OFFSETS - 1);
             reset_pulse(1'b1, 1'b0, RESET_CYCLES, first_low);
-            check_stopped(first_low, $sformatf("reset_core, offset %0d", d));
+            check_stopped(first_low, what);
             if (d % 2 == 0) begin
-                check_cleared($sformatf("reset_core, offset %0d", d));
+                check_cleared(what);
                 begin_test("reset_core");
             end else begin
                 begin_test("reset_core");
@@ -1004,6 +1044,7 @@ module evp_mbist_tb;
         end
         check_origin(first_low + RESET_CYCLES + 2, "reset_core, last start");
         await_end("reset_core");
+        check_first_cycle_reads("reset_core");
     endtask
 
     // fabric reset in mid-test at 36 offsets across the FIFO's reads in M1,

@@ -68,6 +68,10 @@ package evp_sram_tap_pkg;
     longint checks_from = 0;
     logic scan_rule_on = 1'b1;
 
+    // Fabric edges are the core edges of this parity; the bench changes it
+    // when it moves the fabric clock by one core cycle.
+    int fabric_parity = 1;
+
     // BIST_MEN, BIST_WEN and BIST_REN at rest, judged from the edge
     // rest_checks_from on while rest_rule_on is set; a scan chain's contents
     // are only cleared by the next core reset.
@@ -87,6 +91,10 @@ package evp_sram_tap_pkg;
     longint last_op_edge = -1;
     longint last_men_edge = -1;
 
+    // port B reads at the first and at the second of their two core cycles
+    int port_b_first = 0;
+    int port_b_second = 0;
+
     // BIST_EN as seen by macro 0 at the core edges: the first edge at which
     // it reads 1 after expect_test, the last edge at which it reads 0 after
     // a 1, and its value at the last edge
@@ -98,6 +106,10 @@ package evp_sram_tap_pkg;
     function automatic void miss(string what);
         misses++;
         $display("MISS edge %0d: %s", edge_count, what);
+    endfunction
+
+    function automatic logic fabric_edge(longint core_edge);
+        return core_edge % 2 == longint'(fabric_parity);
     endfunction
 
     // A flattened netlist keeps each macro as one cell with an escaped name,
@@ -362,8 +374,14 @@ package evp_sram_tap_pkg;
             origin = edge_count - longint'(op.cycle) - 1;
         want_edge = origin + longint'(op.cycle) + 1;
         // port B reads at the fabric edge of the two cycles of BIST_MEN
-        if (port == PORT_B && want_edge % 2 == 0)
-            want_edge++;
+        if (port == PORT_B) begin
+            if (!fabric_edge(want_edge))
+                want_edge++;
+            if (edge_count == want_edge && fabric_edge(origin + longint'(op.cycle) + 1))
+                port_b_first++;
+            else if (edge_count == want_edge)
+                port_b_second++;
+        end
         keep = width_mask(macro);
         if (edge_count != want_edge)
             schedule_miss(macro, $sformatf("operation %0d (pass %0d, M%0d, address %0d) at edge %0d, expected %0d",
