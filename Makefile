@@ -377,7 +377,7 @@ review-bench-fails:
 # by a reload of every table word.
 MBIST_FILES := $(CURDIR)/tb/evp_sram_tap.sv $(CURDIR)/tb/evp_mbist_tb.sv
 MBIST_RUNS  := march stuck0_48 stuck1_48 stuck0_64 stuck1_64 stuck0_32 stuck1_32 example transition decoder \
-               coupling_bits coupling_words order scan reset_core reset_fabric reset_both starts
+               coupling_bits coupling_words order scan reset_core reset_fabric reset_both starts acq_clear
 MBIST_DIR   := $(BUILD)/mbist
 
 mbist-bench:
@@ -407,10 +407,13 @@ mbist-bench:
 # reset keeps, a start taken while busy, the highest failing bit for the
 # lowest, reads one cycle longer, a FIFO read held one cycle, a BIST write
 # that a core reset does not stop, the checkerboard without its address
-# term, MBIST_FAILS writable, acquisition on during the test, and table
-# accesses let through during it; then the test's length, a fault's expected
-# MBIST_FIRST, port B's edge taken as fixed and a word of the case selftest
-# changed.
+# term, MBIST_FAILS writable, acquisition on during the test, table accesses
+# let through during it, a start taken with an event in flight, and a clear
+# of ACQ_ENABLE that the core never counts; then the test's length, a
+# fault's expected MBIST_FIRST, the earliest start after a clear, port B's
+# edge taken as fixed, a word of the case selftest changed, and a case whose
+# start follows a clear of ACQ_ENABLE by 10 edges, which the generator
+# refuses.
 MBIST_BAD := $(MBIST_DIR)/bad
 
 # as: $(call mbist_bad,NAME,RTL FILE,RUN,MESSAGE) on $(MBIST_BAD)/NAME.sv, with
@@ -474,6 +477,11 @@ mbist-bench-fails:
 	grep -q "^MISS edge [0-9]*: starts: LIVE_CYCLES grew by [0-9]* from the test" $(MBIST_BAD)/acquisition.log
 	sed -e "s/^\( *assign request_refused *= .*\) \& test_running;/\1 \& 1'b0;/" rtl/evp_correction.sv > $(MBIST_BAD)/tables.sv
 	$(call mbist_bad,tables,evp_correction.sv,starts,no write response from 4000)
+	sed -e 's/^\( *assign start_refused *= busy | acq_enable | ~acq_quiet\) | events_in_flight;/\1;/' \
+	    rtl/evp_mbist.sv > $(MBIST_BAD)/in_flight.sv
+	$(call mbist_bad,in_flight,evp_mbist.sv,acq_clear,acq_clear. clear -\?[0-9]* cycles from the pulse. strobes at [a-z]* edges: the start was taken. and the trigger took an engine)
+	sed -e "s/^\( *quiet_cycles <= quiet_cycles + 3'd\)1;/\10;/" rtl/evp_mbist.sv > $(MBIST_BAD)/quiet.sv
+	$(call mbist_bad,quiet,evp_mbist.sv,acq_clear,acq_clear. delay [1-3]: a start decided at edge [0-9]*. [0-9]* edges after the clear's response. answered 10)
 	sed -e 's/^\( *localparam int TEST_CYCLES = TURN_ON_CYCLES + 2 \* PASS_CYCLES\) + 1;/\1 + 101;/' \
 	    tb/evp_sram_tap.sv > $(MBIST_BAD)/evp_sram_tap.sv
 	test $$(diff tb/evp_sram_tap.sv $(MBIST_BAD)/evp_sram_tap.sv | grep -c '^>') -eq 1
@@ -487,6 +495,12 @@ mbist-bench-fails:
 	    > $(MBIST_BAD)/expected.log 2>&1; test $$? -eq 1
 	grep -q "^MISS edge [0-9]*: stuck1_64: MBIST_FIRST: 0188 reads 80073fff, expected 80073eff" $(MBIST_BAD)/expected.log
 	grep -q "^MISS edge [0-9]*: stuck1_64: the March model gives MBIST_FAILS 080, MBIST_FIRST 80073fff" $(MBIST_BAD)/expected.log
+	sed -e 's/^\( *if (origin < decided + \)9)/\113)/' tb/evp_mbist_tb.sv > $(MBIST_BAD)/window_tb.sv
+	test $$(diff tb/evp_mbist_tb.sv $(MBIST_BAD)/window_tb.sv | grep -c '^>') -eq 1
+	$(SIM) $(CURDIR)/tb/evp_sram_tap.sv $(MBIST_BAD)/window_tb.sv $(RTL_FILES) +test=acq_clear \
+	    > $(MBIST_BAD)/window.log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: acq_clear. delay 0: the start was taken at edge [0-9]*. 12 edges after the clear was decided" \
+	    $(MBIST_BAD)/window.log
 	sed -e 's/^\( *if (\)!fabric_edge(want_edge))/\1want_edge % 2 == 0)/' tb/evp_sram_tap.sv > $(MBIST_BAD)/parity_tap.sv
 	test $$(diff tb/evp_sram_tap.sv $(MBIST_BAD)/parity_tap.sv | grep -c '^>') -eq 1
 	$(SIM) $(MBIST_BAD)/parity_tap.sv $(CURDIR)/tb/evp_mbist_tb.sv $(RTL_FILES) +test=stuck1_32 \
@@ -494,6 +508,11 @@ mbist-bench-fails:
 	grep -q "^MISS edge [0-9]*: macro [89]: operation [0-9]* (pass 0. M1. address 0) at edge [0-9]*. expected" \
 	    $(MBIST_BAD)/parity.log
 	grep -q "^MISS edge [0-9]*: stuck1_32: no port-B read at the first of its two core cycles" $(MBIST_BAD)/parity.log
+	python3 -c 'from model.mbist_cases import *; builder = Builder("clear", pedestal=250); \
+	    builder.write(CTRL, 1, edge=100); builder.write(CTRL, 0, edge=300); \
+	    builder.write(MBIST_CONTROL, 1, edge=310); builder.wait(600); builder.end(); evaluate(builder.scenario)' \
+	    > $(MBIST_BAD)/generator.log 2>&1; test $$? -eq 1
+	grep -q "ScenarioError: a start at edge 310. 10 edges after ACQ_ENABLE was cleared" $(MBIST_BAD)/generator.log
 	awk '!changed && /^10/ { digit = substr($$0, 25, 1); \
 	    $$0 = substr($$0, 1, 24) substr("1032547698badcfe", index("0123456789abcdef", digit), 1) substr($$0, 26); \
 	    changed = 1 } 1' tests/cases/bench/selftest.hex > $(MBIST_BAD)/tests/cases/bench/selftest.hex

@@ -36,6 +36,11 @@ RELOAD_SPACING = 24
 # model places it, which covers the latency of the start and of the read.
 READ_MARGIN = 400
 
+# The core takes a start only after it has seen ACQ_ENABLE clear for 7
+# cycles, and it sees a clear two to three cycles after the write's
+# response, so a start this close to a clear may be refused.
+START_AFTER_CLEAR = 32
+
 
 class SelfTestModel(Model):
     """The reference model with the memory self-test's registers.
@@ -44,7 +49,8 @@ class SelfTestModel(Model):
     LAG_MAX edges late, and the test then holds the core for TEST_CYCLES
     cycles. It is refused (SLVERR) while acquisition is enabled or an event
     is in flight, and a table access during the test is refused too; a case
-    must mark such accesses as SLVERR. After a start the tables hold nothing
+    must mark such accesses as SLVERR. A start that may meet the 7 cycles
+    after a clear of ACQ_ENABLE is not allowed in a case. After a start the tables hold nothing
     that the model knows, so every word an event reads must be loaded again.
     """
 
@@ -67,6 +73,9 @@ class SelfTestModel(Model):
             if self.config[CTRL] & 1 or self.in_flight or self.fifo or self.presented is not None:
                 raise ScenarioError("a start at edge %d with acquisition on or an event in flight must "
                                     "expect SLVERR" % edge)
+            if self.disable_edge is not None and edge - self.disable_edge < START_AFTER_CLEAR:
+                raise ScenarioError("a start at edge %d, %d edges after ACQ_ENABLE was cleared, may meet "
+                                    "the 7 cycles in which the core refuses it" % (edge, edge - self.disable_edge))
             self.test_start = edge
             self.tables.words = {}
             return

@@ -1240,6 +1240,129 @@ module evp_mbist_tb;
         strobes_on = 1'b0;
     endtask
 
+    // Starts right after ACQ_ENABLE is cleared (design review B1). The core
+    // sees the clear two to three cycles after the fabric edge that takes
+    // it, which is no earlier than the write's deciding edge D and no later
+    // than its response R, and it takes no start until it has seen the clear
+    // for 7 cycles. A start taken at S before D + 9 is therefore a miss, and
+    // so is one refused although nothing is in flight and its own deciding
+    // edge is R + 11 or later. Then a start against a crossing in flight: the
+    // clear is written from 8 cycles before to 7 cycles after the pulse
+    // reaches the bus, with the strobes on either parity of edges, and the
+    // start follows it at once. A start that is taken must find the trigger
+    // without an engine, so EVENTS must not count it.
+    task automatic test_acq_clear();
+        logic [31:0] data;
+        logic [1:0] response;
+        longint accepted;
+        longint answered;
+        longint first_low;
+        logic [31:0] events_before;
+        logic [31:0] events_during;
+        string what;
+        int taken = 0;
+        int refused = 0;
+        int counted = 0;
+        deadline = 100000;
+        power_up();
+
+        // the start at once, and one to three fabric cycles later
+        for (int delay = 0; delay < 4; delay++) begin
+            what = $sformatf("acq_clear, delay %0d", delay);
+            write_expect(CTRL, 32'd1, OKAY, {what, ": ACQ_ENABLE"});
+            wait_cycles(20);
+            bus_access(1'b1, CTRL, 32'd0, data, response, accepted, answered);
+            wait_cycles(2 * delay);
+            start_after_clear(accepted + 2, answered - 2, 1'b1, what, response);
+            if (response === OKAY) begin
+                wait_cycles(40);
+                reset_pulse(1'b1, 1'b0, RESET_CYCLES, first_low);
+                check_stopped(first_low, what);
+                expect_no_test();
+                allow_writes();
+            end
+        end
+
+        // against a crossing in flight
+        write_expect(SETTLE_SAMPLES, 32'd0, OKAY, "acq_clear: SETTLE_SAMPLES");
+        load_pulse_tables();
+        for (int i = 0; i < 32; i++) begin
+            what = $sformatf("acq_clear, clear %0d cycles from the pulse, strobes at %s edges", i / 2 - 8,
+                             i % 2 == 0 ? "odd" : "even");
+            do
+                @(posedge core_clk);
+            while (edge_count % 2 != i % 2);
+            strobes_on = 1'b1;
+            @(negedge core_clk);
+            write_expect(CTRL, 32'd1, OKAY, {what, ": ACQ_ENABLE"});
+            wait_strobes(8);
+            read_value(EVENTS, events_before, {what, ": EVENTS"});
+            wait_strobes(1);
+            fork
+                begin
+                    wait_cycles(8);
+                    pulse_on_tube();
+                end
+                begin
+                    wait_cycles(i / 2);
+                    bus_access(1'b1, CTRL, 32'd0, data, response, accepted, answered);
+                    start_after_clear(accepted + 2, answered - 2, 1'b0, what, response);
+                end
+            join
+            if (response === OKAY) begin
+                taken++;
+                wait_cycles(80);
+                read_value(EVENTS, events_during, {what, ": EVENTS"});
+                if (events_during !== events_before)
+                    miss($sformatf("%s: the start was taken, and the trigger took an engine (EVENTS %0d, %0d before)",
+                                   what, events_during, events_before));
+                reset_pulse(1'b1, 1'b0, RESET_CYCLES, first_low);
+                check_stopped(first_low, what);
+                expect_no_test();
+                allow_writes();
+            end else begin
+                refused++;
+                wait_strobes(40);
+                read_value(EVENTS, events_during, {what, ": EVENTS"});
+                if (events_during != events_before)
+                    counted++;
+            end
+            strobes_on = 1'b0;
+            wait_cycles(40);
+        end
+        $display("acq_clear: %0d starts taken, %0d refused, %0d of them with the trigger's event counted", taken,
+                 refused, counted);
+        if (taken == 0 || counted == 0)
+            miss("acq_clear: the sweep did not reach both a start taken and one refused for an event in flight");
+    endtask
+
+    // A start at once after a clear of ACQ_ENABLE decided at edge `decided`
+    // and answered at `responded`; `alone` where nothing can be in flight.
+    task automatic start_after_clear(input longint decided, input longint responded, input logic alone,
+                                     input string what, output logic [1:0] response);
+        logic [31:0] data;
+        expect_test();
+        bus_access(1'b1, MBIST_CONTROL, 32'h1, data, response, start_accepted, start_answered);
+        if (response === OKAY) begin
+            stream_quiet = 1'b1;
+            check_origin(0, what);
+            if (origin < decided + 9)
+                miss($sformatf("%s: the start was taken at edge %0d, %0d edges after the clear was decided",
+                               what, origin, origin - decided));
+        end else begin
+            if (alone && start_accepted + 2 >= responded + 11)
+                miss($sformatf("%s: a start decided at edge %0d, %0d edges after the clear's response, answered %b",
+                               what, start_accepted + 2, start_accepted + 2 - responded, response));
+            wait_cycles(20);
+            if (origin >= 0 || bist_en_rise >= 0)
+                miss($sformatf("%s: a refused start started the test", what));
+            expect_no_test();
+        end
+        $display("%s: clear decided at edge %0d and answered at %0d, start accepted at %0d, answered %b%s", what,
+                 decided, responded, start_accepted, response,
+                 response === OKAY ? $sformatf(", taken at %0d", origin) : "");
+    endtask
+
     initial begin
         logic known;
         if (!$value$plusargs("test=%s", test_name))
@@ -1251,6 +1374,7 @@ module evp_mbist_tb;
             "reset_fabric": test_reset_fabric();
             "reset_both":   test_reset_both();
             "starts":       test_starts();
+            "acq_clear":    test_acq_clear();
             default: begin
                 fault_case(test_name, known);
                 if (known)
