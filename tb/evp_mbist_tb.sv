@@ -584,14 +584,6 @@ module evp_mbist_tb;
         return {29'd0, |fails, done, busy};
     endfunction
 
-    // equal where want is not x
-    function automatic logic agrees(logic [31:0] data, logic [31:0] want);
-        for (int i = 0; i < 32; i++)
-            if (want[i] !== 1'bx && data[i] !== want[i])
-                return 1'b0;
-        return 1'b1;
-    endfunction
-
     // Polls MBIST_CONTROL across the edge at which BUSY falls, origin +
     // 92,163. A read that is answered by that edge must see BUSY, one that
     // is decided after it DONE, and one in between either.
@@ -603,18 +595,16 @@ module evp_mbist_tb;
         longint answered;
         logic [31:0] busy_value;
         logic [31:0] done_value;
+        logic [31:0] ignore;
         int polls_before = 0;
         int polls_after = 0;
         wait_origin();
         end_edge = origin + TEST_CYCLES;
         deadline = end_edge + 20000;
-        busy_value = control_value(1'b1, 1'b0, want_fails);
-        done_value = control_value(1'b0, 1'b1, want_fails);
         // FAIL is a result, and undefined after scan_en or test_mode
-        if (!results_defined) begin
-            busy_value[2] = 1'bx;
-            done_value[2] = 1'bx;
-        end
+        ignore = results_defined ? 32'h0 : FAIL;
+        busy_value = control_value(1'b1, 1'b0, want_fails) & ~ignore;
+        done_value = control_value(1'b0, 1'b1, want_fails) & ~ignore;
         while (edge_count < end_edge - 60)
             @(negedge core_clk);
         forever begin
@@ -625,15 +615,15 @@ module evp_mbist_tb;
                 miss($sformatf("%s: MBIST_CONTROL answered %b at the end of the test", what, response));
             else if (answered <= end_edge) begin
                 polls_before++;
-                if (!agrees(data, busy_value))
+                if ((data & ~ignore) !== busy_value)
                     miss($sformatf("%s: MBIST_CONTROL reads %h between edges %0d and %0d, before BUSY falls at %0d (expected %h)",
                                    what, data, accepted, answered, end_edge, busy_value));
             end else if (accepted + 2 > end_edge) begin
                 polls_after++;
-                if (!agrees(data, done_value))
+                if ((data & ~ignore) !== done_value)
                     miss($sformatf("%s: MBIST_CONTROL reads %h between edges %0d and %0d, after BUSY falls at %0d (expected %h)",
                                    what, data, accepted, answered, end_edge, done_value));
-            end else if (!agrees(data, busy_value) && !agrees(data, done_value)) begin
+            end else if ((data & ~ignore) !== busy_value && (data & ~ignore) !== done_value) begin
                 miss($sformatf("%s: MBIST_CONTROL reads %h across the end at %0d", what, data, end_edge));
             end
             if (accepted > end_edge + 40)
@@ -1006,7 +996,7 @@ module evp_mbist_tb;
         wait_cycles(3000);
         set_scan(1'b0, 1'b0);
         await_end("scan, test_mode", 1'b0);
-        read_expect(MBIST_CONTROL, DONE, "scan, test_mode: MBIST_CONTROL after the test", OKAY, 32'h4);
+        read_expect(MBIST_CONTROL, DONE, "scan, test_mode: MBIST_CONTROL after the test", OKAY, FAIL);
     endtask
 
     // core reset in mid-test at 36 offsets across a step of M1, each followed
