@@ -599,7 +599,10 @@ were written.
        taken, and its event runs into the test.
      - serious
      - A start waits until the core has seen ACQ_ENABLE clear for 7 cycles.
-     - self-test bench, start against a crossing in flight
+     - self-test bench, run ``acq_clear``: a start against a crossing in
+       flight is refused with the event counted. The register port's own
+       path (9 to 10 cycles) keeps every start outside the 7 cycles, so the
+       count itself is not reached at the ports
    * - B2
      - A table read and a start accepted in one fabric cycle.
      - none

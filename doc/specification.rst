@@ -907,8 +907,8 @@ the controller's state stops at ``S+92,162`` and ``*_BIST_EN`` and
 port therefore has MEN and BIST_MEN low at its own clock edges just before
 and just after ``*_BIST_EN`` changes. At a core reset the operations stop at
 the first edge at which the internal reset is high, and ``*_BIST_EN``
-falls one edge after the last cycle that held an operation, at the second or
-third edge. Port B may read at that first edge, and its next edge is then
+falls one edge after the last cycle in which a BIST_MEN was 1 (port B's
+is 1 in both cycles of its window), at the second or third edge. Port B may read at that first edge, and its next edge is then
 two core edges later, after ``*_BIST_EN`` has fallen. The testbench asserts
 the rule for each port at its own clock.
 
@@ -941,7 +941,9 @@ seen ``ACQ_ENABLE`` clear for 7 cycles, or while an event is in flight: an
 engine busy, an event in the arbiter or the correction pipeline, a word in
 the FIFO or on the stream. The 7 cycles cover a trigger whose crossing
 still saw ``ACQ_ENABLE`` set, since it holds an engine once it is decided,
-at most 8 cycles after its strobe. The core takes register requests one at
+at most 8 cycles after its strobe. The register port itself takes 9 to 10
+core cycles from the core's view of a cleared ``ACQ_ENABLE`` to the next
+start, so the count only keeps the rule should that path change. The core takes register requests one at
 a time, and answers each before it takes the next, so a table access has
 ended before a start is seen, and a start is running before its answer.
 While the test runs, the core treats ``ACQ_ENABLE`` as 0, and table
