@@ -80,8 +80,11 @@ equivalence-eco: $(EQ_ECO_DIR)/result.txt
 # the sources, synthesized with the release's settings, compared with the
 # layout endpoint by endpoint, and mapped onto free spare cells. The
 # released database is this checkout's own build at THREADS=8, held to the
-# checksum of its DEF in eco/release.sha256.
-METAL_PATCH      ?= eco/a13_rerun_start.patch
+# checksum of its DEF in eco/release.sha256. Every target of the stage
+# needs METAL_PATCH, and its stamp rebuilds the stage when the patch's name
+# or content changes. There is no default, since the fix of each release
+# goes into the next one's RTL.
+METAL_PATCH      ?=
 METAL_SRC        := $(METAL_DIR)/src
 METAL_DESIGN     := $(METAL_DIR)/design.json
 DESIGN_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -95,11 +98,15 @@ $(METAL_DIR)/released.txt: $(ECO_DEF) eco/release.sha256
 	         rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-$(METAL_DESIGN): $(METAL_PATCH) design.json scripts/metal_design.py $(RTL_FILES)
-	@test -n "$(METAL_PATCH)" || { echo "METAL_PATCH names no patch"; exit 1; }
+$(METAL_DIR)/stamps/patch: FORCE
+	@test -n "$(METAL_PATCH)" || { echo "METAL_PATCH names no patch: give it as METAL_PATCH=eco/NAME.patch"; exit 1; }
+	@scripts/stamp.sh $@ "$(METAL_PATCH)" $(METAL_PATCH)
+
+# A patch that the RTL already holds is refused, not reversed.
+$(METAL_DESIGN): $(METAL_DIR)/stamps/patch design.json scripts/metal_design.py $(RTL_FILES)
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cp -r rtl tb tests $(METAL_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $(METAL_PATCH)
+	patch -p1 --forward --no-backup-if-mismatch -d $(METAL_SRC) < $(METAL_PATCH)
 	python3 scripts/metal_design.py design.json $(METAL_SRC) $@
 
 $(METAL_SYNTH): $(METAL_DESIGN)
