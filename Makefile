@@ -150,8 +150,11 @@ eco-patch: $(ECO_PATCH_DIR)/patched.odb
 EQ_PATCH_DIR := $(BUILD)/equivalence_patch
 $(eval $(call equivalence,$(EQ_PATCH_DIR),$(ECO_PATCH_DIR)/patched.v))
 # The changed RTL goes to this run alone: given to the whole target, it
-# would reach the release's own synthesis through the prerequisites.
+# would reach the release's own synthesis through the prerequisites. The
+# run then takes the patched netlist as old, so a result older than it is
+# removed first, or the result of an earlier patch would stand.
 equivalence-patch: $(ECO_PATCH_DIR)/patched.v
+	if [ $(EQ_PATCH_DIR)/result.txt -ot $< ]; then rm -f $(EQ_PATCH_DIR)/result.txt; fi
 	$(MAKE) --no-print-directory -o $(ECO_PATCH_DIR)/patched.v RTL_FILES="$(METAL_RTL)" $(EQ_PATCH_DIR)/result.txt
 
 # The stage: patch, routing of the changed nets alone, final report, GDS
