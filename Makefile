@@ -13,6 +13,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
+
+# A failed equivalence run keeps its result file, which make then finds up
+# to date, so each target reads the exit status again.
+EQ_PASSED = grep -qx "exit 0"
 include tools/flow.mk
 include tools/checks.mk
 
@@ -74,6 +78,7 @@ check-eco: $(ECO_TIMING) $(ECO_REPORTS)/drc.txt
 	python3 scripts/check_route.py $(ECO_REPORTS) signoff/pending
 
 equivalence-eco: $(EQ_ECO_DIR)/result.txt
+	$(EQ_PASSED) $<
 
 # Metal-only ECO on the released layout: the changed RTL is a patch
 # (METAL_PATCH, for patch -p1 at the repository's root) applied to a copy of
@@ -156,6 +161,7 @@ $(eval $(call equivalence,$(EQ_PATCH_DIR),$(ECO_PATCH_DIR)/patched.v))
 equivalence-patch: $(ECO_PATCH_DIR)/patched.v
 	if [ $(EQ_PATCH_DIR)/result.txt -ot $< ]; then rm -f $(EQ_PATCH_DIR)/result.txt; fi
 	$(MAKE) --no-print-directory -o $(ECO_PATCH_DIR)/patched.v RTL_FILES="$(METAL_RTL)" $(EQ_PATCH_DIR)/result.txt
+	$(EQ_PASSED) $(EQ_PATCH_DIR)/result.txt
 
 # The stage: patch, routing of the changed nets alone, final report, GDS
 # and DEF, then the router's check and the slack of both modes at both
@@ -251,7 +257,10 @@ early: $(PLACED_DEF)
 	signoff run signoff/evp.toml --early $(PLACED_DEF) --out $(BUILD)/early
 
 equivalence: $(EQ_DIR)/result.txt
+	$(EQ_PASSED) $<
+
 equivalence-final: $(EQ_FINAL_DIR)/result.txt
+	$(EQ_PASSED) $<
 
 image: $(PLACED_DEF)
 	LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(BUILD)/evp_placed.png \
