@@ -719,9 +719,10 @@ metal-check-fails:
 
 # Release 1.3's outline, rows, macros and pins, the start of sign-off's
 # frozen check in signoff/evp.toml for a base-layer release. It is written
-# only from a DEF with the checksum of eco/release.sha256.
-outline-start: $(ECO_DEF) eco/release.sha256 scripts/def_outline.py
-	python3 scripts/def_outline.py --release 1.3 --checksum eco/release.sha256 $(ECO_DEF) flow/evp_1.3_outline.def
+# only from a DEF with release 1.3's checksum, which eco/release-1.3.sha256
+# keeps apart from the release that the metal-only stage works on.
+outline-start: $(ECO_DEF) eco/release-1.3.sha256 scripts/def_outline.py
+	python3 scripts/def_outline.py --release 1.3 --checksum eco/release-1.3.sha256 $(ECO_DEF) flow/evp_1.3_outline.def
 
 # The reduction must fail on a copy of its case with one byte changed, and
 # on copies whose checksum matches but that lack the PINS section or hold a

@@ -33,8 +33,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The case of the design review's finding A13, which fails on the frozen
-# RTL and must pass on the changed one
+# The case of the design review's finding A13, which failed on release
+# 1.3 and passes since release 1.3.1 and in release 1.4's RTL
 [[extra_bench]]
 top = "evp_tb"
 files = ["tb/evp_tb.sv", "tb/evp_slice_claims.sv"]
