@@ -6,14 +6,19 @@ usage: signoff_power_ratios.py FULL.json IDLE.json PARTIAL.json [PENDING]
 
 Each report is sign-off's report.json of a run whose power check took that
 load's bench run. Standard-cell power is the total less the macros and
-pads. A ratio over its limit fails unless PENDING lists power_idle or
-power_partial; a missing report or figure fails.
+pads. A ratio over its limit, or full load over its bound, fails unless
+PENDING lists power_idle, power_partial or power_full; a missing report or
+figure fails.
 """
 import json
 import os
 import sys
 
-LIMITS = {"idle": 12.0, "partial": 70.0}
+# The specification's 12 % and 70 %, and for partial load no more than
+# 0.3 points over release 1.2's 68.1 %. Full load stays at release 1.2's
+# 29.081 mW with the spares' leakage (0.3 uW).
+LIMITS = {"idle": 12.0, "partial": 68.4}
+FULL_LOAD_MW = 29.0813
 
 if len(sys.argv) not in (4, 5):
     sys.exit(__doc__)
@@ -44,13 +49,23 @@ for load, path in paths.items():
     print("%-9s standard cells %8.3f mW (total %.3f, macros %.3f, pads %.3f)" % (load, cells[load], total, macros, pads))
 
 opened = []
+if "workload" in cells:
+    text = "full load: %.3f mW of standard cells (at most %.4f mW)" % (cells["workload"], FULL_LOAD_MW)
+    if cells["workload"] > FULL_LOAD_MW and "power_full" in pending:
+        opened.append("OPEN %s (pending: %s)" % (text, pending["power_full"]))
+    elif cells["workload"] > FULL_LOAD_MW:
+        faults.append(text + ", over the bound")
+    elif "power_full" in pending:
+        faults.append("pending row power_full covers nothing that fails")
+    else:
+        print("PASS " + text)
 if "workload" in cells and cells["workload"] > 0:
     for load, limit in LIMITS.items():
         if load not in cells:
             continue
         ratio = 100.0 * cells[load] / cells["workload"]
         key = "power_" + load
-        text = "%s: %.1f %% of full load (limit %.0f %%)" % (load, ratio, limit)
+        text = "%s: %.1f %% of full load (limit %.1f %%)" % (load, ratio, limit)
         if ratio > limit and key in pending:
             opened.append("OPEN %s (pending: %s)" % (text, pending[key]))
         elif ratio > limit:
