@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
         area-breakdown area-breakdown-fails review-bench review-bench-fails mbist-bench mbist-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
-        check-metal metal-signoff metal-power-ratios outline-start outline-start-fails ci signoff FORCE
+        check-metal metal-signoff metal-power-ratios outline-start outline-start-fails netlist-bench ci signoff FORCE
 all: place timing check-floor check-design
 
 stamp = $(BUILD)/stamps/$(1)
@@ -764,6 +764,24 @@ ci: installed-tools model-check review-bench review-bench-fails mbist-bench mbis
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco
 
+# The design review's case rerun and the self-test's whole test and fault
+# runs on the finished netlist, with synthesis's cell models as the power
+# runs take them
+NETLIST_MBIST_RUNS := march stuck0_48 stuck1_48 stuck0_64 stuck1_64 stuck0_32 stuck1_32 transition decoder \
+                      coupling_bits coupling_words order
+
+netlist-bench: $(ECO_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(BUILD)/netlist_bench
+	$(POWER_SIM) --top evp_tb tb/evp_tb.sv $(ECO_NETLIST) +test=rerun > $(BUILD)/netlist_bench/rerun.log 2>&1 \
+	    || { tail -5 $(BUILD)/netlist_bench/rerun.log; exit 1; }
+	tail -1 $(BUILD)/netlist_bench/rerun.log | grep -q "^BENCH PASS"
+	@for run in $(NETLIST_MBIST_RUNS); do \
+	    $(POWER_SIM) --top evp_mbist_tb tb/evp_sram_tap.sv tb/evp_mbist_tb.sv $(ECO_NETLIST) +test=$$run \
+	        > $(BUILD)/netlist_bench/$$run.log 2>&1 && tail -1 $(BUILD)/netlist_bench/$$run.log | grep -q "^BENCH PASS" \
+	        || { echo "FAIL $$run on the finished netlist"; tail -5 $(BUILD)/netlist_bench/$$run.log; exit 1; }; \
+	    echo "PASS $$run on the finished netlist"; \
+	done
+
 # share of gated flops on the finished netlist
 gating-final: $(ECO_NETLIST)
 	python3 scripts/gated_share.py $(ECO_NETLIST)
@@ -776,5 +794,5 @@ SIGNOFF_FLAGS ?=
 signoff: eco
 	signoff run signoff/evp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-eco check-floor gating-final reset-state bands clock-report views power-cts \
-	    signoff-power-ratios
+	    signoff-power-ratios netlist-bench
 	$(MAKE) --no-print-directory scan SCAN_NETLIST=$(ECO_NETLIST)

@@ -78,7 +78,8 @@ plusargs = ["+test=ring",
             "+test=shift",
             "+test=catchup",
             "+test=pending",
-            "+test=blocked"]
+            "+test=blocked",
+            "+test=rerun"]
 
 # Clock gate rules of the peak search rows and the half sum gates, counted
 # at the gate cells, and the sample at which a run starts, as a bench of
