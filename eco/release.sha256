@@ -1,1 +1,1 @@
-4222540cceab4edf28655ddbc97333798dfb1588e4fbc9d25deca2848c4ba54c  evp_eco.def
+4120e26df199f1d9bf4ec5d13e67ba1c155b2d8d714725eac0a9cdfabc8f3cd6  evp_eco.def
