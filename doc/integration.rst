@@ -351,7 +351,10 @@ The finished layout of release 1.3 holds 148,339 standard cells of
 ties in, beside the memories' 848,655 um2, so cells and memories take
 70.7 % of the core (run record 023). The netlist started at 61.83 % after
 the scan swap (run record 020) and placed at 66.4 %, 66.9 % with the spares.
-Release 1.3.1 adds no cell.
+Release 1.3.1 adds no cell. The release 1.4 candidate's finished layout
+holds 150,405 standard cells of 2,177,485 um2, so cells and memories take
+71.5 % of the core; its netlist started at 61.93 % and placed at 67.0 % with
+the spares (run records 026 and 027).
 
 ``make views`` writes the hand-off views from the layout after the timing
 ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics

@@ -2,7 +2,8 @@ Power report
 ============
 
 This report gives the block's power at the three loads of the Statement of
-Work, from the finished layouts of releases 1.3.1 and 1.3. Sign-off's power
+Work, from the finished layouts of releases 1.3.1 and 1.3, and below them
+of the release 1.4 candidate. Sign-off's power
 check computed each figure with the parasitics extracted from the routed
 layout, at the typical corner (1.20 V, 25 C), at the signed-off clock
 periods, with the activity of one run of the testbench on the finished
@@ -205,3 +206,42 @@ What is estimated and what was not run
 - Parasitics are sign-off's extraction from the kit's nominal rules.
 - Breakdowns by net group and the attempts that brought partial load down
   are in run records 011, 015 and 017.
+
+Release 1.4 candidate
+---------------------
+
+``make signoff`` on a clean checkout of commit bed2a84 (run record 027)
+ran the same three loads on the candidate's finished layout, with the same
+bench runs and windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells (mW)
+     - of full load
+     - limit
+     - result
+   * - full
+     - 29.892
+     -
+     - release 1.2's 29.081 and the spares' leakage
+     - missed by 0.811 mW
+   * - partial
+     - 20.656
+     - 69.1 %
+     - 70 %, and 68.4 % against release 1.2
+     - within 70 %, over 68.4 %
+   * - idle
+     - 0.855
+     - 2.9 %
+     - 12 %
+     - met
+
+The clock tree takes 9.422 mW at full load against 8.770 mW in release
+1.3, 0.652 mW of the 0.921 mW more. The tree on ``core_clk`` has 3,494
+buffers against 3,371, three levels more, and every sink is about 0.1 ns
+later; the self-test itself takes 0.005 mW, as its clock is gated off in
+function. Run record 027 gives what was tried. ``signoff/pending`` lists
+both misses as ``power_full`` and ``power_partial``.
+

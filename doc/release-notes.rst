@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.4 candidate
+---------------------
+
+The candidate of release 1.4 adds a memory self-test of the ten SRAMs,
+started from the register port at 0x180 (specification, Memory self-test),
+and takes the fix of design review A13 into the RTL, which release 1.3.1
+had made in the metal layers. It is a base-layer respin within release
+1.3's outline, memory placement, pins and pin order: sign-off's frozen
+check against ``flow/evp_1.3_outline.def``, written from release 1.3's DEF
+by ``make outline-start``, found no change to ports, pins, pin order or
+outline. The candidate is not released: full-load power and sign-off's
+release bar for mutants are missed (below), and release 1.3.1 stays the
+release.
+
+What changed
+~~~~~~~~~~~~
+
+* ``evp_mbist`` runs March C- with a solid and a checkerboard background on
+  every word and bit of all ten macros at once, through their own BIST
+  ports, in 92,163 core cycles (576 us). It keeps a fail bit per macro and
+  the first failure's macro, address and lowest failing bit. The FIFO halves
+  are written on the core clock and read on the fabric clock, as in
+  function.
+* Every MEN and BIST_MEN is held low while ``scan_en`` or ``test_mode`` is
+  1, so scan test no longer writes the memories.
+* While the test runs, table accesses complete with SLVERR and the core
+  holds acquisition off. A start is refused with SLVERR while acquisition
+  runs or an event is on its way out.
+* The half's claim of a trigger at ``x[1]`` whose next run starts at the
+  following strobe takes the right ring entry (A13, case ``rerun``).
+* Synthesis takes its longest search (effort max, four tries), which keeps
+  the start at 61.93 % of the core, under 62 % (run record 026). The spares
+  are held on their sites, so each cluster reaches its whole tile (100 um at
+  most).
+* The metal-only stage works on the candidate's layout; ``eco/release.sha256``
+  names its DEF and a trial patch that is not part of the design went
+  through it (run record 028).
+
+What is signed off and what is missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran as one command on a clean checkout of commit bed2a84
+and ended with exit status 0 (run record 027). The whole sign-off in modes
+``func`` and ``shift``, with the kit's extra DRC rules, ended in SIGNOFF
+PASS: setup +0.157 ns (func) and +10.97 ns (shift), hold +0.105 ns, 0 DRC
+markers, LVS clean, IR drop 0.121 %, coverage 99.0 % and 98.5 %, every
+mutant caught, and the frozen check against release 1.3 with no change to
+ports, pins, pin order or outline. The project's checks passed: routed
+timing and router DRC, the floorplan (start 61.93 %, placed 67.0 %, spare
+reach 100 um), the gated-flop share (99.9 %), scan shift, the four-state
+reset, the bands, the clock report, the views and power at three loads
+against 12 % and 70 %. The self-test's whole test and its injected faults
+pass on the finished netlist, as does the case ``rerun`` (``make
+netlist-bench``).
+
+Missed:
+
+* Full load takes 29.892 mW of standard cells against release 1.2's
+  29.081 mW, and partial load 20.656 mW, 69.1 % of full load against the
+  68.4 % kept from release 1.2 (idle 0.855 mW, 2.9 %). The clock tree takes
+  0.652 mW more than release 1.3's, and its cause was not found.
+* Sign-off's ``--release`` run counts the locked bench alone, which was
+  written before the self-test: it catches 25 of the 30 mutants drawn over
+  all modules (83.3 %, 85 % needed). ``--release`` was not run.
+
+Releases 1.3 and 1.3.1 are built from commit 2cee1a8 (README).
+
 Release 1.3.1
 -------------
 

@@ -210,3 +210,20 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,139,827 (70.7 %), DEFs those of 023 and 024
+   * - 026 release 1.4 candidate: start at four synthesis settings, first
+       layout (spare reach 102 um), second layout
+     - timing ECO, routed checks
+     - +0.155
+     - 0
+     - +0.106
+     - 0
+     - 0 router
+     - 1,770,548 at the start (61.93 %), 71.5 % routed
+   * - 027 make signoff of the release 1.4 candidate, one command
+     - whole sign-off, both modes, extra DRC rules, and the project's checks
+     - +0.157 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,177,485 (71.5 %); full load 29.892 mW, over 29.081
