@@ -600,7 +600,8 @@ signoff-power-fails:
 	grep -q "^FAIL full load: 39.950 mW of standard cells (at most 29.0813 mW)" $(BUILD)/signoff_power_fails.log
 	python3 scripts/signoff_power_ratios.py tests/cases/signoff_power/workload_28.json tests/cases/signoff_power/idle_2.json \
 	    tests/cases/signoff_power/partial_69.json > $(BUILD)/signoff_power_partial.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL partial: 69.0 % of full load (limit 68.4 %)" $(BUILD)/signoff_power_partial.log
+	grep -q "^FAIL partial against release 1.2: 69.0 % of full load (at most 68.4 %)" $(BUILD)/signoff_power_partial.log
+	grep -q "^PASS partial: 69.0 % of full load (limit 70.0 %)" $(BUILD)/signoff_power_partial.log
 	grep -q "^PASS full load: 28.000 mW" $(BUILD)/signoff_power_partial.log
 	@echo "signoff_power_ratios failed on the bad reports, as expected"
 

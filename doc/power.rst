@@ -243,5 +243,5 @@ The clock tree takes 9.422 mW at full load against 8.770 mW in release
 buffers against 3,371, three levels more, and every sink is about 0.1 ns
 later; the self-test itself takes 0.005 mW, as its clock is gated off in
 function. Run record 027 gives what was tried. ``signoff/pending`` lists
-both misses as ``power_full`` and ``power_partial``.
+both misses as ``power_full`` and ``power_partial_release``.
 

@@ -63,11 +63,14 @@ idle        0.855 mW         2.9 %     0.827 mW         2.9 %
 
 Full load is over release 1.2's 29.081 mW, and partial load over the
 68.4 % kept from it; both are within the specification's 70 % and 12 %.
-The power script gained these two bounds after this commit (280fcca); run
-on this run's reports it prints::
+The power script gained these two bounds after this commit (280fcca, with
+keys of their own in a later commit, since the power check after the tree
+shares ``power_partial``); run on this run's reports it prints::
 
+    PASS idle: 2.9 % of full load (limit 12.0 %)
+    PASS partial: 69.1 % of full load (limit 70.0 %)
     OPEN full load: 29.892 mW of standard cells (at most 29.0813 mW) (pending: ...)
-    OPEN partial: 69.1 % of full load (limit 68.4 %) (pending: ...)
+    OPEN partial against release 1.2: 69.1 % of full load (at most 68.4 %) (pending: ...)
 
 The clock tree takes 0.652 mW of the 0.921 mW over release 1.3. On ``core_clk`` the tree
 builder made 3,494 buffers against 3,371 in release 1.3, with the deepest
@@ -80,7 +83,7 @@ explain it, and a tree built without the latency setting on the BIST clock
 pins came out the same (3,502 buffers, 22 levels). Placement differs from
 release 1.3's through the new synthesis and the self-test's fence. The
 cause was not found; ``signoff/pending`` lists ``power_full`` and
-``power_partial``.
+``power_partial_release``.
 
 The release bar
 ---------------

@@ -6,18 +6,19 @@ usage: signoff_power_ratios.py FULL.json IDLE.json PARTIAL.json [PENDING]
 
 Each report is sign-off's report.json of a run whose power check took that
 load's bench run. Standard-cell power is the total less the macros and
-pads. A ratio over its limit, or full load over its bound, fails unless
-PENDING lists power_idle, power_partial or power_full; a missing report or
-figure fails.
+pads. A ratio over its limit, or a load over its bound against release
+1.2, fails unless PENDING lists power_idle, power_partial, power_full or
+power_partial_release; a missing report or figure fails.
 """
 import json
 import os
 import sys
 
-# The specification's 12 % and 70 %, and for partial load no more than
-# 0.3 points over release 1.2's 68.1 %. Full load stays at release 1.2's
-# 29.081 mW with the spares' leakage (0.3 uW).
-LIMITS = {"idle": 12.0, "partial": 68.4}
+# The specification's 12 % and 70 %. Against release 1.2, partial load
+# stays within 0.3 points of its 68.1 %, and full load at its 29.081 mW
+# with the spares' leakage (0.3 uW).
+LIMITS = {"idle": 12.0, "partial": 70.0}
+PARTIAL_RELEASE = 68.4
 FULL_LOAD_MW = 29.0813
 
 if len(sys.argv) not in (4, 5):
@@ -72,6 +73,17 @@ if "workload" in cells and cells["workload"] > 0:
             faults.append(text + ", over the limit")
         elif key in pending:
             faults.append("pending row %s covers nothing that fails" % key)
+        else:
+            print("PASS " + text)
+    if "partial" in cells:
+        ratio = 100.0 * cells["partial"] / cells["workload"]
+        text = "partial against release 1.2: %.1f %% of full load (at most %.1f %%)" % (ratio, PARTIAL_RELEASE)
+        if ratio > PARTIAL_RELEASE and "power_partial_release" in pending:
+            opened.append("OPEN %s (pending: %s)" % (text, pending["power_partial_release"]))
+        elif ratio > PARTIAL_RELEASE:
+            faults.append(text + ", over the bound")
+        elif "power_partial_release" in pending:
+            faults.append("pending row power_partial_release covers nothing that fails")
         else:
             print("PASS " + text)
 elif "workload" in cells:
