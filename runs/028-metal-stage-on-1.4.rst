@@ -65,3 +65,32 @@ The two bad inputs fail in the right checks, each run alone with ``--only``:
 
 164 of the 1,780 spares were left aside because the routed wiring covers a
 pin, against 129 in release 1.3.
+
+make metal-signoff
+------------------
+
+``make metal-signoff METAL_PATCH=eco/trial_fifo_error.patch
+SIGNOFF_FLAGS=--record`` then ran on that copy at commit fd94418 (the
+stage's results of the runs above kept), with the machine shared by CI::
+
+    PASS  frozen       6 of 6 items passed, 770 s
+    PASS  equiv        6 of 6 items passed, 400 s
+    PASS  drc          3 of 3 items passed, 4375 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS evp_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The frozen check against the candidate's DEF found no change to base
+layers, placement, ports, pins, pin order or outline, and cells added,
+removed, resized and moved were 0, with 7 nets rerouted. Setup is +0.157 ns
+(func) and +10.97 ns (shift), hold +0.105 ns, IR drop 0.121 %, 0 DRC
+markers with the extra rules, LVS clean; full-load power is 29.937 mW, the
+candidate's to the third digit. The make run ended with exit status 0
+after the project's checks: routed timing and router DRC, the floorplan,
+the gated share, the four-state reset of the changed RTL, scan shift, the
+views, and power at three loads, where full load and partial load against
+release 1.2 show as OPEN under the pending rows, as on the candidate.
+``--record`` wrote the ``evp_metal`` rows of runs/signoff.csv.
+
+Not checked: the stage from a clean checkout as one command, and with the
+committed power script of the later commit 0704de6 (the run took the one
+of its own commit, whose partial bound shared the key ``power_partial``).

@@ -227,3 +227,11 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,177,485 (71.5 %); full load 29.892 mW, over 29.081
+   * - 028 metal-only stage on the 1.4 candidate, trial patch
+     - metal ECO, whole sign-off of the change, project checks
+     - +0.157 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - no cell added; 7 nets rerouted
