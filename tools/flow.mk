@@ -64,7 +64,11 @@ LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -exit -no_init
 # distance: a bound of 100 um (raised to 40 rows) doubled the tree's depth
 # and took its latency from 2.1 to 3.7 ns. -latency_as_skew builds the
 # latencies that flow/cts_pre.tcl sets on the memory read clocks.
-CTS_ARGS = -sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew $$(CTS_MAX_SKEW) -latency_as_skew
+# -buf_list takes the tree's cells from flow/cts.mk. Neither a looser bound
+# on skew (0.6 ns built the same tree) nor another slew aim (0.065 to
+# 0.15 ns) took power out of the tree (run record 029).
+CTS_ARGS = -sink_clustering_size $$(CTS_CLUSTER_SIZE) -max_skew $$(CTS_MAX_SKEW) -latency_as_skew \
+           -buf_list {$$(CTS_TREE_CELLS)}
 
 SYNTH_VERSION  := $(shell $(SYNTHESIS) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null | tail -1)
