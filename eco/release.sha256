@@ -1,1 +1,1 @@
-4120e26df199f1d9bf4ec5d13e67ba1c155b2d8d714725eac0a9cdfabc8f3cd6  evp_eco.def
+8b1ba8a7e03b47cfa4a22d3ed44a8aada435c6f797644d6a6a1e082275241adf  evp_eco.def
