@@ -180,6 +180,13 @@ figures come from the flow's extraction. Sign-off's own report, with its
 own definitions and extraction, gives 2.23 ns of latency and 0.339 ns of
 skew for ``core_clk`` at the slow corner (run record 023).
 
+The release 1.4 candidate has a tree of its own (run record 030, the
+flow's extraction): at the slow corner the registers of ``core_clk`` at
+2.182, 2.294 and 2.434 ns (skew 0.252 ns) and its memories at 1.964 to
+2.085 ns, those of ``fabric_clk`` at 1.555, 1.664 and 1.745 ns; at the fast
+corner 0.911, 1.010 and 1.071 ns, and 0.677, 0.732 and 0.757 ns. A chip
+built with release 1.4 takes these in place of the table above.
+
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
 the registers of its neighbours see the same edge. The two pins need not
@@ -352,9 +359,9 @@ ties in, beside the memories' 848,655 um2, so cells and memories take
 70.7 % of the core (run record 023). The netlist started at 61.83 % after
 the scan swap (run record 020) and placed at 66.4 %, 66.9 % with the spares.
 Release 1.3.1 adds no cell. The release 1.4 candidate's finished layout
-holds 150,405 standard cells of 2,177,485 um2, so cells and memories take
-71.5 % of the core; its netlist started at 61.93 % and placed at 67.0 % with
-the spares (run records 026 and 027).
+holds 147,019 standard cells of 2,120,954 um2, so cells and memories take
+70.2 % of the core; its netlist started at 61.93 % and placed at 67.0 % with
+the spares (run records 026 and 030).
 
 ``make views`` writes the hand-off views from the layout after the timing
 ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics

@@ -210,7 +210,7 @@ What is estimated and what was not run
 Release 1.4 candidate
 ---------------------
 
-``make signoff`` on a clean checkout of commit bed2a84 (run record 027)
+``make signoff`` on a clean checkout of commit fd20752 (run record 030)
 ran the same three loads on the candidate's finished layout, with the same
 bench runs and windows.
 
@@ -223,25 +223,31 @@ bench runs and windows.
      - limit
      - result
    * - full
-     - 29.892
+     - 28.820
      -
      - release 1.2's 29.081 and the spares' leakage
-     - missed by 0.811 mW
+     - met, 0.261 mW under
    * - partial
-     - 20.656
-     - 69.1 %
+     - 19.664
+     - 68.2 %
      - 70 %, and 68.4 % against release 1.2
-     - within 70 %, over 68.4 %
+     - met
    * - idle
-     - 0.855
-     - 2.9 %
+     - 0.912
+     - 3.2 %
      - 12 %
      - met
 
-The clock tree takes 9.422 mW at full load against 8.770 mW in release
-1.3, 0.652 mW of the 0.921 mW more. The tree on ``core_clk`` has 3,494
-buffers against 3,371, three levels more, and every sink is about 0.1 ns
-later; the self-test itself takes 0.005 mW, as its clock is gated off in
-function. Run record 027 gives what was tried. ``signoff/pending`` lists
-both misses as ``power_full`` and ``power_partial_release``.
+The first layout of the candidate (run record 027) took 29.892 mW at full
+load and 69.1 % at partial load. Its clock network took 9.422 mW against
+8.770 mW in release 1.3; the tree on ``core_clk`` held 131 cells of
+``sg13g2_buf_16``, which spends about three times the internal energy of
+an inverter of the same drive, and the branch from the acquisition gate,
+open through a run, took 3.0 mW at the full clock rate (run record 029).
+The tree is now built from inverters and buffers up to ``sg13g2_buf_8``,
+and cells on paths with setup slack to spare are sized down after the
+tree's timing repair. The clock network takes 8.831 mW and the
+combinational logic 8.513 mW (8.990). Idle rose from 0.855 to 0.912 mW, in
+the clock network's root branches, which run in idle. The self-test takes
+0.005 mW at full load, as its clock is gated off in function.
 

@@ -11,9 +11,9 @@ had made in the metal layers. It is a base-layer respin within release
 1.3's outline, memory placement, pins and pin order: sign-off's frozen
 check against ``flow/evp_1.3_outline.def``, written from release 1.3's DEF
 by ``make outline-start``, found no change to ports, pins, pin order or
-outline. The candidate is not released: full-load power and sign-off's
-release bar for mutants are missed (below), and release 1.3.1 stays the
-release.
+outline. The candidate is not released: sign-off's release bar for
+mutants, counted on the locked bench alone, is missed (below), and release
+1.3.1 stays the release.
 
 What changed
 ~~~~~~~~~~~~
@@ -35,36 +35,39 @@ What changed
   the start at 61.93 % of the core, under 62 % (run record 026). The spares
   are held on their sites, so each cluster reaches its whole tile (100 um at
   most).
+* The clock tree is built from inverters and buffers up to
+  ``sg13g2_buf_8``, and cells on paths with setup slack to spare are sized
+  down after the tree's timing repair. Full load fell from 29.892 to
+  28.820 mW of standard cells (run record 029).
 * The metal-only stage works on the candidate's layout; ``eco/release.sha256``
-  names its DEF and a trial patch that is not part of the design went
-  through it (run record 028).
+  names its DEF, and a trial patch that is not part of the design went
+  through it on the first layout (run record 028).
 
 What is signed off and what is missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ran as one command on a clean checkout of commit bed2a84
-and ended with exit status 0 (run record 027). The whole sign-off in modes
+``make signoff`` ran as one command on a clean checkout of commit fd20752
+and ended with exit status 0 (run record 030). The whole sign-off in modes
 ``func`` and ``shift``, with the kit's extra DRC rules, ended in SIGNOFF
-PASS: setup +0.157 ns (func) and +10.97 ns (shift), hold +0.105 ns, 0 DRC
-markers, LVS clean, IR drop 0.121 %, coverage 99.0 % and 98.5 %, every
+PASS: setup +0.141 ns (func) and +10.63 ns (shift), hold +0.097 ns, 0 DRC
+markers, LVS clean, IR drop 0.093 %, coverage 99.0 % and 98.5 %, every
 mutant caught, and the frozen check against release 1.3 with no change to
 ports, pins, pin order or outline. The project's checks passed: routed
 timing and router DRC, the floorplan (start 61.93 %, placed 67.0 %, spare
 reach 100 um), the gated-flop share (99.9 %), scan shift, the four-state
-reset, the bands, the clock report, the views and power at three loads
-against 12 % and 70 %. The self-test's whole test and its injected faults
-pass on the finished netlist, as does the case ``rerun`` (``make
-netlist-bench``).
+reset, the bands, the clock report, the views and power at three loads:
+28.820 mW of standard cells at full load (at most 29.081 mW), 19.664 mW at
+partial load (68.2 %, at most 68.4 %) and 0.912 mW idle (3.2 %, at most
+12 %). The self-test's whole test and its injected faults pass on the
+finished netlist, as does the case ``rerun`` (``make netlist-bench``).
 
 Missed:
 
-* Full load takes 29.892 mW of standard cells against release 1.2's
-  29.081 mW, and partial load 20.656 mW, 69.1 % of full load against the
-  68.4 % kept from release 1.2 (idle 0.855 mW, 2.9 %). The clock tree takes
-  0.652 mW more than release 1.3's, and its cause was not found.
 * Sign-off's ``--release`` run counts the locked bench alone, which was
-  written before the self-test: it catches 25 of the 30 mutants drawn over
-  all modules (83.3 %, 85 % needed). ``--release`` was not run.
+  written before the self-test and never starts it: it catches 25 of the
+  30 mutants drawn over all modules (83.3 %, 85 % needed). The locked
+  bench already holds the twelve runs that sign-off allows. ``--release``
+  was not run.
 
 Releases 1.3 and 1.3.1 are built from commit 2cee1a8 (README).
 

@@ -510,6 +510,17 @@ timestamp taken in any cycle is therefore exactly that of a counter clocked
 in every cycle. For example, the timestamp goes from 0x00003F to 0x000040 at
 the one edge where all three parts take the clock.
 
+The clock tree is built after placement from the library's inverters of
+every size and its buffers up to ``sg13g2_buf_8``. Most of it runs behind
+the gates, well below the clock rate, but the branch from the acquisition
+gate to the local gates and to the registers clocked in every cycle runs
+at the full rate throughout a run. The largest buffer, ``sg13g2_buf_16``,
+spends about three times the internal energy of ``sg13g2_inv_16`` at the
+same drive, so the tree takes none. After the timing repair that follows
+the tree, cells on paths with setup slack to spare are sized down again.
+Together these take 1.07 mW off full load, by sign-off's power check, against
+the layout of run record 027 (run record 029).
+
 Channel slice
 -------------
 
@@ -1107,6 +1118,6 @@ of the core, and it places at 66.4 %. The clock tree, timing repair and the
 ECO bring the routed layout to 2,119,568 um2 of cells, 70.1 % of the core.
 Release 1.4's netlist, with the memory self-test and the fix of A13, takes
 1,770,548 um2 after the scan swap and starts at 61.93 % of the same core;
-it places at 67.0 % with the spares and routes at 71.5 % with the memories
-(run record 026). The project's floorplan check fails a start above 62 % and
+it places at 67.0 % with the spares and routes at 70.2 % with the memories
+(2,120,954 um2 of cells, run record 030). The project's floorplan check fails a start above 62 % and
 a placement above 70 %.

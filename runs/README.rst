@@ -235,3 +235,21 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - no cell added; 7 nets rerouted
+   * - 029 clock power of the 1.4 candidate: the tree's cells, gates
+       beside their root gate, slew aims, power recovery
+     - clock tree and power after it; sign-off's power check on two
+       layouts
+     - +0.139 (flow, routed)
+     - 0
+     - +0.095
+     - 0
+     - 0 router
+     - full load 28.820 mW, partial 68.2 %
+   * - 030 make signoff of the rebuilt 1.4 candidate, one command
+     - whole sign-off, both modes, extra DRC rules, and the project's checks
+     - +0.141 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,120,954 (70.2 %); full load 28.820 mW
