@@ -415,8 +415,8 @@ TopMetal1, TopVia2 and TopMetal2. A spare flop that a fix uses is clocked
 from the nearest leaf of its clock that has room under the fanout limit of
 8, and stays out of the scan chains. Of the spares of release 1.3, 129
 have a pin that the routed wiring covers, outputs nearly all, and the
-stage leaves them aside (run record 024); in the release 1.4 candidate
-164 do (run record 028).
+stage leaves them aside (run record 024); in the rebuilt release 1.4
+candidate 166 do (run record 031).
 
 Release 1.3.1 is such a fix of release 1.3, for the design review's
 finding A13: 22 spares, 53 rerouted nets. Its GDS differs from release

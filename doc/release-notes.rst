@@ -41,7 +41,9 @@ What changed
   28.820 mW of standard cells (run record 029).
 * The metal-only stage works on the candidate's layout; ``eco/release.sha256``
   names its DEF, and a trial patch that is not part of the design went
-  through it on the first layout (run record 028).
+  through it on the first layout (run record 028) and on the rebuilt one
+  (run record 031), where ``make metal-signoff`` ended in SIGNOFF PASS with
+  no cell added, removed, resized or moved.
 
 What is signed off and what is missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

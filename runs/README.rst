@@ -253,3 +253,12 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,120,954 (70.2 %); full load 28.820 mW
+   * - 031 metal-only stage on the rebuilt 1.4 candidate, trial patch
+       and the two bad patches
+     - metal ECO, whole sign-off of the change, project checks
+     - +0.141 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - no cell added; 7 nets rerouted
