@@ -12,9 +12,10 @@ read_lef -tech $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 
-# Every register is built as a scan flop, with the scan enable tied off
-# until the chains are stitched after placement. The platform bars the
-# scan clock gate, which the design instantiates on purpose.
+# The settings bar the scan flops, so every register maps to a plain flop;
+# the flow swaps each for its scan twin after synthesis and stitches the
+# chains after placement. The platform bars the scan clock gate, which the
+# design instantiates on purpose.
 set_dont_use $::env(SYNTH_DONT_USE)
 unset_dont_use sg13g2_slgcp_1
 
