@@ -8,7 +8,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
         check-floor-fails check-design-fails check-route-fails gating gating-fails bands early equivalence equivalence-final \
         image model-check counter-proof counter-proof-fails function scan scan-fails reset-state reset-state-fails power power-cts power-groups power-fails \
         eco check-eco equivalence-eco image-final signoff-power-fails feeds gating-final clock-report clock-report-fails views views-fails \
-        area-breakdown area-breakdown-fails review-bench review-bench-fails mbist-bench mbist-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
+        area-breakdown area-breakdown-fails review-bench review-bench-fails mbist-bench mbist-bench-fails regs-bench regs-bench-fails metal-check-fails eco-patch equivalence-patch metal-eco \
         check-metal metal-signoff metal-power-ratios outline-start outline-start-fails netlist-bench ci signoff FORCE
 all: place timing check-floor check-design
 
@@ -336,10 +336,11 @@ model-check:
 	python3 -m model.review_cases --check
 	python3 -m model.mbist_cases --check
 
-# The design review's cases A6 and A13, with the claims and the integral
-# checked at every tube. A failing case passes only as a row review_NAME of
+# The design review's cases A6 and A13 and the cases of blocks on claimed
+# tubes, with the claims and the integral checked at every tube and every
+# decision. A failing case passes only as a row review_NAME of
 # signoff/pending, and such a row must cover a failing case.
-REVIEW_CASES := rerun pending blocked
+REVIEW_CASES := rerun pending blocked tail tail_losers
 REVIEW_DIR   := $(BUILD)/review
 
 review-bench:
@@ -359,9 +360,10 @@ review-bench:
 
 # A copy of the slice in which a blocked claim starts the integral must trip
 # the claim check, while the words stay right. A copy of the dispatch that
-# blocks claimed tubes must fail the case blocked and the claim check. A
-# case file with one expected word changed (the lowest energy bit) must fail
-# the bench at that word.
+# leaves claimed tubes out of a block, and a copy of the slice that frees an
+# owned tube at the end of its window although a block holds it, must each
+# fail the case tail and a claim check. A case file with one expected word
+# changed (the lowest energy bit) must fail the bench at that word.
 review-bench-fails:
 	@mkdir -p $(REVIEW_DIR)/bad/tests/cases/bench
 	sed -e 's/^\( *assign start *= claim_valid &\) claim_own;/\1 (claim_own | claim_block);/' \
@@ -371,14 +373,22 @@ review-bench-fails:
 	    > $(REVIEW_DIR)/bad/start.log 2>&1; test $$? -eq 1
 	grep -q "u_claims.block_keeps_integral" $(REVIEW_DIR)/bad/start.log
 	! grep -q "^MISS" $(REVIEW_DIR)/bad/start.log
-	sed -e 's/^\( *assign next_block *= marking & ~next_own\) & ~claimed_now;/\1;/' \
+	sed -e 's/^\( *assign next_block *= marking & ~next_own\);/\1 \& ~claimed_now;/' \
 	    rtl/evp_dispatch.sv > $(REVIEW_DIR)/bad/evp_dispatch.sv
 	test $$(diff rtl/evp_dispatch.sv $(REVIEW_DIR)/bad/evp_dispatch.sv | grep -c '^>') -eq 1
-	$(CLAIMS_BENCH) $(subst rtl/evp_dispatch.sv,$(REVIEW_DIR)/bad/evp_dispatch.sv,$(RTL_FILES)) +test=blocked \
+	grep -q "^ *assign next_block *= marking & ~next_own & ~claimed_now;" $(REVIEW_DIR)/bad/evp_dispatch.sv
+	$(CLAIMS_BENCH) $(subst rtl/evp_dispatch.sv,$(REVIEW_DIR)/bad/evp_dispatch.sv,$(RTL_FILES)) +test=tail \
 	    > $(REVIEW_DIR)/bad/dispatch.log 2>&1; test $$? -eq 1
-	grep -q "u_claims.claim_on_free_tube" $(REVIEW_DIR)/bad/dispatch.log
-	grep -q "^MISS \[blocked\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/dispatch.log
-	for case in pending blocked; do \
+	grep -q "u_dispatch.u_claims.block_reaches_window" $(REVIEW_DIR)/bad/dispatch.log
+	grep -q "^MISS \[tail\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/dispatch.log
+	sed -e 's/^\( *end else if (claim_block\)) begin/\1 \&\& !owned) begin/' \
+	    rtl/evp_slice.sv > $(REVIEW_DIR)/bad/evp_slice_no_tail.sv
+	test $$(diff rtl/evp_slice.sv $(REVIEW_DIR)/bad/evp_slice_no_tail.sv | grep -c '^>') -eq 1
+	$(CLAIMS_BENCH) $(subst rtl/evp_slice.sv,$(REVIEW_DIR)/bad/evp_slice_no_tail.sv,$(RTL_FILES)) +test=tail \
+	    > $(REVIEW_DIR)/bad/no_tail.log 2>&1; test $$? -eq 1
+	grep -q "u_slice.u_claims.claimed_by_any_window" $(REVIEW_DIR)/bad/no_tail.log
+	grep -q "^MISS \[tail\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/no_tail.log
+	for case in pending blocked tail tail_losers; do \
 	    awk '!changed && /^10/ { digit = substr($$0, 25, 1); \
 	        $$0 = substr($$0, 1, 24) substr("1032547698badcfe", index("0123456789abcdef", digit), 1) substr($$0, 26); \
 	        changed = 1 } 1' tests/cases/bench/$$case.hex > $(REVIEW_DIR)/bad/tests/cases/bench/$$case.hex || exit 1; \
@@ -388,7 +398,7 @@ review-bench-fails:
 	        > $(REVIEW_DIR)/bad/$$case.log 2>&1; test $$? -eq 1 || exit 1; \
 	    grep -q "^MISS \[$$case\] edge [0-9]*: word 0 is " $(REVIEW_DIR)/bad/$$case.log || exit 1; \
 	done
-	@echo "the claim check failed on the slice and the dispatch with their faults, and the bench on the changed words, as expected"
+	@echo "the claim checks failed on the slices and the dispatch with their faults, and the bench on the changed words, as expected"
 
 # Memory self-test bench: the whole test, one injected fault a run, scan
 # shift, resets and refused starts, with the taps of tb/evp_sram_tap.sv
@@ -540,6 +550,82 @@ mbist-bench-fails:
 	    > $(MBIST_BAD)/selftest.log 2>&1; test $$? -eq 1
 	grep -q "^MISS \[selftest\] edge [0-9]*: word 0 is " $(MBIST_BAD)/selftest.log
 	@echo "the memory self-test bench failed in the right check on each changed RTL file and expectation, as expected"
+
+# Register port bench: the deciding edge of an access against a core reset (a
+# configuration or LFSR write beside a table read, the read alone, and the
+# pair a fabric cycle earlier and later), against a fabric reset (a table or
+# LFSR write after a read, with the reset two, four and six edges after the
+# write's acceptance and two before it), and the order of a write and a read.
+REGS_FILES := $(CURDIR)/tb/evp_regs_tb.sv
+REGS_RUNS  := core_trig_level core_lfsr core_read_alone core_earlier core_later \
+              fabric_table_2 fabric_table_4 fabric_table_6 fabric_table_lost \
+              fabric_lfsr_2 fabric_lfsr_4 fabric_lfsr_6 fabric_lfsr_lost order
+REGS_DIR   := $(BUILD)/regs
+
+regs-bench:
+	@mkdir -p $(REGS_DIR)
+	@failed=0; for run in $(REGS_RUNS); do \
+	    $(SIM) $(REGS_FILES) $(RTL_FILES) +test=$$run > $(REGS_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(REGS_DIR)/$$run.log && ! grep -q "^MISS" $(REGS_DIR)/$$run.log; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run: $$(grep -c '^MISS' $(REGS_DIR)/$$run.log) misses"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Each check of the register port bench on a copy of evp_regs.sv with one line
+# changed: a core reset seen at the deciding edge that no longer ends the
+# access, no such reset seen at all (the port as it was before the deciding
+# edge was specified), a write accepted while a read waits, a read response
+# that the fabric reset sets, and arready high in the fabric reset; then the
+# bench's own rules moved by one fabric cycle, for each reset.
+REGS_BAD := $(REGS_DIR)/bad
+
+# as: $(call regs_bad,NAME,RUN,MESSAGE) on $(REGS_BAD)/NAME.sv, with no comma
+# in MESSAGE
+define regs_bad
+	test $$(diff rtl/evp_regs.sv $(REGS_BAD)/$(1).sv | grep -c '^<') -eq 1
+	$(SIM) $(REGS_FILES) $(subst rtl/evp_regs.sv,$(REGS_BAD)/$(1).sv,$(RTL_FILES)) +test=$(2) \
+	    > $(REGS_BAD)/$(1)_$(2).log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: $(3)" $(REGS_BAD)/$(1)_$(2).log
+endef
+
+# as: $(call regs_bad_bench,NAME,RUN,MESSAGE) on $(REGS_BAD)/NAME_tb.sv
+define regs_bad_bench
+	test $$(diff tb/evp_regs_tb.sv $(REGS_BAD)/$(1)_tb.sv | grep -c '^>') -eq 1
+	$(SIM) $(REGS_BAD)/$(1)_tb.sv $(RTL_FILES) +test=$(2) > $(REGS_BAD)/$(1)_$(2).log 2>&1; test $$? -eq 1
+	grep -q "^MISS edge [0-9]*: $(3)" $(REGS_BAD)/$(1)_$(2).log
+endef
+
+regs-bench-fails:
+	@mkdir -p $(REGS_BAD)
+	sed -e 's/^\( *assign local_finish *= .*core_rst\) | operation_reset_seen);/\1);/' rtl/evp_regs.sv > $(REGS_BAD)/finish.sv
+	$(call regs_bad,finish,core_trig_level,core_trig_level: no response to the read accepted at [0-9]*$$)
+	$(call regs_bad,finish,core_lfsr,core_lfsr: no response to the read accepted at [0-9]*$$)
+	sed -e "s/^\( *assign operation_reset_seen = \).*;/\11'b0;/" rtl/evp_regs.sv > $(REGS_BAD)/reset_seen.sv
+	$(call regs_bad,reset_seen,core_trig_level,core_trig_level: read accepted at [0-9]* and decided at [0-9]* answered 00. expected 10)
+	$(call regs_bad,reset_seen,core_lfsr,core_lfsr: read accepted at [0-9]* and decided at [0-9]* answered 00. expected 10)
+	sed -e 's/^\( *\)& ~read_pending & ~read_handshake;/\1;/' rtl/evp_regs.sv > $(REGS_BAD)/read_wait.sv
+	$(call regs_bad,read_wait,order,order: write behind a read: write accepted at [0-9]* while the read accepted at [0-9]* waited)
+	$(call regs_bad,read_wait,fabric_table_2,fabric_table_2: write accepted at [0-9]* and decided at [0-9]*. to take effect: 8814 reads 00001357. expected 00002468)
+	$(call regs_bad,read_wait,fabric_table_4,fabric_table_4: write accepted at [0-9]* and decided at [0-9]*. to take effect: 8814 reads 00001357. expected 00002468)
+	$(call regs_bad,read_wait,fabric_lfsr_2,fabric_lfsr_2: write accepted at [0-9]* and decided at [0-9]*. to take effect: 0124 reads 00003c5a. expected 00005a3c)
+	$(call regs_bad,read_wait,fabric_lfsr_4,fabric_lfsr_4: write accepted at [0-9]* and decided at [0-9]*. to take effect: 0124 reads 00003c5a. expected 00005a3c)
+	$(call regs_bad,read_wait,fabric_table_6,fabric_table_6: write accepted at [0-9]* while the read accepted at [0-9]* waited)
+	$(call regs_bad,read_wait,fabric_lfsr_6,fabric_lfsr_6: write accepted at [0-9]* while the read accepted at [0-9]* waited)
+	$(call regs_bad,read_wait,fabric_table_lost,fabric_table_lost: write accepted at [0-9]* while the read accepted at [0-9]* waited)
+	$(call regs_bad,read_wait,fabric_lfsr_lost,fabric_lfsr_lost: write accepted at [0-9]* while the read accepted at [0-9]* waited)
+	sed -e "s/^\( *rvalid         <= \)1'b0;/\11'b1;/" rtl/evp_regs.sv > $(REGS_BAD)/stray.sv
+	$(call regs_bad,stray,fabric_table_2,rvalid with no read waiting for its response)
+	sed -e 's/^\( *assign s_axil_arready = read_ready\) & ~fabric_rst;/\1 | fabric_rst;/' rtl/evp_regs.sv > $(REGS_BAD)/quiet.sv
+	$(call regs_bad,quiet,fabric_lfsr_2,in the fabric reset: awready 0. wready 0. arready 1)
+	sed -e 's/decided <= core_high_from + 1;/decided <= core_high_from + 3;/' tb/evp_regs_tb.sv > $(REGS_BAD)/core_rule_tb.sv
+	$(call regs_bad_bench,core_rule,core_later,core_later: write to 0124 accepted at [0-9]* and decided at [0-9]* answered 00. expected 10)
+	sed -e 's/decided >= fabric_low_from + 4 /decided >= fabric_low_from + 6 /' tb/evp_regs_tb.sv > $(REGS_BAD)/fabric_rule_tb.sv
+	$(call regs_bad_bench,fabric_rule,fabric_table_lost,fabric_table_lost: write accepted at [0-9]* and decided at [0-9]*. to take effect: 8814 reads 00007531. expected 00002468)
+	@echo "the register port bench failed in the right check on each changed line of the register port and of its own rules, as expected"
 
 # The arbiter's counters against its decisions, proved by induction from any
 # start state in which the counts equal the counters, so that the high bits,
@@ -760,7 +846,7 @@ outline-start-fails:
 	@echo "def_outline failed on the changed byte, the missing PINS section and the unparsed pin option, as expected"
 
 # what CI runs on every landing
-ci: installed-tools model-check review-bench review-bench-fails mbist-bench mbist-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
+ci: installed-tools model-check review-bench review-bench-fails mbist-bench mbist-bench-fails regs-bench regs-bench-fails metal-check-fails counter-proof counter-proof-fails function area-breakdown-fails check-floor-fails check-route-fails gating-fails power-fails signoff-power-fails reset-state reset-state-fails \
     views-fails clock-report-fails outline-start-fails \
     place timing check-floor check-design check-design-fails gating early scan scan-fails \
     eco check-eco equivalence-eco

@@ -464,17 +464,18 @@ found a fault of release 1.2, which the change did not cause.
        open by the text.
      - minor
      - Text: only an owned claim starts the integral, as the RTL does. A
-       blocked claim reaches the window state alone. Worked through
-       against the text, a block never takes a tube that is claimed at the
-       decision, so the owned tubes under a blocked window keep their
-       engine and integrate to ``n+29``. The event is dropped as pile-up,
-       and the owned centre takes an engine again at ``n+32``.
-     - extra bench, case ``blocked`` (blocks decided at ``n`` to ``n+30``),
-       which passes, with checks of the claims and the integral bound into
-       every slice. In ``make review-bench-fails`` the checks fail with a
-       blocked claim that starts the integral, which no word shows, and
-       ``blocked`` fails with a dispatch that blocks claimed tubes, which
-       the locked pileup run passes.
+       blocked claim reaches the window state alone. The owned tubes under
+       a blocked window keep their engine and integrate to ``n+29``, and
+       are blocked after their window to the block's ``n+32``. The event
+       is dropped as pile-up, and the owned centre takes an engine again
+       at the first sample after the block.
+     - extra bench, cases ``blocked`` (blocks decided at ``n`` to
+       ``n+30``), ``tail`` and ``tail_losers``, with checks of the claims
+       and the integral bound into every slice and into the dispatch. In
+       ``make review-bench-fails`` the checks fail with a blocked claim
+       that starts the integral, which no word shows, and ``tail`` fails
+       with a dispatch that leaves claimed tubes out of a block and with a
+       slice that frees an owned tube at the end of its window.
    * - A7
      - The adder's operands after the last add and the carry-in outside
        the claim were not stated.

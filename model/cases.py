@@ -503,8 +503,7 @@ def pileup():
     builder.wait(QUIET)
 
     # A loser's window is blocked up to sample n+32, except the tubes of the
-    # window assigned at the same strobe, and a later block claims no tube
-    # that is already claimed.
+    # window assigned at the same strobe.
     base = builder.run(4 * 80 + 40)
     for first, winner, loser, delay, late in (
             (base, (1, 1), (6, 6), 33, (5, 6)),
@@ -840,8 +839,8 @@ def baseline():
     # three pulses in 55 samples over tube (3,3) leave its baseline alone (S5),
     # which a later event at (3,3) reads, first with C at (3,2), then as the
     # review wrote it with C at (3,1). At (3,1) the window of C meets B's
-    # window only in column 3, whose tubes A's claim held when B was blocked,
-    # so B never claimed them. Claims are held per tube, so C takes an engine.
+    # window only in column 3, whose tubes A's claim held when B was blocked.
+    # B's block holds them from the end of A's window on, so C is pile-up.
     for base, third in ((start + 700, (3, 2)), (start + 900, (3, 1))):
         builder.gamma(base, 3, 1, 1000, length=30)
         builder.gamma(base + 25, 3, 5, 1000, length=30)

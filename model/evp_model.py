@@ -416,7 +416,7 @@ class Slice:
     armed: bool = False
     above_run: int = 0
     history: list = field(default_factory=lambda: [0, 0, 0])
-    claim: object = None
+    claims: list = field(default_factory=list)
 
 
 @dataclass
@@ -454,7 +454,6 @@ class Model:
         self.lfsr = LFSR_RESET
         self.words = []
         self.read_results = []
-        self.corners = []
         self.events = []
         self.fifo = []
         self.presented = None
@@ -529,25 +528,28 @@ class Model:
 
     # windows
 
+    # A tube holds every claim that reaches it, and is claimed while any of
+    # them is. An owned claim finds the tube free, so at most one claim of a
+    # tube has an event at any sample.
+
     def claimed(self, channel, sample):
-        claim = self.slices[channel].claim
-        return claim is not None and claim.start <= sample <= claim.until
+        return any(claim.start <= sample <= claim.until for claim in self.slices[channel].claims)
 
     def owner(self, channel, sample):
-        claim = self.slices[channel].claim
-        if claim is not None and claim.event is not None and claim.start <= sample <= claim.until:
-            return claim.event
+        for claim in self.slices[channel].claims:
+            if claim.event is not None and claim.start <= sample <= claim.until:
+                return claim.event
         return None
+
+    def add_claim(self, channel, claim):
+        claims = self.slices[channel].claims
+        claims[:] = [old for old in claims if old.until >= claim.start - 1]
+        claims.append(claim)
 
     def block(self, centre, sample, keep=()):
         for channel in window_of(centre):
-            if channel in keep:
-                continue
-            claim = self.slices[channel].claim
-            if claim is not None and claim.until == sample:
-                self.corners.append("a block at sample %d meets a claim that ends there" % sample)
-            if not self.claimed(channel, sample):
-                self.slices[channel].claim = Claim(sample + 1, sample + BLOCKED_SAMPLES)
+            if channel not in keep:
+                self.add_claim(channel, Claim(sample + 1, sample + BLOCKED_SAMPLES))
 
     def mark_owners(self, window, sample):
         for channel in window:
@@ -646,7 +648,7 @@ class Model:
                 history = self.slices[channel].history
                 new_event.sums[channel] = history[0] + history[1] + history[2]
                 new_event.bases[channel] = self.slices[channel].baseline >> 6
-                self.slices[channel].claim = Claim(sample + 1, sample + OWNED_SAMPLES, new_event)
+                self.add_claim(channel, Claim(sample + 1, sample + OWNED_SAMPLES, new_event))
             self.engines[free[0]] = new_event
             self.events.append(new_event)
             self.in_flight.append(new_event)
@@ -765,7 +767,7 @@ class Model:
             else:
                 self.in_flight.remove(event)
         for slice_ in self.slices:
-            slice_.claim = None
+            slice_.claims = []
         self.engines = [None] * ENGINES
         self.last_strobe_edge = None
 
@@ -882,7 +884,6 @@ class Model:
             "counters": counters,
             "reads": list(self.read_results),
             "events": len(self.events),
-            "corners": list(self.corners),
         }
 
 
@@ -894,8 +895,6 @@ def evaluate(scenario):
         if early[key] != late[key]:
             raise ScenarioError("%s: the %s depend on when a register write acts"
                                 % (scenario.name, key))
-    if early["corners"]:
-        raise ScenarioError("%s: %s" % (scenario.name, early["corners"][0]))
     return early
 
 
@@ -990,8 +989,9 @@ def self_test():
     check("-0.5 rounds up", interpolate([-1, 0], [512, 512]), 0)
     check("baseline step of -65 >>> 4", ((99 << 6) - 6401) >> 4, -5)
 
-    # S5 as written: C at (3,1) meets B's window only in tubes that A's claim
-    # held, so with claims held per tube it takes an engine
+    # S5 as written: C at (3,1) meets B's window only in column 3, which A's
+    # claim held when B was blocked. B's block reaches those tubes as well and
+    # holds them from the end of A's window to B's n+32, so C is pile-up.
     scenario = Scenario(name="claims per tube", setup=[(SETTLE_SAMPLES, 4, 0xF), (CTRL, 1, 0xF)],
                         pulses=[Pulse(10, 3, 1, 1000, 30, kind=FAST_SINGLE),
                                 Pulse(35, 3, 5, 1000, 30, kind=FAST_SINGLE),
@@ -1002,7 +1002,18 @@ def self_test():
     decisions = [line.split(": ", 1)[1] for line in model.log if "winner" in line]
     check("C at (3,1) after B's block", decisions,
           ["winner (3, 1) engine 0, losers []", "winner (3, 5) pile-up, losers []",
-           "winner (3, 1) engine 0, losers []"])
+           "winner (3, 1) pile-up, losers []"])
+
+    # the claims of A and B alone, read after the run
+    scenario.pulses = scenario.pulses[:2]
+    model = Model(scenario, fill=formula_fill(0xFFFF))
+    model.run()
+    shared, apart = channel_of(3, 3), channel_of(3, 4)
+    check("(3,3) owned to 41, then blocked",
+          [model.owner(shared, 41) is model.events[0], model.owner(shared, 42),
+           model.claimed(shared, 42)],
+          [True, None, True])
+    check("(3,4) blocked to 67", [model.claimed(apart, 67), model.claimed(apart, 68)], [True, False])
 
     passed = sum(outcomes)
     print("%d passed, %d failed" % (passed, len(outcomes) - passed))

@@ -116,8 +116,6 @@ def evaluate(scenario):
         if early[key] != late[key]:
             raise ScenarioError("%s: the %s depend on when a register write acts"
                                 % (scenario.name, key))
-    if early["corners"]:
-        raise ScenarioError("%s: %s" % (scenario.name, early["corners"][0]))
     return early
 
 

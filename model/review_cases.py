@@ -1,4 +1,4 @@
-"""Generates the cases of the design review's findings A6 and A13.
+"""Generates the cases of the design review's findings A6 and A13 and of blocks on claimed tubes.
 
     python3 -m model.review_cases                writes tests/cases/bench/NAME.hex
     python3 -m model.review_cases --check        compares them with a fresh generation
@@ -17,8 +17,8 @@ from model.cases import (
     render, restart, resume, summary,
 )
 from model.evp_model import (
-    Model, ScenarioError, CTRL, STATUS, FLUSHED, LAST_INTEGRATED, OWNED_SAMPLES, channel_of,
-    window_of,
+    Model, ScenarioError, BLOCKED_SAMPLES, CTRL, STATUS, FLUSHED, LAST_INTEGRATED, OWNED_SAMPLES,
+    channel_of, uniformity_address, window_of,
 )
 
 COMMAND = "python3 -m model.review_cases"
@@ -201,10 +201,11 @@ def blocked():
     An owned event takes the claim at n+1, and a pile-up winner or a loser
     whose window overlaps it is decided at n+d. The tubes of the owned
     window keep their owner and integrate to n+29, and the event is marked
-    as pile-up. The rest of the blocked window is claimed to n+d+32. The
-    owned centre triggers again at n+32, the first sample after its window,
-    and takes an engine, which it would not if the block had taken the
-    owned tubes. At d = 0 the loser and the owned claim arrive together.
+    as pile-up. The blocked window is claimed to n+d+32, its shared tubes
+    from the end of the owned window on. The owned centre triggers again at
+    n+d+33, the first sample after the block, and takes an engine. At d = 0
+    the loser and the owned claim arrive together, the loser's block leaves
+    the owned window out, and the owned centre triggers again at n+32.
     """
     builder = Builder("blocked", pedestal=200, noise_mask=1, seed=33)
     enable(builder, SETTLE_SAMPLES=4)
@@ -221,7 +222,7 @@ def blocked():
         ((6, 6), 30, (2, 6)),
         ((3, 2), 0, ((3, 2), (3, 6))),
     )
-    period = 80
+    period = 110
     start = builder.run(8 + period * len(parts) + 40)
     for index, (owned, delay, other) in enumerate(parts):
         n = start + 8 + period * index
@@ -239,8 +240,9 @@ def blocked():
             builder.spot(decided, *other, 900)
             wanted[decided] = "%s pile-up" % (other,)
             blocker = other
-        builder.spot(n + OWNED_SAMPLES + 1, *owned, 700)
-        wanted[n + OWNED_SAMPLES + 1] = "%s engine" % (owned,)
+        again = decided + BLOCKED_SAMPLES + 1 if delay else n + OWNED_SAMPLES + 1
+        builder.spot(again, *owned, 700)
+        wanted[again] = "%s engine" % (owned,)
         overlaps.append((n, decided, owned, blocker))
     builder.wait(QUIET)
     builder.end()
@@ -269,7 +271,135 @@ def blocked():
     return builder, result
 
 
-CASES = [rerun, pending, blocked]
+# one sample of a single tube, well above the trigger level
+SPOT = 1500
+
+
+def flat_tables(builder, tubes):
+    """Offsets 0, gain 0x4000 and uniformity 0xFFFF wherever a spot on one of `tubes` reads.
+
+    An event of a single tube sits at the tube's centre, so these words give
+    it its own energy and position. They are loaded whether the model passes
+    the event or not, so that an RTL that takes the event gives a whole word.
+    """
+    for row, col in tubes:
+        ix, iy = 4 * col + 2, 4 * row + 2
+        for nx in (ix, ix + 1):
+            for ny in (iy, iy + 1):
+                builder.node(nx, ny, 0, 0, 0x4000)
+        ux, uy = 8 * col + 4, 8 * row + 4
+        for lane in range(4):
+            builder.set(uniformity_address((ux & ~3) + lane, uy), 0xFFFF)
+
+
+def play(builder, parts, wanted):
+    """Places each part's spots from its own first strobe and notes its decisions."""
+    period = 120
+    start = builder.strobes
+    builder.run(len(parts) * period + 40)
+    for index, part in enumerate(parts):
+        first = start + 8 + period * index
+        for offset, tube, amplitude, outcome in part:
+            builder.spot(first + offset, *tube, amplitude, length=1)
+            if outcome:
+                wanted[first + offset] = "%s %s" % (tube, outcome)
+    builder.wait(QUIET)
+    builder.end()
+
+
+def tail():
+    """Blocks of pile-up winners over tubes that an older claim holds.
+
+    A block decided at n reaches every tube of its window. A tube owned then
+    keeps its owner to the end of the owned window and is blocked from there
+    to n+32, and a tube whose claim ends at n is blocked for n+1 to n+32. In
+    each part C triggers after the older claim has ended, on a window that
+    meets the block only in such tubes, so C is pile-up and no word leaves.
+    The first part starts with the run, with A at (3,1) at strobe 8, B at
+    (3,5) at 36 and C at (3,1) at 44. A dispatch that leaves claimed tubes
+    out of a block, or a slice that frees an owned tube at the end of its
+    window, gives C an engine.
+    """
+    builder = Builder("tail", pedestal=300, seed=34)
+    first = (0, (3, 1), SPOT, "engine 0")
+    parts = (
+        # B's block over A's column 3, then C at (3,2), which meets B's own
+        # tubes as well
+        (first, (28, (3, 5), SPOT, "pile-up"), (36, (3, 1), SPOT, "pile-up")),
+        (first, (28, (3, 5), SPOT, "pile-up"), (36, (3, 2), SPOT, "pile-up")),
+
+        # B at n+1, n+30 and n+31, the last owned sample, with C at B's n+32
+        (first, (1, (3, 5), SPOT, "pile-up"), (33, (3, 1), SPOT, "pile-up")),
+        (first, (30, (3, 5), SPOT, "pile-up"), (62, (3, 1), SPOT, "pile-up")),
+        (first, (31, (3, 5), SPOT, "pile-up"), (63, (3, 1), SPOT, "pile-up")),
+
+        # and C one sample after the block, where the window is free
+        (first, (31, (3, 5), SPOT, "pile-up"), (64, (3, 1), SPOT, "engine")),
+
+        # Y decided where X's blocked claim ends, and C meets Y's block only
+        # in X's tubes
+        ((0, (3, 0), SPOT, "engine 0"), (1, (3, 4), SPOT, "pile-up"),
+         (33, (3, 7), SPOT, "pile-up"), (53, (3, 3), SPOT, "pile-up")),
+
+        # a second block over the owned tubes of row 5 outlasts the first
+        (first, (5, (3, 5), SPOT, "pile-up"), (20, (7, 3), SPOT, "pile-up"),
+         (45, (3, 1), SPOT, "pile-up")),
+    )
+    flat_tables(builder, [(3, 1), (3, 2), (3, 3)])
+    enable(builder, SETTLE_SAMPLES=0)
+    builder.tready(1)
+    wanted = {}
+    play(builder, parts, wanted)
+    result = finalize(builder)
+    expect(result, words=1, EVENTS=9, PILEUP_TRIGGERS=17, LOST_TRIGGERS=0, PILEUP_DROPS=8,
+           PASSED=1)
+
+    model = Model(builder.scenario)
+    model.run()
+    check_decisions("tail", model, wanted)
+    return builder, result
+
+
+def tail_losers():
+    """Blocks of losers over tubes that an older owned claim holds.
+
+    The owned window sits in a corner and the loser's window meets it in two
+    columns, so that C on the owned centre meets the loser's block only in
+    the owned tubes. The strobe's winner takes an engine, or is lost with
+    all three engines busy, and one loser is decided at the last owned
+    sample. The last part puts the winner's window beside the loser's,
+    which keeps those tubes out of the block, so that the winner's centre
+    takes an engine right after its window.
+    """
+    builder = Builder("tail_losers", pedestal=300, seed=35)
+    first = (0, (0, 0), SPOT, "engine 0")
+    parts = (
+        (first, (10, (7, 7), SPOT, "engine 1, losers [(0, 3)]"), (10, (0, 3), 900, ""),
+         (36, (0, 0), SPOT, "pile-up")),
+        (first, (1, (7, 0), SPOT, "engine 1"), (2, (7, 7), SPOT, "engine 2"),
+         (10, (0, 6), SPOT, "lost, losers [(0, 3)]"), (10, (0, 3), 900, ""),
+         (36, (0, 0), SPOT, "pile-up")),
+        (first, (31, (7, 7), SPOT, "engine 1, losers [(0, 3)]"), (31, (0, 3), 900, ""),
+         (50, (0, 0), SPOT, "pile-up")),
+        (first, (10, (0, 6), SPOT, "engine 1, losers [(0, 3)]"), (10, (0, 3), 900, ""),
+         (36, (0, 0), SPOT, "pile-up"), (42, (0, 6), SPOT, "engine")),
+    )
+    flat_tables(builder, [(0, 0), (0, 6), (7, 0), (7, 7)])
+    enable(builder, SETTLE_SAMPLES=0)
+    builder.tready(1)
+    wanted = {}
+    play(builder, parts, wanted)
+    result = finalize(builder)
+    expect(result, words=5, EVENTS=10, PILEUP_TRIGGERS=4, LOST_TRIGGERS=5, PILEUP_DROPS=5,
+           PASSED=5)
+
+    model = Model(builder.scenario)
+    model.run()
+    check_decisions("tail_losers", model, wanted)
+    return builder, result
+
+
+CASES = [rerun, pending, blocked, tail, tail_losers]
 
 
 def explain(name):

@@ -246,6 +246,10 @@ module evp
     logic [N_CHANNELS-1:0]                 claim_own;
     logic [N_CHANNELS-1:0]                 claim_block;
     logic [N_ROWS-1:0][N_ENGINES-1:0]      claim_engine;
+    logic [N_ENGINES-1:0]                  engine_continues;
+    logic [N_ENGINES-1:0]                  engine_integrating;
+    logic [N_ENGINES-1:0]                  engine_rise_window;
+    logic [N_ENGINES-1:0]                  engine_last_sample;
 
     // Each half of the array (four tube rows) keeps its own strobe timing and
     // the clocks that its 32 slices share, so that few gates take the
@@ -416,6 +420,10 @@ module evp
             .claim_own          (claim_own[c]),
             .claim_block        (claim_block[c]),
             .claim_engine       (claim_engine[c / 8]),
+            .engine_continues   (engine_continues),
+            .engine_integrating (engine_integrating),
+            .engine_rise_window (engine_rise_window),
+            .engine_last_sample (engine_last_sample),
             .crossing           (slice_crossing[c]),
             .peak_value         (slice_peak_value[c]),
             .claimed            (slice_claimed[c]),
@@ -491,6 +499,10 @@ module evp
         .claim_own        (claim_own),
         .claim_block      (claim_block),
         .claim_engine     (claim_engine),
+        .engine_continues   (engine_continues),
+        .engine_integrating (engine_integrating),
+        .engine_rise_window (engine_rise_window),
+        .engine_last_sample (engine_last_sample),
         .assign_valid     (assign_valid),
         .assign_row       (assign_row),
         .assign_column    (assign_column),

@@ -2,7 +2,7 @@
 // In cycle 7 of each strobe the winner is checked against every tube claimed
 // at this sample and given the lowest free engine, or counted as pile-up or as
 // lost. The losers and an unassigned winner block their windows and mark the
-// events they overlap. The claims go out in cycle 8 and the slices and the
+// events they overlap, claimed tubes among them. The claims go out in cycle 8 and the slices and the
 // engine holds take them in cycle 4 of the next strobe, together with one step
 // of every countdown.
 module evp_dispatch
@@ -33,6 +33,10 @@ module evp_dispatch
     output logic [N_CHANNELS-1:0]                claim_own,
     output logic [N_CHANNELS-1:0]                claim_block,
     output logic [N_ROWS-1:0][N_ENGINES-1:0]     claim_engine,
+    output logic [N_ENGINES-1:0]                 engine_continues,
+    output logic [N_ENGINES-1:0]                 engine_integrating,
+    output logic [N_ENGINES-1:0]                 engine_rise_window,
+    output logic [N_ENGINES-1:0]                 engine_last_sample,
     output logic [N_ENGINES-1:0]                 assign_valid,
     output logic [2:0]                           assign_row,
     output logic [2:0]                           assign_column,
@@ -48,9 +52,11 @@ module evp_dispatch
     localparam int COUNT_W = 5;
     localparam logic [COUNT_W-1:0] HELD_COUNT = COUNT_W'(OWNED_SAMPLES - 1);
 
-    // engine countdown at the last integrated sample (trigger + 29)
+    // engine countdown at the last integrated sample (trigger + 29) and at the
+    // first sample of the rise test (trigger + 3)
     localparam logic [COUNT_W-1:0] LAST_SAMPLE_COUNT =
         COUNT_W'(OWNED_SAMPLES - INTEGRATION_LENGTH + PRETRIGGER_SAMPLES + 1);
+    localparam logic [COUNT_W-1:0] RISE_FIRST_COUNT = COUNT_W'(OWNED_SAMPLES - 3);
 
     // cycles from the strobe to the decision register
     localparam int DECISION_CYCLE = 7;
@@ -190,6 +196,30 @@ module evp_dispatch
         .gated_clk   (engine_clk)
     );
 
+    // The owned slices read their window's timing from the holds, so each
+    // hold also keeps the tests of its countdown that they use, taken from
+    // the values that it loads.
+    logic [N_ENGINES-1:0]              next_held;
+    logic [N_ENGINES-1:0][COUNT_W-1:0] next_engine_count;
+
+    always_comb begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            next_held[e]         = ~rst & ~flush & (engine_claim[e] | (engine_held[e] & (engine_count[e] != '0)));
+            next_engine_count[e] = engine_claim[e] ? HELD_COUNT
+                                 : engine_count[e] - COUNT_W'(engine_held[e]);
+        end
+    end
+
+    always_ff @(posedge engine_clk) begin
+        for (int e = 0; e < N_ENGINES; e++) begin
+            engine_continues[e]   <= next_held[e] & (next_engine_count[e] != '0);
+            engine_integrating[e] <= next_held[e] & (next_engine_count[e] > LAST_SAMPLE_COUNT);
+            engine_rise_window[e] <= next_held[e] & (next_engine_count[e] != '0)
+                                     & (next_engine_count[e] <= RISE_FIRST_COUNT + 1'b1);
+            engine_last_sample[e] <= next_held[e] & (next_engine_count[e] == LAST_SAMPLE_COUNT + 1'b1);
+        end
+    end
+
     always_ff @(posedge engine_clk) begin
         for (int e = 0; e < N_ENGINES; e++) begin
             if (rst || flush) begin
@@ -205,11 +235,7 @@ module evp_dispatch
                 done_due[e]    <= engine_held[e] & (engine_count[e] == LAST_SAMPLE_COUNT + 1'b1);
                 release_due[e] <= engine_held[e] & (engine_count[e] == COUNT_W'(1));
             end
-            if (engine_claim[e]) begin
-                engine_count[e] <= HELD_COUNT;
-            end else if (engine_held[e]) begin
-                engine_count[e] <= engine_count[e] - 1'b1;
-            end
+            engine_count[e] <= next_engine_count[e];
         end
     end
 
@@ -263,7 +289,7 @@ module evp_dispatch
     assign loser_reach   = dilate(losers);
     assign marking       = loser_reach | (no_engine ? winner_window : '0);
     assign next_own      = assigned ? winner_window : '0;
-    assign next_block    = marking & ~next_own & ~claimed_now;
+    assign next_block    = marking & ~next_own;
     assign next_engine   = assigned ? lowest_free : '0;
 
     // An engine's owned window is the window of its centre for exactly the

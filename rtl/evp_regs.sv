@@ -1,9 +1,12 @@
 // AXI4-Lite slave, configuration registers and the internal register bus.
 // The slave executes one write and one read at a time, the write first when
-// both wait. A core register or table is reached by a request level, which the
-// core side answers with a done level after its one-cycle bus request, so the
-// exchange works whichever core edge a fabric edge falls on. A core reset ends
-// a waiting access with SLVERR.
+// both wait. It takes no write while a read waits, so that no write is ever
+// decided behind a read. A core register or table is reached by a request
+// level, which the core side answers with a done level after its one-cycle
+// bus request, so the exchange works whichever core edge a fabric edge falls
+// on. An access is decided at the fabric edge after the one that accepts it:
+// a core reset seen there, or later while the access waits, ends it with
+// SLVERR.
 module evp_regs
     import evp_pkg::*;
 (
@@ -75,7 +78,8 @@ module evp_regs
             write_ready <= 1'b0;
             read_ready  <= 1'b0;
         end else begin
-            write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_pending & ~bvalid;
+            write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_pending & ~bvalid
+                           & ~read_pending & ~read_handshake;
             read_ready  <= s_axil_arvalid & ~read_ready & ~read_pending & ~rvalid;
         end
     end
@@ -116,12 +120,15 @@ module evp_regs
     logic        read_only;
     logic        core_request;
     logic        exchange_write;
+    logic        read_reset_seen;
+    logic        operation_reset_seen;
 
     // the kind of a core access is held, because the other channel may take
     // a transfer while it waits
     assign operation_write   = core_request ? exchange_write : write_pending;
     assign operation_address = operation_write ? write_address : read_address;
     assign operation_waiting = write_pending | read_pending;
+    assign operation_reset_seen = ~operation_write & read_reset_seen;
 
     assign fabric_hit = operation_address[15:6] == 10'd0 && operation_address[5:2] <= ADDR_STATUS[5:2];
     assign core_hit   = (operation_address[15:6] == ADDR_EVENTS[15:6]
@@ -140,16 +147,18 @@ module evp_regs
     logic        core_start;
     logic        core_finish;
 
-    assign core_start  = operation_waiting & ~core_request & core_hit & ~core_rst & core_idle;
+    assign core_start  = operation_waiting & ~core_request & core_hit & ~core_rst & ~operation_reset_seen
+                         & core_idle;
     assign core_finish = core_request & (core_rst | core_done);
 
-    // An access that meets the core in reset gets SLVERR at once. One that is
-    // waiting when the core reset asserts gets it too, since its response
-    // will never come.
+    // An access that meets the core in reset gets SLVERR at once. One that
+    // saw the core reset at its deciding edge or while it waited for its
+    // turn gets it too, and so does one in the core when the core reset
+    // asserts, since its response will never come.
     logic local_finish;
     logic respond_error;
 
-    assign local_finish  = operation_waiting & ~core_request & (~core_hit | core_rst);
+    assign local_finish  = operation_waiting & ~core_request & (~core_hit | core_rst | operation_reset_seen);
     assign respond       = local_finish | core_finish;
     assign respond_error = core_request ? core_rst | core_error : ~fabric_hit | (operation_write & read_only);
 
@@ -163,7 +172,18 @@ module evp_regs
             rvalid         <= 1'b0;
             bresp          <= RESP_OKAY;
             rresp          <= RESP_OKAY;
+            read_reset_seen <= 1'b0;
         end else begin
+            // A write is always decided at the first edge after its
+            // acceptance, since no access waits ahead of it then. A read can
+            // wait behind a write, so it notes a core reset from that edge,
+            // its deciding edge, on.
+            if (read_handshake) begin
+                read_reset_seen <= 1'b0;
+            end else if (read_pending & core_rst) begin
+                read_reset_seen <= 1'b1;
+            end
+
             if (write_handshake) begin
                 write_pending <= 1'b1;
             end else if (respond & operation_write) begin

@@ -1,11 +1,12 @@
 // Channel slice.
 // Each strobe the slice captures its sample, tests it against levels referred
 // to an exponential baseline and registers an armed crossing for the peak
-// search. It keeps the claim on its tube, and while the tube is owned it
-// integrates 32 samples against the baseline frozen for the window, three of
-// them from its sample ring, then subtracts the threshold in place and shows
-// the result, clipped at zero, until the tube is owned again. The 32 slices of
-// a half of the array share its strobe timing and clocks.
+// search. It counts down the claim on its tube, and while the tube is owned
+// it integrates 32 samples against the baseline frozen for the window, three
+// of them from its sample ring, then subtracts the threshold in place and
+// shows the result, clipped at zero, until the tube is owned again. The owned
+// window's timing comes from its engine's hold. The 32 slices of a half of
+// the array share its strobe timing and clocks.
 module evp_slice
     import evp_pkg::*;
 #(
@@ -37,6 +38,10 @@ module evp_slice
     input  logic                  claim_own,
     input  logic                  claim_block,
     input  logic [N_ENGINES-1:0]  claim_engine,
+    input  logic [N_ENGINES-1:0]  engine_continues,
+    input  logic [N_ENGINES-1:0]  engine_integrating,
+    input  logic [N_ENGINES-1:0]  engine_rise_window,
+    input  logic [N_ENGINES-1:0]  engine_last_sample,
     output logic                  crossing,
     output logic [SAMPLE_W-1:0]   peak_value,
     output logic                  claimed,
@@ -55,12 +60,6 @@ module evp_slice
     // at the last claimed sample.
     localparam logic [COUNT_W-1:0] OWNED_COUNT   = COUNT_W'(OWNED_SAMPLES - 1);
     localparam logic [COUNT_W-1:0] BLOCKED_COUNT = COUNT_W'(BLOCKED_SAMPLES - 1);
-
-    // owned countdown at the last integrated sample (trigger + 29) and at the
-    // first sample of the rise test (trigger + 3)
-    localparam logic [COUNT_W-1:0] LAST_SAMPLE_COUNT =
-        COUNT_W'(OWNED_SAMPLES - INTEGRATION_LENGTH + PRETRIGGER_SAMPLES + 1);
-    localparam logic [COUNT_W-1:0] RISE_FIRST_COUNT = COUNT_W'(OWNED_SAMPLES - 3);
 
     localparam logic [RUN_W-1:0] FREEZE_LIMIT = RUN_W'(64);
 
@@ -179,39 +178,48 @@ module evp_slice
     assign below_rearm = loading ? (rearm_level != '0) : ({1'b0, current} < rearm_point);
 
     // window state
+    // The countdown runs to the end of the tube's latest claim. A block
+    // always ends after every claim that it meets, so it restarts the
+    // countdown, and an owner that it meets stays until its engine's hold
+    // ends. The owner's samples are read from the engine's hold, which
+    // counts the owned window as the claim did.
     logic                 claimed_q;
     logic [N_ENGINES-1:0] owner_q;
     logic [COUNT_W-1:0]   count;
     logic                 continues;
+    logic                 owner_continues;
+    logic                 owned_integrating;
+    logic                 owned_rise_window;
+    logic                 owned_last_sample;
     logic                 next_claimed;
     logic [N_ENGINES-1:0] next_owner;
     logic [COUNT_W-1:0]   next_count;
     logic                 next_armed;
 
-    assign owned      = |owner_q;
-    assign continues  = claimed_q & (count != '0);
-    assign next_armed = ~crossing_q & (below_rearm | (armed & ~loading));
+    assign owned             = |owner_q;
+    assign continues         = claimed_q & (count != '0);
+    assign owner_continues   = |(owner_q & engine_continues);
+    assign owned_integrating = |(owner_q & engine_integrating);
+    assign owned_rise_window = |(owner_q & engine_rise_window);
+    assign owned_last_sample = |(owner_q & engine_last_sample);
+    assign next_armed        = ~crossing_q & (below_rearm | (armed & ~loading));
 
-    // Dispatch never claims a tube that is still claimed, so a new claim can
-    // simply replace the expired state.
     always_comb begin
         next_claimed = claim_own | claim_block | continues;
+        next_owner   = owner_continues ? owner_q : '0;
+        next_count   = count - 1'b1;
         if (claim_own) begin
             next_owner = claim_engine;
             next_count = OWNED_COUNT;
         end else if (claim_block) begin
-            next_owner = '0;
             next_count = BLOCKED_COUNT;
-        end else begin
-            next_owner = continues ? owner_q : '0;
-            next_count = count - 1'b1;
         end
     end
 
     // rise between consecutive samples, from trigger + 3 to trigger + 31
     logic next_rise;
 
-    assign next_rise = owned & (count != '0) & (count <= RISE_FIRST_COUNT + 1'b1) & step_up;
+    assign next_rise = owned_rise_window & step_up;
 
     // run of samples above the pulse level, saturating at the freeze limit
     logic [RUN_W-1:0] pulse_run;
@@ -269,7 +277,7 @@ module evp_slice
             armed       <= next_armed;
             rise_q      <= next_rise;
             first_owned <= claim_own;
-            last_owned  <= (|next_owner) & (next_count == LAST_SAMPLE_COUNT);
+            last_owned  <= owned_last_sample;
         end
         if (next_claimed) begin
             count <= next_count;
@@ -345,7 +353,7 @@ module evp_slice
     logic signed [SUM_W-1:0]      integral;
 
     assign start       = claim_valid & claim_own;
-    assign integrating = claim_valid & owned & (count > LAST_SAMPLE_COUNT);
+    assign integrating = claim_valid & owned_integrating;
     assign catching_up = first_owned & (phase != 2'd0);
     assign summing     = first_owned | last_owned;
     assign subtracting = last_owned & (phase == 2'd2) & ~integral[SUM_W-1];
@@ -405,7 +413,7 @@ module evp_slice
             start_second <= run_second;
             showing     <= 1'b0;
         end else if (integrating) begin
-            phase <= (count == LAST_SAMPLE_COUNT + 1'b1) ? 2'd2 : 2'd0;
+            phase <= owned_last_sample ? 2'd2 : 2'd0;
         end else begin
             phase   <= phase + 1'b1;
             showing <= showing | subtracting;

@@ -79,6 +79,8 @@ plusargs = ["+test=ring",
             "+test=catchup",
             "+test=pending",
             "+test=blocked",
+            "+test=tail",
+            "+test=tail_losers",
             "+test=rerun"]
 
 # Clock gate rules of the peak search rows and the half sum gates, counted
@@ -88,6 +90,26 @@ plusargs = ["+test=ring",
 top = "evp_gates_tb"
 files = ["tb/evp_gate_tap.sv", "tb/evp_gates_tb.sv"]
 plusargs = ["+test=gates", "+test=run_start"]
+
+# Deciding edges of register accesses against each reset, and the order of
+# a write and a read, at the block's ports; two runs of make regs-bench
+# (fabric_table_6 and fabric_lfsr_6) are left out, as a bench holds at most
+# twelve runs
+[[extra_bench]]
+top = "evp_regs_tb"
+files = ["tb/evp_regs_tb.sv"]
+plusargs = ["+test=core_trig_level",
+            "+test=core_lfsr",
+            "+test=core_read_alone",
+            "+test=core_earlier",
+            "+test=core_later",
+            "+test=fabric_table_2",
+            "+test=fabric_table_4",
+            "+test=fabric_table_lost",
+            "+test=fabric_lfsr_2",
+            "+test=fabric_lfsr_4",
+            "+test=fabric_lfsr_lost",
+            "+test=order"]
 
 # Memory self-test through the register port, with a tap bound into every
 # macro that checks the test's operations, BIST_EN and scan at the pins and
