@@ -264,8 +264,8 @@ core cycles (4 fabric cycles, 50 ns), alone or with the other one.
      - both
    * - ``adc_data``, ``adc_strobe``
      - samples and strobes are ignored
-     - samples are ignored, and acquisition is disabled until ``ACQ_ENABLE``
-       is written again
+     - no new event starts, and acquisition is disabled until ``ACQ_ENABLE``
+       is written again; a window in flight integrates the samples
      - samples are ignored
    * - ``s_axil_*``
      - the port works, and an access to a core register or table ends in

@@ -50,6 +50,10 @@ The slave handles one write and one read at a time. It accepts a write when
 high together for one cycle, and answers on the B channel. It accepts a read
 with ``arready`` for one cycle and answers on the R channel. A new write or
 read is accepted only after the previous response of its kind has been taken.
+A write is not accepted between a read's acceptance and the rise of its
+``rvalid``, so a write is accepted only with a read or before it, and never
+waits behind one. A write and a read accepted in the same fabric cycle reach
+the core write first, and a fabric register is written before it is read.
 Address bits 1:0 are ignored. Byte lanes whose ``wstrb`` bit is low keep
 their old value.
 
@@ -58,9 +62,10 @@ resp    when
 ======  =================================================================
 OKAY    the access was done
 SLVERR  an unmapped address, a write to a read-only register, any access to
-        a reserved table word, an access to a core register or table
-        while the core is in reset or when the core reset asserts during the
-        access, a table access while the memory self-test runs, or a start
+        a reserved table word, an access to a core register or table whose
+        deciding edge finds the internal core reset high or that the core
+        reset meets before the core answers it (specification, Clocks, resets
+        and modes), a table access while the memory self-test runs, or a start
         of the self-test that is refused (memory self-test)
 ======  =================================================================
 
@@ -81,6 +86,8 @@ Registers
 ---------
 
 All registers are 32 bits wide. Reserved bits read 0 and ignore writes.
+CTRL to STATUS are fabric registers; every register from 0x100, and the
+tables, are core registers.
 Configuration registers are in the fabric domain and are cleared to their
 reset value by ``fabric_rst_n`` only. Counters and the LFSR are in the core
 domain and are cleared by ``core_rst_n`` only. Counters are 32 bits, count
@@ -110,10 +117,16 @@ offset  name                  bits  reset     meaning
 0x114   DEADTIME_DROPS        31:0  0         events dropped in the dead time (arbiter)
 0x118   PASSED                31:0  0         events passed to correction (arbiter)
 0x11C   LIVE_CYCLES           31:0  0         core cycles in which the core sees ACQ_ENABLE
-                                              set (arbiter); the core sees a write two to
-                                              three core cycles after its fabric edge
+                                              set (arbiter); the core takes a write three
+                                              core cycles after the fabric edge that
+                                              accepts it, and a set of ACQ_ENABLE while the
+                                              acquisition clock is stopped four, so a set
+                                              from idle and a clear accepted D core cycles
+                                              apart count D - 1
 0x120   UNIFORMITY_REJECTS    31:0  0         events rejected by the uniformity test
-0x124   LFSR                  15:0  0xACE1    read: current state; write: load (0 loads 1)
+0x124   LFSR                  15:0  0xACE1    read: current state; write: load (a write
+                                              that leaves the state 0, with the bytes that
+                                              wstrb keeps, loads 1)
 0x128   FIFO_DROPS            31:0  0         words dropped at a full FIFO or in fabric reset
 0x12C   FIFO_LEVEL            8:0   0         words in the FIFO, read-only; a word already
                                               presented on the stream is not counted
@@ -127,7 +140,7 @@ offset  name                  bits  reset     meaning
                                               (memory self-test)
 ======  ====================  ====  ========  =================================================
 
-Every other address below 0x4000 is unmapped.
+Every other address is unmapped.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -208,23 +221,33 @@ LFSR write and an event's test in the     the test uses the old state and takes 
 same cycle                                the write loads the written bytes; bytes that wstrb
                                           leaves out keep the stepped state
 configuration write and a strobe          the new value applies from the first sample whose
-                                          processing starts after the write's response
-core reset and a register access          SLVERR, and the addressed word is written or unchanged
-fabric reset and a register access        no response; a table or LFSR write takes effect unless
-                                          the internal fabric reset meets its deciding edge (see
-                                          the specification)
+                                          processing starts after the write's response.
+                                          DEAD_TIME judges every event that the arbiter takes
+                                          from four core cycles after the write's response;
+                                          one taken earlier may see either value
+core reset and a register access          SLVERR and no effect when the internal core reset is
+                                          high at the access's deciding edge; SLVERR when it
+                                          asserts before the core answers, and a table word
+                                          being written is then written or unchanged (see the
+                                          specification)
+fabric reset and a register access        no response once the internal fabric reset rises; a
+                                          table or LFSR write takes effect unless the internal
+                                          fabric reset meets its deciding edge (see the
+                                          specification)
 core reset and a FIFO write               the FIFO is emptied; the word is lost
 fabric reset and a stream transfer        the stream output is cleared; no transfer completes
-either reset and a sample                 the sample is ignored
+core reset and a sample                   the sample is ignored
+fabric reset alone and a sample           no new event starts; a window in flight
+                                          integrates the sample
 memory self-test start while it runs      SLVERR; the running test goes on unchanged
 memory self-test start while the core     SLVERR and no effect. The core must have seen
 sees ACQ_ENABLE set, in the 7 cycles      ACQ_ENABLE clear for 7 cycles. An event is in flight
 after, or while an event is in flight     while an engine or the arbiter holds one, the
                                           correction pipeline holds one, FIFO_LEVEL is not 0
                                           or ``m_axis_tvalid`` is high
-memory self-test start and a table        the core takes one after the other, in the order in
-access accepted in one fabric cycle       which they reach it; a table access after the start
-                                          completes with SLVERR
+memory self-test start and a table        the core takes one after the other, the start
+access accepted in one fabric cycle       first; a table access after the start completes
+                                          with SLVERR
 table write or read while the self-test   SLVERR and no effect, judged by BUSY when the access
 runs                                      reaches the core
 ACQ_ENABLE set while the self-test runs   the write is done, but the core treats ACQ_ENABLE as

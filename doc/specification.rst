@@ -108,7 +108,13 @@ Windows
 The window of a channel is the 5x5 block of tubes around it, clipped at the
 array edge. Two windows overlap when their centres differ by four or less in
 both row and column, which is the same as saying that one contains a tube of
-the other. Each slice records whether it is claimed, and by what.
+the other. Each slice records whether it is claimed, and by what. It counts
+down to the end of its tube's latest claim and keeps the owning engine while
+that engine is held. The slice reads the owned window's samples (the
+integrated ones, the rise test's and the last) from the engine's hold in
+dispatch, which counts the window as the claim does, so a block that meets
+an owned tube restarts the slice's countdown and leaves the integration as
+it was.
 
 Claims are held per tube. A window overlaps a claimed window at a sample
 when any of its tubes is claimed at that sample, whatever claim holds it.
@@ -136,8 +142,13 @@ If the strobe has losers, ``LOST_TRIGGERS`` counts one more, whatever their
 number. Every loser's window is blocked, except for tubes in the window that
 was just assigned.
 
-Blocking never overwrites a claimed tube: a tube already claimed stays as it
-was. A trigger that gets no engine, and every loser, marks as pile-up each
+A block decided at strobe ``n`` reaches every tube of its window, claimed or
+not. A tube that is owned at that moment keeps its claim and its engine
+until that claim ends, and is blocked from then to ``n+32``; any other tube
+is blocked for samples ``n+1`` to ``n+32``. A tube is thus claimed for as
+long as any window that holds it is claimed.
+
+A trigger that gets no engine, and every loser, marks as pile-up each
 event whose owned window overlaps its window. A loser whose window overlaps
 the window assigned at the same strobe marks that new event as well.
 
@@ -275,8 +286,8 @@ Each event that reaches the test is compared with the current state, and the
 state then takes one step. The event is accepted when ``s <= threshold``, so
 0xFFFF accepts every event. A rejected event is counted in
 ``UNIFORMITY_REJECTS``. The state is loaded by writing ``LFSR``. A core reset
-loads 0xACE1, and a written 0 is loaded as 1, because the all-zero state
-never leaves.
+loads 0xACE1, and a write that leaves the state 0, with the bytes that
+``wstrb`` keeps, loads 1, because the all-zero state never leaves.
 
 Output word
 ~~~~~~~~~~~
@@ -314,11 +325,12 @@ End of acquisition
 ~~~~~~~~~~~~~~~~~~
 
 Clearing ``ACQ_ENABLE`` stops new candidates. Events already in flight
-complete as long as the strobe runs. If acquisition is disabled and no strobe
-arrives for 16 core cycles, the block discards every event that is still
+complete as long as the strobe runs. If for 16 consecutive core cycles the
+core sees ``ACQ_ENABLE`` clear and no strobe arrives, the block discards every event that is still
 integrating, clears all windows and frees the engines, without counting
 anything. Events that finished integrating before that leave normally. The
-root clock of the acquisition logic can then stop, which is the idle state.
+root clock of the acquisition logic then stops (``STATUS`` bit 1 reads 0),
+which is the idle state.
 
 Throughput
 ~~~~~~~~~~
@@ -462,7 +474,9 @@ configuration copies in the core are clocked only around register-port
 activity and during either reset. A fabric reset alone therefore brings the
 reset values of the configuration into the core as a write would: acquisition
 stops, and a window in flight uses the reset levels and ``TUBE_THRESHOLD``
-from then on. In idle only
+from then on. The levels reach the slices a cycle after the core's own copy,
+so the sample in processing may use the reset levels with ``ACQ_ENABLE``
+still set. In idle only
 the root gates, the synchronizers, the low bits of the timestamp counter and
 the gate enable registers take every clock. Every clock gate is an integrated gate
 (``sg13g2_slgcp_1``) behind the wrapper ``evp_clock_gate``, with its test
