@@ -47,9 +47,10 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg
 # less than one on the RTL of release 1.2). The longest search (max, about
 # nine minutes) took the start of release 1.4's RTL from 1,779,447 um2 at
 # high with eight tries to 1,770,548, under the outline's 62 %. The RTL with
-# the claims held through a block starts at 1,774,648 um2 with four tries
-# and at 1,773,567 with eight, of 1,773,627 allowed.
-SYNTH_OPTIONS  ?= -goal area -effort max -tries 8
+# the claims held through a block starts at 1,774,648 um2 with four tries,
+# 1,773,567 with eight and 1,770,537 with sixteen, of 1,773,627 allowed;
+# sixteen take about 33 minutes.
+SYNTH_OPTIONS  ?= -goal area -effort max -tries 16
 
 SYNTH_ENV = SYNTH_OPTIONS="$(SYNTH_OPTIONS)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) STDCELL_SLOW_LIB=$(STDCELL_SLOW) \
             MACRO_SLOW_LIBS="$(SRAM_SLOW)" TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
