@@ -2,9 +2,9 @@
 // In cycle 7 of each strobe the winner is checked against every tube claimed
 // at this sample and given the lowest free engine, or counted as pile-up or as
 // lost. The losers and an unassigned winner block their windows and mark the
-// events they overlap, claimed tubes among them. The claims go out in cycle 8 and the slices and the
-// engine holds take them in cycle 4 of the next strobe, together with one step
-// of every countdown.
+// events they overlap, claimed tubes among them. The claims go out in cycle 8
+// and the slices and the engine holds take them in cycle 4 of the next strobe,
+// together with one step of every countdown.
 module evp_dispatch
     import evp_pkg::*;
 #(
