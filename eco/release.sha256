@@ -1,1 +1,1 @@
-8b1ba8a7e03b47cfa4a22d3ed44a8aada435c6f797644d6a6a1e082275241adf  evp_eco.def
+5dc7f857c647e557110e320aebeb2910510961292db32096de6bb139c916b1ce  evp_eco.def
