@@ -180,34 +180,46 @@ figures come from the flow's extraction. Sign-off's own report, with its
 own definitions and extraction, gives 2.23 ns of latency and 0.339 ns of
 skew for ``core_clk`` at the slow corner (run record 023).
 
-The release 1.4 candidate has a tree of its own (run record 030, the
-flow's extraction): at the slow corner the registers of ``core_clk`` at
-2.182, 2.294 and 2.434 ns (skew 0.252 ns) and its memories at 1.964 to
-2.085 ns, those of ``fabric_clk`` at 1.555, 1.664 and 1.745 ns; at the fast
-corner 0.911, 1.010 and 1.071 ns, and 0.677, 0.732 and 0.757 ns. A chip
-built with release 1.4 takes these in place of the table above.
+The release 1.4 candidate has a tree of its own (run record 033, the
+flow's extraction of its finished layout): at the slow corner the
+registers of ``core_clk`` at 2.248, 2.371 and 2.492 ns (skew 0.244 ns) and
+its memories at 2.021 to 2.158 ns, those of ``fabric_clk`` at 1.694, 1.784
+and 1.877 ns and its memories at 1.414 ns; at the fast corner 0.969, 1.038
+and 1.106 ns, and 0.752, 0.781 and 0.813 ns. A chip built with release 1.4
+takes these in place of the table above.
 
 The chip's clock tree should treat each clock pin of the block as a sink
 with the mean insertion delay above, so that the block's registers and
 the registers of its neighbours see the same edge. The two pins need not
 have equal delays from the chip's clock source, only aligned edges at the
-block. On the flow's extraction of this layout the paths between the two
-clocks have this slack:
+block. On the flow's extraction the paths between the two clocks have this
+slack, each direction named by its launching and its capturing clock:
 
-======================  =====================  ====================
-paths                   setup, slow corner     hold, fast corner
-======================  =====================  ====================
-core_clk to fabric_clk  1.234 ns               0.315 ns
-fabric_clk to core_clk  0.988 ns               0.292 ns
-======================  =====================  ====================
+=============================================  ==============  ==============  ==============  ==============
+paths                                          1.3.1 setup,    1.3.1 hold,     1.4 candidate   1.4 candidate
+                                               slow corner     fast corner     setup, slow     hold, fast
+=============================================  ==============  ==============  ==============  ==============
+launched on ``core_clk``, caught on            1.234 ns        0.315 ns        1.192 ns        0.400 ns
+``fabric_clk``
+launched on ``fabric_clk``, caught on          0.988 ns        0.292 ns        1.041 ns        0.201 ns
+``core_clk``
+=============================================  ==============  ==============  ==============  ==============
 
-An edge of ``fabric_clk`` that reaches its pin late by some offset takes it
-from the hold of the first row and the setup of the second, and an early
-one from the other two. So ``fabric_clk`` must reach its pin no more than
-0.29 ns before and no more than 0.31 ns after ``core_clk`` reaches its pin.
-Sign-off timed the block with no offset at all, and it read the hold slack
-of some paths up to 0.06 ns lower than the flow's check (run record 008),
-so the chip should keep the two edges well inside that window.
+An edge of ``fabric_clk`` that reaches its pin late by some offset gives
+the offset to the paths caught on ``fabric_clk`` as setup slack and takes
+it from their hold, and takes it from the setup of the paths launched on
+``fabric_clk``. An early edge does the opposite. A late edge is thus bounded
+by the hold of the first row and the setup of the second, and an early one
+by the setup of the first row and the hold of the second. For release 1.3.1
+``fabric_clk`` must reach its pin no more than 0.29 ns before and no more
+than 0.31 ns after ``core_clk`` reaches its pin. For the release 1.4
+candidate the bounds are 0.20 ns before and 0.40 ns after: the hold of
+0.201 ns on the paths launched on ``fabric_clk`` and caught on
+``core_clk`` sets the early side, and the hold of 0.400 ns on the paths
+launched on ``core_clk`` the late side. Sign-off timed the block with no
+offset at all, and it read the hold slack of some paths up to 0.06 ns lower
+than the flow's check (run record 008), so the chip should keep the two
+edges well inside that window.
 
 Port budgets
 ------------
@@ -284,8 +296,10 @@ and the timestamp, and keeps the configuration and the tables. Acquisition
 then starts again on its own if ``ACQ_ENABLE`` is set, after the baseline
 settles. A fabric reset clears the configuration, the register port, the
 FIFO and the stream output, and keeps the tables. An access may come in the
-first cycle after either reset ends. A core access that arrives while the
-core is still in reset waits in the register port until it is out.
+first cycle after either reset ends. A core access whose deciding edge, the
+fabric edge after the one that accepts it, finds the internal core reset
+still high ends with SLVERR and no effect (specification, Clocks, resets
+and modes).
 Software can read whether the core is in reset in ``STATUS`` bit 0.
 
 Test
@@ -307,8 +321,11 @@ chains   flops   lockup latch
                  from ``core_clk`` to ``fabric_clk`` flops
 =======  ======  =====================================
 
-The lengths come from ``make scan`` on the routed netlist of the signed-off
-layout (``SCAN_NETLIST`` set to the timing ECO's netlist). It shifts a
+The release 1.4 candidate has 13,644 flops, in chains of 1,706 (0 to 3)
+and 1,705 (4 to 7), with its lockup latch in chain 7 as well, and a chip
+built with it takes those lengths. The lengths come from ``make scan`` on
+the routed netlist of the signed-off layout (``SCAN_NETLIST`` set to the
+timing ECO's netlist). It shifts a
 walking one and a pattern through every chain, and it ended in
 ``SCAN PASS``. To shift, both clock ports carry the same
 20 MHz test clock in phase, ``scan_en`` and ``test_mode`` are 1, and both
@@ -359,9 +376,9 @@ ties in, beside the memories' 848,655 um2, so cells and memories take
 70.7 % of the core (run record 023). The netlist started at 61.83 % after
 the scan swap (run record 020) and placed at 66.4 %, 66.9 % with the spares.
 Release 1.3.1 adds no cell. The release 1.4 candidate's finished layout
-holds 147,019 standard cells of 2,120,954 um2, so cells and memories take
-70.2 % of the core; its netlist started at 61.93 % and placed at 67.0 % with
-the spares (run records 026 and 030).
+holds 148,545 standard cells of 2,135,745 um2, so cells and memories take
+70.6 % of the core; its netlist started at 61.93 % and placed at 67.1 % with
+the spares (run records 032 and 033).
 
 ``make views`` writes the hand-off views from the layout after the timing
 ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics
@@ -415,8 +432,9 @@ TopMetal1, TopVia2 and TopMetal2. A spare flop that a fix uses is clocked
 from the nearest leaf of its clock that has room under the fanout limit of
 8, and stays out of the scan chains. Of the spares of release 1.3, 129
 have a pin that the routed wiring covers, outputs nearly all, and the
-stage leaves them aside (run record 024); in the rebuilt release 1.4
-candidate 166 do (run record 031).
+stage leaves them aside (run record 024). In the release 1.4 candidate's
+layout before the mends of run record 032, 166 did (run record 031); the
+present layout was not counted.
 
 Release 1.3.1 is such a fix of release 1.3, for the design review's
 finding A13: 22 spares, 53 rerouted nets. Its GDS differs from release

@@ -210,7 +210,7 @@ What is estimated and what was not run
 Release 1.4 candidate
 ---------------------
 
-``make signoff`` on a clean checkout of commit fd20752 (run record 030)
+``make signoff`` on a clean checkout of commit c2ae421 (run record 033)
 ran the same three loads on the candidate's finished layout, with the same
 bench runs and windows.
 
@@ -223,20 +223,28 @@ bench runs and windows.
      - limit
      - result
    * - full
-     - 28.820
+     - 28.973
      -
      - release 1.2's 29.081 and the spares' leakage
-     - met, 0.261 mW under
+     - met, 0.108 mW under
    * - partial
-     - 19.664
-     - 68.2 %
+     - 19.950
+     - 68.9 %
      - 70 %, and 68.4 % against release 1.2
-     - met
+     - 70 % met; 68.4 % missed by 0.5 points (``signoff/pending``)
    * - idle
-     - 0.912
-     - 3.2 %
+     - 1.047
+     - 3.6 %
      - 12 %
      - met
+
+Against the candidate before the mend of blocks over claimed tubes (28.820
+and 19.664 mW, run record 030, rebuilt here to the same figures), the
+slices take 0.14 mW more at full load and 0.13 mW more at partial load, and
+the clock tree 0.32 mW less at full load and 0.05 mW less at partial load,
+so the partial share rose from 68.2 to 68.9 %. Both come with the new
+netlist and its tree; no logic of the change runs at the strobe rate (run
+record 032).
 
 The first layout of the candidate (run record 027) took 29.892 mW at full
 load and 69.1 % at partial load. Its clock network took 9.422 mW against
@@ -246,8 +254,8 @@ an inverter of the same drive, and the branch from the acquisition gate,
 open through a run, took 3.0 mW at the full clock rate (run record 029).
 The tree is now built from inverters and buffers up to ``sg13g2_buf_8``,
 and cells on paths with setup slack to spare are sized down after the
-tree's timing repair. The clock network takes 8.831 mW and the
-combinational logic 8.513 mW (8.990). Idle rose from 0.855 to 0.912 mW, in
-the clock network's root branches, which run in idle. The self-test takes
-0.005 mW at full load, as its clock is gated off in function.
+tree's timing repair. On the present layout the clock network takes
+8.532 mW at full load by sign-off's report, and 0.896 mW of the 1.047 mW
+idle, in its root branches, which run in idle. The self-test takes 0.004 mW at
+full load, as its clock is gated off in function.
 

@@ -6,14 +6,15 @@ Release 1.4 candidate
 
 The candidate of release 1.4 adds a memory self-test of the ten SRAMs,
 started from the register port at 0x180 (specification, Memory self-test),
-and takes the fix of design review A13 into the RTL, which release 1.3.1
-had made in the metal layers. It is a base-layer respin within release
-1.3's outline, memory placement, pins and pin order: sign-off's frozen
+takes the fix of design review A13 into the RTL, which release 1.3.1 had
+made in the metal layers, and mends two faults of release 1.3.1 and
+earlier (Known limits of release 1.3.1). It is a base-layer respin within
+release 1.3's outline, memory placement, pins and pin order: sign-off's frozen
 check against ``flow/evp_1.3_outline.def``, written from release 1.3's DEF
 by ``make outline-start``, found no change to ports, pins, pin order or
-outline. The candidate is not released: sign-off's release bar for
-mutants, counted on the locked bench alone, is missed (below), and release
-1.3.1 stays the release.
+outline. The candidate is not released: the partial-load bound kept from
+release 1.2 and sign-off's release bar for mutants, counted on the locked
+bench alone, are missed (below), and release 1.3.1 stays the release.
 
 What changed
 ~~~~~~~~~~~~
@@ -31,40 +32,55 @@ What changed
   runs or an event is on its way out.
 * The half's claim of a trigger at ``x[1]`` whose next run starts at the
   following strobe takes the right ring entry (A13, case ``rerun``).
-* Synthesis takes its longest search (effort max, four tries), which keeps
-  the start at 61.93 % of the core, under 62 % (run record 026). The spares
-  are held on their sites, so each cluster reaches its whole tile (100 um at
-  most).
+* A block reaches every tube of its window. A tube owned at the decision
+  keeps its engine to the end of its window and is blocked from then to
+  ``n+32`` (cases ``tail`` and ``tail_losers``). Each slice counts down to
+  the end of its tube's latest claim and reads the owned window's samples
+  from the engine holds in dispatch.
+* The register port takes no write while a read waits for its response,
+  and a read that waits behind a write is decided at its own fabric edge
+  (``make regs-bench``).
+* Synthesis takes its longest search (effort max) and keeps the smallest of
+  sixteen tries, which keeps the start at 61.93 % of the core, under 62 %
+  (run records 026 and 032). The spares are held on their sites, so each
+  cluster reaches its whole tile (100 um at most).
 * The clock tree is built from inverters and buffers up to
   ``sg13g2_buf_8``, and cells on paths with setup slack to spare are sized
-  down after the tree's timing repair. Full load fell from 29.892 to
-  28.820 mW of standard cells (run record 029).
-* The metal-only stage works on the candidate's layout; ``eco/release.sha256``
-  names its DEF, and a trial patch that is not part of the design went
-  through it on the first layout (run record 028) and on the rebuilt one
-  (run record 031), where ``make metal-signoff`` ended in SIGNOFF PASS with
-  no cell added, removed, resized or moved.
+  down after the tree's timing repair. On the layout before the mends,
+  full load fell from 29.892 to 28.820 mW of standard cells (run record
+  029).
+* The metal-only stage works on the candidate's layout, and
+  ``eco/release.sha256`` names its DEF. A trial patch that is not part of
+  the design went through it on the layouts before the mends (run records
+  028 and 031, the latter at commit 8d8b64b, where ``make metal-signoff``
+  ended in SIGNOFF PASS with no cell added, removed, resized or moved); it
+  was not run on the present layout.
 
 What is signed off and what is missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ran as one command on a clean checkout of commit fd20752
-and ended with exit status 0 (run record 030). The whole sign-off in modes
+``make signoff`` ran as one command on a clean checkout of commit c2ae421
+and ended with exit status 0 (run record 033). The whole sign-off in modes
 ``func`` and ``shift``, with the kit's extra DRC rules, ended in SIGNOFF
-PASS: setup +0.141 ns (func) and +10.63 ns (shift), hold +0.097 ns, 0 DRC
-markers, LVS clean, IR drop 0.093 %, coverage 99.0 % and 98.5 %, every
-mutant caught, and the frozen check against release 1.3 with no change to
-ports, pins, pin order or outline. The project's checks passed: routed
-timing and router DRC, the floorplan (start 61.93 %, placed 67.0 %, spare
-reach 100 um), the gated-flop share (99.9 %), scan shift, the four-state
-reset, the bands, the clock report, the views and power at three loads:
-28.820 mW of standard cells at full load (at most 29.081 mW), 19.664 mW at
-partial load (68.2 %, at most 68.4 %) and 0.912 mW idle (3.2 %, at most
-12 %). The self-test's whole test and its injected faults pass on the
-finished netlist, as does the case ``rerun`` (``make netlist-bench``).
+PASS (29 checks passed): setup +0.101 ns (func) and +11.79 ns (shift), hold
++0.104 ns, 0 DRC markers, LVS clean, IR drop 0.097 %, coverage 99.0 % and
+98.5 %, 30 of 30 mutants and 19 of 20 control mutants caught, and the
+frozen check against release 1.3 with no change to ports, pins, pin order
+or outline. The project's checks passed but one: routed timing and router
+DRC, the floorplan (start 61.93 %, placed 67.1 %, spare reach 100 um), the
+gated-flop share (99.9 %), scan shift, the four-state reset, the bands, the
+clock report, the views and power at three loads: 28.973 mW of standard
+cells at full load (at most 29.081 mW), 19.950 mW at partial load (68.9 %,
+within 70 %) and 1.047 mW idle (3.6 %, at most 12 %). The self-test's whole
+test and its injected faults pass on the finished netlist, as does the case
+``rerun`` (``make netlist-bench``).
 
 Missed:
 
+* Partial load is 68.9 % of full load, over the 68.4 % kept from release
+  1.2 (release 1.2's 68.1 % and 0.3 points); the row
+  ``power_partial_release`` of ``signoff/pending`` holds it open, and the
+  cause in the new netlist was not found (run record 032).
 * Sign-off's ``--release`` run counts the locked bench alone, which was
   written before the self-test and never starts it: it catches 25 of the
   30 mutants drawn over all modules (83.3 %, 85 % needed). The locked
@@ -122,6 +138,22 @@ Changes since release 1.3
   passes, and every locked case gives the same words and counters.
 - Two flops more: ``half_rerun_second[0]`` and ``[1]``, on spare flops,
   outside the scan chains.
+
+Known limits
+~~~~~~~~~~~~
+
+Releases 1.3.1 and earlier keep two faults that the release 1.4 candidate
+mends in its RTL:
+
+- A block leaves out every tube that is claimed at its decision, so a tube
+  of an older owned window is free again when that window ends, although
+  the block's window is claimed to ``n+32``. A trigger whose window meets
+  the block only there takes an engine where it is pile-up (case ``tail``).
+- The register port decides the second of two waiting accesses only once
+  the first is answered. A table read accepted with a write during a core
+  reset can then complete with OKAY after the reset, and a table or
+  ``LFSR`` write accepted while a read waits is lost in a fabric reset that
+  comes after its deciding edge (``make regs-bench``).
 
 Release 1.3
 -----------

@@ -1039,28 +1039,29 @@ The RTL was first frozen once the whole sign-off had run on a routed layout
 of it, and frozen again after the front end was changed for partial-load
 power (the README names the commit). Later RTL changes need a reason from a
 report, a review or a failing test; release 1.4's came from the memory
-self-test's requirements and design review A13. The figures below come from
-the synthesis of release 1.4 (run record 026), which maps every register to
-the flop without ``Q_N``, is set for area at synthesis's longest search
-(effort max, four tries), and is the one of both layouts of that record and
-of run record 027. Release 1.2's synthesis (run record 021) is beside it.
+self-test's requirements, design review A13, and the two faults of blocks
+over claimed tubes and of the register port's deciding edge. The figures
+below come from the synthesis of the release 1.4 candidate (run record
+032), which maps every register to the flop without ``Q_N`` and is set
+for area at synthesis's longest search (effort max, sixteen tries).
+Release 1.2's synthesis (run record 021) is beside it.
 
 =====================  ========  ============  =======  ============  ============
 unit                   places    logic cells   flops    area (um2)    1.2 (um2)
 =====================  ========  ============  =======  ============  ============
-``evp_slice``          64        69,952        8,256    987,193       991,270
-``evp_correction``     1         10,190        1,545    165,339       166,034
-``evp_gather``         1         10,520        657      135,371       134,761
-``evp_peak_search``    1         6,294         403      72,749        73,394
-``evp_engine``         3         4,645         663      73,333        73,443
-``evp_dispatch``       1         2,396         522      44,371        44,490
-``evp_arbiter``        1         1,470         351      28,591        28,712
-``evp_regs``           1         925           263      19,163        18,995
-``evp_event_fifo``     1         562           159      12,309        11,937
-``evp_mbist``          1         515           65       7,431         --
-``evp_axis_out``       1         199           65       4,707         4,607
-top level              1         969           682      51,493        50,625
-total                            108,637       13,631   1,602,050     1,598,269
+``evp_slice``          64        69,824        8,256    985,243       991,270
+``evp_correction``     1         10,320        1,545    165,750       166,034
+``evp_gather``         1         10,515        657      134,953       134,761
+``evp_peak_search``    1         6,120         403      71,150        73,394
+``evp_engine``         3         4,713         663      74,075        73,443
+``evp_dispatch``       1         2,431         534      45,162        44,490
+``evp_arbiter``        1         1,451         351      28,689        28,712
+``evp_regs``           1         924           264      19,268        18,995
+``evp_event_fifo``     1         544           159      12,242        11,937
+``evp_mbist``          1         490           65       7,098         --
+``evp_axis_out``       1         202           65       4,592         4,607
+top level              1         1,002         682      51,404        50,625
+total                            108,536       13,644   1,599,627     1,598,269
 =====================  ========  ============  =======  ============  ============
 
 Logic cells leave out buffers and tie cells. The Statement of Work
@@ -1130,8 +1131,9 @@ place of one each, synthesis is set for area, and the slices are smaller.
 After the scan swap its cells take 1,766,502 um2, so it starts at 61.83 %
 of the core, and it places at 66.4 %. The clock tree, timing repair and the
 ECO bring the routed layout to 2,119,568 um2 of cells, 70.1 % of the core.
-Release 1.4's netlist, with the memory self-test and the fix of A13, takes
-1,770,548 um2 after the scan swap and starts at 61.93 % of the same core;
-it places at 67.0 % with the spares and routes at 70.2 % with the memories
-(2,120,954 um2 of cells, run record 030). The project's floorplan check fails a start above 62 % and
+The release 1.4 candidate's netlist, with the memory self-test, the fix of
+A13 and the claims held through a block, takes 1,770,537 um2 after the
+scan swap and starts at 61.93 % of the same core; it places at 67.1 % with
+the spares and routes at 70.6 % with the memories (2,135,745 um2 of cells,
+run record 033). The project's floorplan check fails a start above 62 % and
 a placement above 70 %.

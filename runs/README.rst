@@ -262,3 +262,22 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - no cell added; 7 nets rerouted
+   * - 032 claims held through a block and the register port's deciding
+       edge: the mends, area at the start, layouts at eight and sixteen
+       synthesis tries
+     - timing ECO, sign-off's power check at three loads
+     - +0.129 (sixteen tries)
+     - 0
+     - +0.105
+     - 0
+     - 0 router
+     - start 1,770,537 (61.93 %); full load 28.973 mW, partial 68.9 %
+   * - 033 make signoff of the candidate with both mends, clean checkout
+       of c2ae421
+     - whole sign-off, project checks
+     - +0.101 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 2,135,745 (70.6 %); partial 68.9 %, over 68.4 %
