@@ -58,7 +58,7 @@ launched well before the core clock's mean arrival. The shift constraints now
 time those ports against ``fabric_clk``, as the functional ones do.
 
 ========= ================= ========= ========= =========== =========== ========= ====== ============ ========
-run       change            cells     overflow  setup func  hold func   hold      router area um2,   time
+run       change            cells     overflow  setup func  hold func   hold      router area um2,    time
                                       (final)   slow, ns    fast, ns    shift, ns DRC    util.
 ========= ================= ========= ========= =========== =========== ========= ====== ============ ========
 1         grid (004),       127,204   1,360     -0.456 (65  +0.007      -0.980    0      not kept     5:48 (4
