@@ -309,7 +309,9 @@ module evp_slice
 
     logic baseline_due;
 
-    assign baseline_due = (claim_valid & loading) | (after_claim & ~loading & ~baseline_frozen);
+    // The gate opens in cycle 5 of a step sample only, as the half's step gate
+    // does, so that its enable stays still at the other samples.
+    assign baseline_due = (claim_valid & loading) | (after_claim & step_due & ~loading & ~baseline_frozen);
 
     evp_clock_gate u_baseline_gate (
         .clk         (step_clk),
