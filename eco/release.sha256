@@ -1,1 +1,1 @@
-5dc7f857c647e557110e320aebeb2910510961292db32096de6bb139c916b1ce  evp_eco.def
+923f922832b6d79e4ca08a26d0a8d7f58f979f00afe45b8914c23654527c8296  evp_eco.def
