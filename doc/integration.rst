@@ -180,12 +180,12 @@ figures come from the flow's extraction. Sign-off's own report, with its
 own definitions and extraction, gives 2.23 ns of latency and 0.339 ns of
 skew for ``core_clk`` at the slow corner (run record 023).
 
-The release 1.4 candidate has a tree of its own (run record 033, the
+The release 1.4 candidate has a tree of its own (run record 034, the
 flow's extraction of its finished layout): at the slow corner the
-registers of ``core_clk`` at 2.248, 2.371 and 2.492 ns (skew 0.244 ns) and
-its memories at 2.021 to 2.158 ns, those of ``fabric_clk`` at 1.694, 1.784
-and 1.877 ns and its memories at 1.414 ns; at the fast corner 0.969, 1.038
-and 1.106 ns, and 0.752, 0.781 and 0.813 ns. A chip built with release 1.4
+registers of ``core_clk`` at 2.275, 2.427 and 2.532 ns (skew 0.257 ns) and
+its memories at 2.038 to 2.213 ns, those of ``fabric_clk`` at 1.476, 1.542
+and 1.624 ns and its memories at 1.194 ns; at the fast corner 0.943, 1.076
+and 1.135 ns, and 0.658, 0.696 and 0.727 ns. A chip built with release 1.4
 takes these in place of the table above.
 
 The chip's clock tree should treat each clock pin of the block as a sink
@@ -199,9 +199,9 @@ slack, each direction named by its launching and its capturing clock:
 paths                                          1.3.1 setup,    1.3.1 hold,     1.4 candidate   1.4 candidate
                                                slow corner     fast corner     setup, slow     hold, fast
 =============================================  ==============  ==============  ==============  ==============
-launched on ``core_clk``, caught on            1.234 ns        0.315 ns        1.192 ns        0.400 ns
+launched on ``core_clk``, caught on            1.234 ns        0.315 ns        0.616 ns        0.471 ns
 ``fabric_clk``
-launched on ``fabric_clk``, caught on          0.988 ns        0.292 ns        1.041 ns        0.201 ns
+launched on ``fabric_clk``, caught on          0.988 ns        0.292 ns        0.367 ns        0.244 ns
 ``core_clk``
 =============================================  ==============  ==============  ==============  ==============
 
@@ -213,10 +213,10 @@ by the hold of the first row and the setup of the second, and an early one
 by the setup of the first row and the hold of the second. For release 1.3.1
 ``fabric_clk`` must reach its pin no more than 0.29 ns before and no more
 than 0.31 ns after ``core_clk`` reaches its pin. For the release 1.4
-candidate the bounds are 0.20 ns before and 0.40 ns after: the hold of
-0.201 ns on the paths launched on ``fabric_clk`` and caught on
-``core_clk`` sets the early side, and the hold of 0.400 ns on the paths
-launched on ``core_clk`` the late side. Sign-off timed the block with no
+candidate the bounds are 0.24 ns before and 0.36 ns after: the paths
+launched on ``fabric_clk`` and caught on ``core_clk`` set both sides, the
+early one by their hold of 0.244 ns and the late one by their setup of
+0.367 ns. Sign-off timed the block with no
 offset at all, and it read the hold slack of some paths up to 0.06 ns lower
 than the flow's check (run record 008), so the chip should keep the two
 edges well inside that window.
@@ -376,9 +376,9 @@ ties in, beside the memories' 848,655 um2, so cells and memories take
 70.7 % of the core (run record 023). The netlist started at 61.83 % after
 the scan swap (run record 020) and placed at 66.4 %, 66.9 % with the spares.
 Release 1.3.1 adds no cell. The release 1.4 candidate's finished layout
-holds 148,545 standard cells of 2,135,745 um2, so cells and memories take
-70.6 % of the core; its netlist started at 61.93 % and placed at 67.1 % with
-the spares (run records 032 and 033).
+holds 148,085 standard cells of 2,133,459 um2, so cells and memories take
+70.5 % of the core; its netlist started at 61.95 % and placed at 66.9 % with
+the spares (run record 034).
 
 ``make views`` writes the hand-off views from the layout after the timing
 ECO: the GDS, the LEF abstract, the netlist without fill, the parasitics

@@ -210,7 +210,7 @@ What is estimated and what was not run
 Release 1.4 candidate
 ---------------------
 
-``make signoff`` on a clean checkout of commit c2ae421 (run record 033)
+``make signoff`` on a clean checkout of commit 941c9aa (run record 034)
 ran the same three loads on the candidate's finished layout, with the same
 bench runs and windows.
 
@@ -223,28 +223,30 @@ bench runs and windows.
      - limit
      - result
    * - full
-     - 28.973
+     - 29.065
      -
      - release 1.2's 29.081 and the spares' leakage
-     - met, 0.108 mW under
+     - met, 0.016 mW under
    * - partial
-     - 19.950
-     - 68.9 %
+     - 19.819
+     - 68.2 %
      - 70 %, and 68.4 % against release 1.2
-     - 70 % met; 68.4 % missed by 0.5 points (``signoff/pending``)
+     - met
    * - idle
-     - 1.047
-     - 3.6 %
+     - 0.924
+     - 3.2 %
      - 12 %
      - met
 
-Against the candidate before the mend of blocks over claimed tubes (28.820
-and 19.664 mW, run record 030, rebuilt here to the same figures), the
-slices take 0.14 mW more at full load and 0.13 mW more at partial load, and
-the clock tree 0.32 mW less at full load and 0.05 mW less at partial load,
-so the partial share rose from 68.2 to 68.9 %. Both come with the new
-netlist and its tree; no logic of the change runs at the strobe rate (run
-record 032).
+Each slice's baseline gate opens for a step only in cycle 5 of a step
+sample, one sample in four, where the half's step gate above it passes an
+edge, so that its enable, which runs along the slice's column, stays still
+at the other samples. The 64 gates and the cells that drive their enables
+take 0.116 mW at partial load and 0.051 mW at full load. The branch of the
+clock tree from the acquisition gate, which runs at the full clock rate at
+every load but idle, has 218 buffers to 84 gates and 69 registers and
+takes 2.92 mW at full and at partial load. Run record 034 compares both
+with the layout of run record 033.
 
 The first layout of the candidate (run record 027) took 29.892 mW at full
 load and 69.1 % at partial load. Its clock network took 9.422 mW against
@@ -255,7 +257,7 @@ open through a run, took 3.0 mW at the full clock rate (run record 029).
 The tree is now built from inverters and buffers up to ``sg13g2_buf_8``,
 and cells on paths with setup slack to spare are sized down after the
 tree's timing repair. On the present layout the clock network takes
-8.532 mW at full load by sign-off's report, and 0.896 mW of the 1.047 mW
+8.832 mW at full load by sign-off's report, and 0.776 mW of the 0.924 mW
 idle, in its root branches, which run in idle. The self-test takes 0.004 mW at
 full load, as its clock is gated off in function.
 

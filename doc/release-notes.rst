@@ -12,9 +12,9 @@ earlier (Known limits of release 1.3.1). It is a base-layer respin within
 release 1.3's outline, memory placement, pins and pin order: sign-off's frozen
 check against ``flow/evp_1.3_outline.def``, written from release 1.3's DEF
 by ``make outline-start``, found no change to ports, pins, pin order or
-outline. The candidate is not released: the partial-load bound kept from
-release 1.2 and sign-off's release bar for mutants, counted on the locked
-bench alone, are missed (below), and release 1.3.1 stays the release.
+outline. The candidate is not released: sign-off's release bar for
+mutants, counted on the locked bench alone, is missed (below), and release
+1.3.1 stays the release.
 
 What changed
 ~~~~~~~~~~~~
@@ -40,9 +40,12 @@ What changed
 * The register port takes no write while a read waits for its response,
   and a read that waits behind a write is decided at its own fabric edge
   (``make regs-bench``).
+* Each slice's baseline gate opens for a step only in cycle 5 of a step
+  sample, where the half's step gate passes an edge, so that its enable
+  stays still at the other three samples of four (run record 034).
 * Synthesis takes its longest search (effort max) and keeps the smallest of
-  sixteen tries, which keeps the start at 61.93 % of the core, under 62 %
-  (run records 026 and 032). The spares are held on their sites, so each
+  sixteen tries, which keeps the start at 61.95 % of the core, under 62 %
+  (run records 026, 032 and 034). The spares are held on their sites, so each
   cluster reaches its whole tile (100 um at most).
 * The clock tree is built from inverters and buffers up to
   ``sg13g2_buf_8``, and cells on paths with setup slack to spare are sized
@@ -59,28 +62,25 @@ What changed
 What is signed off and what is missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ran as one command on a clean checkout of commit c2ae421
-and ended with exit status 0 (run record 033). The whole sign-off in modes
+``make signoff`` ran as one command on a clean checkout of commit 941c9aa
+and ended with exit status 0 (run record 034). The whole sign-off in modes
 ``func`` and ``shift``, with the kit's extra DRC rules, ended in SIGNOFF
-PASS (29 checks passed): setup +0.101 ns (func) and +11.79 ns (shift), hold
-+0.104 ns, 0 DRC markers, LVS clean, IR drop 0.097 %, coverage 99.0 % and
+PASS (29 checks passed): setup +0.179 ns (func) and +11.76 ns (shift), hold
++0.103 ns, 0 DRC markers, LVS clean, IR drop 0.113 %, coverage 99.0 % and
 98.5 %, 30 of 30 mutants and 19 of 20 control mutants caught, and the
 frozen check against release 1.3 with no change to ports, pins, pin order
-or outline. The project's checks passed but one: routed timing and router
-DRC, the floorplan (start 61.93 %, placed 67.1 %, spare reach 100 um), the
+or outline. The project's checks passed: routed timing and router
+DRC, the floorplan (start 61.95 %, placed 66.9 %, spare reach 100 um), the
 gated-flop share (99.9 %), scan shift, the four-state reset, the bands, the
-clock report, the views and power at three loads: 28.973 mW of standard
-cells at full load (at most 29.081 mW), 19.950 mW at partial load (68.9 %,
-within 70 %) and 1.047 mW idle (3.6 %, at most 12 %). The self-test's whole
+clock report, the views and power at three loads: 29.065 mW of standard
+cells at full load (at most 29.081 mW), 19.819 mW at partial load (68.2 %,
+within 70 % and the 68.4 % kept from release 1.2) and 0.924 mW idle (3.2 %,
+at most 12 %). The self-test's whole
 test and its injected faults pass on the finished netlist, as does the case
 ``rerun`` (``make netlist-bench``).
 
 Missed:
 
-* Partial load is 68.9 % of full load, over the 68.4 % kept from release
-  1.2 (release 1.2's 68.1 % and 0.3 points); the row
-  ``power_partial_release`` of ``signoff/pending`` holds it open, and the
-  cause in the new netlist was not found (run record 032).
 * Sign-off's ``--release`` run counts the locked bench alone, which was
   written before the self-test and never starts it: it catches 25 of the
   30 mutants drawn over all modules (83.3 %, 85 % needed). The locked

@@ -1039,29 +1039,30 @@ The RTL was first frozen once the whole sign-off had run on a routed layout
 of it, and frozen again after the front end was changed for partial-load
 power (the README names the commit). Later RTL changes need a reason from a
 report, a review or a failing test; release 1.4's came from the memory
-self-test's requirements, design review A13, and the two faults of blocks
-over claimed tubes and of the register port's deciding edge. The figures
+self-test's requirements, design review A13, the two faults of blocks
+over claimed tubes and of the register port's deciding edge, and the
+power report's partial-load bound against release 1.2. The figures
 below come from the synthesis of the release 1.4 candidate (run record
-032), which maps every register to the flop without ``Q_N`` and is set
+034), which maps every register to the flop without ``Q_N`` and is set
 for area at synthesis's longest search (effort max, sixteen tries).
 Release 1.2's synthesis (run record 021) is beside it.
 
 =====================  ========  ============  =======  ============  ============
 unit                   places    logic cells   flops    area (um2)    1.2 (um2)
 =====================  ========  ============  =======  ============  ============
-``evp_slice``          64        69,824        8,256    985,243       991,270
-``evp_correction``     1         10,320        1,545    165,750       166,034
-``evp_gather``         1         10,515        657      134,953       134,761
-``evp_peak_search``    1         6,120         403      71,150        73,394
-``evp_engine``         3         4,713         663      74,075        73,443
-``evp_dispatch``       1         2,431         534      45,162        44,490
-``evp_arbiter``        1         1,451         351      28,689        28,712
-``evp_regs``           1         924           264      19,268        18,995
-``evp_event_fifo``     1         544           159      12,242        11,937
-``evp_mbist``          1         490           65       7,098         --
-``evp_axis_out``       1         202           65       4,592         4,607
-top level              1         1,002         682      51,404        50,625
-total                            108,536       13,644   1,599,627     1,598,269
+``evp_slice``          64        69,376        8,256    986,988       991,270
+``evp_correction``     1         10,232        1,545    166,250       166,034
+``evp_gather``         1         10,461        657      135,230       134,761
+``evp_peak_search``    1         6,264         403      72,582        73,394
+``evp_engine``         3         4,705         663      73,713        73,443
+``evp_dispatch``       1         2,416         534      45,006        44,490
+``evp_arbiter``        1         1,446         351      28,723        28,712
+``evp_regs``           1         944           264      19,331        18,995
+``evp_event_fifo``     1         557           159      12,315        11,937
+``evp_mbist``          1         522           65       7,454         --
+``evp_axis_out``       1         200           65       4,587         4,607
+top level              1         1,000         682      51,122        50,625
+total                            108,123       13,644   1,603,301     1,598,269
 =====================  ========  ============  =======  ============  ============
 
 Logic cells leave out buffers and tie cells. The Statement of Work
@@ -1132,8 +1133,8 @@ After the scan swap its cells take 1,766,502 um2, so it starts at 61.83 %
 of the core, and it places at 66.4 %. The clock tree, timing repair and the
 ECO bring the routed layout to 2,119,568 um2 of cells, 70.1 % of the core.
 The release 1.4 candidate's netlist, with the memory self-test, the fix of
-A13 and the claims held through a block, takes 1,770,537 um2 after the
-scan swap and starts at 61.93 % of the same core; it places at 67.1 % with
-the spares and routes at 70.6 % with the memories (2,135,745 um2 of cells,
-run record 033). The project's floorplan check fails a start above 62 % and
+A13, the claims held through a block and the slices' baseline gate opened
+at step samples only, takes 1,771,655 um2 after the scan swap and starts at
+61.95 % of the same core; it places at 66.9 % with the spares and routes at
+70.5 % with the memories (2,133,459 um2 of cells, run record 034). The project's floorplan check fails a start above 62 % and
 a placement above 70 %.

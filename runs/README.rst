@@ -281,3 +281,13 @@ not reached or the figure not taken.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 2,135,745 (70.6 %); partial 68.9 %, over 68.4 %
+   * - 034 the slices' baseline gate at step samples only; make signoff
+       of the candidate, clean checkout of 941c9aa
+     - whole sign-off, project checks
+     - +0.179 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - start 1,771,655 (61.95 %), 2,133,459 routed (70.5 %); full load
+       29.065 mW, partial 68.2 %

@@ -2,19 +2,19 @@ name,figure,value
 evp,bench_events_per_mcycle,23437
 evp,bench_window_end_ns,799953
 evp,bench_window_start_ns,718978
-evp,cell_area_um2,2.13574e+06
+evp,cell_area_um2,2.13346e+06
 evp,core_area_um2,4.22949e+06
 evp,die_area_um2,4.32099e+06
-evp,excepted_endpoints,2352
+evp,excepted_endpoints,2348
 evp,exceptions,10
-evp,hold_slack_ns,0.10438
+evp,hold_slack_ns,0.103391
 evp,max_delays_ns,43.75
 evp,period_ns,6.25
-evp,power_mw,29.0176
-evp,setup_slack_ns,0.101239
-evp,synth_cells,113216
-evp,timed_endpoints,57216
-evp,wire_length_um,8.8123e+06
+evp,power_mw,29.11
+evp,setup_slack_ns,0.17921
+evp,synth_cells,113130
+evp,timed_endpoints,57214
+evp,wire_length_um,8.81214e+06
 evp_metal,bench_events_per_mcycle,23437
 evp_metal,bench_window_end_ns,799953
 evp_metal,bench_window_start_ns,718978
